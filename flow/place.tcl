@@ -1,0 +1,42 @@
+# Taps, global placement, repair and legalization
+source flow/setup.tcl
+open_stage $build_dir/2_pdn.odb
+
+# Taps
+tapcell -distance 25 \
+    -tapcell_master [cell_name TAPCELL LVT] -endcap_master [cell_name TAPCELL LVT] \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+global_connect
+
+# Timing setup
+read_sdc constraints/flow.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Tie cells and port buffers
+repair_tie_fanout -separation 0 [cell_name TIELOx1 LVT]/L
+repair_tie_fanout -separation 0 [cell_name TIEHIx1 LVT]/H
+buffer_ports -inputs -outputs
+
+# Global placement
+global_placement -timing_driven -density 0.60
+
+# Repair
+estimate_parasitics -placement
+repair_design
+
+# Legalization
+detailed_placement
+check_placement -verbose
+
+# Supply connections
+# Repair adds cells after the taps were connected, so every supply pin is connected again here.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage 3_place
