@@ -1,0 +1,197 @@
+=======================
+Kogel-XBR design review
+=======================
+
+The plan was reviewed before design work started, from the statement of work
+and the plan alone, and reviewed again after it was fixed. Each finding below
+was shown with a concrete failing case. The table keeps the case, its
+severity, what was done about it and the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - An input streaming at full rate loses one arbitration. The FIFO
+       reader must skip to avoid an overrun, but the head and the lookup
+       delay line already hold part of a bundle, so the skip leaves a tail
+       without a header and the next output receives the wrong flits.
+     - Serious
+     - Only whole bundles are dropped. A 32-entry input buffer replaced the
+       delay line, and a header enters it only with room for its whole
+       bundle and one more entry. Otherwise the bundle is read from the FIFO
+       and discarded whole, and counted.
+     - ``overrun``, ``mixed``
+   * - 2
+     - The skip after an overrun also discards a barrier that a board sent
+       just before going quiet. No output ever sends the barrier, and every
+       board waits for ever.
+     - Serious
+     - A barrier is never dropped. A barrier that finds the input buffer
+       full waits in the FIFO.
+     - ``overrun`` (overrun just before a barrier)
+   * - 3
+     - At depths 5, 6 and 7 the Gray pointer changes three bits at the wrap.
+       A core edge inside the skew reads a wrong code and takes up to five
+       stale flits as new ones.
+     - Serious
+     - The pointers use the middle 2 x depth codes of the 4-bit reflected
+       Gray sequence, which change one bit per step at every depth from 5
+       to 8.
+     - Pointer-code check at depths 5 to 8
+   * - 4
+     - A port reset in mid-traffic zeroes the write pointer while the core
+       still reads, so a stale header is switched. The same reset clears a
+       pending epoch boundary, so barrier control waits for ever, and the
+       credits no longer match the emptied queues.
+     - Serious
+     - The side that reads a pointer across the crossing copies it while
+       the other side is in reset, so the FIFO or queue empties and no
+       pointer is used in mid-jump. Each side waits for an exit handshake
+       after its own reset. Each domain's reset clears what the other
+       domains keep about it (credits, pending boundary, outstanding
+       barrier, bridge request).
+     - ``reset_core``, ``reset_port``, ``reset_fabric``, ``reset_all``,
+       four-state simulation
+   * - 5
+     - A port reset ends while a board is in mid-bundle, a payload lands in
+       the header position, and the framing never recovers.
+     - Serious
+     - The flits of a bundle must come in consecutive cycles. Any idle cycle
+       returns the framing to a header, and after a reset the port discards
+       flits until an idle cycle. A started transmit bundle finishes across a
+       core reset. A reset of the port domain itself stops the transmit port
+       at once, and the next switch discards the cut bundle as an abort. A
+       first draft of the specification also asked the transmit port to
+       finish across its own reset, which the bench showed the RTL doesn't
+       do. We kept the RTL, because a port that keeps sending while its own
+       domain is in reset contradicts the reset, and corrected the rule.
+     - ``reset_port``, ``reset_all``, ``abort``
+   * - 6
+     - With an empty barrier mask the release condition is always true, and
+       every output sends a stream of barriers.
+     - Serious
+     - The mask resets to all ones, and an empty mask releases nothing.
+     - ``barrier``
+   * - 7
+     - A synchronized scan side of the clock switch needs ``scan_clk`` edges
+       while ``scan_en`` changes. The tester gives none, so the capture burst
+       is lost and the first shift pulses are swallowed in two domains but
+       not the third, which misaligns the chains.
+     - Serious
+     - The scan side is a plain AND of ``scan_clk``, ``test_mode`` and
+       ``scan_en``, ``scan_clk`` is held low while ``scan_en`` changes, and
+       only the functional side is synchronized.
+     - Controller simulation, scan shift simulation
+   * - 8
+     - A table entry write is a read-modify-write. If the write half follows
+       the read half at once, the last of four headers arriving together
+       waits 7 core cycles against a 6-cycle delay line.
+     - Moderate
+     - Each half takes a free cycle of its own and holds the SRAM for that
+       cycle only, so a table access never delays a lookup. The head waits
+       for the route rather than for a fixed delay line.
+     - ``table``
+   * - 9
+     - A limit written for the scan chain ports also matched ``scan_clk`` and
+       ``scan_en``, and would have demanded an input delay on a clock and on
+       a constant.
+     - Moderate
+     - The limits name ``scan_in*`` and ``scan_out*``.
+     - Constraint check of every sign-off run, not a bench item
+   * - 10
+     - The cell limit of 100,000 is twice the planned 50,000.
+     - Moderate
+     - None. The limit is a ceiling on the synthesized netlist. The first
+       synthesis then gave 100,353 cells at depth 6, mostly because of the
+       input buffers that the second review added, so the estimate of 50,000
+       no longer holds and the plan says so.
+     - Cell count of the first synthesis
+   * - N1
+     - A fixed FIFO depth of 8 was proposed to raise the stall tolerance.
+     - Noted
+     - Not adopted. The depth stays the sizing parameter, and the input
+       buffer now sets the stall tolerance, which the plan states.
+     - ``overrun``
+   * - N2
+     - The kit's simulation model of ``fakeregfile_64x64`` has one clock and
+       one address, unlike its LEF and Liberty.
+     - Noted
+     - The project has its own model with the LEF's ports.
+     - Every bench run and the gate-level runs
+   * - N3
+     - Insertion in shift mode is tight, because ``scan_clk`` enters on the
+       north edge and the port clock controller sits at the south centre.
+     - Noted
+     - The leg is routed on upper metal with its own buffers.
+     - Open until the clock tree is built (skew and insertion script)
+   * - N4
+     - Checked and found sound: uncertainties and port budgets, macro area,
+       die size, pin counts per edge, crossbar tracks, the arbitration loop,
+       header latency, credit round trip, lookup load and the trace pipe.
+     - Noted
+     - None needed. Recounted from the RTL, the header latency is 15 to 16
+       port cycles (at most 18) and the credit round trip 12 to 14 port
+       cycles against 16.
+     - ``latency``, ``workload``
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Six inputs send a bundle to one output at once, a legal load. The last
+       one waits about 20 core cycles, and a FIFO of 5 to 8 entries
+       overruns long before that.
+     - Serious
+     - A 32-entry input buffer behind the FIFO, and a stall tolerance of
+       about 21 core cycles stated in the plan. The backlog left after a
+       collision drains only when the board pauses if its output runs at
+       the full port rate, so the tolerance holds per emulated cycle, not
+       per collision.
+     - ``overrun``, ``workload``
+   * - R2
+     - An asynchronously asserted reset reaches flops that use it as a
+       synchronous reset in the middle of a cycle, and can corrupt state
+       such as a table write in progress.
+     - Serious
+     - Two plain retiming flops follow each reset synchronizer, so the
+       domain reset changes only on a clock edge.
+     - ``reset_core``, ``reset_port``, ``reset_fabric``, ``reset_all``
+       with the pins moved at sub-cycle offsets from a random start,
+       four-state simulation
+   * - R3
+     - A bundle cut short by a port reset or an idle cycle leaves its output
+       locked to the input, and every later barrier waits for that output.
+     - Serious
+     - The head turns the rest of the bundle into an abort, which unlocks
+       the output and frees the queue slot.
+     - ``abort``, ``reset_port``
+   * - R4
+     - Barrier release waits for an idle crossbar, which traffic from inputs
+       outside the mask can keep busy for ever.
+     - Serious
+     - The masked inputs are held from the consume until the queues have
+       recorded the boundary, two core cycles after the release starts,
+       which covers the grant-to-publish latency. Nothing waits for an idle
+       crossbar.
+     - ``barrier``, and the Murphi models, whose complete runs are still
+       open

@@ -1,0 +1,638 @@
+=====================
+Kogel-XBR interface
+=====================
+
+Kogel-XBR (``kogel_xbr``) is the 8-port routing switch core of the emulation
+backplane chip. Boards send bundles of four 64-bit flits and single barrier
+flits into eight receive ports. The switch looks up each bundle's net group in
+a route table, rewrites its header, queues it at its output by deadline class
+and sends it out of the matching transmit port. A barrier closes an emulated
+cycle and leaves every output only after all bundles of that cycle. Software
+reaches the route table, the counters and the barrier controls over an
+AHB-Lite slave. This document gives everything that can be observed at the
+pins, and is meant to be enough to write a testbench from.
+
+The block has one parameter, ``FIFO_DEPTH`` (5 to 8, default 6), the depth of
+each receive FIFO. It changes no behaviour described here apart from the
+figures marked as depending on it.
+
+
+Ports
+=====
+
+Every output is driven straight from a flop. Port ``p`` of the 512-bit buses
+uses bits ``64p+63`` down to ``64p``. Resets are active low and may be asserted
+at any time, without a clock. Their release is synchronized inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 800 MHz (1.25 ns), from the chip PLL
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset
+   * - ``port_clk``
+     - in
+     - 1
+     -
+     - Port clock, 781.25 MHz (1.28 ns), the PHY word clock for all eight
+       ports, asynchronous to ``core_clk``
+   * - ``port_rst_n``
+     - in
+     - 1
+     - async
+     - Port domain reset
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AHB fabric clock, 200 MHz (5 ns), asynchronous to both others
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric domain reset
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan clock from the test pad, 100 MHz (10 ns)
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture, 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan enable, 1 during shift
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - Scan chain inputs, one per chain
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - Scan chain outputs, low in the RTL until the chains are stitched
+   * - ``rx_data``
+     - in
+     - 512
+     - ``port_clk``
+     - Received flit of each port
+   * - ``rx_valid``
+     - in
+     - 8
+     - ``port_clk``
+     - Flit on ``rx_data`` of port ``p`` is valid
+   * - ``tx_data``
+     - out
+     - 512
+     - ``port_clk``
+     - Transmitted flit of each port
+   * - ``tx_valid``
+     - out
+     - 8
+     - ``port_clk``
+     - Flit on ``tx_data`` of port ``p`` is valid
+   * - ``trace_in_data``
+     - in
+     - 256
+     - ``core_clk``
+     - Neighbor's trace bus
+   * - ``trace_in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - Trace bus valid
+   * - ``trace_out_data``
+     - out
+     - 256
+     - ``core_clk``
+     - ``trace_in_data`` delayed by exactly two core cycles while
+       ``trace_out_valid`` is high, otherwise the last valid word
+   * - ``trace_out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``trace_in_valid`` delayed by exactly two core cycles
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fabric_clk``
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``fabric_clk``
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fabric_clk``
+     - Transfer type (NONSEQ and SEQ start a transfer, IDLE and BUSY do not)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fabric_clk``
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fabric_clk``
+     - Transfer size, must be 3'b010 (word)
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fabric_clk``
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - Previous transfer on the bus has completed
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fabric_clk``
+     - Read data, valid in the cycle in which ``ahb_hreadyout`` is high
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fabric_clk``
+     - Low while the slave inserts wait states
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fabric_clk``
+     - 0 OKAY, 1 ERROR
+
+``test_mode`` is held constant in every mode and changes only while all clocks
+are stopped. In functional mode ``scan_en`` must be low.
+
+
+Flits
+=====
+
+A flit is 64 bits. A bundle is a header flit followed by three payload flits.
+A barrier is a single flit that stands where a header could stand. Only a flit
+in header position is decoded, and payload flits pass through the switch
+unchanged.
+
+.. list-table:: Header and barrier flit
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - 2'b00 bundle header, 2'b01 barrier. The reserved codes 2'b10 and 2'b11
+       are treated as a bundle header and pass through unchanged.
+   * - 61:53
+     - net group
+     - Net-group ID, the index into the route table
+   * - 52:47
+     - deadline slot
+     - Deadline slot of the bundle, 0 is the earliest
+   * - 46:42
+     - length
+     - Count of valid net values, carried and not interpreted
+   * - 41:0
+     - net values
+     - Carried unchanged
+
+The switch rewrites two fields of a header and leaves every other bit alone:
+
+* bits 61:53 become the entry's next-hop ID;
+* bits 52:47 become the slot plus the entry's deadline adjustment, saturated
+  at 63.
+
+The deadline class of a bundle is bits 5:4 of the rewritten slot, so class 0
+holds slots 0 to 15 and class 3 holds slots 48 to 63. Class 0 is the most
+urgent. For example, a header with slot 14 whose entry adds 3 leaves with slot
+17 in class 1, and a slot of 60 with an adjustment of 10 leaves as 63.
+
+A received barrier is consumed by the switch and never forwarded. Each output
+sends a barrier flit of its own, type 2'b01 with every other bit zero
+(64'h4000_0000_0000_0000).
+
+
+Bundle timing
+=============
+
+The four flits of a bundle must arrive in four consecutive port cycles with
+``rx_valid`` high. Any cycle with ``rx_valid`` low is idle. A flit that
+arrives after an idle cycle, a barrier or the third payload flit is in header
+position, so bundles and barriers can follow each other without gaps. A flit
+of type barrier in payload position is plain payload. There is no
+back-pressure. The switch accepts a flit in every port cycle of every port.
+
+A transmit port sends a bundle as four flits in four consecutive port cycles,
+and a barrier as one flit. It can send the next bundle or barrier in the
+cycle after the last flit, and drives ``tx_valid`` low when it has nothing
+ready. It finishes a started bundle when the core domain enters reset. A reset
+of its own port domain stops it at once: ``tx_valid`` is low from the first port
+cycle in which the port domain is in reset, so a bundle in flight is cut, and
+the receiving switch discards the cut bundle as an abort.
+
+A bundle that is cut short is discarded and never appears at any output in
+part or whole. ``ABORT_DROPS[p]`` counts it in these cases:
+
+* an idle cycle in place of payload flit 1, 2 or 3;
+* ``port_rst_n`` asserted after the core has read the bundle's header and
+  before it has read the third payload flit.
+
+A core reset loses every bundle that the core holds, and the counters restart
+from zero. The flit after an idle cycle starts a new bundle or is a
+barrier. While the
+port domain or the core domain is in reset, and after it until the receive
+port has seen one idle cycle, every receive port discards flits, so a board
+that is in the middle of a bundle when the reset ends loses the rest of that
+bundle and the framing starts again at the next header. Such discarded flits
+are not counted. Section Resets gives how long this lasts.
+
+
+Ordering
+========
+
+Bundles from one input to one output in one class leave in the order in
+which they arrived. Between classes, a transmit port always starts the most
+urgent class that holds a complete bundle of the current epoch, and finishes
+a bundle once started, so a class-0 bundle that becomes ready during a class-3
+bundle waits at most until that bundle ends. Bundles of different inputs in
+the same class leave in the order in which the output granted them.
+
+An epoch is the traffic between two barriers. When a barrier is released, every
+output sends, in order, all bundles of the current epoch that it already
+holds, then one barrier flit, then the next epoch's bundles. A bundle from an
+input in the barrier mask that arrived before that input's barrier always
+leaves before the barrier, and one that arrived after it always leaves after
+it.
+
+
+Performance
+===========
+
+With every input offered a bundle flit in every port cycle and the outputs
+taken as a fixed permutation of the inputs, every offered flit is delivered,
+one flit per port per port cycle. Without contention, a header leaves
+``tx_data`` at most 20 port cycles after the edge that sampled it on
+``rx_data``, counted edge to edge (the design gives 15 to 18, see the plan,
+section Header latency).
+
+
+Route table
+===========
+
+The table has 512 entries, indexed by the net-group ID. The switch holds two
+copies, one serving inputs 0 to 3 and the other inputs 4 to 7. Software writes
+both copies with one register write and can read either. The table is not
+initialized by any reset, so software must write every entry that traffic
+uses before it sends traffic (a testbench must do the same, because the
+simulation model starts unknown).
+
+.. list-table:: Route entry
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - output
+     - Output port of the bundle
+   * - 11:3
+     - next hop
+     - Net-group ID written into the header
+   * - 17:12
+     - adjustment
+     - Unsigned, added to the deadline slot with saturation at 63
+   * - 18
+     - valid
+     - 0 marks an unused entry
+   * - 30:19
+     - reserved
+     - Stored and read back, otherwise ignored
+   * - 31
+     - parity
+     - Even parity, the XOR of all 32 bits must be 0
+
+A header whose entry fails parity is discarded with its bundle and counted in
+``PARITY_ERRORS`` of its copy. A header whose entry has good parity and
+valid = 0 is discarded with its bundle and counted in ``INVALID_ENTRIES``.
+Parity is checked first, so an entry that fails both counts as a parity
+error. For example, output 5, next hop 0x123, adjustment 3 and valid give
+0x0004391D, which has nine ones, so the parity bit is set and software writes
+0x8004391D.
+
+
+Registers
+=========
+
+The AHB-Lite slave runs on ``fabric_clk``. The registers and counters
+themselves live in the core domain, and every access crosses into it through
+a handshake bridge.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 22 8 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x0
+     - [0] ``TABLE_READ_COPY``, the table copy that ``ROUTE_ENTRY`` reads
+       return. Bits 31:1 read 0.
+   * - 0x004
+     - ``BARRIER_MASK``
+     - RW
+     - 0xFF
+     - [7:0] inputs that take part in barriers. Bits 31:8 read 0.
+   * - 0x008
+     - ``BARRIER_STATUS``
+     - RO
+     - 0x0
+     - [7:0] inputs whose head holds a barrier. [15:8] outputs that have
+       not yet sent the last released barrier. [31:16] barriers released
+       since reset, wrapping.
+   * - 0x100 + 4p
+     - ``RX_FLITS[p]``
+     - RO
+     - 0x0
+     - Flits of input ``p`` read from its receive FIFO by the core, whether
+       kept or dropped later, barriers included
+   * - 0x120 + 4p
+     - ``TX_FLITS[p]``
+     - RO
+     - 0x0
+     - Flits that the crossbar switched to output ``p``. Flits of a bundle
+       that is aborted after its header was switched count, and so do flits
+       that a queue discards while its port domain is in reset. The barrier
+       flits that the output sends do not.
+   * - 0x140 + 4p
+     - ``OVERRUN_DROPS[p]``
+     - RO
+     - 0x0
+     - Bundles of input ``p`` dropped at the FIFO output because the input
+       had no room for them (see An input buffer overrun)
+   * - 0x160 + 4p
+     - ``ABORT_DROPS[p]``
+     - RO
+     - 0x0
+     - Bundles of input ``p`` cut short, by an idle cycle, a reset of the
+       port domain or a flit lost at a full receive FIFO
+   * - 0x180 + 4c
+     - ``PARITY_ERRORS[c]``
+     - RO
+     - 0x0
+     - Headers dropped for a parity error in table copy ``c`` (0 or 1)
+   * - 0x188 + 4c
+     - ``INVALID_ENTRIES[c]``
+     - RO
+     - 0x0
+     - Headers dropped for an invalid entry in table copy ``c``
+   * - 0x800 + 4n
+     - ``ROUTE_ENTRY[n]``
+     - RW
+     - none
+     - Entry ``n`` (0 to 511). A write goes to both copies, a read returns
+       copy ``CTRL.TABLE_READ_COPY``.
+
+Counters are 32 bits, count up, wrap at 2^32 and are cleared only by the
+core reset. ``CTRL``, ``BARRIER_MASK`` and ``BARRIER_STATUS`` are also reset by
+the core reset and not by the fabric reset.
+
+Responses
+---------
+
+Only word transfers are supported (``ahb_hsize`` = 3'b010 and address bits 1:0
+zero). Any other size or an unaligned address gets the two-cycle ERROR
+response and has no effect. Reads of an unmapped address return 0 with OKAY,
+and writes to an unmapped address or a read-only register are ignored with
+OKAY.
+
+Every transfer inserts wait states (``ahb_hreadyout`` low) until the core side
+has served it. The count depends on the phase between the fabric and core
+clocks and, for the table, on free cycles of the table copy.
+
+.. list-table:: Wait states of an OKAY transfer
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Access
+     - After an idle cycle
+     - Back to back
+   * - Register or counter, read or write
+     - 5 to 6
+     - 6 to 7
+   * - ``ROUTE_ENTRY`` read or write, no traffic on the copy
+     - 6 to 7
+     - 7 to 8
+
+A transfer that follows another directly waits one cycle more, for the
+previous handshake to return to idle. The lower figures were measured in a
+zero-delay simulation of the RTL, and the upper ones allow for a late sample
+in a synchronizer. A table access also waits for free cycles of its copy,
+which are cycles in which no header of the copy's four inputs waits for a
+lookup. At full load a copy is busy in about 98% of its cycles, so a table
+access can take much longer while traffic runs, but it never delays a
+lookup. A write completes when both copies are written.
+
+While the core domain is in reset, as seen by the fabric domain, every
+transfer gets the two-cycle ERROR response and has no effect. A transfer that
+was already waiting when the core reset began also gets ERROR, unless its
+answer had already arrived, and if it was a table write the entry may be old
+or new afterwards. While the fabric domain itself is in reset,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and
+transfers are ignored. A fabric reset during a transfer abandons it on the
+bus, but a transfer that had already reached the core domain is still carried
+out there (a write takes effect, a read is discarded).
+
+
+Where requests meet
+===================
+
+Two inputs want one output in one cycle
+  The output's arbiter grants the header of the most urgent class that has a
+  free slot in the output's queue. Each class has its own round-robin
+  pointer. After a grant, the inputs after the winner in index order come
+  first for that class, wrapping from 7 to 0. After a core reset every
+  pointer gives input 0 the highest priority. Once granted, a bundle holds
+  the output until its last flit, so the flits of two bundles never
+  interleave at an output, and a bundle waiting in a more urgent class waits
+  for the bundle in progress.
+
+Two headers want one table copy in one cycle
+  The copy serves one header per core cycle, in turn among its four inputs
+  (0 to 3 or 4 to 7), starting with the lowest after a core reset. A route
+  returns at most six core cycles after its header was read from the receive
+  FIFO, and the head waits for it, so contention for a copy costs latency and
+  never data.
+
+A register write to an entry that a header is looking up
+  A header looked up in a core cycle before the entry's write cycle in that
+  copy sees the old entry, and one looked up after it sees the new one.
+  The two copies are written in different cycles, so for a short time
+  inputs 0 to 3 and inputs 4 to 7 can see different versions. No other
+  order is promised. A register read of an entry returns the copy's contents
+  in the cycle of its read, old or new.
+
+A counter read while the counter counts
+  The read returns the value sampled in the core cycle in which the bridge
+  serves it, which includes every event up to the previous core cycle.
+
+A mask write during a barrier
+  The new mask is used from the core cycle after the one in which the bridge
+  serves the write. An input that is removed from the mask while its head
+  holds a barrier has that barrier discarded. An input that is added must
+  bring its own barrier before the next release. A release that has already
+  started is not affected.
+
+A barrier at an input outside the mask
+  It is discarded one core cycle after it reaches the head of its input and
+  plays no part in any release.
+
+An empty mask
+  Nothing is released and no output sends a barrier. Every barrier that
+  arrives is discarded because every input is outside the mask.
+
+A barrier while the previous one is still leaving
+  An input in the mask that holds a barrier waits until every output has
+  sent the previous barrier, and its later flits wait behind it.
+
+Traffic from inputs outside the mask during a release
+  It keeps flowing. Each of its bundles falls on one side of the barrier or
+  the other, and which side is free.
+
+An input buffer overrun
+  A header is dropped with its whole bundle, and ``OVERRUN_DROPS[p]`` counts
+  it, when it reaches the FIFO output and its input has fewer than 5 free
+  buffer entries. With traffic that breaks the bundle timing rule, a header
+  is also dropped this way when 8 headers already wait in the buffer or two
+  earlier headers of the input still wait for their lookup. Only whole
+  bundles are dropped, and a barrier is never dropped. An input absorbs a
+  stall of its head of about 21 core cycles without any drop, which covers
+  one bundle waiting behind five others at the same output. Flits that the
+  receive port loses because its FIFO is full are not counted, and this can
+  happen only while a barrier or marker waits for room in a full buffer.
+
+An abort
+  A bundle cut short after its header won an output is ended at that output,
+  which becomes free for the next bundle. Its partial flits are discarded in
+  the queue and never sent. A bundle cut short before its header won an
+  output is discarded at the input. Both count once in ``ABORT_DROPS[p]``.
+  A bundle whose header was dropped for parity or an invalid entry is not
+  counted again when it is cut short.
+
+A full queue class
+  A header whose class has no free slot at its output waits at the head of
+  its input, and the input's later flits wait behind it.
+
+
+Resets
+======
+
+Each reset pin must be held low for at least the length below, with all four
+clocks running (``scan_clk`` may be idle in functional mode). Shorter pulses
+are not supported. The resets can be asserted and released in any order and
+can overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Pin
+     - Low for at least
+     - Reason
+   * - ``core_rst_n``
+     - 20 ns (16 core cycles)
+     - The fabric side must see the reset and withdraw a waiting request,
+       and the core must see the withdrawal
+   * - ``port_rst_n``
+     - 7.68 ns (6 port cycles)
+     - The core must see the reset and the transmit ports must see it
+       echoed back
+   * - ``fabric_rst_n``
+     - 5 ns (1 fabric cycle)
+     - The core side of the bridge must see it
+
+A reset acts on its domain from the third edge of the domain clock after the
+pin falls, and ends on the fourth or fifth edge after the pin rises.
+
+.. list-table:: Seen at the pins while a reset is asserted
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Receive ports
+     - Transmit ports
+     - AHB-Lite
+   * - ``core_rst_n``
+     - Flits discarded, bundles held in the core lost
+     - A started bundle finishes, then ``tx_valid`` stays low. Queued bundles
+       and a pending barrier are lost.
+     - ERROR for every transfer. Registers, counters and the mask return to
+       their reset values. The table keeps its contents, and a table write
+       cut by the reset leaves the entry either old or new.
+   * - ``port_rst_n``
+     - Flits discarded. Bundles already in the core are switched and then
+       discarded at the queues, and an open one is aborted.
+     - ``tx_valid`` and ``tx_data`` are 0 from the first port cycle of the
+       reset, so a started bundle is cut. Queued bundles are lost, and a pending barrier counts as sent for the
+       release of the next one.
+     - Unaffected
+   * - ``fabric_rst_n``
+     - Unaffected
+     - Unaffected
+     - ``ahb_hreadyout`` 1, OKAY, transfers ignored
+
+After a reset ends, the first access or flit can come at the times below.
+Earlier ones get the responses of the table above. The bounds allow for a late
+sample in every synchronizer, and the figures in brackets were measured in a
+zero-delay simulation of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Pin rises
+     - First accepted
+     - At or after
+   * - ``core_rst_n``
+     - Header on ``rx_data``, after an idle cycle
+     - 12th port edge (8th)
+   * - ``core_rst_n``
+     - AHB transfer served with OKAY
+     - 5th fabric edge (4th)
+   * - ``port_rst_n``
+     - Header on ``rx_data``, after an idle cycle
+     - 18th port edge (13th)
+   * - ``fabric_rst_n``
+     - AHB transfer
+     - 6th fabric edge (5th)
+
+After a core reset the outputs count as not having sent the last barrier for
+a few nanoseconds, so ``BARRIER_STATUS[15:8]`` can read 0xFF in the first
+accesses. ``trace_out_valid`` is low while the core domain is in reset and for
+two core cycles after, and then follows ``trace_in_valid`` two cycles later.

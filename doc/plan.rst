@@ -1,0 +1,803 @@
+==============
+Kogel-XBR plan
+==============
+
+Kogel-XBR is the routing switch core of the emulation backplane chip. It links
+eight emulation boards. Each board sends bundles of cut-net values and, at the
+end of every emulated cycle, a barrier flit. The switch looks up the net group
+of each bundle in a route table, rewrites the header, switches the bundle
+through an 8x8 crossbar into a deadline queue at its output, and sends it out
+of that output's transmit port, most urgent class first. An output sends a
+barrier only after every board in the barrier mask has sent its own barrier
+and after all bundles of the emulated cycle have left.
+
+The core is built in ASAP7 as one flat level, ``kogel_xbr``, with ten SRAM
+macros. We keep it flat because every input talks to every output through the
+arbitration loop, so any partition boundary would cut the most critical path.
+What is seen at the ports and registers, including the outcome of colliding
+requests, is specified in the companion document Kogel-XBR interface. This
+document explains how the design works and derives its sizes and margins.
+
+
+Pipeline and units
+==================
+
+A flit enters on ``rx_data`` at the port clock and crosses into the core clock
+through the receive FIFO of its port. It waits in its input buffer while the
+header is looked up, is switched by the output's arbiter through the crossbar
+into the output's deadline queue, and crosses back to the port clock when the
+transmit port reads the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Unit
+     - Copies
+     - Clock
+     - Job
+   * - ``rx_port``
+     - 8
+     - port
+     - Registers the pins, keeps the position in the bundle, tags each flit
+       as header, payload, barrier or abort marker and writes the FIFO
+   * - ``rx_fifo``
+     - 8
+     - port to core
+     - ``FIFO_DEPTH`` entries of 66 bits in clock-gated flops
+   * - ``input_stage``, ``input_buffer``
+     - 8
+     - core
+     - Moves flits into a 32-entry buffer, requests the lookup, rewrites the
+       header, presents the oldest flit to the arbiters and advances on a
+       grant
+   * - ``route_lookup``
+     - 2
+     - core
+     - One table copy (``fakeram_256x64``) for four inputs, one lookup per
+       cycle in turn, register accesses in free cycles
+   * - ``output_arbiter``
+     - 8
+     - core
+     - Most urgent class with a free slot first, round robin within a class,
+       locked to one input for a whole bundle
+   * - ``crossbar``
+     - 1
+     - core
+     - Eight 8:1 muxes of 64 bits and tags, and the output registers
+   * - ``deadline_queue``
+     - 8
+     - core to port
+     - One ``fakeregfile_64x64``, written on the core clock and read on the
+       port clock, four classes of four bundle slots, and the slot credits
+   * - ``tx_port``
+     - 8
+     - port
+     - Picks the most urgent class with a complete bundle, reads its four
+       flits and drives ``tx_data`` and ``tx_valid``
+   * - ``barrier_control``
+     - 1
+     - core
+     - Collects barriers, releases them and marks the end of each epoch in
+       every queue
+   * - ``trace_pipe``
+     - 1
+     - core
+     - Two register stages for the neighbor's trace bus
+   * - ``ahb_slave``, ``ahb_bridge``, ``status_registers``
+     - 1
+     - fabric to core
+     - AHB-Lite slave, the handshake into the core domain, and the
+       registers and counters
+   * - ``clock_controller``
+     - 2
+     - core, port
+     - Switch between functional and scan clock, and the capture burst gate
+   * - ``fabric_clock_mux``
+     - 1
+     - fabric
+     - Fabric clock in functional mode, scan clock in test mode
+   * - ``reset_sync``
+     - 3
+     - own
+     - Reset synchronizer and retiming of each domain
+
+SRAMs, clock gates and synchronizers are always reached through their
+wrappers (``sram_256x64``, ``sram_64x64_2clk``, ``clock_gate``, ``sync_2ff``).
+
+
+Clocks and modes
+================
+
+The block has three functional clocks, asynchronous to each other, and a scan
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Clock
+     - Period
+     - Source
+     - Enters through
+   * - ``core_clk``
+     - 1.25 ns
+     - Chip PLL
+     - ``u_core_clock_controller``
+   * - ``port_clk``
+     - 1.28 ns
+     - PHY word clock
+     - ``u_port_clock_controller``
+   * - ``fabric_clk``
+     - 5.0 ns
+     - AHB fabric
+     - ``u_fabric_clock_mux``
+   * - ``scan_clk``
+     - 10.0 ns
+     - Test pad
+     - Both controllers and the fabric mux
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - Core, port and fabric at their own rates
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` everywhere, both controllers bypassed
+   * - capture
+     - 1
+     - 0
+     - One or two core and port pulses at their own rates after ``scan_en``
+       falls, fabric on ``scan_clk``
+
+The two clock controllers are identical. The output clock is the OR of a scan
+side and a functional side, and the whole clock path is built from kit cells
+instantiated in the RTL (AND3x1, ICGx2, OR2x2) so that synthesis keeps it as
+drawn. The OR output is the root of the domain's clock tree.
+
+The scan side is an AND3 of ``scan_clk``, ``test_mode`` and ``scan_en``. It is
+not synchronized, because a synchronized switch needs ``scan_clk`` edges while
+``scan_en`` changes and the tester gives none. Instead the test procedure
+holds ``scan_clk`` low whenever ``scan_en`` changes, so the AND3 never cuts a
+pulse.
+
+The functional side is an ICG on the raw functional clock, enabled by
+``~test_mode | burst_open``, so it is always open in functional mode. In test
+mode it opens only for the capture burst. ``scan_en`` is synchronized into the
+raw clock by two flops and followed by a two-stage history. The first cycle
+that sees ``scan_en`` low after the synchronizer sets ``burst_open`` for one
+cycle, and if the burst length register (``burst_two``) holds 1, the second
+history stage sets it for one more. ``burst_open`` changes just after a rising
+edge, and the ICG latch takes it in the following low phase, so the gate
+passes exactly one whole pulse per open cycle. The first capture pulse comes
+three to four functional cycles after the fall of ``scan_en``. The two sides
+are never active together. In functional mode the AND3 is held off by
+``test_mode``, and in test mode the ICG opens only while ``scan_en`` is low.
+
+``burst_two`` is a kit flop clocked by the controller's own output, with its D
+input fed back from its output through an inverter, so it keeps its value in
+every functional and capture cycle and changes only through the scan chain.
+The shift that precedes each capture loads it. The five flops of the burst
+logic run on the raw clock that they gate, so they are not scanned, and the
+controller simulation covers them instead. They need no reset, because their
+state flushes out within five raw clock cycles once ``scan_en`` is steady.
+
+The fabric clock needs no burst. ``u_fabric_clock_mux`` is an AO22 that passes
+``fabric_clk`` when ``test_mode`` is 0 and ``scan_clk`` when it is 1.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``port_rst_n``,
+``fabric_rst_n``). The pin clears the two synchronizer flops of the domain's
+``reset_sync`` asynchronously, and their release follows the domain clock. Two
+plain scan flops retime the synchronizer output, and their output is the
+domain's active-high synchronous reset (``core_rst``, ``port_rst``,
+``fabric_rst``). Every other flop of the domain uses it as a synchronous
+reset, since ASAP7 has no scan flop with an asynchronous clear. The retiming
+flops make sure that a reset reaches those flops only at a clock edge. Without
+them the asynchronous assertion would reach the synchronous reset inputs in
+the middle of a cycle and could, for example, change a table word that is
+being written. In test mode the synchronizer is bypassed so that the tester
+controls the reset, and the retiming flops stay.
+
+Counted from the pin, the domain reset rises on the second clock edge after
+the pin falls and falls on the fourth edge after the pin rises, or the fifth
+if the first edge comes too close to the rise. It therefore lasts at least
+the pin's length plus one cycle, and never less than two cycles.
+
+Crossings under reset
+---------------------
+
+A domain's reset is synchronized by two flops into every other domain that
+shares a FIFO, a queue or the register bridge with it. The general rule is
+that a pointer crossing between domains never changes in more than one bit
+while the other side uses it, and that a side leaving reset does not move its
+pointer until the other side has stopped treating it as in reset.
+
+In the receive FIFO the core side always follows the port side. In a port
+reset the write pointer returns to zero from the second reset cycle on. A
+reset flag crosses with the pointer, rises one cycle before the jump and stays
+up two cycles past it. Whenever the core side is in reset, or sees that flag,
+it stops reading and copies the synchronized write pointer, which empties the
+FIFO. It raises a copy flag of its own while it copies, and keeps it up two
+cycles past the last copy. The port side writes nothing while it sees the copy
+flag, and after its own reset it waits until it has seen the copy flag rise
+and fall before it writes again. The jump to zero can therefore be caught in
+the middle only while the core side is copying, and never while it reads.
+
+In each deadline queue the side in reset freezes its pointers, and the other
+side copies the synchronized frozen pointers, which empties the queue. On a
+core reset a transmit port first finishes a bundle that it has started. The pointers go to
+zero only on a side that is in reset and also sees the other side in reset.
+After its own reset, each side waits until its reset, as seen by the other
+side and synchronized back, has ended.
+
+The register bridge is a four-phase request and acknowledge handshake. The
+fabric side answers ERROR when it sees the core in reset. The core side drops
+a request that has not started when it sees the fabric in reset, and discards
+the answer of one that has, because a table access can't be withdrawn.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Reset
+     - In its own domain
+     - In the other domains
+   * - Core
+     - Input stages, lookups, arbiters, crossbar, queue write sides,
+       barrier control, trace valid bits, registers and counters are cleared.
+       The route table keeps its contents. A table write cut by the reset
+       leaves the entry either old or new.
+     - Receive FIFOs are emptied and receive ports discard flits, then wait
+       for an idle cycle. Transmit ports finish a started bundle, then drop
+       their queued bundles and a pending epoch boundary. The AHB slave
+       answers ERROR.
+   * - Port
+     - Receive ports and the port sides of the FIFOs and queues are
+       cleared. Transmit ports drive ``tx_valid`` low at once, which cuts
+       a started bundle.
+     - Each input drains what its buffer holds and aborts a bundle left open.
+       Each queue is emptied and discards what the crossbar writes into it,
+       its credits return, and its output counts as having sent its barrier.
+   * - Fabric
+     - The AHB slave returns to idle with ``ahb_hreadyout`` high.
+     - The bridge drops a request that has not started and discards the
+       answer of one that has. Registers and counters are kept.
+
+Minimum reset lengths
+---------------------
+
+A reset must last until every domain that has to see it has seen it and
+finished what it does on seeing it. Each synchronizer below is counted at
+three cycles of its receiving clock, which covers the phase between the
+clocks and one late sample.
+
+For the core reset the longest chain runs through the register bridge. The
+fabric side must see the reset (three fabric cycles) and withdraw a request
+that it had raised (one more fabric edge, which falls inside the three), and
+the withdrawal must cross into the core (three core cycles) before the bridge
+leaves reset. Otherwise a transfer that the fabric answered with ERROR would
+still be carried out after the reset. That asks for 15 ns + 3.75 ns = 18.75 ns
+of ``core_rst``. The queues need only 7 core cycles (8.75 ns) of it, and the
+receive FIFOs about 9 ns, for the port side to stop writing and its last write
+to reach the core.
+
+For the port reset the longest chain is the queue's exit handshake. The core
+must see the reset (three core cycles) and the transmit port must see that
+echoed back (three port cycles) before the port side leaves reset, which asks
+for 3.75 ns + 3.84 ns = 7.6 ns of ``port_rst``.
+
+The fabric reset must reach the core side of the bridge (three core cycles,
+3.75 ns). ``fabric_rst`` always lasts at least one fabric cycle (5 ns), so
+any pin pulse that clears the synchronizer is long enough.
+
+The domain reset lasts at least one cycle longer than the pin, so the pins
+need 17.5 ns, 6.3 ns and no particular length. We round these up to 16 core
+cycles (20 ns) for ``core_rst_n``, 6 port cycles (7.68 ns) for ``port_rst_n``
+and one fabric cycle (5 ns) for ``fabric_rst_n``, with every clock running. The interface
+document gives them with the times at which traffic and register access
+resume after each reset.
+
+
+Data path
+=========
+
+Receive and framing
+-------------------
+
+The PHY can't be stalled, so every valid flit is written into the receive FIFO
+unless the port is discarding. ``rx_port`` registers the pins and keeps the
+position of the next flit in its bundle (0 to 3). An idle cycle returns the
+position to 0. At position 0 a flit of type barrier is tagged as a barrier and
+the position stays 0. Every other flit at position 0 is tagged as a header and
+opens a bundle, and positions 1 to 3 are payload. When an idle cycle falls in
+an open bundle, the port writes an abort marker into the FIFO in that cycle,
+so the core learns that the bundle has ended.
+
+While the FIFO write side is inactive (either domain in reset, or the exit
+handshake not yet done) the port discards flits, and it goes on discarding
+until the first idle cycle after that, so framing always restarts on a
+header.
+
+If the FIFO has no room for a flit, the flit is lost and the port drops the
+rest of its bundle. If the bundle's header had been written, the port owes an
+abort marker and writes it in the first cycle with room. This is reachable
+only when the core side has stopped reading, because the core reads every flit
+as soon as it sees it unless a barrier, a payload or a marker waits for room
+in a full buffer. Flits lost in this way are not counted.
+
+FIFO and pointer code
+---------------------
+
+The FIFO holds ``FIFO_DEPTH`` entries of 64 data bits and the 2-bit tag. Each
+entry has its own clock gate, so only the entry being written is clocked. The
+write pointer and a reset flag are synchronized into the core clock by two
+flops, and the read pointer and the copy flag into the port clock by two
+flops.
+
+Both pointers count positions 0 to 2 x ``FIFO_DEPTH`` - 1, and a synchronized
+pointer must change in exactly one bit per step, the wrap included. The plain
+reflected Gray code does that only for a power of two. At depth 6 it would
+count through 12 codes, and the step from Gray(11) = 1110 back to Gray(0) =
+0000 changes three bits. A core edge inside the skew between those bits can
+read 0110, which is Gray(4), and take five stale entries as new ones. We
+therefore cross position ``i`` as Gray(``i`` + 8 - ``FIFO_DEPTH``), which uses
+the 2 x ``FIFO_DEPTH`` codes in the middle of the 4-bit sequence. The sequence
+is symmetric about its middle, so its two ends differ in bit 3 alone. At depth
+6 the pointer runs 0011, 0010, 0110, 0111, 0101, 0100, 1100, 1101, 1111, 1110,
+1010, 1011 and wraps to 0011. Each side converts the code it receives back to
+a position. The FIFO is empty when the two codes are equal and full when the
+positions differ by exactly ``FIFO_DEPTH``.
+
+Input buffer and room rules
+---------------------------
+
+The core side reads a flit as soon as its synchronized write pointer shows it
+and moves it into a 32-entry buffer of clock-gated flops. The buffer holds the
+bundle while its header is looked up, and it absorbs the stall of a lost
+arbitration.
+
+A header is moved into the buffer only if it finds all of the following:
+
+* at least 5 free entries, four for its bundle and one for a barrier or an
+  abort marker;
+* a free slot in the input's route queue, which holds 8 routes;
+* at most one earlier header of the input still waiting for its lookup.
+
+Otherwise the whole bundle (the header and the payloads up to the next
+header, barrier or abort marker) is read from the FIFO and discarded, and
+``OVERRUN_DROPS`` counts it. With whole bundles only the first condition can
+fail, and the other two matter only after bundles that were cut short. The
+payloads of a bundle whose header was moved always find room because it was
+reserved. A barrier or marker that finds the buffer full waits in the FIFO. A
+barrier is therefore never dropped, and only whole bundles are.
+
+Flits leave the buffer through a prefetch register into the head register. A
+header is decoded only when its route is there, and is then rewritten (next
+hop, saturated slot, class). A header whose entry failed parity or was
+invalid is discarded with the rest of its bundle. The decode never waits for
+a grant, because it writes only into an empty prefetch register, and a grant
+only enables the load of the head register from the prefetch register or the
+decode.
+
+When a bundle is open and the next buffer entry is an abort marker, a header
+or a barrier, the decode turns the rest of the bundle into an abort. If the
+bundle's header has been granted, the head presents one request with abort and
+last set, the arbiter grants it and unlocks, and the queue throws away the
+partial bundle and frees its slot. If the header still waits at the head, it
+is removed instead. A port reset leaves no marker in the FIFO, since the FIFO
+is emptied, so the input stage writes one into its buffer behind everything
+that it had read when it first sees the port reset.
+
+Lookup and its wait bound
+-------------------------
+
+Each table copy serves one header per core cycle, picked round robin among
+its four inputs. A lookup goes through the address register, the SRAM and the
+output register, where the entry's half of the word is checked (parity, then
+valid) and the route is returned to its input. With whole bundles an input
+has at most one header waiting, so a header waits at most three cycles, one
+behind each other input. The route is in the output register three core
+cycles after the header was read from the FIFO without contention, and six
+with it.
+
+A register access uses only a cycle in which no header waits, and it never
+holds the SRAM for more than that cycle, so it adds nothing to a lookup's
+wait. An entry write is a read of the 64-bit word followed by a write of the
+merged word, because the SRAM has no write mask, and each half takes a free
+cycle of its own.
+
+Arbitration and credits
+-----------------------
+
+Each input's head presents a request (valid, output, class, first, last,
+abort and data) to all eight arbiters. An unlocked arbiter grants a header of
+the most urgent class that has a free slot in its queue, and turns round
+robin among the inputs of that class, with a pointer for each class that
+moves just past the winner. The arbiter then stays locked to that input and
+grants it whenever it presents a request, until its last or abort flit. The
+grant reaches the input in the same core cycle and loads the next flit into
+its head, so an output can take one flit in every core cycle and can start the
+next bundle in the cycle after the last flit of the previous one. The grant,
+the mux select and the head load form the loop that crosses the whole south
+half of the die, and it must close in one core cycle.
+
+The queue gives its arbiter one credit bit per class, registered, which is
+set while the class has fewer than four bundles published and not yet read
+back, counting an open bundle of that class as one. A slot is taken when its
+header enters the crossbar register and is freed when the transmit port's read
+pointer, advanced as the fourth flit is read, has crossed back into the core.
+
+Crossbar
+--------
+
+Each output has an 8:1 AND-OR mux of 64 data bits and the tags, selected by
+its one-hot grant, and an output register with valid, data, class, first,
+last and abort. The data registers are clock-gated and load only on a grant.
+The muxes stand at their outputs, so each input's data fans out along the
+crossbar band.
+
+Deadline queues
+---------------
+
+The SRAM address of a flit is its class, its bundle slot and its position in
+the bundle, two bits each. The write side writes each flit as it leaves the
+crossbar register and publishes the class's 3-bit Gray bundle pointer when the
+last flit is written, so the transmit side only ever sees whole bundles. An
+abort publishes nothing, so the slot is written again by the next bundle. A
+bundle is kept only if the queue was ready from its header to its last flit,
+which drops bundles that straddle a reset.
+
+Transmit
+--------
+
+In a cycle with no bundle in progress, ``tx_port`` picks the most urgent class
+whose synchronized write pointer shows a complete bundle, and while an epoch
+boundary is pending only a class that has not reached it. It reads the first
+flit in that cycle and the other three in the next three cycles, and the
+transmit register drives them one cycle after each read. The next bundle or a
+barrier can follow without a gap. A started bundle finishes across a core
+reset. A port reset stops the transmit port at once, because every register
+of the port domain is then in reset, so a bundle in flight is cut. The next
+switch sees the idle cycle in mid-bundle and discards the bundle as an abort.
+Losing the bundles in flight is part of what a port reset means, like losing
+those queued in the deadline queues.
+
+Barrier and epochs
+------------------
+
+The barrier is the block's main ordering rule. An input whose head holds a
+barrier raises ``head_barrier`` and presents no request. ``barrier_control``
+starts a release in a cycle T in which the mask is not empty, every input in
+the mask holds a barrier, and every output has sent the previous barrier. In
+T+1 it consumes the masked inputs' barriers and holds those inputs, so their
+next flits are not granted. In T+2 it pulses ``record_boundary`` to all eight
+queues, and from T+3 the hold is released. The last flit ahead of a barrier is
+granted no later than the cycle before the barrier shows at the head, and a
+grant reaches the published pointer two cycles later, so every bundle ahead of
+the barriers is in the boundary that the queues record. ``BARRIER_STATUS``
+counts the release at the end of T+2.
+
+Each queue records its published class pointers as the boundary and passes
+it to its transmit port with a toggle handshake, holding the boundary register
+until the acknowledge returns. The transmit port drains its classes up to the
+boundary, sends one barrier flit once every class has reached it and no bundle
+is in progress, and acknowledges. An output counts as having sent the barrier
+when the acknowledge has come back, or while its port domain is in reset.
+
+Inputs outside the mask keep sending throughout. We do not wait for the
+crossbar to drain, because traffic from those inputs could keep it busy for
+ever. Their bundles fall on either side of the barrier, and a class whose
+read pointer has already passed the boundary (a bundle published after the
+record but started before the boundary arrived) counts as drained. A barrier
+that reaches the head of an input outside the mask is consumed one cycle
+after it shows and plays no part in any release. With an empty mask no
+barrier is ever released.
+
+Protocol models
+---------------
+
+The barrier and epoch protocol is model-checked in Murphi (``model/murphi``,
+run by ``make model``) at the smallest size at which requests collide. In
+the message model, boards 0 and 1 are in the mask and receive on outputs 0
+and 1, and board 2 is outside the mask and streams bundles to both outputs,
+with two classes of two slots. A bundle moves as one message, the core clock
+is one rule that moves every core unit by one cycle, and the board, transmit
+and synchronizer events interleave freely. Grants are chosen freely among
+the legal ones, which covers every round-robin position without keeping the
+pointers in the state. A second model follows the flits of a bundle through
+the queue pipeline with its synchronizers.
+
+The models check that no bundle is lost, duplicated or reordered within its
+class, that every bundle of a masked board leaves on the side of the barrier
+on which it was sent, and that every barrier comes back to every board. One race that
+they had to settle is a bundle of an outside board published in the cycle in
+which the boundary is recorded, whose pointer can reach the transmit port
+before the boundary request does. The RTL handles it as described above, by
+treating a class whose read pointer has already passed the boundary as
+drained.
+
+Open: the complete runs of both models, their state counts and what the
+cut-down sizes leave out, which are added here when the runs finish within
+the five-minute bound.
+
+Trace pipe
+----------
+
+The neighbor's trace bus is registered once at the west edge and once at the
+east edge, and leaves on ``trace_out_*`` exactly two core cycles later. The
+valid bits are reset by the core reset. The data registers have no reset and
+are clock-gated by the valid bit of their stage, so ``trace_out_data`` holds
+the last valid word while ``trace_out_valid`` is low.
+
+
+Floorplan and clocking
+======================
+
+The die is a 2:1 rectangle, twice as wide as high, sized for a starting
+utilization of 48% of cells and macros. The utilization is low because the
+crossbar is bound by wires. The first synthesis at ``FIFO_DEPTH`` = 6 gave
+100,353 cells with 16,881 um2 of standard cells after the scan swap, and the
+ten macros add 3,277 um2 (two ``fakeram_256x64`` of 16.72 x 42.0 um and eight
+``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48% that asks for about
+41,900 um2 of core, which the floorplan makes a die of 292.68 x 146.34 um with
+a starting utilization of 48.1%.
+
+The cell count is twice the estimate of about 50,000 in the statement of
+work. The eight 32-entry input buffers alone hold about 16,900 flops, and
+their read muxes and the inverters that the QN-only flops need make up much of
+the rest. The FIFO depth moves the count by only about 600 cells a step, so it
+can't bring the size near the estimate. We keep the depth at 6, because at
+depth 5 the FIFO's pointer round trip has almost no margin (section
+Throughput).
+
+::
+
+   north: AHB-Lite, test pins, core_clk, core_rst_n, fabric_clk, fabric_rst_n, scan_clk
+   +---------------------------------------------------------------------+
+   | trace    AHB slave, bridge,      core clock             trace       |
+   | stage 1  registers               controller             stage 2     |
+   |          route table 0                      route table 1           |
+   |          (over inputs 0-3)   arbiters       (over inputs 4-7)       |
+   | input stages and buffers, crossbar muxes and output registers       |
+   | DQ0     DQ1     DQ2     DQ3    port clock   DQ4     DQ5    DQ6   DQ7 |
+   | port 0  port 1  port 2  port 3 controller   port 4  port 5 port6 port7|
+   +---------------------------------------------------------------------+
+   south: PHY ports 0..7 from west to east, port_clk and port_rst_n at the centre
+
+Each port owns a slice of one eighth of the width, about 36.6 um. Its receive
+and transmit pins sit on the south edge inside the slice, and its queue macro
+(DQ) stands upright at the outer side of the slice, just above the south row
+of cells, with its pins facing the slice's logic. The macros' pins are on M4
+along one side, so they are never turned by 90 degrees. Queues 0 to 3 are
+mirrored (MY) so that their pins face east, and queues 4 to 7 are not (R0)
+and face west. The two route tables sit above the crossbar band at 0.72 of
+the height, centred over their four inputs at a quarter and three quarters of
+the width, with their pins facing the centre (table 0 MY, table 1 R0). Every
+macro has a 2.16 um halo and a 4.32 um soft blockage on its pin side. The
+arbiters sit together in the middle of the band. The trace bus is kept in the
+north band on M6, out of the crossbar band.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Ports
+   * - South
+     - ``rx_data``, ``rx_valid``, ``tx_data`` and ``tx_valid`` of each port in
+       its slice, ``port_clk`` and ``port_rst_n`` at the centre
+   * - West
+     - ``trace_in_data``, ``trace_in_valid``
+   * - East
+     - ``trace_out_data``, ``trace_out_valid``
+   * - North
+     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``core_clk``,
+       ``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+
+The south edge carries 1,042 pins on 292.68 um, one every 0.28 um, and the
+west and east edges 257 each on 146.34 um. Routing uses M1 to M7, and the power grid ends
+in M7 straps, which are the block's supply pins.
+
+The core clock enters on the north edge and its controller sits near the north
+centre, above the arbiters. The port clock enters at the south centre, where
+its controller sits between slices 3 and 4, so its tree reaches the eight
+ports and the eight queue read ports within the 420 ps insertion limit. In
+shift mode, ``scan_clk`` enters on the north edge and the leg from there to
+the port clock controller crosses the whole height of the die. That leg counts
+against the same limit, so it is routed on upper metal with buffers of its
+own.
+
+
+Test
+====
+
+Every flop is a scan flop except the two synchronizer flops of each
+``reset_sync`` and the five raw-clock flops of each clock controller. The flow
+stitches 16 chains, each inside one clock domain and ordered by placement, so
+no lockup latch is needed. Every clock gate is a ``clock_gate`` wrapper around
+an ICG cell whose test enable is ``scan_en``, so every gated register shifts.
+The controllers' own ICG has its test enable tied low, since the scan side of
+the controller carries the shift clock. The SRAM outputs are not observed by
+scan. ``scan_in`` and ``scan_out`` stand in the RTL from the start, with
+``scan_out`` low until the flow stitches the chains.
+
+
+Sizes and margins
+=================
+
+Header latency
+--------------
+
+Latency is counted from the port-clock edge that samples the header at
+``rx_data`` to the edge that launches it on ``tx_data``, with no contention.
+The specification's limit is 20 port cycles (25.6 ns). The count below
+follows the header, whose lookup is longer than the time its three payload
+flits take to arrive, so the payloads are already in the buffer when the
+header is granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Port cycles
+     - Core cycles
+   * - Receive register, FIFO write
+     - 1
+     -
+   * - Write pointer synchronizer into the core
+     -
+     - 1 to 2
+   * - FIFO read into the buffer, lookup request
+     -
+     - 1
+   * - Lookup: turn, address register, SRAM, output register
+     -
+     - 3
+   * - Decode into the head register
+     -
+     - 1
+   * - Header and three payloads granted, last one in the crossbar register
+     -
+     - 4
+   * - Queue write and publish
+     -
+     - 1
+   * - Write pointer synchronizer into the port
+     - 1 to 2
+     -
+   * - Class choice and SRAM read, transmit register
+     - 2
+     -
+   * - Total
+     - 4 to 5
+     - 11 to 12
+
+That is 18.9 to 21.4 ns, or 14.7 to 16.7 port cycles. Both ends are port
+edges, so the count is a whole number, and a zero-delay simulation of the RTL
+measured 15 and 16 port cycles over all clock phases. A late sample at both
+synchronizers adds one core and one port cycle, which gives at most 18 port
+cycles, two inside the limit.
+
+Lookup wait bound
+-----------------
+
+A header's route is in the lookup output register at most six core cycles
+after the edge that read the header from its FIFO. The request is presented
+from that edge, waits up to three cycles behind the other three inputs, and
+then takes one cycle each for the address register, the SRAM and the output
+register. The head waits for the route, so the bound costs latency under
+contention but never data.
+
+Credit round trip
+-----------------
+
+For a single class at full rate, a slot must come back before the output runs
+out of slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Port cycles
+     - Core cycles
+   * - Header granted to pointer published
+     -
+     - 5
+   * - Write pointer synchronizer into the port
+     - 1 to 2
+     -
+   * - Four SRAM reads, read pointer advanced at the fourth
+     - 4
+     -
+   * - Read pointer synchronizer into the core
+     -
+     - 1 to 2
+   * - Credit register
+     -
+     - 1
+   * - Total
+     - 5 to 6
+     - 7 to 8
+
+That is 15.2 to 17.7 ns, or 11.8 to 13.8 port cycles. Four slots last 16 port
+cycles at one bundle per four port cycles, so the round trip fits with at
+least two port cycles to spare, and a single class sustains the full rate.
+
+Stall tolerance of the input
+----------------------------
+
+In steady running the buffer holds the flits that arrive while a header waits
+for its route, at most about six. A header needs 5 free entries, so the head
+of the input can stall for about 32 - 6 - 5 = 21 core cycles without a drop,
+and for about three cycles more when there is no lookup contention. The
+design case is one bundle waiting behind five others at the same output,
+which is 20 core cycles. The FIFO depth adds nothing to this tolerance,
+because the core reads the FIFO at full rate whatever the head does. This
+figure is an estimate from the room rule, and the bench's overrun run checks
+it.
+
+Rate difference and recovery
+----------------------------
+
+The core clock is 2.4% faster than the port clock (1.28 / 1.25 = 1.024). The
+core can therefore move one flit more than arrives in about every 43 core
+cycles, and a backlog of B flits in an input buffer drains in about 43 x B
+core cycles as long as its output can take them. After the largest tolerated
+stall (about 20 flits) that is about 850 core cycles, or 1.1 us.
+
+Receive and transmit run on the same port clock, though. If the output is
+itself busy at the full port rate with this input's stream, it can't take the
+backlog any faster than it arrives, and the backlog only moves into the queue
+as far as the free slots allow. The rest stays in the buffer until the board
+pauses, at the latest after its next barrier, because a board sends nothing
+after its barrier until the barrier returns. Two collisions in one emulated
+cycle at the same input therefore share one stall tolerance.
+
+Throughput
+----------
+
+The target is one flit per port per port cycle when no output is
+oversubscribed. Every stage of the path supports it:
+
+* each receive FIFO is read at up to one flit per core cycle, 2.4% faster than
+  it is written;
+* each table copy gets at most one header per port cycle from its four
+  inputs, 98% of its capacity;
+* each output grants one flit per core cycle and starts the next bundle
+  without a bubble, where one bubble per bundle would cost a fifth of the
+  rate (five core cycles for every four port cycles);
+* each transmit port sends a flit in every port cycle as long as a complete
+  bundle is waiting, which the credit round trip guarantees.
+
+The arbitration loop is the path that has to hold for the third point. After
+global placement at the slow corner with ideal clocks, its worst path (an
+input's ``request_class`` through the class compare and grant of an arbiter to
+the crossbar's data mux) has 205 ps of slack in the 1.25 ns core cycle, of
+which fan-out buffering takes most of the delay. The clock tree and routing
+will take part of that slack, so this is not yet a sign-off figure.
+
+The receive FIFO must also cover the round trip of its pointers at full rate.
+An entry written on a port edge is seen by the core one to two core cycles
+later, read in the next cycle, and its read pointer is seen back by the port
+side after one to two more port cycles. That lands on the third or fourth port
+edge after the write (3.8 to 6.3 ns). At depth D the writer needs the entry
+written D - 1 cycles earlier to be free again, so depth 5 is the smallest that
+sustains the rate. It has only 90 ps to spare at the worst phase before the
+flops' own delays, which is too little to rely on, and depths 6 to 8 have one
+to three port cycles of margin.

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and the specification's uncertainty. Placement figures use placement RC and ideal
+clocks, so hold is not yet meaningful there and is left blank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS core / port / fabric (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - `synthesis_sweep <synthesis_sweep.rst>`_
+     - 60f94a6
+     - synthesis at FIFO_DEPTH 5 to 8
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 99,742 to 102,447 cells
+   * - `placement_depth6 <placement_depth6.rst>`_
+     - 60f94a6
+     - detailed placement
+     - +205.4 / +378.0 / +830.1
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 20,337 um2 placed, die 292.68 x 146.34 um, 48.6%
+
+Each record names its make targets. `make place` rebuilds the placed database from a clean
+checkout, and `make place-timing` writes the timing reports quoted in the records.
