@@ -77,7 +77,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=classes",
+      "+test=barrier",
+      "+test=overrun",
+      "+test=table",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_fabric",
+      "+test=reset_all",
+      "+test=abort",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

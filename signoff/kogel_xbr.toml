@@ -38,3 +38,52 @@ reason = "scan flops are swapped in and the 16 chains stitched after synthesis"
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_rx_fifo.write_code", "g_port[*].u_rx_fifo.read_code", "g_port[*].u_deadline_queue.write_gray", "g_port[*].u_tx_port.read_gray", "g_port[*].u_deadline_queue.request_q", "g_port[*].u_tx_port.ack_q", "u_ahb_slave.request_q", "u_ahb_bridge.acknowledge_q"]
+reason = "FIFO and queue pointers in a one-bit-per-step code, and the toggles of the epoch boundary and register bridge handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "port_rst_n", "fabric_rst_n"]
+to = ["u_core_reset.sync_stage1", "u_core_reset.sync_stage2", "u_port_reset.sync_stage1", "u_port_reset.sync_stage2", "u_fabric_reset.sync_stage1", "u_fabric_reset.sync_stage2"]
+reason = "each reset pin is asserted asynchronously and released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "port_rst_n", "fabric_rst_n"]
+reason = "in test mode the synchronizer is bypassed so that the tester controls reset, and the pins are held inactive through capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.retime_stage2", "u_port_reset.retime_stage2", "u_fabric_reset.retime_stage2", "g_port[*].u_deadline_queue.u_port_reset_sync.sync_stage2", "g_port[*].u_tx_port.u_core_reset_sync.sync_stage2", "g_port[*].u_rx_fifo.copy_flag", "g_port[*].u_rx_fifo.write_reset_flag"]
+reason = "a domain's reset state reaches the other domains only through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_rx_fifo.g_entry[*].entry_data"]
+reason = "FIFO words are read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_deadline_queue.boundary_q"]
+to = ["g_port[*].u_tx_port.boundary_q"]
+reason = "the epoch boundary pointers are held until the synchronized request toggle loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.write_q", "u_ahb_slave.write_data_q", "u_ahb_slave.address_q"]
+to = ["u_ahb_bridge.write_q", "u_ahb_bridge.write_data_q", "u_ahb_bridge.address_q"]
+reason = "the register request is held until the synchronized request toggle loads it in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.read_data_q"]
+to = ["u_ahb_slave.hrdata_q"]
+reason = "read data is held until the synchronized acknowledge loads it in the fabric domain"
