@@ -17,8 +17,11 @@ help:
 	@echo "make model          Murphi models of the barrier protocol"
 	@echo "make synth | floorplan | place"
 
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick -j $(THREADS)
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early -j $(THREADS)
