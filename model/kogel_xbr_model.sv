@@ -436,6 +436,11 @@ package kogel_xbr_model;
                         bundle.name(), bundle.output_seen));
         return;
       end
+      if (bundle.state == BUNDLE_DROPPED && bundle.output_seen >= 0) begin
+        error($sformatf("output %0d sent %s, which a port reset had cut at output %0d", output_port,
+                        bundle.name(), bundle.output_seen));
+        return;
+      end
       if (bundle.state == BUNDLE_DROPPED) begin
         error($sformatf("output %0d sent %s after a later bundle of the same input and class had left",
                         output_port, bundle.name()));
@@ -503,6 +508,53 @@ package kogel_xbr_model;
 
       tally.delivered_at[output_port]++;
       tally.delivered_from[bundle.input_port]++;
+    endfunction
+
+    // A bundle that a port reset cut at its output is lost with that reset. The
+    // flits that did leave must still be the right ones.
+    function void bundle_cut_at_output(int output_port, flit_t flits [BUNDLE_FLITS], int count);
+      longint key;
+      bundle_record bundle;
+      bit header_matched;
+      key = bundle_key(header_input(flits[0]), header_sequence(flits[0]));
+      if (!bundles.exists(key)) begin
+        error($sformatf("output %0d sent %0d flits of a bundle that no input sent, header %h", output_port, count,
+                        flits[0]));
+        return;
+      end
+      bundle = bundles[key];
+      if (bundle.state != BUNDLE_PENDING) begin
+        error($sformatf("output %0d sent %0d flits of %s, which was already %s", output_port, count, bundle.name(),
+                        bundle.state == BUNDLE_DELIVERED ? "delivered" : "passed over"));
+        return;
+      end
+      if (!bundle.may_reset_loss) begin
+        error($sformatf("output %0d cut %s after %0d flits, but no reset could have lost it", output_port,
+                        bundle.name(), count));
+      end
+      if (bundle.is_cut()) begin
+        error($sformatf("output %0d sent %0d flits of %s, which was cut short after %0d flits", output_port, count,
+                        bundle.name(), bundle.flits_sent));
+      end
+      header_matched = 0;
+      foreach (bundle.routes[index]) begin
+        if (bundle.routes[index].kind == ROUTE_FORWARD && bundle.routes[index].output_port == output_port
+            && bundle.routes[index].header == flits[0]) begin
+          header_matched = 1;
+        end
+      end
+      if (!header_matched) begin
+        error($sformatf("output %0d sent %0d flits of %s with header %h, expected %s", output_port, count,
+                        bundle.name(), flits[0], expected_headers(bundle, output_port)));
+      end
+      for (int index = 1; index < count; index++) begin
+        if (flits[index] != bundle.flits[index]) begin
+          error($sformatf("output %0d sent %s with payload %0d = %h, expected %h", output_port, bundle.name(),
+                          index, flits[index], bundle.flits[index]));
+        end
+      end
+      bundle.state = BUNDLE_DROPPED;
+      bundle.output_seen = output_port;
     endfunction
 
     function void barrier_delivered(int output_port);

@@ -24,6 +24,9 @@ module ahb_driver (
   bit last_hresp;
   bit last_hreadyout;
   longint reset_falls;
+  longint reset_acts;
+  int edges_since_fall;
+  int edges_since_rise;
 
   initial begin
     hsel = 0;
@@ -39,11 +42,44 @@ module ahb_driver (
     last_hresp = 0;
     last_hreadyout = 1;
     reset_falls = 0;
+    reset_acts = 0;
+    edges_since_fall = 1000;
+    edges_since_rise = 1000;
   end
 
+  // The fabric reset acts from the third clock edge after the pin falls and
+  // ends on the fourth or fifth edge after it rises
   always @(negedge reset_n) begin
     reset_falls++;
+    edges_since_fall = 0;
   end
+
+  always @(posedge reset_n) begin
+    edges_since_rise = 0;
+  end
+
+  always @(posedge clock) begin
+    if (edges_since_fall < 1000) begin
+      edges_since_fall++;
+    end
+    if (edges_since_rise < 1000) begin
+      edges_since_rise++;
+    end
+    if (edges_since_fall == 3) begin
+      reset_acts++;
+    end
+  end
+
+  function automatic bit reset_holds();
+    return edges_since_fall >= 3 && (!reset_n || edges_since_rise < 4);
+  endfunction
+
+  // Between the pin fall and the acting edge the slave may still be finishing
+  // a transfer that the bus has abandoned, and near the end of the reset it may
+  // or may not be out of reset yet
+  function automatic bit reset_unsettled();
+    return edges_since_fall < 3 || (reset_n && edges_since_rise < 6);
+  endfunction
 
   task automatic protocol_error(string text);
     protocol_errors++;
@@ -59,7 +95,12 @@ module ahb_driver (
   // With no transfer in its data phase the slave must answer OKAY without wait
   // states, and an ERROR takes two cycles, the first with hreadyout low.
   always @(negedge clock) begin
-    if (monitor_on && reset_n) begin
+    if (monitor_on && reset_holds()) begin
+      if (!hreadyout || hresp || hrdata != '0) begin
+        protocol_error($sformatf("hreadyout %0d hresp %0d hrdata %h %0d edges into a fabric reset", hreadyout, hresp,
+                                 hrdata, edges_since_fall));
+      end
+    end else if (monitor_on && reset_n && !reset_unsettled()) begin
       if (!data_phase && (!hreadyout || hresp)) begin
         protocol_error($sformatf("hreadyout %0d hresp %0d with no transfer in its data phase", hreadyout, hresp));
       end
@@ -92,8 +133,8 @@ module ahb_driver (
 
   // Wait for the end of a data phase, starting at the negedge after its
   // address phase. Returns at the negedge before the completing posedge.
-  task automatic finish_data_phase(longint falls_at_start, output logic [31:0] rdata, output bit error,
-                                   output int waits, output bit abandoned);
+  task automatic finish_data_phase(longint falls_at_start, longint acts_at_start, output logic [31:0] rdata,
+                                   output bit error, output int waits, output bit abandoned);
     waits = 0;
     abandoned = 0;
     rdata = '0;
@@ -113,7 +154,7 @@ module ahb_driver (
       waits++;
       @(negedge clock);
     end
-    if (reset_falls != falls_at_start) begin
+    if (reset_falls != falls_at_start || (reset_acts != acts_at_start && waits > 0)) begin
       abandoned = 1;
     end
     rdata = hrdata;
@@ -122,14 +163,26 @@ module ahb_driver (
 
   // Bus-level sequences, run by the server process below
 
-  // One transfer, not pipelined. A transfer during which the fabric reset falls
-  // is abandoned, as the fabric's own master would abandon it.
+  // A new address phase waits for the slave to be ready, which matters only
+  // after a transfer abandoned by a fabric reset that has not yet acted
+  task automatic wait_slave_ready();
+    @(negedge clock);
+    while (!hreadyout) begin
+      @(negedge clock);
+    end
+  endtask
+
+  // One transfer, not pipelined. A transfer during which the fabric reset pin
+  // falls or the fabric reset acts is abandoned, as the fabric's own master
+  // would abandon it.
   task automatic run_transfer(input logic [11:0] address, input bit write, input logic [2:0] size,
                           input logic [31:0] wdata, input bit select, output logic [31:0] rdata,
                           output bit error, output int waits, output bit abandoned);
     longint falls_at_start;
-    @(negedge clock);
+    longint acts_at_start;
+    wait_slave_ready();
     falls_at_start = reset_falls;
+    acts_at_start = reset_acts;
     drive_address(address, write, size, select);
     @(posedge clock);
     data_phase = select;
@@ -143,7 +196,7 @@ module ahb_driver (
       abandoned = 0;
       return;
     end
-    finish_data_phase(falls_at_start, rdata, error, waits, abandoned);
+    finish_data_phase(falls_at_start, acts_at_start, rdata, error, waits, abandoned);
     @(posedge clock);
     data_phase = 0;
   endtask
@@ -156,17 +209,19 @@ module ahb_driver (
                                output logic [31:0] first_rdata, output bit first_error,
                                output logic [31:0] second_rdata, output bit second_error);
     longint falls_at_start;
+    longint acts_at_start;
     int waits;
     bit abandoned;
-    @(negedge clock);
+    wait_slave_ready();
     falls_at_start = reset_falls;
+    acts_at_start = reset_acts;
     drive_address(first_address, first_write, 3'b010, 1);
     @(posedge clock);
     data_phase = 1;
     @(negedge clock);
     hwdata = first_wdata;
     drive_address(second_address, second_write, 3'b010, 1);
-    finish_data_phase(falls_at_start, first_rdata, first_error, waits, abandoned);
+    finish_data_phase(falls_at_start, acts_at_start, first_rdata, first_error, waits, abandoned);
     if (abandoned) begin
       drive_idle();
       second_rdata = '0;
@@ -176,7 +231,7 @@ module ahb_driver (
     @(negedge clock);
     drive_idle();
     hwdata = second_wdata;
-    finish_data_phase(falls_at_start, second_rdata, second_error, waits, abandoned);
+    finish_data_phase(falls_at_start, acts_at_start, second_rdata, second_error, waits, abandoned);
     @(posedge clock);
     data_phase = 0;
   endtask

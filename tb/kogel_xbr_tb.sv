@@ -12,11 +12,14 @@ module kogel_xbr_tb;
   localparam real FABRIC_PERIOD = 5.014;
   localparam real SCAN_PERIOD = 10.0;
 
-  // Reset lengths in ns: 16 cycles of the slowest clock that each reset must reach
-  localparam real CORE_RESET_NS = 80.0;
-  localparam real PORT_RESET_NS = 20.48;
-  localparam real FABRIC_RESET_NS = 80.0;
+  // Minimum reset lengths in ns, used for every reset pulse
+  localparam real CORE_RESET_NS = 20.0;
+  localparam real PORT_RESET_NS = 7.68;
+  localparam real FABRIC_RESET_NS = 5.0;
   localparam real RECOVERY_NS = 80.0;
+
+  // A reset acts on its domain from the third clock edge after the pin falls
+  localparam int RESET_ACTING_EDGE = 3;
 
   // Latest lookup of a header after the edge that samples it, for table versions
   localparam real LOOKUP_WINDOW_NS = 30.0;
@@ -135,6 +138,9 @@ module kogel_xbr_tb;
   realtime core_reset_rise;
   realtime port_reset_fall;
   bit barriers_barred;
+  int port_edges_since_fall;
+  int port_edges_since_rise;
+  int output_cuts;
 
   // Errors
   function automatic void fail(string text);
@@ -225,7 +231,19 @@ module kogel_xbr_tb;
 
   always @(posedge port_clk) begin
     port_cycle++;
+    if (port_edges_since_fall < 1000) begin
+      port_edges_since_fall++;
+    end
+    if (port_edges_since_rise < 1000) begin
+      port_edges_since_rise++;
+    end
   end
+
+  // Port domain surely in reset: from the acting edge until three edges after
+  // the pin rises, one edge before the earliest end of the domain reset
+  function automatic bit port_reset_holds();
+    return port_edges_since_fall >= RESET_ACTING_EDGE && (!port_rst_n || port_edges_since_rise < 4);
+  endfunction
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -462,6 +480,10 @@ module kogel_xbr_tb;
         valid = tx_valid[port];
         data = tx_data[64*port +: 64];
         busy |= valid;
+        if (port_reset_holds() && (valid || data != '0)) begin
+          fail($sformatf("output %0d drives tx_valid %0d tx_data %h %0d port edges into a port reset", port, valid,
+                         data, port_edges_since_fall));
+        end
         if (tx_position[port] == 0) begin
           if (valid) begin
             check_start(port);
@@ -489,9 +511,15 @@ module kogel_xbr_tb;
             deliver(port);
             tx_position[port] = 0;
           end
+        end else if (port_edges_since_fall == RESET_ACTING_EDGE) begin
+          // Cut by the port reset in the cycle it acts, and lost with it like the queued bundles
+          output_cuts++;
+          model.bundle_cut_at_output(port, tx_flits[port], tx_position[port]);
+          tx_position[port] = 0;
         end else begin
-          fail($sformatf("output %0d lowered tx_valid after %0d flits of a bundle with header %h", port,
-                         tx_position[port], tx_flits[port][0]));
+          fail($sformatf("output %0d lowered tx_valid after %0d flits of a bundle with header %h%s", port,
+                         tx_position[port], tx_flits[port][0], port_edges_since_fall < 100 ?
+                         $sformatf(", %0d port edges after the port reset pin fell", port_edges_since_fall) : ""));
           tx_position[port] = 0;
         end
       end
@@ -793,43 +821,66 @@ module kogel_xbr_tb;
   endtask
 
   // Resets
-  // Assertion is asynchronous, so the pins move at any time. Everything in
-  // flight may be lost, and flits driven until the first idle cycle after
-  // the recovery time may be discarded.
-  task automatic pulse_resets(input bit core, input bit port, input bit fabric, input realtime length);
-    $display("reset%s%s%s for %0.2f ns at %0.3f ns", core ? " core" : "", port ? " port" : "",
-             fabric ? " fabric" : "", length, $realtime);
+  // Assertion is asynchronous, so the pins move at any time. Each pin is held
+  // low for exactly its minimum length. Pins pulsed together fall at once, or
+  // with rise_together they are staggered to rise at once. Everything in
+  // flight may be lost, and flits driven until the first idle cycle after the
+  // recovery time may be discarded.
+  task automatic pulse_resets(input bit core, input bit port, input bit fabric, input bit rise_together = 0);
+    realtime longest;
+    string pins;
+    longest = core ? CORE_RESET_NS : (port ? PORT_RESET_NS : FABRIC_RESET_NS);
+    pins = {core ? " core" : "", port ? " port" : "", fabric ? " fabric" : ""};
+    if (rise_together) begin
+      pins = {pins, ", rising together"};
+    end
+    $display("reset%s at %0.3f ns", pins, $realtime);
     if (core || port) begin
       model.open_loss_window();
       loss_window = '1;
       loss_window_end = 1.0e15;
     end
-    if (core) begin
-      core_rst_n = 0;
-      core_reset_fall = $realtime;
-      barriers_barred = 1;
-      for (int index = 0; index < PORTS; index++) begin
-        flits_at_core_reset[index] = model.tally.rx_flits[index];
+    fork
+      begin
+        if (core) begin
+          if (rise_together && longest > CORE_RESET_NS) begin
+            #(longest - CORE_RESET_NS);
+          end
+          core_rst_n = 0;
+          core_reset_fall = $realtime;
+          barriers_barred = 1;
+          for (int index = 0; index < PORTS; index++) begin
+            flits_at_core_reset[index] = model.tally.rx_flits[index];
+          end
+          #(CORE_RESET_NS);
+          core_rst_n = 1;
+          core_reset_rise = $realtime;
+        end
       end
-    end
-    if (port) begin
-      port_rst_n = 0;
-      port_reset_fall = $realtime;
-    end
-    if (fabric) begin
-      fabric_rst_n = 0;
-    end
-    #(length);
-    if (core) begin
-      core_rst_n = 1;
-      core_reset_rise = $realtime;
-    end
-    if (port) begin
-      port_rst_n = 1;
-    end
-    if (fabric) begin
-      fabric_rst_n = 1;
-    end
+      begin
+        if (port) begin
+          if (rise_together && longest > PORT_RESET_NS) begin
+            #(longest - PORT_RESET_NS);
+          end
+          port_rst_n = 0;
+          port_reset_fall = $realtime;
+          port_edges_since_fall = 0;
+          #(PORT_RESET_NS);
+          port_rst_n = 1;
+          port_edges_since_rise = 0;
+        end
+      end
+      begin
+        if (fabric) begin
+          if (rise_together && longest > FABRIC_RESET_NS) begin
+            #(longest - FABRIC_RESET_NS);
+          end
+          fabric_rst_n = 0;
+          #(FABRIC_RESET_NS);
+          fabric_rst_n = 1;
+        end
+      end
+    join
     if (core || port) begin
       loss_window_end = $realtime + RECOVERY_NS;
     end
@@ -865,16 +916,15 @@ module kogel_xbr_tb;
   endtask
 
   // Run start: every reset together at its minimum length, from whatever
-  // state the design powered up in
+  // state the design powered up in. The pins start high and fall only once
+  // every clock runs, because the minimum lengths assume running clocks.
   task automatic power_up();
-    core_rst_n = 0;
-    port_rst_n = 0;
-    fabric_rst_n = 0;
-    #(CORE_RESET_NS);
-    core_rst_n = 1;
-    port_rst_n = 1;
-    fabric_rst_n = 1;
-    core_reset_rise = $realtime;
+    @(posedge fabric_clk);
+    #(0.001 * random_below(1000) * FABRIC_PERIOD);
+    pulse_resets(1, 1, 1);
+    loss_window = '0;
+    model.barrier_exempt = 0;
+    barriers_barred = 0;
     #(RECOVERY_NS);
     monitor_on = 1;
     u_ahb.monitor_on = 1;
@@ -1620,7 +1670,7 @@ module kogel_xbr_tb;
       // Reset at its minimum length, with a register access in the middle of it.
       // CTRL was left at 1 by the previous step and must come back as 0.
       fork
-        pulse_resets(1, 0, 0, CORE_RESET_NS);
+        pulse_resets(1, 0, 0);
         begin
           #(CORE_RESET_NS / 2.0);
           u_ahb.transfer(ADDRESS_CTRL, 0, 3'b010, 32'h0, 1, value, error, waits, abandoned);
@@ -1719,7 +1769,7 @@ module kogel_xbr_tb;
       // Assertion swept over the cycles of a bundle's trip, release at every flit position
       #(step * PORT_PERIOD + 0.11 * (step % 5));
       fork
-        pulse_resets(0, 1, 0, PORT_RESET_NS);
+        pulse_resets(0, 1, 0);
         expect_register(ADDRESS_BARRIER_MASK, 32'hFF, "register read during a port reset");
       join
       #(RECOVERY_NS);
@@ -1737,7 +1787,12 @@ module kogel_xbr_tb;
       releases_expected++;
     end
 
-    // Nothing overran and no table error. Each reset aborts at most one open bundle per input.
+    // The sweep must have cut bundles at the outputs. Nothing overran and no
+    // table error. Each reset aborts at most one open bundle per input.
+    $display("reset_port: %0d bundles cut at the outputs in %0d port resets", output_cuts, SWEEP);
+    if (output_cuts == 0) begin
+      fail("no port reset met a bundle leaving an output, so the cut was never checked");
+    end
     wait_quiet();
     model.settle();
     collect_model_errors();
@@ -1773,7 +1828,9 @@ module kogel_xbr_tb;
     entry_t old_entry;
     entry_t new_entry;
     logic [31:0] control;
+    int cut_accesses;
     start_traffic_checks();
+    cut_accesses = 0;
     write_mask(8'h7E);
     register_write(ADDRESS_CTRL, 32'h1);
     witness = ((5 * 37 + 11) + 256) % ENTRIES;
@@ -1804,11 +1861,13 @@ module kogel_xbr_tb;
         begin
           @(negedge fabric_clk);
           #(2.5 * step + 0.3);
-          pulse_resets(0, 0, 1, FABRIC_RESET_NS);
+          pulse_resets(0, 0, 1);
         end
       join
 
-      // Access in the first fabric cycle after the reset: ignored, or served correctly
+      // Access in the first fabric cycle after the pin rises. The reset acts only
+      // from its third edge, so the access is cut by it, ignored, or served.
+      // A cut write may have reached the core and taken effect.
       if (step % 2 == 0) begin
         u_ahb.transfer(ADDRESS_CTRL, 1, 3'b010, 32'h0, 1, value, error, waits, abandoned);
         control = waits == 0 ? 32'h1 : 32'h0;
@@ -1816,16 +1875,23 @@ module kogel_xbr_tb;
         u_ahb.transfer(ADDRESS_ROUTE_ENTRY + 12'(4 * standard_group[2][1]), 0, 3'b010, 32'h0, 1, value, error,
                        waits, abandoned);
         control = 32'h1;
-        if (waits > 0 && !error && value != standard_entry[2][1]) begin
+        if (!abandoned && waits > 0 && !error && value != standard_entry[2][1]) begin
           fail($sformatf("read right after a fabric reset returned %h, expected %h", value, standard_entry[2][1]));
         end
       end
       if (error) begin
         fail("access right after a fabric reset answered ERROR");
       end
+      cut_accesses += abandoned;
       #(RECOVERY_NS);
 
       // Core-domain registers kept, and no stale answer
+      if (step % 2 == 0 && abandoned) begin
+        register_read(ADDRESS_CTRL, control);
+        if (control > 32'h1) begin
+          fail($sformatf("CTRL reads %h after a write cut by a fabric reset", control));
+        end
+      end
       expect_register(ADDRESS_CTRL, control, "CTRL across a fabric reset");
       register_write(ADDRESS_CTRL, 32'h1);
       expect_register(ADDRESS_BARRIER_MASK, 32'h7E, "mask across a fabric reset");
@@ -1839,6 +1905,7 @@ module kogel_xbr_tb;
       end
     end
     traffic_on = 0;
+    $display("reset_fabric: %0d of %0d accesses right after the reset were cut by it", cut_accesses, SWEEP);
     wait_quiet();
     check_counters("fabric resets");
     write_mask(8'hFF);
@@ -1884,7 +1951,7 @@ module kogel_xbr_tb;
       // after the release, which the ports must discard until an idle cycle
       traffic_on = 0;
       fork
-        pulse_resets(1, 1, 1, CORE_RESET_NS);
+        pulse_resets(1, 1, 1, step == 1);
         begin
           #(CORE_RESET_NS - 0.3);
           flush_rx();
@@ -1895,7 +1962,7 @@ module kogel_xbr_tb;
       join
       after_core_reset();
       u_ahb.transfer(ADDRESS_BARRIER_MASK, 0, 3'b010, 32'h0, 1, value, error, waits, abandoned);
-      if (waits > 0 && !error && value != 32'hFF) begin
+      if (!abandoned && waits > 0 && !error && value != 32'hFF) begin
         fail($sformatf("mask read right after all resets gave %h", value));
       end
       #(RECOVERY_NS);
@@ -1922,6 +1989,7 @@ module kogel_xbr_tb;
       barriers_barred = 0;
       clean_round("after all resets");
     end
+    $display("reset_all: %0d bundles cut at the outputs", output_cuts);
   endtask
 
   // Run: abort
@@ -1983,7 +2051,7 @@ module kogel_xbr_tb;
     end
     wait_port_cycles(2);
     #(0.3);
-    pulse_resets(0, 1, 0, PORT_RESET_NS);
+    pulse_resets(0, 1, 0);
     #(RECOVERY_NS);
     wait_quiet(60);
     model.settle();
@@ -2047,9 +2115,9 @@ module kogel_xbr_tb;
     port_clk = 0;
     fabric_clk = 0;
     scan_clk = 0;
-    core_rst_n = 0;
-    port_rst_n = 0;
-    fabric_rst_n = 0;
+    core_rst_n = 1;
+    port_rst_n = 1;
+    fabric_rst_n = 1;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
@@ -2065,6 +2133,9 @@ module kogel_xbr_tb;
     core_reset_fall = 0.0;
     core_reset_rise = 0.0;
     port_reset_fall = 0.0;
+    port_edges_since_fall = 1000;
+    port_edges_since_rise = 1000;
+    output_cuts = 0;
     barriers_barred = 0;
     overrun_allowed = '0;
     loss_window = '0;
