@@ -1,0 +1,75 @@
+# Own checks: clock controller simulation, four-state reset, FIFO pointer code
+
+CHECKS_DIR := build/checks
+CHECKS_TIMEOUT ?= 600
+
+CONTROLLER_PERIODS_PS := 1250 1280
+CONTROLLER_BURSTS := 1 2
+CONTROLLER_SEEDS := 1 2 3
+CONTROLLER_SOURCES := rtl/clock_controller.sv rtl/sync_2ff.sv tb/kit_cells.sv tests/controller/clock_controller_tb.sv
+
+POINTER_TASKS := prove_depth5 prove_depth6 prove_depth7 prove_depth8 \
+                 cover_depth5 cover_depth6 cover_depth7 cover_depth8
+
+# Icarus reports every constant bit select in an always_comb as a sensitivity "sorry". That
+# message is about simulation speed only, so it is the one line dropped from the compile log.
+define checks_compile
+  mkdir -p $(CHECKS_DIR); \
+  iverilog -g2012 -o $(1) -s $(2) $(3) > $(1).log 2>&1; code=$$?; \
+  grep -v 'sorry: constant selects in always_\* processes' $(1).log | grep -i -E 'error|sorry' && code=1; \
+  if [ $$code -ne 0 ]; then echo "FAIL compile of $(2) (see $(1).log)"; exit 1; fi
+endef
+
+.PHONY: checks checks-tools check-controller check-four-state check-pointer-code
+
+checks-tools:
+	@for tool in iverilog vvp sby yosys timeout python3; do \
+	  command -v $$tool > /dev/null || { echo "checks: $$tool is not installed"; exit 1; }; \
+	done
+
+check-controller: checks-tools
+	@$(call checks_compile,$(CHECKS_DIR)/controller.vvp,clock_controller_tb,$(CONTROLLER_SOURCES))
+	@passed=0; failed=0; \
+	for period in $(CONTROLLER_PERIODS_PS); do for burst in $(CONTROLLER_BURSTS); do for seed in $(CONTROLLER_SEEDS); do \
+	  log=$(CHECKS_DIR)/controller.$$period.$$burst.$$seed.log; \
+	  timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/controller.vvp +period_ps=$$period +burst=$$burst +seed=$$seed > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^CONTROLLER PASS$$' $$log && ! grep -q '^ERROR' $$log; then \
+	    passed=$$((passed + 1)); result=PASS; else failed=$$((failed + 1)); result=FAIL; fi; \
+	  printf '%s period %s ps, burst %s, seed %s: %s\n' $$result $$period $$burst $$seed \
+	    "$$(grep -c '^capture' $$log) captures, pulses $$(grep '^capture' $$log | sed 's/.*pulses \([0-9]*\).*/\1/' | sort -u | tr '\n' ' ')"; \
+	  grep -E '^(functional|scan|switch-over) phases' $$log | sed 's/^/    /'; \
+	  if [ $$result = FAIL ]; then grep -m 5 -E '^ERROR|CONTROLLER FAIL' $$log | sed 's/^/    /'; echo "    see $$log"; fi; \
+	done; done; done; \
+	echo "check-controller: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-four-state: checks-tools
+	@rtl=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  || { echo "check-four-state: cannot read the RTL file list from design.json"; exit 1; }; \
+	$(call checks_compile,$(CHECKS_DIR)/four_state.vvp,four_state_tb,$$rtl tb/kit_cells.sv $(wildcard model/sram/*.sv) tests/reset/four_state_tb.sv); \
+	log=$(CHECKS_DIR)/four_state.log; \
+	timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/four_state.vvp > $$log 2>&1; code=$$?; \
+	grep -v '\$$finish called' $$log; \
+	if [ $$code -eq 0 ] && grep -q '^FOUR-STATE PASS$$' $$log; then \
+	  echo "check-four-state: 1 passed, 0 failed"; \
+	else \
+	  echo "check-four-state: 0 passed, 1 failed (see $$log)"; exit 1; \
+	fi
+
+# The formal script names its files relative to its own folder, so sby runs from there.
+check-pointer-code: checks-tools
+	@mkdir -p $(CHECKS_DIR)/pointer
+	@passed=0; failed=0; \
+	for task in $(POINTER_TASKS); do \
+	  log=$(CURDIR)/$(CHECKS_DIR)/pointer/$$task.log; \
+	  (cd tests/pointer && timeout $(CHECKS_TIMEOUT) sby -f rx_fifo_pointer.sby -d $(CURDIR)/$(CHECKS_DIR)/pointer/$$task $$task) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$task"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$task: $$(grep -m 1 -E 'failed assertion|unreached cover|ERROR|Error|Traceback|DONE' $$log) (see $$log)"; \
+	  fi; \
+	done; \
+	echo "check-pointer-code: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+checks: check-controller check-four-state check-pointer-code
