@@ -1,0 +1,67 @@
+# Own sign-off checks: clock trees, SLVT share, utilization and scan shift
+
+FLOW_BUILD ?= build/flow
+OWN_BUILD ?= build/own
+THREADS ?= 8
+
+CLOCK_TREE_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_TREE_MODES ?= func shift capture
+CLOCK_TREE_CORNERS ?= slow fast typical
+# The kit has one set of extraction rules, so the typical corner reads the slow corner's SPEF.
+CLOCK_TREE_SPEF ?= slow=$(FLOW_BUILD)/views/kogel_xbr_slow.spef fast=$(FLOW_BUILD)/views/kogel_xbr_fast.spef \
+	typical=$(FLOW_BUILD)/views/kogel_xbr_slow.spef
+SLVT_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+UTILIZATION_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/2_floorplan.odb
+SCAN_DESIGN ?= $(FLOW_BUILD)/6_final.odb
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+
+OWN_CHECKS := check-clock-tree check-slvt check-utilization check-scan-shift
+OWN_ENV = FLOW_BUILD=$(OWN_BUILD) THREADS=$(THREADS)
+# OpenROAD's banner and its library warnings stay in the log.
+OWN_FILTER = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD ' -e '^Features included' \
+	-e '^This program is licensed' -e '^Components of this program'
+
+.PHONY: own-signoff $(OWN_CHECKS)
+
+# Each mode runs in a session of its own, and passes only with its own PASS line.
+check-clock-tree:
+	@mkdir -p $(OWN_BUILD)
+	@failed=""; \
+	for mode in $(CLOCK_TREE_MODES); do \
+		log=$(OWN_BUILD)/clock_tree_$$mode.log; \
+		env $(OWN_ENV) MODE=$$mode DATABASE=$(CLOCK_TREE_DATABASE) CORNERS="$(CLOCK_TREE_CORNERS)" \
+			SPEF="$(CLOCK_TREE_SPEF)" openroad -exit -no_init scripts/clock_tree_report.tcl > $$log 2>&1; \
+		status=$$?; \
+		$(OWN_FILTER) $$log; \
+		if [ $$status -ne 0 ] || ! grep -q "^PASS clock tree, $$mode mode" $$log; then failed="$$failed $$mode"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-clock-tree:$$failed"; exit 1; fi; \
+	echo "PASS check-clock-tree: $(CLOCK_TREE_MODES)"
+
+check-slvt:
+	@mkdir -p $(OWN_BUILD)
+	@env $(OWN_ENV) DATABASE=$(SLVT_DATABASE) openroad -exit -no_init scripts/slvt_share.tcl > $(OWN_BUILD)/slvt.log 2>&1; \
+	status=$$?; \
+	$(OWN_FILTER) $(OWN_BUILD)/slvt.log; \
+	[ $$status -eq 0 ] && grep -q '^PASS SLVT share' $(OWN_BUILD)/slvt.log || { echo "FAIL check-slvt"; exit 1; }
+
+check-utilization:
+	@mkdir -p $(OWN_BUILD)
+	@env $(OWN_ENV) DATABASE=$(UTILIZATION_DATABASE) FLOORPLAN_DATABASE=$(FLOORPLAN_DATABASE) \
+		openroad -exit -no_init scripts/utilization.tcl > $(OWN_BUILD)/utilization.log 2>&1; \
+	status=$$?; \
+	$(OWN_FILTER) $(OWN_BUILD)/utilization.log; \
+	[ $$status -eq 0 ] && grep -q '^PASS utilization' $(OWN_BUILD)/utilization.log || { echo "FAIL check-utilization"; exit 1; }
+
+check-scan-shift:
+	@env SCAN_BUILD=$(OWN_BUILD)/scan THREADS=$(THREADS) scripts/scan_shift_sim $(SCAN_DESIGN) $(SCAN_CHAINS)
+
+# Every check runs, whatever the one before it gave.
+own-signoff:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-signoff:$$failed"; exit 1; fi; \
+	echo "PASS own-signoff"
