@@ -198,11 +198,17 @@ module kogel_xbr_tb;
   endfunction
 
   // Clocks
+  // A held clock finishes its high phase and then stays low.
+  bit clocks_held;
+  bit scan_clock_held;
+
   task automatic run_clock_core(realtime offset);
     #(offset);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !clocks_held) begin
+        core_clk = ~core_clk;
+      end
     end
   endtask
 
@@ -210,7 +216,9 @@ module kogel_xbr_tb;
     #(offset);
     forever begin
       #(PORT_PERIOD / 2.0);
-      port_clk = ~port_clk;
+      if (port_clk || !clocks_held) begin
+        port_clk = ~port_clk;
+      end
     end
   endtask
 
@@ -218,14 +226,18 @@ module kogel_xbr_tb;
     #(offset);
     forever begin
       #(FABRIC_PERIOD / 2.0);
-      fabric_clk = ~fabric_clk;
+      if (fabric_clk || !clocks_held) begin
+        fabric_clk = ~fabric_clk;
+      end
     end
   endtask
 
   task automatic run_clock_scan();
     forever begin
       #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
+      if (scan_clk || !(clocks_held || scan_clock_held)) begin
+        scan_clk = ~scan_clk;
+      end
     end
   endtask
 
@@ -884,6 +896,33 @@ module kogel_xbr_tb;
     if (core || port) begin
       loss_window_end = $realtime + RECOVERY_NS;
     end
+  endtask
+
+  // A core reset inside a longer port reset. The core pin rises first and the
+  // port pin one core reset length later, so the port domain is still in reset
+  // when it sees the core domain leave reset.
+  task automatic pulse_core_reset_inside_port_reset();
+    $display("reset core inside port at %0.3f ns", $realtime);
+    model.open_loss_window();
+    loss_window = '1;
+    loss_window_end = 1.0e15;
+    port_rst_n = 0;
+    port_reset_fall = $realtime;
+    port_edges_since_fall = 0;
+    #(PORT_RESET_NS);
+    core_rst_n = 0;
+    core_reset_fall = $realtime;
+    barriers_barred = 1;
+    for (int index = 0; index < PORTS; index++) begin
+      flits_at_core_reset[index] = model.tally.rx_flits[index];
+    end
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    core_reset_rise = $realtime;
+    #(CORE_RESET_NS);
+    port_rst_n = 1;
+    port_edges_since_rise = 0;
+    loss_window_end = $realtime + RECOVERY_NS;
   endtask
 
   // After a core reset the registers are back at their reset values
@@ -1910,6 +1949,68 @@ module kogel_xbr_tb;
     check_counters("fabric resets");
     write_mask(8'hFF);
     register_write(ADDRESS_CTRL, 32'h0);
+    check_capture_fabric_clock();
+  endtask
+
+  // Capture mode with scan_en low and no capture burst. The fabric domain runs
+  // on scan_clk, so while scan_clk is held low a transfer driven on fabric_clk
+  // must leave every AHB output as it was, and the first scan_clk edge must take it.
+  task automatic check_capture_fabric_clock();
+    logic [31:0] hrdata_before;
+    wait_quiet(20);
+    monitor_on = 0;
+    u_ahb.monitor_on = 0;
+    hrdata_before = ahb_hrdata;
+
+    // Mode change with every clock stopped
+    clocks_held = 1;
+    #(2 * SCAN_PERIOD);
+    test_mode = 1;
+    scan_clock_held = 1;
+    clocks_held = 0;
+    #(4 * FABRIC_PERIOD);
+
+    // Transfer with scan_clk held low
+    @(negedge fabric_clk);
+    u_ahb.drive_address(ADDRESS_CTRL, 0, 3'b010, 1);
+    repeat (16) begin
+      @(negedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== hrdata_before) begin
+        fail($sformatf("capture mode with scan_clk stopped: hreadyout %b hresp %b hrdata %h moved on fabric_clk",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      end
+    end
+
+    // The core domain has no clock, so the slave waits after the first scan_clk edge
+    scan_clock_held = 0;
+    @(posedge scan_clk);
+    @(negedge scan_clk);
+    u_ahb.drive_idle();
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("capture mode: hreadyout %b hresp %b after a transfer on scan_clk, expected wait states",
+                     ahb_hreadyout, ahb_hresp));
+    end
+
+    // Back to functional mode, then every reset as at power-up
+    clocks_held = 1;
+    #(2 * SCAN_PERIOD);
+    test_mode = 0;
+    scan_clock_held = 0;
+    clocks_held = 0;
+    #(4 * FABRIC_PERIOD);
+    pulse_resets(1, 1, 1);
+    loss_window = '0;
+    #(RECOVERY_NS);
+    monitor_on = 1;
+    u_ahb.monitor_on = 1;
+    after_core_reset();
+    model.begin_period(8'hFF);
+    model.barrier_exempt = 0;
+    barriers_barred = 0;
+    model.clear_tally();
+    read_counters(baseline);
+    check_barrier_status(baseline.barrier_status, 8'h00, "after capture mode");
+    clean_round("after capture mode");
   endtask
 
   // Two bundles of one class from inputs of different table copies reach an
@@ -1989,6 +2090,40 @@ module kogel_xbr_tb;
       barriers_barred = 0;
       clean_round("after all resets");
     end
+
+    // Nested resets after a release of barriers alone, which leaves every
+    // queue's epoch boundary at its zeroed pointers. No output may send a
+    // barrier afterwards until the inputs bring new ones.
+    pulse_resets(1, 1, 1);
+    after_core_reset();
+    #(RECOVERY_NS);
+    wait_quiet(60);
+    model.settle();
+    collect_model_errors();
+    model.clear_tally();
+    resynchronize_barriers("all resets before the nested ones", 1);
+    for (int port = 0; port < PORTS; port++) begin
+      push_barrier(port);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_barrier_return(port, 1, 400.0);
+    end
+    releases_expected++;
+    wait_quiet(60);
+    pulse_core_reset_inside_port_reset();
+    after_core_reset();
+    #(RECOVERY_NS);
+    wait_quiet(200);
+    model.settle();
+    collect_model_errors();
+    model.clear_tally();
+    read_counters(now);
+    baseline = now;
+    check_barrier_status(now.barrier_status, 8'h00, "after a core reset inside a port reset");
+    model.begin_period(8'hFF);
+    model.barrier_exempt = 0;
+    barriers_barred = 0;
+    clean_round("after a core reset inside a port reset");
     $display("reset_all: %0d bundles cut at the outputs", output_cuts);
   endtask
 
@@ -2115,6 +2250,8 @@ module kogel_xbr_tb;
     port_clk = 0;
     fabric_clk = 0;
     scan_clk = 0;
+    clocks_held = 0;
+    scan_clock_held = 0;
     core_rst_n = 1;
     port_rst_n = 1;
     fabric_rst_n = 1;
