@@ -607,10 +607,13 @@ pin falls, and ends on the fourth or fifth edge after the pin rises.
      - Unaffected
      - ``ahb_hreadyout`` 1, OKAY, transfers ignored
 
-After a reset ends, the first access or flit can come at the times below.
-Earlier ones get the responses of the table above. The bounds allow for a late
-sample in every synchronizer, and the figures in brackets were measured in a
-zero-delay simulation of the RTL.
+After a reset ends, a flit or access at or after the times below is
+accepted. One that comes earlier may still be discarded or refused as in the
+table above, or may already be accepted, because the exit handshakes take a
+number of edges that depends on the phase between the clocks. The bounds allow
+for a late sample in every synchronizer. The figures in brackets are the
+earliest acceptance seen in a zero-delay simulation of the RTL over all clock
+phases, and are not a guarantee.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +630,7 @@ zero-delay simulation of the RTL.
      - 5th fabric edge (4th)
    * - ``port_rst_n``
      - Header on ``rx_data``, after an idle cycle
-     - 18th port edge (13th)
+     - 18th port edge (12th to 13th)
    * - ``fabric_rst_n``
      - AHB transfer
      - 6th fabric edge (5th)

@@ -236,12 +236,24 @@ flag, and after its own reset it waits until it has seen the copy flag rise
 and fall before it writes again. The jump to zero can therefore be caught in
 the middle only while the core side is copying, and never while it reads.
 
-In each deadline queue the side in reset freezes its pointers, and the other
-side copies the synchronized frozen pointers, which empties the queue. On a
-core reset a transmit port first finishes a bundle that it has started. The pointers go to
-zero only on a side that is in reset and also sees the other side in reset.
-After its own reset, each side waits until its reset, as seen by the other
-side and synchronized back, has ended.
+In each deadline queue the transmit port always follows the core side. In a
+core reset the write pointers return to zero from the second reset cycle on,
+and the pending boundary request is cleared. A port reset leaves the write
+pointers alone. The transmit port treats the core as in reset from the
+cycle in which its synchronizer shows ``core_rst`` until two cycles after
+it shows the release. While it is in reset or treats the core as in reset,
+it starts no bundle, copies the synchronized write pointers in every cycle
+from the second one on, and acknowledges any boundary request without a
+barrier, which drops a pending boundary. A bundle that it has started is
+finished first, unless its own reset has cut it. It raises a copy flag one
+cycle before the first copy and keeps it up two cycles past the last, and
+the flag crosses to the core with the read pointers. The core side never
+copies the read pointers. It writes and publishes nothing, and records no
+boundary, while it sees the port reset or the copy flag, because the read
+pointers can then jump in more than one bit. After its own reset it gives
+no credit and moves nothing until it has seen the copy flag rise and fall.
+The transmit port, after its own reset, starts nothing until its reset,
+as seen by the core and synchronized back, has ended.
 
 The register bridge is a four-phase request and acknowledge handshake. The
 fabric side answers ERROR when it sees the core in reset. The core side drops
@@ -529,9 +541,20 @@ before the boundary request does. The RTL handles it as described above, by
 treating a class whose read pointer has already passed the boundary as
 drained.
 
-Open: the complete runs of both models, their state counts and what the
-cut-down sizes leave out, which are added here when the runs finish within
-the five-minute bound.
+The message model explores 1,545,192 states in 83 s and the pipeline model
+7,673,767 states in 200 s (4 threads), both without an error, and the
+liveness property holds in both. The pipeline model first showed that the
+queue's original reset rule was unsafe: each side judged the other's reset
+through its own synchronizer, so after a core reset and a port reset that
+overlapped, one side could zero its pointers while the other copied a stale
+value, and the transmit port then read an empty slot. The rule described
+under Resets, in which the transmit port always follows the core side,
+replaced it, and the model passes with it. Variants that zero in the first
+reset cycle or drop the two-cycle tail of the copy flag fail. The pipeline
+model still caps the pointer shown to the transmit port at a pending
+boundary, where the RTL instead treats a class that has passed the boundary as
+drained, so the RTL's boundary rule is checked by the bench and not by the
+model. What both models leave out is listed in the verification document.
 
 Trace pipe
 ----------

@@ -4,7 +4,9 @@
 // A slot is taken when its header is granted and comes back when the port's read pointer
 // passes it. That round trip takes 12 to 14 port cycles (five core cycles to publish, two or
 // three port cycles to synchronize, four reads, two or three core cycles back and one for the
-// credit register), and four slots of one class last 16 port cycles at full rate.
+// credit register), and four slots of one class last 16 port cycles at full rate. On a reset
+// of either side the transmit port follows us: we zero our pointers in our own reset, the
+// port copies them, and its copy flag (on core_reset_seen) tells us when it has finished.
 module deadline_queue (
   input  logic        core_clock,
   input  logic        core_rst,
@@ -32,7 +34,10 @@ module deadline_queue (
 );
 
   logic [11:0] read_pointer_sync;
-  logic        core_reset_echo;
+  logic        copy_seen;
+  logic        copy_high_seen;
+  logic        running;
+  logic        core_rst_delayed;
   logic        ack_sync;
   logic        ready;
   logic [11:0] write_gray;
@@ -75,11 +80,11 @@ module deadline_queue (
     .data_out (port_reset_seen)
   );
 
-  sync_2ff u_core_echo_sync (
+  sync_2ff u_copy_sync (
     .clock    (core_clock),
     .reset    (1'b0),
     .data_in  (core_reset_seen),
-    .data_out (core_reset_echo)
+    .data_out (copy_seen)
   );
 
   sync_2ff u_ack_sync (
@@ -89,9 +94,27 @@ module deadline_queue (
     .data_out (ack_sync)
   );
 
-  // After our own reset we wait until the port side has seen it end, so that the port no
-  // longer copies our pointers when we start to move them.
-  assign ready = ~core_rst & ~port_reset_seen & ~core_reset_echo;
+  // Exit wait after our own reset. We move nothing until the copy flag has been seen high and
+  // then low again, because the port may copy our pointers until the flag falls.
+  always_ff @(posedge core_clock) begin
+    if (core_rst) begin
+      running <= 1'b0;
+      copy_high_seen <= copy_seen;
+    end else if (!running) begin
+      if (copy_seen) begin
+        copy_high_seen <= 1'b1;
+      end else if (copy_high_seen) begin
+        running <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    core_rst_delayed <= core_rst;
+  end
+
+  // The read pointer may jump while the copy flag is up, so credits and writes stop then.
+  assign ready = ~core_rst & running & ~port_reset_seen & ~copy_seen;
 
   for (genvar c = 0; c < 4; c++) begin : g_pointer
     assign write_binary[3*c +: 3] = gray_to_binary(write_gray[3*c +: 3]);
@@ -137,16 +160,14 @@ module deadline_queue (
     end
   end
 
-  // Write pointers follow the reset rules: frozen in our own reset, zeroed when both sides
-  // are in reset, and a copy of the frozen read pointer while the port side is in reset.
+  // Write pointers go to zero from the second cycle of our reset on, so the port side sees
+  // core_rst no later than the jump. A port reset leaves them alone.
   always_ff @(posedge core_clock) begin
     for (int c = 0; c < 4; c++) begin
       if (core_rst) begin
-        if (port_reset_seen) begin
+        if (core_rst_delayed) begin
           write_gray[3*c +: 3] <= '0;
         end
-      end else if (port_reset_seen) begin
-        write_gray[3*c +: 3] <= read_pointer_sync[3*c +: 3];
       end else if (publish && write_class == 2'(c)) begin
         write_gray[3*c +: 3] <= binary_to_gray(write_binary[3*c +: 3] + 3'd1);
       end
@@ -155,10 +176,11 @@ module deadline_queue (
 
   // The credit register lags the pointers by one cycle. That is safe because a header granted
   // two or three cycles after the previous one follows an abort, and a bundle granted four or
-  // more cycles earlier already counts as open or published.
+  // more cycles earlier already counts as open or published. No credit is given during the
+  // exit wait, so the inputs hold their bundles instead of losing them here.
   always_ff @(posedge core_clock) begin
     for (int c = 0; c < 4; c++) begin
-      if (core_rst) begin
+      if (core_rst || !running) begin
         class_credit[c] <= 1'b0;
       end else begin
         class_credit[c] <= ~stored_bundles[3*c+2] & ~(stored_bundles[3*c+1] & stored_bundles[3*c] & open & (open_class == 2'(c)));
@@ -173,13 +195,12 @@ module deadline_queue (
     end
   end
 
+  // A pending request is closed by the port side, which acknowledges it while it follows us.
   always_ff @(posedge core_clock) begin
     if (core_rst) begin
-      if (port_reset_seen) begin
+      if (core_rst_delayed) begin
         request_q <= 1'b0;
       end
-    end else if (port_reset_seen) begin
-      request_q <= ack_sync;
     end else if (ready & record_boundary) begin
       request_q <= ~request_q;
     end
@@ -188,8 +209,8 @@ module deadline_queue (
   assign boundary_request = request_q;
 
   // An output whose port domain is in reset counts as having sent its barrier. Until the exit
-  // handshake after a core reset is over it counts as not sent, because the port side would
-  // still drop a boundary recorded then.
+  // wait after a core reset is over it counts as not sent, because the port side would still
+  // drop a boundary recorded then.
   assign output_barrier_sent = port_reset_seen | (ready & (request_q == ack_sync));
 
   sram_64x64_2clk u_sram (

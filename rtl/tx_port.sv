@@ -3,7 +3,9 @@
 // whole bundle and, while an epoch boundary is pending, only a class that has not reached
 // it, then read the four flits in consecutive cycles so that the next bundle can follow
 // without a gap. Once every class has reached the boundary we send one barrier flit and
-// acknowledge it, and a bundle that has started always finishes.
+// acknowledge it, and a bundle that has started always finishes. On a reset of either side we
+// follow the core side: while we are in reset or see the core in reset, we copy its write
+// pointers and acknowledge any request, and our copy flag (core_reset_seen) holds it still.
 module tx_port (
   input  logic        port_clock,
   input  logic        port_rst,
@@ -26,6 +28,13 @@ module tx_port (
   import kogel_xbr_pkg::BARRIER_FLIT;
 
   logic [11:0] write_pointer_sync;
+  logic        core_reset_sync;
+  logic [1:0]  core_reset_held;
+  logic        core_reset_view;
+  logic        follow;
+  logic        copy_delayed;
+  logic        copy_flag;
+  logic        copying;
   logic        port_reset_echo;
   logic        request_sync;
   logic        ready;
@@ -70,7 +79,7 @@ module tx_port (
     .clock    (port_clock),
     .reset    (1'b0),
     .data_in  (core_rst),
-    .data_out (core_reset_seen)
+    .data_out (core_reset_sync)
   );
 
   sync_2ff u_port_echo_sync (
@@ -87,7 +96,26 @@ module tx_port (
     .data_out (request_sync)
   );
 
-  assign ready = ~port_rst & ~core_reset_seen & ~port_reset_echo;
+  // We keep seeing the core in reset for two cycles after the synchronizer shows its release.
+  // One late synchronizer stage can hold back the zeroed write pointer by a cycle, and the last
+  // copy must still see it.
+  always_ff @(posedge port_clock) begin
+    core_reset_held <= {core_reset_held[0], core_reset_sync};
+  end
+
+  assign core_reset_view = core_reset_sync | (|core_reset_held);
+  assign follow = port_rst | core_reset_view;
+
+  // The copy flag rises a cycle before the first copy and stays up two cycles past the last.
+  always_ff @(posedge port_clock) begin
+    copy_delayed <= follow;
+    copy_flag <= follow | copy_delayed;
+  end
+
+  assign copying = follow & copy_delayed & ~reading;
+  assign core_reset_seen = copy_flag;
+
+  assign ready = ~port_rst & ~core_reset_view & ~port_reset_echo;
   assign pending = request_taken ^ ack_q;
 
   // class choice
@@ -135,31 +163,22 @@ module tx_port (
     end
   end
 
-  // Read pointers are frozen in our own reset and zeroed when both sides are in reset. While
-  // the core side is in reset we finish the bundle in progress and then copy its frozen write
-  // pointer, which empties the queue.
+  // Read pointers. A copy empties the queue, and a bundle in progress is finished first unless
+  // our own reset has cut it.
   always_ff @(posedge port_clock) begin
     for (int c = 0; c < 4; c++) begin
-      if (port_rst) begin
-        if (core_reset_seen) begin
-          read_gray[3*c +: 3] <= '0;
-        end
-      end else if (reading_last && reading_class == 2'(c)) begin
-        read_gray[3*c +: 3] <= binary_to_gray(read_binary[3*c +: 3] + 3'd1);
-      end else if (core_reset_seen && !reading) begin
+      if (copying) begin
         read_gray[3*c +: 3] <= write_pointer_sync[3*c +: 3];
+      end else if (!port_rst && reading_last && reading_class == 2'(c)) begin
+        read_gray[3*c +: 3] <= binary_to_gray(read_binary[3*c +: 3] + 3'd1);
       end
     end
   end
 
-  // epoch boundary handshake
+  // Epoch boundary handshake. While we follow, a request is acknowledged without a barrier,
+  // which drops a pending boundary.
   always_ff @(posedge port_clock) begin
-    if (port_rst) begin
-      if (core_reset_seen) begin
-        request_taken <= 1'b0;
-        ack_q <= 1'b0;
-      end
-    end else if (core_reset_seen) begin
+    if (follow) begin
       request_taken <= request_sync;
       ack_q <= request_sync;
     end else if (!port_reset_echo) begin

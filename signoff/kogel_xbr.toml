@@ -62,7 +62,7 @@ reason = "in test mode the synchronizer is bypassed so that the tester controls 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.retime_stage2", "u_port_reset.retime_stage2", "u_fabric_reset.retime_stage2", "g_port[*].u_deadline_queue.u_port_reset_sync.sync_stage2", "g_port[*].u_tx_port.u_core_reset_sync.sync_stage2", "g_port[*].u_rx_fifo.copy_flag", "g_port[*].u_rx_fifo.write_reset_flag"]
+from = ["u_core_reset.retime_stage2", "u_port_reset.retime_stage2", "u_fabric_reset.retime_stage2", "g_port[*].u_deadline_queue.u_port_reset_sync.sync_stage2", "g_port[*].u_tx_port.copy_flag", "g_port[*].u_rx_fifo.copy_flag", "g_port[*].u_rx_fifo.write_reset_flag"]
 reason = "a domain's reset state reaches the other domains only through their own two-flop synchronizers"
 
 [[crossing]]

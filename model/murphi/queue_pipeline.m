@@ -10,11 +10,17 @@
 -- of the other, and each reset is a level that changes at its own clock
 -- edge.
 
+-- On a reset of either side the port side follows the core side. The core
+-- zeroes its write pointers in its own reset. The port copies the
+-- synchronized write pointers while it is in reset or sees the core in
+-- reset, and raises a copy flag that the core waits on before it moves.
+
 const
   CLASSES: 2;
   SLOTS: 1;
   FLITS: 4;
   RUN: 2;
+  SEEN: 4;
 
 type
   class_t: 0 .. CLASSES - 1;
@@ -27,12 +33,15 @@ type
   slot_state_t: enum { EMPTY, WRITING, FULL, READING };
   run_t: 0 .. RUN;
   late_t: enum { ON_TIME, POINTER_LATE, CONTROL_LATE };
+  seen_t: 0 .. SEEN;
 
   core_t: record
     reset: boolean;
+    reset_delayed: boolean;
     port_reset_sync: array [0 .. 1] of boolean;
-    port_reset_held: array [0 .. 1] of boolean;
-    echo_sync: array [0 .. 1] of boolean;
+    copy_sync: array [0 .. 1] of boolean;
+    copy_high_seen: boolean;
+    running: boolean;
 
     crossbar_valid: boolean;
     crossbar_class: class_t;
@@ -50,8 +59,6 @@ type
     boundary: pointers_t;
     request: boolean;
     acknowledge_sync: array [0 .. 1] of boolean;
-    zero_armed: boolean;
-    follow_armed: boolean;
   end;
 
   port_t: record
@@ -59,11 +66,14 @@ type
     core_reset_sync: array [0 .. 1] of boolean;
     core_reset_held: array [0 .. 1] of boolean;
     echo_sync: array [0 .. 1] of boolean;
+    copy_delayed: boolean;
+    copy_flag: boolean;
 
     write_sync: array [0 .. 1] of pointers_t;
     read: pointers_t;
 
     request_sync: array [0 .. 1] of boolean;
+    taken: boolean;
     acknowledge: boolean;
 
     busy: boolean;
@@ -87,6 +97,8 @@ var
   core_late: boolean;
   port_late: boolean;
   slots: array [class_t] of array [slot_t] of slot_check_t;
+    -- port edges while the core is in reset
+  core_reset_seen_edges: seen_t;
 
 -- pointer helpers
 
@@ -115,7 +127,23 @@ begin
   slots[c][s].orphan := false;
 end;
 
--- Bundles that a side gives up by taking the other side's pointer
+-- When the core zeroes its pointers, the bundles it held stay in the SRAM
+-- until the port side has copied the zeroed pointers. The port may still
+-- read one that it started, or starts, before it sees the core reset.
+procedure orphan_all();
+begin
+  for c: class_t do
+    for s: slot_t do
+      if slots[c][s].state = WRITING then
+        empty_slot(c, s);
+      elsif slots[c][s].state != EMPTY then
+        slots[c][s].orphan := true;
+      endif;
+    endfor;
+  endfor;
+end;
+
+-- Bundles that the port gives up by copying the write pointer
 procedure discard(c: class_t; from: pointer_t; upto: pointer_t);
 var
   p: pointer_t;
@@ -127,41 +155,32 @@ begin
     empty_slot(c, pointer_slot(p));
     p := next_pointer(p);
   endwhile;
-end;
-
-procedure discard_unread();
-begin
-  for c: class_t do
-    for s: slot_t do
-      if slots[c][s].state = READING then
-        slots[c][s].orphan := true;
-      else
-        empty_slot(c, s);
-      endif;
-    endfor;
+  for s: slot_t do
+    if slots[c][s].orphan then
+      assert slots[c][s].state != READING "pointer taken over a slot in use";
+      empty_slot(c, s);
+    endif;
   endfor;
 end;
 
 -- modes of each side
 
--- A side keeps treating the other as in reset for two edges after its
--- synchronizer shows the release. The pointer taken in the last of them
--- left the other side after its release, even if one synchronizer stage
--- settled late, so it already holds the zeroed value.
-function core_sees_port_reset(): boolean;
-begin
-  return core.port_reset_sync[1] | core.port_reset_held[0] | core.port_reset_held[1];
-end;
-
+-- The port keeps treating the core as in reset for two edges after its
+-- synchronizer shows the release, so its last copy takes a write pointer
+-- that left the core after the release even if one stage settled late.
 function port_sees_core_reset(): boolean;
 begin
   return port.core_reset_sync[1] | port.core_reset_held[0] | port.core_reset_held[1];
 end;
 
--- A side out of reset waits until the other side has seen it leave.
+function port_follows(): boolean;
+begin
+  return port.reset | port_sees_core_reset();
+end;
+
 function core_active(): boolean;
 begin
-  return !core.reset & !core_sees_port_reset() & !core.echo_sync[1];
+  return !core.reset & core.running & !core.port_reset_sync[1] & !core.copy_sync[1];
 end;
 
 function port_active(): boolean;
@@ -178,7 +197,7 @@ end;
 
 function output_sent(): boolean;
 begin
-  return !core.request & !core.acknowledge_sync[1];
+  return core.request = core.acknowledge_sync[1];
 end;
 
 function action_legal(a: action_t; c: class_t): boolean;
@@ -249,7 +268,7 @@ end;
 
 procedure record_boundary();
 begin
-  core.request := true;
+  core.request := !core.request;
   for c: class_t do
     core.boundary[c] := core.published[c];
     for s: slot_t do
@@ -268,10 +287,10 @@ var
   target: pointer_t;
 begin
   for c: class_t do
-    if core.request then
-      target := core.boundary[c];
-    else
+    if output_sent() then
       target := core.published[c];
+    else
+      target := core.boundary[c];
     endif;
     if core.exposed[c] != target then
       core.exposed[c] := next_pointer(core.exposed[c]);
@@ -328,74 +347,68 @@ ruleset a: action_t; c: class_t; record_now: boolean; late: late_t do
   & (!record_now | core_active() & output_sent())
   ==>
   var
-    port_reset_seen: boolean;
-    acknowledge_seen: boolean;
+    active: boolean;
+    copy_seen: boolean;
   begin
-    port_reset_seen := core_sees_port_reset();
-    acknowledge_seen := core.acknowledge_sync[1];
+    active := core_active();
+    copy_seen := core.copy_sync[1];
     core_run := core_run + 1;
     port_run := 0;
     core_late := late != ON_TIME;
 
-    -- An echo still high from an earlier reset says nothing about this one,
-    -- so the pointers are zeroed only on an echo that has been low since the
-    -- last release.
-    if !core.echo_sync[1] then
-      core.zero_armed := true;
-    endif;
-
     if core.reset then
+      -- Zero from the second reset edge on, so the reset reaches the port
+      -- no later than the pointer jump.
       drop_open_bundle();
-      core.request := false;
-      core.follow_armed := false;
-      if core.echo_sync[1] & core.zero_armed then
-        -- the port side has stopped starting bundles, so zero the pointers
+      if core.reset_delayed then
         for k: class_t do
           core.published[k] := 0;
           core.exposed[k] := 0;
         endfor;
-        discard_unread();
-        core.zero_armed := false;
-      endif;
-      core.granted := core.published;
-    elsif core.echo_sync[1] then
-      -- leaving reset, wait for the port side to see it
-    elsif port_reset_seen then
-      -- A port reset that began while the core side was running froze the
-      -- read pointer, so take it and empty the queue. If the core side was
-      -- itself in reset, the port side follows the zeroed pointer instead.
-      drop_open_bundle();
-      core.request := false;
-      if core.follow_armed then
-        for k: class_t do
-          discard(k, core.read_sync[1][k], core.published[k]);
-          core.published[k] := core.read_sync[1][k];
-          core.exposed[k] := core.read_sync[1][k];
-        endfor;
-      endif;
-      core.granted := core.published;
-    else
-      core.follow_armed := true;
-      if record_now then
-        record_boundary();
-      elsif core.request & acknowledge_seen then
         core.request := false;
+        orphan_all();
       endif;
-      write_queue();
-      step_exposed();
-      grant(a, c);
+      core.granted := core.published;
+      core.running := false;
+      core.copy_high_seen := copy_seen;
+    else
+      -- exit wait, the copy flag must have risen and fallen
+      if !core.running then
+        if copy_seen then
+          core.copy_high_seen := true;
+        elsif core.copy_high_seen then
+          core.running := true;
+        endif;
+      endif;
+
+      -- the boundary is read only while a request is open
+      if output_sent() then
+        undefine core.boundary;
+      endif;
+
+      if active then
+        if record_now then
+          record_boundary();
+        endif;
+        write_queue();
+        step_exposed();
+        grant(a, c);
+      else
+        -- the crossbar writes into a queue that discards them
+        drop_open_bundle();
+        core.granted := core.published;
+      endif;
     endif;
+    core.reset_delayed := core.reset;
 
     -- synchronizers into the core domain, where a first stage that
     -- samples a changing input may settle to the old value
-    core.port_reset_held[1] := core.port_reset_held[0];
-    core.port_reset_held[0] := core.port_reset_sync[1];
     core.port_reset_sync[1] := core.port_reset_sync[0];
-    core.echo_sync[1] := core.echo_sync[0];
+    core.copy_sync[1] := core.copy_sync[0];
     core.acknowledge_sync[1] := core.acknowledge_sync[0];
     if late != CONTROL_LATE then
       core.port_reset_sync[0] := port.reset;
-      core.echo_sync[0] := port_sees_core_reset();
+      core.copy_sync[0] := port.copy_flag;
       core.acknowledge_sync[0] := port.acknowledge;
     endif;
     core.read_sync[1] := core.read_sync[0];
@@ -409,7 +422,7 @@ endruleset;
 
 function boundary_pending(): boolean;
 begin
-  return port.request_sync[1] & !port.acknowledge;
+  return port.taken != port.acknowledge;
 end;
 
 function eligible(c: class_t): boolean;
@@ -467,7 +480,7 @@ begin
    & (forall c: class_t do port.read[c] = core.boundary[c] endforall) then
     assert (forall c: class_t do forall s: slot_t do !slots[c][s].before_boundary endforall endforall)
            "barrier sent ahead of a bundle before the boundary";
-    port.acknowledge := true;
+    port.acknowledge := port.taken;
   endif;
 end;
 
@@ -477,34 +490,52 @@ rule "port clock edge"
 & (late = ON_TIME | !port_late)
 ==>
 var
-  core_reset_seen: boolean;
+  follow: boolean;
+  copying: boolean;
+  request_seen: boolean;
 begin
-  core_reset_seen := port_sees_core_reset();
+  follow := port_follows();
+  copying := follow & port.copy_delayed & !port.busy;
+  request_seen := port.request_sync[1];
   port_run := port_run + 1;
   core_run := 0;
   port_late := late != ON_TIME;
+  if core.reset & core_reset_seen_edges < SEEN then
+    core_reset_seen_edges := core_reset_seen_edges + 1;
+  endif;
 
-  if core_reset_seen then
-    -- finish the bundle in progress, then follow the write pointer
-    port.acknowledge := false;
+  if port.reset then
+    -- the transmit register is cut, nothing is read
+  elsif port_sees_core_reset() then
+    -- finish the bundle in progress
     if port.busy then
       read_flit(port.busy_class, port.busy_flit);
-    else
-      for k: class_t do
-        discard(k, port.read[k], port.write_sync[1][k]);
-        port.read[k] := port.write_sync[1][k];
-      endfor;
     endif;
-  elsif port.reset then
-    port.acknowledge := false;
   elsif port.echo_sync[1] then
     -- leaving reset, wait for the core side to see it
   else
     transmit();
-    if port.acknowledge & !port.request_sync[1] then
-      port.acknowledge := false;
-    endif;
   endif;
+
+  -- Copy one edge after the flag rises, so the core sees the flag no
+  -- later than the read pointer jump.
+  if copying then
+    for k: class_t do
+      discard(k, port.read[k], port.write_sync[1][k]);
+      port.read[k] := port.write_sync[1][k];
+    endfor;
+  endif;
+
+  -- boundary handshake, a pending boundary is dropped while following
+  if follow then
+    port.taken := request_seen;
+    port.acknowledge := request_seen;
+  elsif !port.echo_sync[1] then
+    port.taken := request_seen;
+  endif;
+
+  port.copy_flag := follow | port.copy_delayed;
+  port.copy_delayed := follow;
 
   -- synchronizers into the port domain
   port.core_reset_held[1] := port.core_reset_held[0];
@@ -514,7 +545,7 @@ begin
   port.request_sync[1] := port.request_sync[0];
   if late != CONTROL_LATE then
     port.core_reset_sync[0] := core.reset;
-    port.echo_sync[0] := core_sees_port_reset();
+    port.echo_sync[0] := core.port_reset_sync[1];
     port.request_sync[0] := core.request;
   endif;
   port.write_sync[1] := port.write_sync[0];
@@ -526,31 +557,35 @@ endruleset;
 
 -- resets
 
--- A reset is released only once every stage on the way to the other side
--- and back holds it, so that no stage still carries a release from before.
--- This is what the minimum reset length guarantees.
+-- A reset changes right after an edge of its own clock, as the output of
+-- the retiming flop does. It is released only once the other side sees it
+-- in both synchronizer stages and its answer (the copy flag for a core
+-- reset, the echo for a port reset) is back in both stages here. This is
+-- the minimum reset length. A core reset also lasts SEEN port edges,
+-- because with fewer a copy flag still high from an earlier port reset
+-- passes for the answer and a stale acknowledge closes the next boundary.
 rule "core reset asserted"
-  !core.reset
+  !core.reset & core_run >= 1
 ==>
 begin
   core.reset := true;
+  core_reset_seen_edges := 0;
 endrule;
 
 rule "core reset released"
-  core.reset
+  core.reset & core_run >= 1 & core_reset_seen_edges = SEEN
 & port.core_reset_sync[0] & port.core_reset_sync[1]
-& port.core_reset_held[0] & port.core_reset_held[1]
-& core.echo_sync[0] & core.echo_sync[1]
+& core.copy_sync[0] & core.copy_sync[1]
 ==>
 begin
   core.reset := false;
-  core.zero_armed := false;
+  undefine core_reset_seen_edges;
 endrule;
 
--- A bundle cut by the reset is read again from its header, unless the
--- core side has given it up meanwhile.
+-- A port reset cuts the bundle in progress, and the copy that follows
+-- gives it up.
 rule "port reset asserted"
-  !port.reset
+  !port.reset & port_run >= 1
 ==>
 var
   s: slot_t;
@@ -558,11 +593,7 @@ begin
   port.reset := true;
   if port.busy then
     s := pointer_slot(port.read[port.busy_class]);
-    if slots[port.busy_class][s].orphan then
-      empty_slot(port.busy_class, s);
-    else
-      slots[port.busy_class][s].state := FULL;
-    endif;
+    slots[port.busy_class][s].state := FULL;
     port.busy := false;
     undefine port.busy_class;
     undefine port.busy_flit;
@@ -570,9 +601,8 @@ begin
 endrule;
 
 rule "port reset released"
-  port.reset
+  port.reset & port_run >= 1
 & core.port_reset_sync[0] & core.port_reset_sync[1]
-& core.port_reset_held[0] & core.port_reset_held[1]
 & port.echo_sync[0] & port.echo_sync[1]
 ==>
 begin
@@ -587,15 +617,14 @@ begin
   port_run := 0;
   core_late := false;
   port_late := false;
+  core_reset_seen_edges := SEEN;
   core.reset := true;
+  core.reset_delayed := true;
   port.reset := true;
   for k: 0 .. 1 do
-    core.port_reset_held[k] := true;
     port.core_reset_held[k] := true;
-  endfor;
-  for k: 0 .. 1 do
     core.port_reset_sync[k] := true;
-    core.echo_sync[k] := true;
+    core.copy_sync[k] := true;
     core.acknowledge_sync[k] := false;
     port.core_reset_sync[k] := true;
     port.echo_sync[k] := true;
@@ -605,6 +634,10 @@ begin
       port.write_sync[k][c] := 0;
     endfor;
   endfor;
+  core.copy_high_seen := true;
+  core.running := false;
+  port.copy_delayed := true;
+  port.copy_flag := true;
 
   core.crossbar_valid := false;
   undefine core.crossbar_class;
@@ -614,8 +647,8 @@ begin
   undefine core.locked_class;
   core.next_flit := 0;
   core.request := false;
-  core.zero_armed := false;
-  core.follow_armed := false;
+  undefine core.boundary;
+  port.taken := false;
   port.acknowledge := false;
   port.busy := false;
   undefine port.busy_class;
@@ -625,7 +658,6 @@ begin
     core.granted[c] := 0;
     core.published[c] := 0;
     core.exposed[c] := 0;
-    core.boundary[c] := 0;
     port.read[c] := 0;
     for s: slot_t do
       empty_slot(c, s);
@@ -636,6 +668,6 @@ endstartstate;
 -- progress
 
 liveness "queue drains and the handshake returns to idle"
-  !core.reset & !port.reset & core_active() & port_active()
-& output_sent() & !port.acknowledge
+  core_active() & port_active()
+& output_sent() & !boundary_pending()
 & (forall c: class_t do forall s: slot_t do slots[c][s].state = EMPTY endforall endforall);
