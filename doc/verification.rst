@@ -1,0 +1,178 @@
+=========================
+Kogel-XBR verification
+=========================
+
+The design is verified at four levels: the top-level testbench on the RTL and
+netlists, Murphi models of the barrier protocol, a formal proof of the FIFO
+pointer code, and short simulations of the clock controllers, reset and scan.
+This page says what each one covers, what it found and what it leaves out.
+Figures name the commit that produced them.
+
+Testbench
+=========
+
+The self-checking testbench (``tb/kogel_xbr_tb.sv``) was written from the
+specification, with the reference model ``model/kogel_xbr_model.sv`` as its
+scoreboard. It drives every clock at its specified period and has twelve runs,
+which together take about 5 s of simulation. Every run checks the order of
+bundles per input, output and class, the exact header rewrite, unchanged
+payloads, whole bundles at every output, the side of every barrier on which
+each bundle leaves, and at each quiet point every counter against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it adds
+   * - ``workload``
+     - Every input offered a flit every port cycle for over 4,000 port cycles
+       in a fixed permutation. Prints the throughput and gives the activity
+       for power.
+   * - ``latency``
+     - Lone bundles through every input, output and class. Prints the worst
+       header latency and the trace bus latency.
+   * - ``classes``
+     - Class priority and round robin within a class under contention.
+   * - ``barrier``
+     - Epochs with skewed arrivals, an input outside the mask streaming
+       through the release, the mask cleared and set during a barrier.
+   * - ``overrun``
+     - Six-way collisions at legal load with no loss, seven-way collisions
+       with whole bundles dropped and counted, an overrun just ahead of a
+       barrier.
+   * - ``table``
+     - Parity errors, invalid entries, table writes while four inputs of one
+       copy send headers in one cycle, reads of both copies, error responses.
+   * - ``reset_core``, ``reset_port``, ``reset_fabric``
+     - Each reset alone, at its minimum length, swept over the cycles of a
+       transfer between clocks, with an access or flit in the first cycle
+       after it ends. ``reset_fabric`` also runs the AHB slave in capture mode
+       on ``scan_clk``.
+   * - ``reset_all``
+     - All resets together from a random start at minimum length, and nested
+       core and port resets.
+   * - ``abort``
+     - Idle cycles and port resets in mid-bundle, with later bundles to the
+       same output.
+   * - ``mixed``
+     - Random traffic with barrier rounds under two masks.
+
+Results on commit a80ded4, from ``signoff run --only lock,design,bench,coverage,mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - runs passing
+     - 12 of 12
+     - all
+   * - throughput
+     - 100.000%
+     - at least 100%
+   * - header latency
+     - 19 port cycles
+     - at most 20
+   * - trace bus latency
+     - 2 core cycles
+     - exactly 2
+   * - line coverage
+     - 99.6%
+     - 90%
+   * - branch coverage
+     - 99.0%
+     - 90%
+   * - mutants caught, all modules
+     - 27 of 30
+     - 26
+   * - mutants caught, control logic
+     - 19 of 20
+     - 14
+
+The header latency of 19 port cycles comes from runs in which four headers
+reach one table copy in the same core cycle, so the last one waits three
+cycles for its lookup. A lone header takes 15 to 16 port cycles.
+
+Surviving mutants
+-----------------
+
+Four mutants survive. For each we looked for a specified behaviour at the pins
+that shows it and found none:
+
+* ``u_port_reset.sync_stage1`` without its reset lets the port domain leave
+  reset one port cycle earlier. The specification only bounds the first
+  accepted flit from above, and the design itself varies by a cycle with the
+  clock phase.
+* ``burst_two_n`` stuck at one makes the capture burst always one pulse. In
+  RTL the burst-length register is loaded only through the scan chains, which
+  are stitched in the layout, so its value is free in an RTL run. The clock
+  controller simulation and the scan shift simulation cover the register.
+* The reset value of ``bundle_output`` on input 3 is overwritten by every
+  header before a flit uses it.
+* ``bundle_open`` read as 0 in the class decode of input 0 matters only when
+  a header reaches the decoder inside an open bundle, which the abort markers
+  of the receive port and the input stage prevent.
+
+Models and proofs
+=================
+
+``make model`` runs two Murphi models of the barrier and epoch protocol with
+Rumur. The message model has three inputs (two in the mask, one outside it and
+streaming), two outputs and two classes of two slots. The pipeline model
+follows one deadline queue cycle by cycle with its synchronizers, each of whose
+first stages may settle one edge late, and with resets of either side. Both
+check ownership of every slot, whole and unchanged bundles, order against the
+barriers, and that every barrier comes back. Each was seen to fail on a
+deliberately broken rule (no release latency, read pointer advanced early, an
+acknowledge that never falls).
+
+The models settled three rules of the design: the boundary is recorded at
+least as many cycles after the barriers are consumed as there are register
+stages from a grant to the published pointer; "barrier sent" means that the
+boundary handshake is idle; and a reset may end only after the other side has
+seen it and echoed it back. The message model showed that the hold of the
+masked inputs changes nothing while boards keep to the barrier rule, so no test
+can show it. Both models are cut down to run in under five minutes: bundles
+move whole in the message model, one bundle per board and epoch, no resets and
+no mask writes there; the pipeline model has two classes of one slot and
+treats metastability as a one-edge delay, never a wrong value. A multi-bit
+sample of a pointer is outside both, and is covered by the pointer-code proof
+and the crossing check.
+
+``make checks`` proves with SBY, on the real ``rx_fifo``, that outside reset
+every pointer only holds or steps, that every step changes exactly one bit, the
+wrap included, and that positions stay in range, at depths 5 to 8. The same
+proof fails for plain Gray code at depths 5, 6 and 7.
+
+Own simulations
+===============
+
+``make checks`` also runs the clock controller simulation (Icarus, bursts of
+one and two pulses at 1.25 ns and 1.28 ns, scan_en falling at many phases of
+the functional clock: exact pulse counts and no phase under 45% of the period
+across either switch-over) and a four-state simulation of the whole top, in
+which ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``scan_out`` are never unknown once reset has acted. ``make own-signoff`` runs
+the scan shift simulation through all 16 chains on the stitched netlist, and
+the skew, insertion, SLVT share and utilization measurements on the layout.
+
+Known weaknesses
+================
+
+* The models are cut down as described above, and the hold of the masked
+  inputs is untested because no legal traffic depends on it.
+* The pipeline model caps the pointer that the transmit port sees at a
+  pending boundary, while the RTL treats a class that has passed the boundary
+  as drained. The RTL's rule is checked by the bench only.
+* Of the copy flag's rules, the model shows the need for the two-cycle tail
+  and for zeroing from the second reset cycle. It passes without the exit
+  wait, the copy delay and the core's stop on the flag, because it reads a
+  pointer in one step and so can't show a half-changed one.
+* Flits lost at a full receive FIFO are not counted when their bundle's
+  header was lost as well, so the bench can't see that loss.
+* The pointer-code proof drives both sides of the FIFO from one clock.
+* The testbench runs functional mode, apart from a stretch of capture mode for
+  the fabric clock mux. Shift and capture are covered by the controller and
+  scan shift simulations only.
