@@ -193,5 +193,39 @@ Second review
        recorded the boundary, two core cycles after the release starts,
        which covers the grant-to-publish latency. Nothing waits for an idle
        crossbar.
-     - ``barrier``, and the Murphi models, whose complete runs are still
-       open
+     - ``barrier`` and the message model (``make model``)
+
+
+Found by the protocol models
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A core reset, then a port reset during it, with the core released
+       first. Each side of a deadline queue judged the other's reset through
+       its own synchronizer, so one side zeroed its pointers while the other
+       copied a stale value, and the transmit port read an emptied slot.
+     - Serious
+     - The queue takes the receive FIFO's scheme: the core side owns the
+       pointers and zeroes them from the second cycle of its own reset, and
+       the transmit port always follows it behind a copy flag with a
+       two-cycle tail.
+     - pipeline model (``make model``), ``reset_all`` with nested resets
+   * - M2
+     - A bundle of an input outside the mask is published in the cycle in
+       which the boundary is recorded. Its pointer can reach the transmit
+       port before the boundary request, so the port's read pointer passes
+       the boundary.
+     - Moderate
+     - The transmit port treats a class whose read pointer has passed the
+       boundary as drained. Bundles of inputs outside the mask may fall on
+       either side of a barrier.
+     - ``barrier``, ``mixed``; the model checks a capped pointer instead
