@@ -36,5 +36,15 @@ clocks, so hold is not yet meaningful there and is left blank.
      - not routed
      - 20,337 um2 placed, die 292.68 x 146.34 um, 48.6%
 
+   * - `clock_tree_first <clock_tree_first.rst>`_
+     - 60f94a6
+     - global route
+     - +15.4 (all clocks, flow SDC)
+     - 0
+     - -24.8 at FF
+     - 0
+     - not routed
+     - 22,862 um2, 55%
+
 Each record names its make targets. `make place` rebuilds the placed database from a clean
 checkout, and `make place-timing` writes the timing reports quoted in the records.
