@@ -1,0 +1,102 @@
+# Timing ECO on the routed database
+source flow/setup.tcl
+open_stage $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+# The scan gates' test_mode and scan_en inputs are static in every mode, but free in these
+# constraints, so the gating checks inferred on them are false here.
+sta::set_gated_clk_checks_enabled 0
+# Under scan_clk the flops' data inputs carry nothing that the functional clocks leave untimed.
+# Shift takes the scan inputs, and capture runs only the fabric logic on scan_clk, on the same
+# paths that fabric_clk times. Their hold is left to the functional clocks in this session, so
+# that repair doesn't pad crossings that no mode clocks on one edge.
+set data_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend data_pins [sta::find_pin [$inst getName]/D]
+    }
+}
+set_false_path -hold -from [get_clocks scan_clk] -to $data_pins
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+define_process_corner -ext_model_index 0 X
+proc extracted {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/eco.spef
+    }
+}
+
+proc timing_summary {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%-12s %-4s  setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps" $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+
+extracted
+timing_summary "routed"
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# Nothing to mend
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "eco: no violation, database passed on"
+    save_stage 5_eco
+    exit
+}
+
+# Repair on extracted parasitics
+# Cells that exist now stay where they are, so only new and resized cells move and only the nets
+# on their pins are routed again.
+set old_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend old_cells $inst
+    }
+}
+set old_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+foreach inst $old_cells {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new or resized cell are removed, so the router connects them afresh.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+global_connect
+detailed_route -droute_end_iter 64 \
+    -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+extracted
+timing_summary "after eco"
+save_stage 5_eco

@@ -1,0 +1,107 @@
+# Back end from the placed design to GDS and the hand-off views
+# Keys, timing and logs work as in the placement stages.
+
+OPENROAD_VERSION = $(shell openroad -version)
+KLAYOUT_VERSION = $(shell klayout -zz -v)
+BACKEND_SDC = constraints/flow.sdc constraints/common.sdc
+
+.PHONY: scan-stitch cts route finish views eco pictures
+
+scan-stitch: $(FLOW_BUILD)/3_stitch.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/views/kogel_xbr.lef
+
+# Scan chains
+$(FLOW_BUILD)/stitch.key: $(FLOW_BUILD)/3_place.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/scan_stitch.tcl $(BACKEND_SDC))
+
+$(FLOW_BUILD)/3_stitch.odb: $(FLOW_BUILD)/stitch.key
+	$(call run_stage,scan_stitch,openroad -exit -no_init flow/scan_stitch.tcl)
+	@grep -E '^(chain|domain) ' $(FLOW_BUILD)/scan_stitch.log
+
+# Clock trees and timing repair
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/3_stitch.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/cts.tcl $(BACKEND_SDC))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.key
+	$(call run_stage,cts,openroad -exit -no_init flow/cts.tcl)
+	@cat $(FLOW_BUILD)/cts_clocks.txt
+	@grep -E '^after (tree|repair)' $(FLOW_BUILD)/cts.log
+
+# Global and detailed routing, one database each
+$(FLOW_BUILD)/global_route.key: $(FLOW_BUILD)/4_cts.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/route.tcl $(BACKEND_SDC))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.key
+	$(call run_stage,global_route,env ROUTE_STEP=global openroad -exit -no_init flow/route.tcl)
+	@grep -E '^(global route|overflow|after)' $(FLOW_BUILD)/global_route.log
+
+$(FLOW_BUILD)/detailed_route.key: $(FLOW_BUILD)/5_1_grt.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/route.tcl)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
+	$(call run_stage,detailed_route,env ROUTE_STEP=detailed openroad -exit -no_init flow/route.tcl)
+	@grep -E '^(detailed route|after)' $(FLOW_BUILD)/detailed_route.log
+
+# ECO on the routed database
+# The ECO script decides from the routed timing whether anything is left to mend, and passes the
+# database on unchanged when nothing is.
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/eco.tcl $(BACKEND_SDC))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
+	$(call run_stage,eco,openroad -exit -no_init flow/eco.tcl)
+
+eco: $(FLOW_BUILD)/5_eco.odb
+
+# Fill, final database, DEF, netlist and GDS
+$(FLOW_BUILD)/finish.key: $(FLOW_BUILD)/5_eco.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION) $(KLAYOUT_VERSION),$< flow/setup.tcl flow/finish.tcl)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.key
+	$(call run_stage,finish,openroad -exit -no_init flow/finish.tcl)
+
+# GDS
+# The platform's layer map puts pin shapes on datatype 251 and their labels on 2. KLayout finds the
+# LEFs relative to the DEF, so the technology file is written next to it. The SRAMs have no
+# layout and stay empty cells.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --lef-files $(GDS_LEFS)
+	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kogel_xbr \
+		-rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+		-rd out_file=$(FLOW_BUILD)/6_final.gds.part -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+	@mv $(FLOW_BUILD)/6_final.gds.part $@
+
+# Hand-off views
+# Each corner is written in a session of its own, because a session with both corners loaded gives
+# the fast view the slow corner's clock-to-output.
+$(FLOW_BUILD)/views/kogel_xbr.lef: $(FLOW_BUILD)/6_final.odb $(BACKEND_SDC) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+	$(call run_stage,views_slow,env FINISH_STEP=views VIEW_CORNER=slow openroad -exit -no_init flow/finish.tcl)
+	$(call run_stage,views_fast,env FINISH_STEP=views VIEW_CORNER=fast openroad -exit -no_init flow/finish.tcl)
+	$(call run_stage,views_abstract,env FINISH_STEP=abstract openroad -exit -no_init flow/finish.tcl)
+
+# Pictures of the placed and routed layouts and of the global route's congestion
+PICTURE = env FINISH_STEP=pictures QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/finish.tcl
+
+pictures: $(FLOW_BUILD)/6_final.odb
+	$(call run_stage,picture_placed,env PICTURE_DATABASE=3_stitch PICTURE_NAME=placed $(PICTURE))
+	$(call run_stage,picture_congestion,env PICTURE_DATABASE=4_cts PICTURE_NAME=clock_tree PICTURE_CONGESTION=1 $(PICTURE))
+	$(call run_stage,picture_routed,env PICTURE_DATABASE=6_final PICTURE_NAME=routed $(PICTURE))
+
+# Sign-off of the final layout
+.PHONY: signoff
+# The own checks run even when the command's verdict fails, and either failure fails the target.
+signoff: $(FLOW_BUILD)/6_final.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) checks own-signoff || status=1; \
+	exit $$status
