@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 FIFO_DEPTH ?= 6
+FLOW_BUILD ?= build/flow
 SIGNOFF_CONFIG := signoff/kogel_xbr.toml
 
 include $(sort $(wildcard mk/*.mk))
@@ -15,7 +16,8 @@ help:
 	@echo "make bench          testbench runs on the RTL"
 	@echo "make checks         own checks (controller, four-state, pointer code)"
 	@echo "make model          Murphi models of the barrier protocol"
-	@echo "make synth | floorplan | place"
+	@echo "make synth | floorplan | place | scan-stitch | cts | route | finish | views"
+	@echo "make signoff        the whole run to GDS, sign-off and the own checks (hours, outside CI)"
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
