@@ -2,8 +2,7 @@ First clock trees and global route
 ==================================
 
 This run took the placed design of commit 60f94a6 through scan stitching, clock tree synthesis,
-repair and global routing with the back-end scripts as they stood then (they are not in the
-repository yet). Parasitics are placement or global-route estimates, and the flow SDC times all
+repair and global routing with the back-end scripts of commit 3c10a31. Parasitics are placement or global-route estimates, and the flow SDC times all
 modes in one session.
 
 Scan stitching made 16 chains inside their clock domains: 12 in the core domain (1,953 to 1,954
@@ -96,5 +95,16 @@ each chain by clock arrival within runs of 48 flops helped a little.
 What follows from this run: the trees must be built around the gated subtrees (one buffer level
 under each clock gate, the slow leaf buffers split or upsized), the scan chains should follow the
 clock gates so that a shift stays under one gate where it can, and the skew and insertion misses
-stand in signoff/pending until then. Detailed routing of this database ran past 40 GB of memory
-with 8 threads, so it must run with fewer threads.
+stand in signoff/pending until then.
+
+Detailed routing
+----------------
+
+The first detailed route, from a global route with the platform's layer adjustment of 0.25, left
+40,722 violations after its first iteration, two thirds of them on M2, and its second iteration
+was as slow as the first. It reached 41.6 GB of the machine's 47 GB at 8 threads and was stopped
+after 66 minutes. Global routing was rerun with more capacity held back on M2 (0.6) and M3
+(0.45) and 0.2 above, which moved 37% of the M2 demand to M4 to M6 with no overflow and left
+setup at +13.2 ps and hold at -7.9 ps at FF. The detailed route of that database had not finished
+when the session's runs were stopped, so no routed figures exist yet. Next time it must run with
+fewer threads to stay inside memory.

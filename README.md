@@ -55,8 +55,9 @@ Closed:
 Open:
 - clock trees: skew and insertion are over the specification's 80 ps and 420 ps on the first
   tree (signoff/pending);
-- routing, GDS and the full sign-off run: the back-end scripts are being written and are not in
-  the repository yet;
+- routing, GDS and the full sign-off run: the back-end scripts (scan stitching, clock trees,
+  routing, finish, ECO, `make signoff`) have run through global routing only, and detailed routing
+  has not completed (runs/clock_tree_first.rst);
 - the hand-off views (GDS, LEF, Liberty, SPEF) are not built yet;
 - four surviving mutants have no effect that the specification makes visible
   (doc/verification.rst).
