@@ -256,12 +256,14 @@ proc second_stage {name} {
 
 # Scan order by clock arrival
 # Chains follow placement, but neighbours in a chain often sit on different clock gates whose
-# arrivals differ by up to the tree's skew, which made about 20,000 hold buffers. Within each run
-# of 48 chain places the flops are now sorted by falling shift-mode arrival, in steps of 15 ps,
-# so each shift hands data to a flop clocked no later than its source. Only the step between two
-# runs still needs hold buffers. A synchronizer's first stage keeps its place before its second.
-set run_length 48
-set arrival_step 15.0
+# arrivals differ by up to the tree's skew. A shift is safe for hold when it hands data to a flop
+# clocked no later than its source. Sorting whole chains into 20 ps bands of arrival still left
+# 18,500 hold endpoints, most of them steps inside a band. Each chain is therefore cut into the
+# groups of flops that share a leaf clock net, whose arrivals lie within a few ps. The groups are
+# sorted into 10 ps bands of falling shift-mode arrival and by placement inside a band, and each
+# group keeps its placement order. Only a step up between two groups of one band can still need a
+# hold buffer. A synchronizer's first stage keeps its place before its second.
+set arrival_step 10.0
 set arrival {}
 foreach {domain root} $domain_roots {
     foreach iterm [domain_sinks $root] {
@@ -309,17 +311,27 @@ dict for {chain names} $chains {
         }
     }
 
-    set ordered {}
-    for {set start 0} {$start < [llength $units]} {incr start $run_length} {
-        set keyed {}
-        set place 0
-        foreach unit [lrange $units $start [expr {$start + $run_length - 1}]] {
-            set time [expr {[dict exists $arrival [lindex $unit end]] ? [dict get $arrival [lindex $unit end]] : 0.0}]
-            lappend keyed [list [expr {-int($time / $arrival_step)}] $place $unit]
-            incr place
+    set groups {}
+    set place 0
+    foreach unit $units {
+        set leaf [[[$block findInst [lindex $unit end]] findITerm CLK] getNet]
+        dict lappend groups [$leaf getName] [list $place $unit]
+        incr place
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+        set total 0.0
+        foreach member $members {
+            set name [lindex $member 1 end]
+            set total [expr {$total + ([dict exists $arrival $name] ? [dict get $arrival $name] : 0.0)}]
         }
-        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-            lappend ordered {*}[lindex $item 2]
+        set mean [expr {$total / [llength $members]}]
+        lappend keyed [list [expr {-int($mean / $arrival_step)}] [lindex $members 0 0] $members]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        foreach member [lindex $item 2] {
+            lappend ordered {*}[lindex $member 1]
         }
     }
     if {[second_stage [lindex $ordered end]] ne ""} {
@@ -378,6 +390,9 @@ timing_summary "after tree"
 # one, with a margin for the extracted parasitics.
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
+# The kit's HB delay cells give three to four times a small buffer's delay for its area. The
+# platform bars every xp67 cell, so they are freed for hold repair alone.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

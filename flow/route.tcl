@@ -53,6 +53,7 @@ if {$step eq "global"} {
     estimate_parasitics -placement
     repair_design
     repair_timing -setup -setup_margin 10 -repair_tns 100
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin 5 -max_buffer_percent 20
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every landing: sign-off of lock, design, bench and mutants, own checks, flow to placement,
+# Every landing: sign-off of lock, design, bench, coverage and mutants, own checks, flow to placement,
 # floorplan check and early sign-off of the placed database
 set -uo pipefail
 threads="${THREADS:-8}"
@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step signoff-function signoff run "$config" --only lock,design,bench,mutants --out build/signoff/ci -j "$threads"
+step signoff-function signoff run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$threads"
 step own-checks make checks
 step flow-to-placement make place THREADS="$threads"
 step floorplan-check make check-floorplan THREADS="$threads"
