@@ -67,6 +67,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 detailed_placement
 foreach inst $old_cells {
