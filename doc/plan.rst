@@ -635,23 +635,32 @@ The south edge carries 1,042 pins on 292.68 um, one every 0.28 um, and the
 west and east edges 257 each on 146.34 um. Routing uses M1 to M7, and the power grid ends
 in M7 straps, which are the block's supply pins.
 
-The core clock enters on the north edge and its controller sits near the north
-centre, above the arbiters. The port clock enters at the south centre, where
-its controller sits between slices 3 and 4, so its tree reaches the eight
-ports and the eight queue read ports within the 420 ps insertion limit. In
-shift mode, ``scan_clk`` enters on the north edge and the leg from there to
-the port clock controller crosses the whole height of the die. That leg counts
-against the same limit, so it is routed on upper metal with buffers of its
-own.
-
+The core clock enters on the north edge and the port clock at the south
+centre. The clock tree stage moves each controller to the centre of its own
+sinks, so the tree below it has about the same reach in every direction and
+only the leg from the pin to the controller is long. That leg is common to
+every sink, so it adds insertion but no skew. The core controller lands near
+the middle of the die, and the port controller near the south centre between
+slices 3 and 4, from where its tree reaches the eight ports and the eight
+queue read ports. In shift mode, ``scan_clk`` enters on the north edge and
+the leg from there to the port clock controller crosses the whole height of
+the die. That leg counts against the same 420 ps insertion limit, so the tree
+builder gives it buffers of its own on upper metal.
 
 Test
 ====
 
 Every flop is a scan flop except the two synchronizer flops of each
 ``reset_sync`` and the five raw-clock flops of each clock controller. The flow
-stitches 16 chains, each inside one clock domain and ordered by placement, so
-no lockup latch is needed. Every clock gate is a ``clock_gate`` wrapper around
+stitches 16 chains, each inside one clock domain, so no lockup latch is
+needed. Each domain is cut by placement into strips of equal flop count, one
+chain a strip. Once the clock tree stands, each chain is reordered by its
+leaf clock nets. The flops of one leaf net stay together in placement order,
+and the groups run from the latest shift-mode clock arrival to the earliest
+in 10 ps bands, so that nearly every shift hands its bit to a flop clocked no
+later than its source. Sorted into 20 ps bands without the grouping, the
+chains needed 18,809 hold buffers after the tree, and grouped by leaf net
+they needed 3,046 (run record of the first full pass). Every clock gate is a ``clock_gate`` wrapper around
 an ICG cell whose test enable is ``scan_en``, so every gated register shifts.
 The controllers' own ICG has its test enable tied low, since the scan side of
 the controller carries the shift clock. The SRAM outputs are not observed by
@@ -824,3 +833,13 @@ written D - 1 cycles earlier to be free again, so depth 5 is the smallest that
 sustains the rate. It has only 90 ps to spare at the worst phase before the
 flops' own delays, which is too little to rely on, and depths 6 to 8 have one
 to three port cycles of margin.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a80ded4, the RTL that the first full layout run
+was built from. From here on an RTL change needs a reason from a sign-off
+report, a review case or a failing test, and the change names that reason in
+its commit and in the review table. The layout reports of the first full run
+called for no RTL change. Coverage is part of the sign-off run in CI from the
+freeze on.

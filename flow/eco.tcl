@@ -38,7 +38,11 @@ proc timing_summary {label} {
     }
 }
 
-extracted
+# The routed parasitics come from the routing stage's SPEF, because extraction in this session
+# would drop the router's patches from the database that the ECO saves.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 timing_summary "routed"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -46,7 +50,7 @@ set hold_slack [sta::worst_slack_cmd min]
 # Nothing to mend
 if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "eco: no violation, database passed on"
-    save_stage 5_eco
+    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
     exit
 }
 
@@ -95,9 +99,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 global_connect
-detailed_route -droute_end_iter 64 \
+detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
     -output_drc $build_dir/eco_drc.rpt -verbose 1
+save_stage 5_eco
 
 extracted
 timing_summary "after eco"
-save_stage 5_eco

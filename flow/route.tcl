@@ -47,14 +47,16 @@ if {$step eq "global"} {
     timing_summary "global route"
 
     # Repair
-    # Repair reads placement parasitics, because each move on global-route parasitics took
-    # minutes here. The routed timing is checked after detailed routing.
-    global_route -start_incremental
-    estimate_parasitics -placement
+    # Global-route parasitics showed hold misses at the fast corner (-20.7 ps) that placement
+    # parasitics had not, so repair reads the global route's own estimate. Each move is slow on
+    # these parasitics: with a 15 ps margin, 2,303 endpoints qualified and the first pass had not
+    # ended after 7 minutes. Hold is therefore repaired without margin here, and the ECO stage
+    # repairs what extraction still shows.
     repair_design
     repair_timing -setup -setup_margin 10 -repair_tns 100
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
     global_connect
@@ -87,9 +89,13 @@ if {$step eq "global"} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     read_guides $build_dir/route.guide
 
-    detailed_route -droute_end_iter 64 \
+    # A trial run may stop the router after fewer passes, with its violations left in.
+    detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
         -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
     check_antennas -report_file $build_dir/antenna.rpt
+
+    # Extraction drops the router's patches from the database, so it is saved first.
+    save_stage 5_route
 
     # Timing on the router's wires
     # The kit has one set of extraction rules, which both corners read.
@@ -100,7 +106,6 @@ if {$step eq "global"} {
         read_spef -corner $corner $build_dir/5_route.spef
     }
     timing_summary "detailed route"
-    save_stage 5_route
 } else {
     error "ROUTE_STEP must be global or detailed, not $step"
 }

@@ -38,21 +38,27 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.key
 	$(call run_stage,global_route,env ROUTE_STEP=global openroad -exit -no_init flow/route.tcl)
 	@grep -E '^(global route|overflow|after)' $(FLOW_BUILD)/global_route.log
 
+# A trial run can cap the router's passes with ROUTE_END_ITERATION (64 by default), and the cap is
+# part of the stage keys, so a capped database is never taken for a finished one.
+ROUTE_END_ITERATION ?= 64
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_ENV = ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) THREADS=$(ROUTE_THREADS)
+
 $(FLOW_BUILD)/detailed_route.key: $(FLOW_BUILD)/5_1_grt.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/route.tcl)
+	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION),$< flow/setup.tcl flow/route.tcl)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
-	$(call run_stage,detailed_route,env ROUTE_STEP=detailed openroad -exit -no_init flow/route.tcl)
+	$(call run_stage,detailed_route,env ROUTE_STEP=detailed $(ROUTE_ENV) openroad -exit -no_init flow/route.tcl)
 	@grep -E '^(detailed route|after)' $(FLOW_BUILD)/detailed_route.log
 
 # ECO on the routed database
 # The ECO script decides from the routed timing whether anything is left to mend, and passes the
 # database on unchanged when nothing is.
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/eco.tcl $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION),$< flow/setup.tcl flow/eco.tcl $(BACKEND_SDC))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
-	$(call run_stage,eco,openroad -exit -no_init flow/eco.tcl)
+	$(call run_stage,eco,env $(ROUTE_ENV) openroad -exit -no_init flow/eco.tcl)
 
 eco: $(FLOW_BUILD)/5_eco.odb
 
