@@ -42,7 +42,8 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.key
 # part of the stage keys, so a capped database is never taken for a finished one.
 ROUTE_END_ITERATION ?= 64
 ROUTE_THREADS ?= $(THREADS)
-ROUTE_ENV = ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) THREADS=$(ROUTE_THREADS)
+ECO_REPAIR ?= 1
+ROUTE_ENV = ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
 
 $(FLOW_BUILD)/detailed_route.key: $(FLOW_BUILD)/5_1_grt.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION),$< flow/setup.tcl flow/route.tcl)
@@ -55,7 +56,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 # The ECO script decides from the routed timing whether anything is left to mend, and passes the
 # database on unchanged when nothing is.
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION),$< flow/setup.tcl flow/eco.tcl $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl $(BACKEND_SDC))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
 	$(call run_stage,eco,env $(ROUTE_ENV) openroad -exit -no_init flow/eco.tcl)
