@@ -38,3 +38,14 @@ set_false_path -to $functional_outputs
 # hold check because the tester holds it steady around each shift edge.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n port_rst_n fabric_rst_n}]
+
+# Functional data inputs
+# scan_en is held at 1, which holds SE of every scan flop at 1, so each one loads SI and nothing
+# that arrives at D is captured in this mode. Between domains these paths are crossings that the
+# other modes bound, and only here do they share one clock. The scan shift simulation shifts every
+# chain of the routed netlist with scan_en held the same way.
+set scan_data_pins {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+    lappend scan_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+}
+set_false_path -to $scan_data_pins

@@ -48,16 +48,22 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
 # Nothing to mend
+# The copy gets a fresh date, or make would take it for older than its key.
+proc pass_on {} {
+    file copy -force $::build_dir/5_route.odb $::build_dir/5_eco.odb
+    file mtime $::build_dir/5_eco.odb [clock seconds]
+}
+
 # A trial run may also pass the routed database on as it is (ECO_REPAIR=0), because the ECO's
 # router takes about as long as the routing itself.
 if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "eco: no violation, database passed on"
-    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+    pass_on
     exit
 }
 if {![setting ECO_REPAIR 1]} {
     puts "eco: repair skipped for a trial run, database passed on with its violations"
-    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+    pass_on
     exit
 }
 

@@ -84,9 +84,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 		--output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --lef-files $(GDS_LEFS)
 	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kogel_xbr \
 		-rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
-		-rd out_file=$(FLOW_BUILD)/6_final.gds.part -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-rd out_file=$(FLOW_BUILD)/6_final.part.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py)
-	@mv $(FLOW_BUILD)/6_final.gds.part $@
+	@mv $(FLOW_BUILD)/6_final.part.gds $@
 
 # Hand-off views
 # Each corner is written in a session of its own, because a session with both corners loaded gives

@@ -45,6 +45,15 @@ clocks, so hold is not yet meaningful there and is left blank.
      - 0
      - not routed
      - 22,862 um2, 55%
+   * - `full_pass_first <full_pass_first.rst>`_
+     - a80ded4
+     - GDS and full sign-off, router stopped after two passes, no ECO
+     - +90.1 (all modes, sign-off at SS)
+     - 0
+     - -6.0 at FF (func, capture), -10 at FF (shift, after the constraint fix)
+     - 0
+     - 3,517 router violations, 97 DRC markers on 90 windows
+     - 18,324 um2 of cells, die 293.76 x 146.88 um
 
 Each record names its make targets. `make place` rebuilds the placed database from a clean
 checkout, and `make place-timing` writes the timing reports quoted in the records.

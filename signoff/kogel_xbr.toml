@@ -29,6 +29,12 @@ name = "fakeram_256x64"
 name = "fakeregfile_64x64"
 model = ["model/sram/fakeregfile_64x64.sv"]
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and ignores IDLE and BUSY, so only htrans[1] decides a transfer"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -42,6 +48,15 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Clock-domain crossings
+# In func and capture the scan outputs are false paths, and the core clock that their output delay
+# names is only a reference, so the last flop of a port or fabric chain appears to cross into it.
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries data only while the chains shift, and is a false path in func and capture"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_port[*].u_rx_fifo.write_code", "g_port[*].u_rx_fifo.read_code", "g_port[*].u_deadline_queue.write_gray", "g_port[*].u_tx_port.read_gray", "g_port[*].u_deadline_queue.request_q", "g_port[*].u_tx_port.ack_q", "u_ahb_slave.request_q", "u_ahb_bridge.acknowledge_q"]
