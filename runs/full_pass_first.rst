@@ -229,7 +229,10 @@ Own checks
 ----------
 
 The clock controller simulation (12 runs), the four-state reset simulation and the pointer-code
-proofs (8 tasks) passed. The clock-tree script on the routed layout with its own extraction gave:
+proofs (8 tasks) passed. On the routed layout the scan shift simulation passed on all 16 chains
+(28,517 flops, 9,820 shifts), the SLVT share was 10.49% of the logic cells, and utilization went
+from 47.85% at the start to 51.56%. The clock-tree script, with its own extraction, failed in every
+mode:
 
 .. list-table::
    :header-rows: 1

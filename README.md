@@ -26,13 +26,13 @@ Bench figures come from the sign-off run of the same pass.
 | hold | met at SS and FF | 3 endpoints at FF miss by up to 6.0 ps in func and capture, 5 by up to 10 ps in shift (ECO skipped) | runs/full_pass_first.rst |
 | skew, core and port | at most 80 ps, every mode | core 112.1 ps, port 121.2 ps at SS on the routed layout: not met | `make check-clock-tree`, runs/full_pass_first.rst |
 | insertion, core and port | at most 420 ps, every mode | core 442.8 ps (func, capture) and 457.1 ps (shift): not met; port 363.8 ps and 406.6 ps | as above |
-| SLVT share | at most 28% of cells | FILL_SLVT | `make check-slvt` on the trial layout |
+| SLVT share | at most 28% of cells | 10.49% of logic cells | `make check-slvt` on the trial layout |
 | static IR drop | at most 3% per rail | 4.32% on VDD and VSS at the queue macro of port 2: not met | sign-off `ir` |
 | throughput | 100% of offered flits, fixed permutation | 100.000% | bench `test=workload` |
 | header latency | at most 20 port cycles | 19 port cycles (worst over 272 bundles) | bench `test=latency` |
 | trace bus latency | exactly 2 core cycles | 2 | bench `test=latency` |
 | cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 synthesized at FIFO_DEPTH 6 (sign-off's count) | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization | 293.76 x 146.88 um, 47.85% | runs/full_pass_first.rst |
+| die | 2:1 at 48% starting utilization | 293.76 x 146.88 um, 47.85% at the start and 51.56% routed | runs/full_pass_first.rst, `make check-utilization` |
 
 ## Status
 
