@@ -10,13 +10,13 @@ deadline class first. Barrier flits close each emulated cycle. The block is one 
 ![Routed kogel_xbr](doc/images/kogel_xbr_routed.png)
 
 The picture is the routed trial layout of the first full pass (RTL of commit a80ded4, flow of
-commit d8f28b0): the eight queue macros along the south edge, one per port slice, the two route
-tables above the crossbar band, and the trace bus in the north band.
+commit d8f28b0): the eight queue macros along the south edge, one per port slice, and the two
+route tables above the crossbar band.
 
 ## Targets and results
 
 Layout figures come from the first full pass (runs/full_pass_first.rst): RTL of commit a80ded4,
-flow of commits d8f28b0 to 64f9cb5, with the router stopped after two passes and the ECO repair
+flow of commits d8f28b0 to 47e42e0, with the router stopped after two passes and the ECO repair
 skipped (`ROUTE_END_ITERATION=1 ECO_REPAIR=0`). That layout is a trial and is not signed off.
 Bench figures come from the sign-off run of the same pass.
 
