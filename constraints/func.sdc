@@ -69,6 +69,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
 set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
 # The tester drives scan_in and reads scan_out only while it shifts, so in this mode their paths
-# carry nothing.
-set_false_path -from [get_ports {scan_in[*]}]
+# carry nothing. scan_in still reaches the first flop of the port and fabric chains, and a false
+# path there would leave a crossing without a bound, so it gets the crossing bound instead.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
