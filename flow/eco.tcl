@@ -56,7 +56,10 @@ proc pass_on {} {
 
 # A trial run may also pass the routed database on as it is (ECO_REPAIR=0), because the ECO's
 # router takes about as long as the routing itself.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "routed: $slew_misses slew and $capacitance_misses capacitance violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
     puts "eco: no violation, database passed on"
     pass_on
     exit
@@ -82,10 +85,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The routed timing here matched sign-off's to 0.1 ps on the first full pass, so hold is mended
+# with a margin of 3 ps. The 10 ps tried there took in 580 endpoints and over a thousand nets,
+# which the router would have needed about an hour for. Slew goes first, because the long
+# routed nets over the limit are the ones whose buffers change the hold paths behind them.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3
 detailed_placement
 foreach inst $old_cells {
     $inst setPlacementStatus PLACED
