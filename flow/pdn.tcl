@@ -10,12 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps spread the current, and the M7 straps on
 # top are the block's supply pins.
+# Each queue macro draws its whole current at one node of its rails. With M6 at 10.8 um and M7
+# at 21.6 um, the queue macros that lie midway between two M7 straps dropped 4.32% (ports 2 and
+# 6). M6 at 5.4 um and M7 at 10.8 um brought the same layout to 1.53%, and take about an eighth
+# of the tracks on those layers.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
