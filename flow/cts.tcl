@@ -123,17 +123,19 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list [cell_name BUFx4f S
 detailed_placement
 
 # SRAM clock pins on the register tree
-# Each pin goes onto the nearest net of the ungated tree that feeds leaf buffers. The SRAM then
-# skips the leaf buffer and its own wire, and is clocked near the mean of the flops around it
-# and in every cycle.
-proc ungated_branches {root} {
-    set branches {}
+# Each pin gets a leaf buffer of its own at the pin, a sibling of the nearest leaf buffer of its
+# domain's ungated tree, so the SRAM is clocked like the flops around it. Hanging the pins on the
+# branch nets above the leaves, as we did first, loaded those nets with 25 fF and a long wire
+# each, and the leaf buffers on them arrived up to 80 ps after the rest of the tree, which was
+# most of the skew. A small buffer beside the sibling leaf still left the SRAMs 30 to 40 ps late,
+# because it drove the pin's 25 fF over 20 um.
+proc ungated_leaves {root} {
+    set leaves {}
     set pending [list [[[$::block findInst $root] findITerm Y] getNet]]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         if {$net eq "NULL"} continue
-        set feeds_leaf 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -142,41 +144,46 @@ proc ungated_branches {root} {
             lappend pending $next
             foreach load [$next getITerms] {
                 if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-                    set feeds_leaf 1
+                    lappend leaves $inst
+                    break
                 }
             }
         }
-        set driver [$net getFirstOutput]
-        if {$feeds_leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            lappend branches [list $net [$driver getInst]]
-        }
     }
-    return $branches
+    return $leaves
 }
 
+set sram_buffer [$db findMaster $clock_buffer]
+set sram_index 0
 foreach entry $macro_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
-    foreach branch [ungated_branches $root] {
-        lassign $branch net driver
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} continue
-            lassign [$load getAvgXY] found load_x load_y
-            set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    foreach leaf [ungated_leaves $root] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "no ungated branch of $root for [[$iterm getInst] getName]"
+        error "no ungated leaf buffer of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, nearest pin of that net %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$sram_index]
+    set net [odb::dbNet_create $block sram_clock_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on %s, sibling of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    incr sram_index
 }
+global_connect
+detailed_placement
 
 save_stage 4_1_tree
 
