@@ -155,8 +155,9 @@ only with a valid word.
 Supplies
 ========
 
-The block has one supply and one ground. Its power grid ends in M7 straps,
-which are the supply pins, and the chip connects to them from above M7. The
+The block has one supply and one ground. Its power grid ends in vertical M7
+straps, 0.544 um wide and 10.8 um apart for each net, which are the supply
+pins, and the chip connects to them from above M7. The
 static IR drop inside the block is held to 3% per rail, taking 2.5 mW per
 ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
 

@@ -635,6 +635,13 @@ The south edge carries 1,042 pins on 292.68 um, one every 0.28 um, and the
 west and east edges 257 each on 146.34 um. Routing uses M1 to M7, and the power grid ends
 in M7 straps, which are the block's supply pins.
 
+The grid has rails on M1 and M2 along the rows, M5 straps every 10.8 um, M6 straps every 5.4 um
+and M7 straps every 10.8 um, and denser M5 straps (2.16 um) over each macro to tie its M4 rails
+to the M6 straps. Each queue macro draws its 1.5 mW at one node of its rails, so the drop at a
+macro depends mostly on how far its current has to run along M6 to reach M7. With M6 at 10.8 um
+and M7 at 21.6 um, the macros midway between two M7 straps dropped 4.32%. The present pitches
+bring them to about 1.5% (runs/grid_and_sram_clocks.rst).
+
 The core clock enters on the north edge and the port clock at the south
 centre. The clock tree stage moves each controller to the centre of its own
 sinks, so the tree below it has about the same reach in every direction and
@@ -642,7 +649,11 @@ only the leg from the pin to the controller is long. That leg is common to
 every sink, so it adds insertion but no skew. The core controller lands near
 the middle of the die, and the port controller near the south centre between
 slices 3 and 4, from where its tree reaches the eight ports and the eight
-queue read ports. In shift mode, ``scan_clk`` enters on the north edge and
+queue read ports. The SRAM clock pins are kept off the tree builder's list,
+since it would give them a macro tree of their own, clocked well ahead of the
+registers. Once the tree stands, each pin gets a leaf buffer of its own at
+the pin, driven by the same net as the nearest ungated leaf buffer of its
+domain, so the SRAM is clocked like the flops around it. In shift mode, ``scan_clk`` enters on the north edge and
 the leg from there to the port clock controller crosses the whole height of
 the die. That leg counts against the same 420 ps insertion limit, so the tree
 builder gives it buffers of its own on upper metal.

@@ -54,6 +54,15 @@ clocks, so hold is not yet meaningful there and is left blank.
      - 0
      - 3,517 router violations, 97 DRC markers on 90 windows
      - 18,324 um2 of cells, die 293.76 x 146.88 um
+   * - `grid_and_sram_clocks <grid_and_sram_clocks.rst>`_
+     - a80ded4
+     - clock trees and global route on the first pass's databases, IR drop on its routed layout
+     - +110.2 (all clocks, flow SDC, after the tree's repair)
+     - 0
+     - +9.7 at FF (placement RC)
+     - 0
+     - not routed
+     - 21,739 um2, 52%; IR drop 4.32% to 1.53%
 
 Each record names its make targets. `make place` rebuilds the placed database from a clean
 checkout, and `make place-timing` writes the timing reports quoted in the records.
