@@ -103,5 +103,7 @@ shift mode, but only the routed layout's own check decides that. The earliest co
 the gated input buffers of port 0 (343 ps), and the earliest port sink is one flop of a receive
 FIFO on a branch net (249 ps).
 
-Not checked here: routing, extraction and sign-off with either fix. Those come from the second
-full run.
+The clock tree figures come from flow/cts.tcl, the script of ``make cts``, run on a copy of the
+first pass's 3_stitch.odb in a build folder of its own. The grid figures come from scratch
+OpenROAD sessions that are not kept in the repository. Not checked here: routing, extraction and
+sign-off with either fix. Those come from the second full run.
