@@ -120,8 +120,30 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 global_connect
-detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
-    -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin that lost its access point to a new neighbour, on a net whose
+# wires were left in place. That net's wires are removed as well, and the router runs again.
+set attempt 1
+while {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
+                   -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "eco: router stopped in attempt $attempt: $message"
+    set freed 0
+    foreach {whole inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/().,]+)} $message] {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr freed
+        }
+    }
+    if {$freed == 0 || $attempt == 3} {
+        error "eco: the router stopped and no pin of its message could be freed"
+    }
+    incr attempt
+}
 save_stage 5_eco
 
 extracted
