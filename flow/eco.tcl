@@ -139,8 +139,11 @@ while {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] 
             incr freed
         }
     }
-    if {$freed == 0 || $attempt == 3} {
+    if {$freed == 0} {
         error "eco: the router stopped and no pin of its message could be freed"
+    }
+    if {$attempt == 3} {
+        error "eco: the router stopped three times"
     }
     incr attempt
 }
