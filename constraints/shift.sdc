@@ -43,7 +43,8 @@ set_false_path -hold -from [get_ports {core_rst_n port_rst_n fabric_rst_n}]
 # scan_en is held at 1, which holds SE of every scan flop at 1, so each one loads SI and nothing
 # that arrives at D is captured in this mode. Between domains these paths are crossings that the
 # other modes bound, and only here do they share one clock. The scan shift simulation shifts every
-# chain of the routed netlist with scan_en held the same way.
+# chain of the routed netlist with scan_en held the same way, and checks every flop after every
+# shift, so a flop that took D instead of SI would fail it.
 set scan_data_pins {}
 foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
     lappend scan_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
