@@ -158,11 +158,11 @@ which ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and
 the scan shift simulation through all 16 chains on the stitched netlist, and
 the skew, insertion, SLVT share and utilization measurements on the layout.
 
-On the first full pass (runs/full_pass_first.rst) the sign-off run passed all
-12 bench runs on the synthesized and on the routed netlist, each from three
-random starts and from all ones (24 items), proved the routed netlist
-equivalent to the synthesized one with ``scan_en`` at 0, and compared it with
-the RTL register by register. Two compare points, the burst-length registers
+On the first and second full passes (runs/full_pass_first.rst,
+runs/full_pass_second.rst) the sign-off run passed all 12 bench runs on the
+synthesized and on the routed netlist, each from three random starts and from
+all ones (24 items), proved the routed netlist equivalent to the synthesized
+one with ``scan_en`` at 0, and compared it with the RTL register by register. Two compare points, the burst-length registers
 of the two clock controllers, rest on 20,000 random cycles rather than a proof,
 because only the scan chain loads them.
 

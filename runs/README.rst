@@ -63,6 +63,15 @@ clocks, so hold is not yet meaningful there and is left blank.
      - 0
      - not routed
      - 21,739 um2, 52%; IR drop 4.32% to 1.53%
+   * - `full_pass_second <full_pass_second.rst>`_
+     - a80ded4
+     - GDS and full sign-off from ``make signoff`` on a clean clone, routed to the end, ECO stopped
+     - +92.5 (all modes, sign-off at SS)
+     - 0
+     - -8.0 at FF (func, capture), -14.1 at SS (shift)
+     - 0
+     - 0 router violations, 0 DRC markers beyond the stock classes
+     - 18,304 um2 of cells, die 293.76 x 146.88 um, 51.52% routed
 
 Each record names its make targets. `make place` rebuilds the placed database from a clean
 checkout, and `make place-timing` writes the timing reports quoted in the records.

@@ -9,36 +9,41 @@ deadline class first. Barrier flits close each emulated cycle. The block is one 
 
 ![Routed kogel_xbr](doc/images/kogel_xbr_routed.png)
 
-The picture is the routed trial layout of the first full pass (RTL of commit a80ded4, flow of
-commit d8f28b0): the eight queue macros along the south edge, one per port slice, and the two
-route tables above the crossbar band.
+The picture is the routed layout of the second full pass (runs/full_pass_second.rst), drawn by
+`make pictures` and scaled to 700 x 350 pixels with ImageMagick: the eight queue macros along the
+south edge, one per port slice, and the two route tables above the crossbar band.
 
 ## Targets and results
 
-Layout figures come from the first full pass (runs/full_pass_first.rst): RTL of commit a80ded4,
-flow of commits d8f28b0 to 47e42e0, with the router stopped after two passes and the ECO repair
-skipped (`ROUTE_END_ITERATION=1 ECO_REPAIR=0`). That layout is a trial and is not signed off.
-Bench figures come from the sign-off run of the same pass.
+Layout figures come from the second full pass (runs/full_pass_second.rst): `make signoff` from a
+clean clone, RTL of commit a80ded4 and flow of commit 783a1b4, routed to the end with no router
+violation. Its ECO stage was stopped in the router and the run was finished with `ECO_REPAIR=0`,
+so the routed database went to sign-off with its hold and slew misses. The design is not signed
+off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +90.1 ps at SS (sign-off) | runs/full_pass_first.rst |
-| hold | met at SS and FF | 3 endpoints at FF miss by up to 6.0 ps in func and capture, 5 by up to 10 ps in shift (ECO skipped) | runs/full_pass_first.rst |
-| skew, core and port | at most 80 ps, every mode | core 112.1 ps, port 121.2 ps at SS on the routed layout: not met | `make check-clock-tree`, runs/full_pass_first.rst |
-| insertion, core and port | at most 420 ps, every mode | core 442.8 ps (func, capture) and 457.1 ps (shift): not met; port 363.8 ps and 406.6 ps | as above |
-| SLVT share | at most 28% of cells | 10.49% of logic cells | `make check-slvt` on the trial layout |
-| static IR drop | at most 3% per rail | 4.32% on VDD and VSS at the queue macro of port 2: not met | sign-off `ir` |
+| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +92.5 ps at SS (arbitration to the crossbar's clock gate) | sign-off `slack` |
+| hold | met at SS and FF | 9 endpoints at FF miss by up to 8.0 ps in func and capture (crossbar to the queue macro of port 0); in shift, scan_in[9] to the core controller's burst register misses by 14.1 ps at SS (ECO not completed) | sign-off `slack` |
+| skew, core and port | at most 80 ps, every mode | core 65.2 ps, port 64.1 ps at SS in every mode | `make check-clock-tree` |
+| insertion, core and port | at most 420 ps, every mode | core 394.3 ps (func, capture) and 409.2 ps (shift); port 303.8 ps and 347.6 ps | as above |
+| SLVT share | at most 28% of cells | 10.53% of logic cells | `make check-slvt` |
+| static IR drop | at most 3% per rail | 1.87% on VDD, 1.67% on VSS | sign-off `ir` |
 | throughput | 100% of offered flits, fixed permutation | 100.000% | bench `test=workload` |
 | header latency | at most 20 port cycles | 19 port cycles (worst over 272 bundles) | bench `test=latency` |
 | trace bus latency | exactly 2 core cycles | 2 | bench `test=latency` |
 | cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 synthesized at FIFO_DEPTH 6 (sign-off's count) | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization | 293.76 x 146.88 um, 47.85% at the start and 51.56% routed | runs/full_pass_first.rst, `make check-utilization` |
+| die | 2:1 at 48% starting utilization | 293.76 x 146.88 um, 47.85% at the start and 51.52% routed | runs/full_pass_second.rst, `make check-utilization` |
 
 ## Status
 
 The RTL is frozen at commit a80ded4 (doc/plan.rst, section RTL freeze). The design is not signed
-off: the first full pass reached GDS and a complete sign-off run, whose misses are listed in
-signoff/pending.
+off: the second full pass ran `make signoff` from a clean checkout to GDS, a complete sign-off run
+and the own checks, and its misses are listed in signoff/pending. That run's verdict was SIGNOFF
+FAIL with 19 checks passed: `slack` failed on hold and `electrical` was open on slew, both pending;
+`record` failed because runs/signoff.csv lacked the run's new figures, which are now recorded; and
+`routing`, `drc`, `lvs`, `ir`, `clocks` and `constrained` failed only on pending rows of misses
+that the run showed fixed, and those rows are removed. All own checks passed.
 
 Closed:
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
@@ -47,22 +52,23 @@ Closed:
 - Murphi models of the barrier protocol and the queue pipeline (`make model`);
 - all 12 bench runs pass on the RTL and on both netlists; coverage 99.6% of lines and 99.0% of
   branches, and 27 of 30 and 19 of 20 mutants caught; coverage runs in CI;
-- own checks: clock controller simulation, four-state reset simulation and pointer-code proofs;
-- the whole flow to GDS and the hand-off views (`make signoff`), with scan chains ordered by leaf
-  clock net, which cut the hold buffers after the tree from 18,809 to 3,046. `make signoff` ran
-  stage by stage on one build folder; it has not yet run in one go from a clean checkout.
+- own checks: clock controller simulation, four-state reset simulation, pointer-code proofs, and
+  on the routed layout clock-tree skew and insertion, SLVT share, utilization and scan shift;
+- the whole flow to GDS and the hand-off views in one `make signoff` from a clean checkout, routed
+  with no router violation (seven passes, 140 minutes at 14 threads);
+- clock trees within 80 ps and 420 ps in every mode, since each SRAM clock pin got a leaf buffer
+  of its own (runs/grid_and_sram_clocks.rst);
+- routing, DRC and LVS: no router violation, no DRC marker beyond the classes that stock blocks
+  break, no short or open; static IR drop 1.87% after the denser M6 and M7 straps; port skew
+  within its budget; the scan_in crossing bound in func and capture.
 
 Open:
-- routing: the trial stopped the router after two passes with 3,517 violations, which break
-  sign-off's routing, drc and lvs checks; an uncapped routing takes about 45 minutes a pass at
-  8 threads and up to 46 GB, and has not been run to the end;
-- clock trees: skew and insertion miss 80 ps and 420 ps; the tail is a few leaf buffers at the
-  ends of the south band (runs/full_pass_first.rst);
-- hold at FF in every mode and 20 slew pins, left for the ECO stage;
-- constraints: the false path on scan_in leaves its paths to the heads of the port and fabric
-  chains without a crossing bound in func and capture (sign-off `constrained`);
-- port registers up to 89 ps from their mean clock arrival, against 64 ps (sign-off `clocks`);
-- static IR drop of 4.32% at the south band's macros, against 3%;
+- the ECO stage has not completed on a layout: its router went through the whole routed die at
+  the speed of a first routing pass and was stopped (runs/full_pass_second.rst), so the layout
+  keeps 9 hold misses at FF of up to 8.0 ps, one shift-mode hold miss of 14.1 ps at SS on the
+  core controller's burst register, and 20 pins over the 320 ps slew limit at SS;
+- `make signoff` in one go with the ECO completed: the run above was finished with `ECO_REPAIR=0`
+  in the same clone after the ECO's router was stopped;
 - four surviving mutants have no effect that the specification makes visible
   (doc/verification.rst).
 
@@ -88,6 +94,7 @@ and `signoff run --early` on it (about 34 minutes at 8 threads). Other targets: 
 build/flow/views (LEF, Liberty at SS and FF, SPEF, netlist and SDC), runs the full sign-off into
 build/signoff/full, and then the own checks (controller, four-state and pointer checks, and on the
 layout the clock-tree skew and insertion, SLVT share, utilization and scan shift). It takes
-several hours, most of them in detailed routing, which needs about 45 GB of memory. A trial run
+several hours: in the second full pass, 21 minutes of placement, 140 minutes of detailed routing
+at 14 threads and up to 46 GB of memory, and 53 minutes of sign-off. A trial run
 can cap the router with `ROUTE_END_ITERATION=N`, skip the ECO repair with `ECO_REPAIR=0`, and give
 the router its own thread count with `ROUTE_THREADS`.
