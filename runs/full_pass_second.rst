@@ -138,9 +138,11 @@ in the working repository. The verdict::
 
 Six of the failures are pending rows that the run showed to be fixed ("nothing fails under the
 pending row ...: remove the row"): the rows of routing, drc, lvs, ir, clocks and constrained are
-removed. ``record`` failed because runs/signoff.csv lacked nine of the run's figures. They were
-written by ``signoff run --only slack,routing,power,constrained,exceptions,sdc,size,placement,
-bench,goals --record`` on the same layout. The remaining misses are those of the stopped ECO.
+removed. ``record`` failed because runs/signoff.csv lacked nine of the run's figures. A run of
+``signoff run --only slack,routing,power,constrained,exceptions,sdc,size,placement,bench,goals
+--record`` on the same layout was started to write them, and had not finished its timing audits
+when this record was written, so ``record`` stays in signoff/pending. The remaining misses are
+those of the stopped ECO.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,8 @@ The RTL is frozen at commit a80ded4 (doc/plan.rst, section RTL freeze). The desi
 off: the second full pass ran `make signoff` from a clean checkout to GDS, a complete sign-off run
 and the own checks, and its misses are listed in signoff/pending. That run's verdict was SIGNOFF
 FAIL with 19 checks passed: `slack` failed on hold and `electrical` was open on slew, both pending;
-`record` failed because runs/signoff.csv lacked the run's new figures, which are now recorded; and
+`record` failed because runs/signoff.csv lacked nine of the run's new figures, and stays pending
+until a run that records them has finished; and
 `routing`, `drc`, `lvs`, `ir`, `clocks` and `constrained` failed only on pending rows of misses
 that the run showed fixed, and those rows are removed. All own checks passed.
 
