@@ -10,9 +10,9 @@ proc microns {value} {
 }
 
 # Die size
-# The core is sized from the scan netlist's cell area and the macro area for the starting
-# utilization. With the die twice as wide as it is tall and a margin m on every side, the core
-# area A gives 2H^2 - 6mH + 4m^2 - A = 0 for the die height H.
+# The outline was fixed at RTL freeze from the first full pass, which sized the core for 48%
+# starting utilization, and is a goal of the sign-off limits since. It is stated here, so that
+# a change of synthesis settings moves the utilization and never the outline.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -26,11 +26,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set margin 1.08
-set die_height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
-set die_height [expr {round($die_height / 0.54) * 0.54}]
-set die_width [expr {2 * $die_height}]
+set die_width 293.76
+set die_height 146.88
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

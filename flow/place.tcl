@@ -1,42 +1,54 @@
 # Taps, global placement, repair and legalization
+# CI stops after global placement, so the stage is split in two databases.
 source flow/setup.tcl
-open_stage $build_dir/2_pdn.odb
+set step [setting PLACE_STEP global]
 
-# Taps
-tapcell -distance 25 \
-    -tapcell_master [cell_name TAPCELL LVT] -endcap_master [cell_name TAPCELL LVT] \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
-global_connect
+if {$step eq "global"} {
+    open_stage $build_dir/2_pdn.odb
 
-# Timing setup
-read_sdc constraints/flow.sdc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+    # Taps
+    tapcell -distance 25 \
+        -tapcell_master [cell_name TAPCELL LVT] -endcap_master [cell_name TAPCELL LVT] \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    global_connect
 
-# Tie cells and port buffers
-repair_tie_fanout -separation 0 [cell_name TIELOx1 LVT]/L
-repair_tie_fanout -separation 0 [cell_name TIEHIx1 LVT]/H
-buffer_ports -inputs -outputs
+    # Timing setup
+    read_sdc constraints/flow.sdc
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Global placement
-global_placement -timing_driven -density 0.60
+    # Tie cells and port buffers
+    repair_tie_fanout -separation 0 [cell_name TIELOx1 LVT]/L
+    repair_tie_fanout -separation 0 [cell_name TIEHIx1 LVT]/H
+    buffer_ports -inputs -outputs
 
-# Repair
-estimate_parasitics -placement
-repair_design
+    # Global placement
+    global_placement -timing_driven -density 0.60 -pad_left $cell_padding -pad_right $cell_padding
+    save_stage 3_gpl
+} elseif {$step eq "detailed"} {
+    open_stage $build_dir/3_gpl.odb
+    read_sdc constraints/flow.sdc
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Legalization
-detailed_placement
-check_placement -verbose
+    # Repair
+    estimate_parasitics -placement
+    repair_design
 
-# Supply connections
-# Repair adds cells after the taps were connected, so every supply pin is connected again here.
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+    # Legalization
+    detailed_placement
+    check_placement -verbose
 
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
+    # Supply connections
+    # Repair adds cells after the taps were connected, so every supply pin is connected again here.
+    global_connect
+    check_power_grid -net VDD
+    check_power_grid -net VSS
 
-save_stage 3_place
+    estimate_parasitics -placement
+    report_design_area
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+
+    save_stage 3_place
+} else {
+    error "PLACE_STEP must be global or detailed, not $step"
+}

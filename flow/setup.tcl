@@ -55,6 +55,12 @@ set target_utilization 0.48
 set utilization_tolerance 0.01
 set macro_halo 2.16
 
+# Cell padding
+# The router's first pass left 34,206 violations, 19,054 of them on M2, mostly end-of-line keep-out
+# and shorts between the short M2 stubs that reach the pins of abutting cells. One free site on
+# each side of every cell spreads those pins apart, and 48% utilization leaves room for it.
+set cell_padding 1
+
 # OpenROAD session
 # OpenSTA drops the rising arc of an ICG whose enable is held high, which leaves every register
 # behind the controllers untimed in functional mode. We read copies of the sequential Liberty
@@ -95,6 +101,7 @@ proc open_stage {database} {
     set_thread_count $::thread_count
     read_libraries
     read_db $database
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
     source $::platform_dir/setRC.tcl
     # The platform's clock wire estimate is far above the upper layers that clock nets use.
     set_wire_rc -clock -layer M5

@@ -23,10 +23,11 @@ define run_stage
 	@cat $(FLOW_BUILD)/$(1).time
 endef
 
-.PHONY: synth floorplan place place-timing check-floorplan flow-inputs
+.PHONY: synth floorplan global-place place place-timing check-floorplan flow-inputs
 
 synth: $(FLOW_BUILD)/1_scan.odb
 floorplan: $(FLOW_BUILD)/2_pdn.odb
+global-place: $(FLOW_BUILD)/3_gpl.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # Synthesis and scan flops
@@ -59,18 +60,27 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/pdn.key
 	$(call run_stage,pdn,openroad -exit -no_init flow/pdn.tcl)
 
 # Placement
-$(FLOW_BUILD)/place.key: $(FLOW_BUILD)/2_pdn.odb flow-inputs
+$(FLOW_BUILD)/global_place.key: $(FLOW_BUILD)/2_pdn.odb flow-inputs
+	$(call stage_key,$(shell openroad -version),$< flow/setup.tcl flow/place.tcl constraints/flow.sdc constraints/common.sdc)
+
+$(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/global_place.key
+	$(call run_stage,global_place,env PLACE_STEP=global openroad -exit -no_init flow/place.tcl)
+
+$(FLOW_BUILD)/place.key: $(FLOW_BUILD)/3_gpl.odb flow-inputs
 	$(call stage_key,$(shell openroad -version),$< flow/setup.tcl flow/place.tcl constraints/flow.sdc constraints/common.sdc)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.key
-	$(call run_stage,place,openroad -exit -no_init flow/place.tcl)
+	$(call run_stage,place,env PLACE_STEP=detailed openroad -exit -no_init flow/place.tcl)
 
 # Reports and checks on the placed database
 place-timing: $(FLOW_BUILD)/3_place.odb
 	$(call run_stage,timing_func,env MODE=func openroad -exit -no_init flow/report.tcl)
 	$(call run_stage,timing_capture,env MODE=capture openroad -exit -no_init flow/report.tcl)
 
-check-floorplan: $(FLOW_BUILD)/3_place.odb
-	$(FLOW_ENV) openroad -exit -no_init scripts/check_floorplan.tcl
+# CI checks the globally placed database, and a full run checks the legalized one as well.
+PLACED_DATABASE ?= 3_place
+
+check-floorplan: $(FLOW_BUILD)/$(PLACED_DATABASE).odb
+	$(FLOW_ENV) PLACED_DATABASE=$(PLACED_DATABASE) openroad -exit -no_init scripts/check_floorplan.tcl
 
 flow-inputs:

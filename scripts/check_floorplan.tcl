@@ -19,7 +19,7 @@ proc open_database {path} {
 }
 
 set floorplan [open_database $build_dir/2_floorplan.odb]
-set block [open_database $build_dir/3_place.odb]
+set block [open_database $build_dir/[setting PLACED_DATABASE 3_place].odb]
 set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {

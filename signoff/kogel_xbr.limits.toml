@@ -93,3 +93,8 @@ max = 20
 figure = "bench_trace_latency_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+min = 43147.0
+max = 43148.0
