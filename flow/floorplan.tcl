@@ -187,6 +187,13 @@ if {[llength $unplaced]} {
     error "pins without a planned place: [join $unplaced]"
 }
 
+# Taps
+# They go in with the floorplan, so that CI's early sign-off can judge them on the power-grid
+# database while global placement runs.
+tapcell -distance 25 \
+    -tapcell_master [cell_name TAPCELL LVT] -endcap_master [cell_name TAPCELL LVT] \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # Routing layers
 # M1 carries the cell pins and rails, so signal routing starts on M2. Nothing is routed above M7.
 set_routing_layers -signal M2-M7 -clock M4-M7

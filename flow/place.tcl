@@ -1,16 +1,10 @@
-# Taps, global placement, repair and legalization
+# Global placement, repair and legalization
 # CI stops after global placement, so the stage is split in two databases.
 source flow/setup.tcl
 set step [setting PLACE_STEP global]
 
 if {$step eq "global"} {
     open_stage $build_dir/2_pdn.odb
-
-    # Taps
-    tapcell -distance 25 \
-        -tapcell_master [cell_name TAPCELL LVT] -endcap_master [cell_name TAPCELL LVT] \
-        -halo_width_x $macro_halo -halo_width_y $macro_halo
-    global_connect
 
     # Timing setup
     read_sdc constraints/flow.sdc

@@ -41,6 +41,7 @@ verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01}] \
 set used 0.0
 foreach inst [$floorplan getInsts] {
     set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set start [expr {$used / [box_area [$floorplan getCoreArea]]}]

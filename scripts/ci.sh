@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Every landing: sign-off of lock, design, bench, coverage and mutants, own checks, flow to global
-# placement, floorplan check and early sign-off of the globally placed database
+# placement with the floorplan check, and early sign-off of the power-grid database with its taps
 set -uo pipefail
 threads="${THREADS:-8}"
 config=signoff/kogel_xbr.toml
@@ -21,18 +21,27 @@ step() {
 }
 
 # Function checks beside the flow
-# The bench, coverage and mutant runs take four threads while synthesis and placement take the
-# others.
+# The bench, coverage and mutant runs take four threads while synthesis and the floorplan run.
 (
   step signoff-function signoff run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4 || exit 1
   step own-checks make checks
 ) > build/ci_function.log 2>&1 &
 function_job=$!
 
+step flow-to-floorplan make floorplan THREADS="$threads" || failures+=(flow-to-floorplan)
+
+# Early sign-off beside global placement
+# Global placement takes most of the job, and the early run needs only the taps and constraints.
+(
+  step signoff-early signoff run "$config" --early build/flow/2_pdn.odb --out build/signoff/early -j 4
+) > build/ci_early.log 2>&1 &
+early_job=$!
+
 step flow-to-global-placement make global-place THREADS="$threads" || failures+=(flow-to-global-placement)
 step floorplan-check make check-floorplan PLACED_DATABASE=3_gpl THREADS="$threads" || failures+=(floorplan-check)
-step signoff-early signoff run "$config" --early build/flow/3_gpl.odb --out build/signoff/early -j "$threads" || failures+=(signoff-early)
 
+wait "$early_job" || failures+=(signoff-early)
+cat build/ci_early.log
 wait "$function_job" || failures+=(function-checks)
 cat build/ci_function.log
 
