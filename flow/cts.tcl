@@ -394,7 +394,9 @@ timing_summary "after tree"
 
 # Repair
 # Setup keeps a margin for routed wires. Hold is repaired at every corner, in practice the fast
-# one, with a margin for the extracted parasitics.
+# one, with a margin for the extracted parasitics and more at the SRAM data inputs and chain heads.
+source flow/hold_margins.tcl
+set_hold_margins
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 # The kit's HB delay cells give three to four times a small buffer's delay for its area. The

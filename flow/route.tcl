@@ -47,15 +47,15 @@ if {$step eq "global"} {
     timing_summary "global route"
 
     # Repair
-    # Global-route parasitics showed hold misses at the fast corner (-20.7 ps) that placement
-    # parasitics had not, so repair reads the global route's own estimate. Each move is slow on
-    # these parasitics: with a 15 ps margin, 2,303 endpoints qualified and the first pass had not
-    # ended after 7 minutes. Hold is therefore repaired without margin here, and the ECO stage
-    # repairs what extraction still shows.
-    repair_design
+    # On the three 100 um nets that broke the slew limit in the second full pass, routed slew came
+    # out 10 to 16% over the global route's estimate, so slew is repaired with a 15% margin. Hold
+    # keeps the margins by class that the same pass measured.
+    source flow/hold_margins.tcl
+    set_hold_margins
+    repair_design -slew_margin 15
     repair_timing -setup -setup_margin 10 -repair_tns 100
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

@@ -23,7 +23,7 @@ $(FLOW_BUILD)/3_stitch.odb: $(FLOW_BUILD)/stitch.key
 
 # Clock trees and timing repair
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/3_stitch.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/cts.tcl $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/cts.tcl flow/hold_margins.tcl $(BACKEND_SDC))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.key
 	$(call run_stage,cts,openroad -exit -no_init flow/cts.tcl)
@@ -32,7 +32,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.key
 
 # Global and detailed routing, one database each
 $(FLOW_BUILD)/global_route.key: $(FLOW_BUILD)/4_cts.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/route.tcl $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/route.tcl flow/hold_margins.tcl $(BACKEND_SDC))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.key
 	$(call run_stage,global_route,env ROUTE_STEP=global openroad -exit -no_init flow/route.tcl)
