@@ -1,48 +1,42 @@
-# Worst setup and hold slack and TNS of every mode at both corners
-# Usage: openroad -exit scripts/mode_timing.tcl with MODE_TIMING_DB and, for extracted wires,
-# MODE_TIMING_SPEF_SLOW and MODE_TIMING_SPEF_FAST (or MODE_TIMING_EXTRACT=1) in the environment.
+# Worst setup and hold of one mode at both corners, as sign-off times it
+# One session per mode: the port budgets' mean-arrival helper reads the arrivals of every scene
+# in a session, so two modes loaded together would mix their clocks.
 source flow/setup.tcl
-source flow/scenes.tcl
 
+set mode [setting MODE func]
 set database [setting MODE_TIMING_DB $build_dir/6_final.odb]
 set slow_spef [setting MODE_TIMING_SPEF_SLOW ""]
 set fast_spef [setting MODE_TIMING_SPEF_FAST $slow_spef]
-set table [setting MODE_TIMING_TABLE $build_dir/mode_timing.txt]
-set started [clock seconds]
-
-open_stage_scenes $database
-set ::clock_tree_built 1
-
-# Parasitics ahead of the constraints, whose port budgets read the clock arrivals
-if {$slow_spef ne ""} {
-    read_scene_parasitics $slow_spef $fast_spef
-    set parasitics "SPEF $slow_spef, $fast_spef"
-} elseif {[setting MODE_TIMING_EXTRACT 0]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set extracted $build_dir/mode_timing.spef
-    write_spef $extracted
-    read_scene_parasitics $extracted $extracted
-    set parasitics "extracted by the flow ($extracted)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
+set table [setting MODE_TIMING_TABLE $build_dir/mode_timing_$mode.txt]
+if {$mode ni {func shift capture}} {
+    error "MODE must be func, shift or capture, not $mode"
+}
+if {$slow_spef eq "" || ![file exists $slow_spef] || ![file exists $fast_spef]} {
+    error "mode timing needs extracted parasitics: MODE_TIMING_SPEF_SLOW '$slow_spef'"
 }
 
-read_mode_constraints
+open_stage $database
+set ::clock_tree_built 1
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+read_sdc constraints/$mode.sdc
+
+# Analysis settings of sign-off
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set handle [open $table.part w]
-puts $handle "# $database, $parasitics"
+puts $handle "# $database, SPEF $slow_spef (slow) and $fast_spef (fast)"
 puts $handle [format "%-8s %-6s %10s %12s %6s %10s %12s %6s" mode corner "setup ps" "TNS ps" ends "hold ps" "TNS ps" ends]
-foreach scene [scene_names] {
-    lassign [split $scene _] mode corner
-    set row [list $mode [dict get $scene_corners $corner]]
+foreach corner {slow fast} library_corner [list $slow_corner $fast_corner] {
+    set scene [sta::find_scene $corner]
+    set row [list $mode $library_corner]
     foreach side {max min} {
-        set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
-        set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
-        set failing [llength [sta::find_timing_paths -path_delay $side -scenes [list $scene] \
+        set failing [llength [sta::find_timing_paths -path_delay $side -scenes [list $corner] \
             -group_path_count 100000 -slack_max 0]]
-        lappend row [expr {$worst * 1e12}] [expr {$total * 1e12}] $failing
+        lappend row [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}] $failing
     }
     puts $handle [format "%-8s %-6s %10.1f %12.1f %6d %10.1f %12.1f %6d" {*}$row]
 }
@@ -50,9 +44,7 @@ close $handle
 file rename -force $table.part $table
 puts [exec cat $table]
 
-foreach mode $modes {
-    foreach side {max min} {
-        report_checks -path_delay $side -scenes [list ${mode}_slow ${mode}_fast] -format end -group_path_count 3
-    }
+foreach side {max min} {
+    report_checks -path_delay $side -format end -group_path_count 3
+    report_checks -path_delay $side
 }
-puts "mode timing: [expr {[clock seconds] - $started}] s"
