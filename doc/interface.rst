@@ -635,6 +635,20 @@ phases, and are not a guarantee.
      - AHB transfer
      - 6th fabric edge (5th)
 
+A port reset whose pin rises in step with ``port_clk``, clear of a rising
+edge, has an exact exit in a zero-delay simulation. Number the rising edges of
+``port_clk`` from the first one after the pin rises, and let C be the fourth
+rising edge of ``core_clk`` after port edge 6. The first header accepted is the
+one on the fourth port edge after C, provided that an idle cycle comes before
+it, and every later header is accepted too. A header before that edge is
+discarded. The exit takes this long because the port domain leaves reset on
+edge 4, the receive FIFO holds its reset flag for two edges more, and the flag
+must then reach the core and the core's copy flag fall and come back, each
+through a two-flop synchronizer. At the specified clocks the first accepted
+header is on port edge 13, or on edge 12 when the first core edge after port
+edge 6 follows it by less than 0.09 ns (three port periods less three core
+periods). In silicon a synchronizer that samples late can only move it later.
+
 After a core reset the outputs count as not having sent the last barrier for
 a few nanoseconds, so ``BARRIER_STATUS[15:8]`` can read 0xFF in the first
 accesses. ``trace_out_valid`` is low while the core domain is in reset and for

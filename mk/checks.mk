@@ -1,4 +1,4 @@
-# Own checks: clock controller simulation, four-state reset, FIFO pointer code
+# Own checks: clock controller simulation, four-state reset, FIFO pointer code, mutant proofs
 
 CHECKS_DIR := build/checks
 CHECKS_TIMEOUT ?= 600
@@ -11,6 +11,10 @@ CONTROLLER_SOURCES := rtl/clock_controller.sv rtl/sync_2ff.sv tb/kit_cells.sv te
 POINTER_TASKS := prove_depth5 prove_depth6 prove_depth7 prove_depth8 \
                  cover_depth5 cover_depth6 cover_depth7 cover_depth8
 
+# Mutant proofs: a prove task must pass, a reach task must fail on the assertion named after it
+MUTANT_PROVE_TASKS := prove_bundle_output prove_item_class
+MUTANT_REACH_TASKS := reach_bundle_output:output_used reach_item_class:class_used
+
 # Icarus reports every constant bit select in an always_comb as a sensitivity "sorry". That
 # message is about simulation speed only, so it is the one line dropped from the compile log.
 define checks_compile
@@ -20,7 +24,7 @@ define checks_compile
   if [ $$code -ne 0 ]; then echo "FAIL compile of $(2) (see $(1).log)"; exit 1; fi
 endef
 
-.PHONY: checks checks-tools check-controller check-four-state check-pointer-code
+.PHONY: checks checks-tools check-controller check-four-state check-pointer-code check-mutant-proofs
 
 checks-tools:
 	@for tool in iverilog vvp sby yosys timeout python3; do \
@@ -72,4 +76,29 @@ check-pointer-code: checks-tools
 	echo "check-pointer-code: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-checks: check-controller check-four-state check-pointer-code
+check-mutant-proofs: checks-tools
+	@mkdir -p $(CHECKS_DIR)/mutants
+	@passed=0; failed=0; \
+	for entry in $(MUTANT_PROVE_TASKS) $(MUTANT_REACH_TASKS); do \
+	  task=$${entry%%:*}; assertion=$${entry#*:}; \
+	  log=$(CURDIR)/$(CHECKS_DIR)/mutants/$$task.log; \
+	  (cd formal && timeout $(CHECKS_TIMEOUT) sby -f input_stage_mutants.sby -d $(CURDIR)/$(CHECKS_DIR)/mutants/$$task $$task) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$task = $$assertion ]; then \
+	    [ $$code -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; \
+	  else \
+	    [ $$code -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $$log \
+	      && grep -q "failed assertion input_stage_mutant_check\.$$assertion " $$log; \
+	  fi; \
+	  if [ $$? -eq 0 ]; then \
+	    passed=$$((passed + 1)); \
+	    if [ $$task = $$assertion ]; then echo "PASS $$task: proved"; \
+	    else echo "PASS $$task: fails as it must, $$(grep -m 1 -o 'failed assertion .* step [0-9]*' $$log)"; fi; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$task: $$(grep -m 1 -E 'failed assertion|ERROR|Error|Traceback|DONE' $$log) (see $$log)"; \
+	  fi; \
+	done; \
+	echo "check-mutant-proofs: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+checks: check-controller check-four-state check-pointer-code check-mutant-proofs

@@ -42,6 +42,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after synthesis"
 
+# Capture bench
+# Its bound module forces the burst length registers, which only the scan chains load, so it
+# runs on the RTL alone.
+[[extra_bench]]
+top = "kogel_xbr_capture_tb"
+files = ["model/kogel_xbr_model.sv", "tb/kogel_xbr_capture_tb.sv", "tb/burst_length_load.sv"]
+plusargs = ["+seed=1"]
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -141,6 +141,7 @@ module kogel_xbr_tb;
   int port_edges_since_fall;
   int port_edges_since_rise;
   int output_cuts;
+  realtime core_edge_time;
 
   // Errors
   function automatic void fail(string text);
@@ -259,6 +260,7 @@ module kogel_xbr_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_time = $realtime;
   end
 
   // Receive side driver
@@ -1790,6 +1792,92 @@ module kogel_xbr_tb;
     check_counters(where);
   endtask
 
+  // Port reset released in step with port_clk, 0.1 ns after a falling edge, at
+  // chosen leads of the first core edge over the sixth port edge. Input p sends
+  // a bundle with its header on port edge RELEASE_PROBE + p. The specification
+  // gives the first accepted header exactly, and every later one is accepted.
+  task automatic check_port_release();
+    localparam int RELEASE_PROBE = 9;
+    localparam real RELEASE_OFFSET = 0.1;
+    // Two leads under 0.09 ns, where the exit is one port edge shorter, and four over it
+    real core_lead [6] = '{0.045, 0.075, 0.3, 0.55, 0.8, 1.05};
+    bundle_record probe [PORTS];
+    realtime sixth_edge;
+    real since_core_edge;
+    real lead;
+    int expected;
+    int first;
+    int earliest;
+    int latest;
+    string outcome;
+    earliest = 1000;
+    latest = 0;
+    wait_quiet(20);
+    foreach (core_lead[step]) begin
+      // Falling edge that gives the chosen lead
+      forever begin
+        @(negedge port_clk);
+        sixth_edge = $realtime + PORT_RESET_NS + PORT_PERIOD / 2.0 + 5 * PORT_PERIOD;
+        since_core_edge = sixth_edge - core_edge_time;
+        lead = core_period - (since_core_edge - core_period * $floor(since_core_edge / core_period));
+        if (lead > core_lead[step] - 0.015 && lead < core_lead[step] + 0.015) begin
+          break;
+        end
+      end
+      #(RELEASE_OFFSET);
+      pulse_resets(0, 1, 0);
+
+      // Probes, queue slot k is sampled on port edge k + 2
+      for (int port = 0; port < PORTS; port++) begin
+        push_idle(port, RELEASE_PROBE + port - 2);
+        probe[port] = push_bundle(port, (port + step) % PORTS, random_below(CLASSES));
+        push_idle(port, 1);
+      end
+
+      // First accepted edge from the clock edges: the fourth port edge after the
+      // fourth core edge after the sixth port edge
+      wait (port_edges_since_rise == 6);
+      sixth_edge = $realtime;
+      @(posedge core_clk);
+      lead = $realtime - sixth_edge;
+      repeat (3) @(posedge core_clk);
+      expected = port_edges_since_rise + 4;
+
+      // Outcome of every probe
+      #(RECOVERY_NS);
+      wait_quiet(60);
+      model.settle();
+      collect_model_errors();
+      first = 0;
+      for (int port = PORTS - 1; port >= 0; port--) begin
+        if (probe[port].state == BUNDLE_DELIVERED) begin
+          first = RELEASE_PROBE + port;
+        end
+        if ((probe[port].state == BUNDLE_DELIVERED) != (RELEASE_PROBE + port >= expected)) begin
+          outcome = probe[port].state == BUNDLE_DELIVERED ? "accepted" : "discarded";
+          fail($sformatf("port reset released in step, core edge %0.3f ns after the sixth port edge: header on edge %0d %s, first expected on edge %0d",
+                         lead, RELEASE_PROBE + port, outcome, expected));
+        end
+      end
+      $display("port reset released in step, core edge %0.3f ns after the sixth port edge: first header accepted on edge %0d, expected %0d",
+               lead, first, expected);
+      earliest = expected < earliest ? expected : earliest;
+      latest = expected > latest ? expected : latest;
+      resynchronize_barriers("port reset released in step", 0);
+    end
+
+    // Both cases of the rule must have come up, else the phase choice failed
+    if (earliest == latest) begin
+      fail($sformatf("every release in step expected the first header on edge %0d", earliest));
+    end
+    wait_quiet();
+    model.settle();
+    collect_model_errors();
+    read_counters(baseline);
+    model.clear_tally();
+    $display("reset_port: first header accepted on port edges %0d to %0d after a release in step", earliest, latest);
+  endtask
+
   // Run: reset_port
   task automatic test_reset_port();
     localparam int SWEEP = 24;
@@ -1853,6 +1941,7 @@ module kogel_xbr_tb;
     end
     model.clear_tally();
     baseline = now;
+    check_port_release();
     clean_round("after port resets");
   endtask
 
