@@ -47,7 +47,10 @@ each bundle leaves, and at each quiet point every counter against the model.
    * - ``reset_core``, ``reset_port``, ``reset_fabric``
      - Each reset alone, at its minimum length, swept over the cycles of a
        transfer between clocks, with an access or flit in the first cycle
-       after it ends. ``reset_fabric`` also runs the AHB slave in capture mode
+       after it ends. ``reset_port`` also releases the port reset six times in
+       step with ``port_clk``, at chosen phases of ``core_clk``, and checks
+       that exactly the headers from the edge that the specification gives
+       are accepted. ``reset_fabric`` also runs the AHB slave in capture mode
        on ``scan_clk``.
    * - ``reset_all``
      - All resets together from a random start at minimum length, and nested
@@ -58,7 +61,21 @@ each bundle leaves, and at each quiet point every counter against the model.
    * - ``mixed``
      - Random traffic with barrier rounds under two masks.
 
-Results on commit a80ded4, from ``signoff run --only lock,design,bench,coverage,mutants``:
+A second, small testbench (``tb/kogel_xbr_capture_tb.sv``) runs the test
+procedure of Kogel-XBR integration notes, section Test, on the whole top. It
+routes one bundle, enters test mode and makes six captures with bursts of one
+and two pulses. The scan chains that load each controller's burst length
+register are stitched only in the layout, so a module bound into that register
+(``tb/burst_length_load.sv``) forces its D pin across one shift edge instead,
+and counts the controller's output pulses while ``scan_en`` is low. At the pins
+a burst of two moves the captured word to ``trace_out_data`` and lets a port
+reset pin lowered before the last shift pulse clear ``tx_data``, while a burst
+of one leaves both as they were after the shift. Sign-off runs this bench for
+coverage and mutants as an extra bench (``capture``), on the RTL only, because
+of the forced pin.
+
+Results of ``signoff run --only bench,coverage,mutants`` with the testbenches
+of commit 266a5e8 on the frozen RTL (a80ded4):
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +84,7 @@ Results on commit a80ded4, from ``signoff run --only lock,design,bench,coverage,
      - Result
      - Bar
    * - runs passing
-     - 12 of 12
+     - 12 of 12, and the capture run
      - all
    * - throughput
      - 100.000%
@@ -85,11 +102,18 @@ Results on commit a80ded4, from ``signoff run --only lock,design,bench,coverage,
      - 99.0%
      - 90%
    * - mutants caught, all modules
-     - 27 of 30
+     - 29 of 30 (28 by the main testbench alone)
      - 26
    * - mutants caught, control logic
      - 19 of 20
      - 14
+
+The twelve runs take 161 µs of simulated time and 5 s of wall time together,
+the capture run 1 µs. Before the changes of section Surviving mutants the same
+draw caught 27 of 30 and 19 of 20. The extended ``reset_port`` also passed on
+the routed netlist of the second full pass, from all ones and from two random
+starts, in a gate-level build made by hand like sign-off's. It has not been run
+on the synthesized netlist.
 
 The header latency of 19 port cycles comes from runs in which four headers
 reach one table copy in the same core cycle, so the last one waits three
@@ -98,22 +122,56 @@ cycles for its lookup. A lone header takes 15 to 16 port cycles.
 Surviving mutants
 -----------------
 
-Four mutants survive. For each we looked for a specified behaviour at the pins
-that shows it and found none:
+The draw on a80ded4 left four survivors. Two are now caught by the testbench,
+and two change no output where it is used, which a proof shows.
 
-* ``u_port_reset.sync_stage1`` without its reset lets the port domain leave
-  reset one port cycle earlier. The specification only bounds the first
-  accepted flit from above, and the design itself varies by a cycle with the
-  clock phase.
-* ``burst_two_n`` stuck at one makes the capture burst always one pulse. In
-  RTL the burst-length register is loaded only through the scan chains, which
-  are stitched in the layout, so its value is free in an RTL run. The clock
-  controller simulation and the scan shift simulation cover the register.
-* The reset value of ``bundle_output`` on input 3 is overwritten by every
-  header before a flit uses it.
-* ``bundle_open`` read as 0 in the class decode of input 0 matters only when
-  a header reaches the decoder inside an open bundle, which the abort markers
-  of the receive port and the input stage prevent.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Mutant
+     - What it changes
+     - Now
+   * - 12, ``u_port_reset.sync_stage1`` never reset
+     - The port domain leaves reset one port edge early, so after a port
+       reset every header is accepted one edge earlier.
+     - Caught by ``reset_port``. Each release in step must accept exactly
+       the headers from the edge that Kogel-XBR interface, section Resets,
+       gives. The mutant accepted headers one edge early in five of the six
+       releases. In the sixth, with the core edge 0.063 ns after port edge 6,
+       both accept from edge 12.
+   * - 15, ``burst_two_n`` of the port controller stuck at 1 at
+       ``u_burst_two_hold``
+     - Every port domain capture is one pulse.
+     - Caught by the capture run. After each burst of two, ``tx_data``
+       still held the payload flit, and the port controller gave one pulse.
+   * - 26, bit 2 of the reset value of ``bundle_output`` inverted, input 3
+     - ``request_output`` of input 3 reads 4 instead of 0 from a core reset
+       until the first header is decoded, while ``request_valid`` is low.
+     - Survives. Proved to change no output where it is used.
+   * - 108, ``bundle_open`` read as 0 in the decode of ``item_class``,
+       input 0
+     - When a header reaches the decoder inside an open bundle, the abort
+       that closes the bundle carries the header's class instead of the
+       bundle's.
+     - Survives. Proved to change no output where it is used.
+
+The proofs (``formal/input_stage_mutants.sby``, run by ``make checks``) take
+two input stages, one as written and one with the mutation that Yosys's
+``mutate`` applies to the same cell as sign-off's draw. Both start from the same
+state (all zeros) and then take any inputs, resets included, with ``scan_en``
+low. Every output must be equal, except that ``request_output`` need only be
+equal while ``request_valid`` is set and ``request_class`` while
+``request_first`` is set. No consumer reads them otherwise: an output arbiter
+compares ``request_output`` only with ``request_valid`` and reads
+``request_class`` only with ``request_first``, and a deadline queue takes a
+bundle's class from its first flit. Both proofs pass on abc pdr after a
+signal-correspondence pass, in about 10 s each. Without the two qualifications
+the same proofs fail, on ``request_output`` at step 3 and on ``request_class``
+at step 5, which shows that each mutation is in place and reaches the
+register it changes. Note that mutant 108 needs no rule on what reaches the
+decoder. The abort markers keep a header out of an open bundle, but even when
+one gets there, only the class of the abort flit changes, and nothing reads it.
 
 Models and proofs
 =================
@@ -145,6 +203,7 @@ and the crossing check.
 every pointer only holds or steps, that every step changes exactly one bit, the
 wrap included, and that positions stay in range, at depths 5 to 8. The same
 proof fails for plain Gray code at depths 5, 6 and 7.
+It also runs the two mutant proofs of section Surviving mutants.
 
 Own simulations
 ===============
@@ -181,6 +240,8 @@ Known weaknesses
 * Flits lost at a full receive FIFO are not counted when their bundle's
   header was lost as well, so the bench can't see that loss.
 * The pointer-code proof drives both sides of the FIFO from one clock.
-* The testbench runs functional mode, apart from a stretch of capture mode for
-  the fabric clock mux. Shift and capture are covered by the controller and
-  scan shift simulations only.
+* The main testbench runs functional mode, apart from a stretch of capture
+  mode for the fabric clock mux. The capture bench runs the whole test
+  procedure, but with the burst length forced rather than shifted in, so it
+  runs on the RTL only. The chains themselves are covered by the scan shift
+  simulation.
