@@ -56,10 +56,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 # The ECO script decides from the routed timing whether anything is left to mend, and passes the
 # database on unchanged when nothing is.
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(BACKEND_SDC))
 
+# Repair, routing of the changed nets alone in a scratch session, and their wires spliced back
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
-	$(call run_stage,eco,env $(ROUTE_ENV) openroad -exit -no_init flow/eco.tcl)
+	$(call run_stage,eco,env $(ROUTE_ENV) ECO_STEP=repair openroad -exit -no_init flow/eco.tcl)
+	$(call run_stage,eco_route,env $(ROUTE_ENV) openroad -exit -no_init flow/eco_route.tcl)
+	$(call run_stage,eco_splice,env $(ROUTE_ENV) ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
+	@grep -hE '^(routed|repaired|after eco|eco)' $(FLOW_BUILD)/eco.log $(FLOW_BUILD)/eco_route.log $(FLOW_BUILD)/eco_splice.log
 
 eco: $(FLOW_BUILD)/5_eco.odb
 
@@ -104,11 +108,24 @@ pictures: $(FLOW_BUILD)/6_final.odb
 	$(call run_stage,picture_congestion,env PICTURE_DATABASE=4_cts PICTURE_NAME=clock_tree PICTURE_CONGESTION=1 $(PICTURE))
 	$(call run_stage,picture_routed,env PICTURE_DATABASE=6_final PICTURE_NAME=routed $(PICTURE))
 
+# Timing of each mode on the flow's own extraction, one session a mode
+MODE_TIMING_SPEF ?= $(FLOW_BUILD)/5_route.spef
+MODE_TIMING = MODE_TIMING_SPEF_SLOW=$(MODE_TIMING_SPEF) openroad -exit -no_init scripts/mode_timing.tcl
+.PHONY: mode-timing
+mode-timing: $(FLOW_BUILD)/6_final.odb
+	$(call run_stage,mode_timing_func,env MODE=func $(MODE_TIMING))
+	$(call run_stage,mode_timing_shift,env MODE=shift $(MODE_TIMING))
+	$(call run_stage,mode_timing_capture,env MODE=capture $(MODE_TIMING))
+	@cat $(FLOW_BUILD)/mode_timing_func.txt $(FLOW_BUILD)/mode_timing_shift.txt $(FLOW_BUILD)/mode_timing_capture.txt
+
 # Sign-off of the final layout
+# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv with the run's figures, for a run whose layout
+# is to be committed as the reference.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 # The own checks run even when the command's verdict fails, and either failure fails the target.
 signoff: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks own-signoff || status=1; \
 	exit $$status
