@@ -17,6 +17,9 @@ if {$step eq "global"} {
 
     # Global placement
     global_placement -timing_driven -density 0.60 -pad_left $cell_padding -pad_right $cell_padding
+
+    # Tie cells, port buffers and the placer's timing buffers came after the taps were connected
+    global_connect
     save_stage 3_gpl
 } elseif {$step eq "detailed"} {
     open_stage $build_dir/3_gpl.odb
