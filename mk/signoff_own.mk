@@ -1,4 +1,4 @@
-# Own sign-off checks: clock trees, SLVT share, utilization and scan shift
+# Own sign-off checks: clock trees, SLVT share, utilization, scan shift and the legalized floorplan
 
 FLOW_BUILD ?= build/flow
 OWN_BUILD ?= build/own
@@ -16,7 +16,8 @@ FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/2_floorplan.odb
 SCAN_DESIGN ?= $(FLOW_BUILD)/6_final.odb
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 
-OWN_CHECKS := check-clock-tree check-slvt check-utilization check-scan-shift
+# CI holds the global placement to the floorplan; the full run holds the legalized placement too.
+OWN_CHECKS := check-clock-tree check-slvt check-utilization check-scan-shift check-floorplan
 OWN_ENV = FLOW_BUILD=$(OWN_BUILD) THREADS=$(THREADS)
 # OpenROAD's banner and its library warnings stay in the log.
 OWN_FILTER = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD ' -e '^Features included' \

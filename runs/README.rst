@@ -72,6 +72,33 @@ clocks, so hold is not yet meaningful there and is left blank.
      - 0
      - 0 router violations, 0 DRC markers beyond the stock classes
      - 18,304 um2 of cells, die 293.76 x 146.88 um, 51.52% routed
+   * - `timing_correlation <timing_correlation.rst>`_
+     - a80ded4
+     - analysis of the second full pass: tree and global-route estimates against sign-off
+     - not a new layout
+     - not a new layout
+     - sign-off minus global route, worst: -18.6 (SRAM data), -17.2 (chain heads, SS), -5.3 (others near zero)
+     - not a new layout
+     - not a new layout
+     - not a new layout
+   * - `mode_timing <mode_timing.rst>`_
+     - a80ded4
+     - analysis of the second full pass: each mode's own constraints in the flow
+     - equal to sign-off in every mode
+     - 0
+     - within 0.8 ps of sign-off in every mode and corner
+     - not a new layout
+     - not a new layout
+     - not a new layout
+   * - `eco_incremental <eco_incremental.rst>`_
+     - a80ded4
+     - ECO on the second full pass's routed database, router on the changed nets alone
+     - +92.5 before and after
+     - 0
+     - -8.0 at FF before, +3.0 after; slew misses 20 before, 0 after
+     - not judged
+     - 0 router violations on the 57 rerouted nets
+     - 30 buffers added
 
 Each record names its make targets. `make place` rebuilds the placed database from a clean
 checkout, and `make place-timing` writes the timing reports quoted in the records.

@@ -127,23 +127,45 @@ foreach inst $macros {
     lappend zones [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+proc in_zone {box zone} {
+    lassign $zone name left bottom right top
+    return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+}
+
+# Global placement overlaps cells and ignores rows, so on its database the rows, which the
+# legalizer keeps to, must stay out of the keep-outs. A legalized database is held to its cells.
+set global_placement [expr {[setting PLACED_DATABASE 3_place] eq "3_gpl"}]
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
-    set box [$inst getBBox]
     foreach zone $zones {
-        lassign $zone name left bottom right top
-        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
-            if {[incr intruders] <= 5} {
-                lappend keepout_faults "[$inst getName] inside the keep-out of $name"
+        if {[in_zone [$inst getBBox] $zone]} {
+            incr intruders
+            if {!$global_placement && $intruders <= 5} {
+                lappend keepout_faults "[$inst getName] inside the keep-out of [lindex $zone 0]"
             }
         }
     }
 }
+set row_faults 0
+foreach row [$block getRows] {
+    foreach zone $zones {
+        if {[in_zone [$row getBBox] $zone]} {
+            if {[incr row_faults] <= 5} {
+                lappend keepout_faults "row [$row getName] inside the keep-out of [lindex $zone 0]"
+            }
+        }
+    }
+}
+if {$global_placement} {
+    set clear "a $macro_halo um halo around every macro, no row inside, $intruders cells left for the legalizer to move out"
+} else {
+    set clear "a $macro_halo um halo around every macro, no row inside, clear of cells"
+}
 verdict keep-outs [expr {![llength $keepout_faults]}] \
-    [expr {[llength $keepout_faults] ? "$intruders cells intrude: [join $keepout_faults {; }]" : "a $macro_halo um halo around every macro, clear of cells"}]
+    [expr {[llength $keepout_faults] ? "$intruders cells and $row_faults rows intrude: [join $keepout_faults {; }]" : $clear}]
 
 # Pins
 # rx and tx bits of port p sit on the south edge within its slice, as do port_clk and port_rst_n.

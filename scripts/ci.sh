@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every landing: sign-off of lock, design, bench, coverage and mutants, own checks, flow to placement
+# Every landing: sign-off of lock, design, bench, coverage and mutants, own checks, flow to global placement
 # with the floorplan check, and early sign-off of the power-grid database with its taps
 set -uo pipefail
 threads="${THREADS:-8}"
@@ -31,16 +31,14 @@ function_job=$!
 step flow-to-floorplan make floorplan THREADS="$threads" || failures+=(flow-to-floorplan)
 
 # Early sign-off beside placement
-# Placement takes most of the job, and the early run needs only the taps and constraints.
+# Global placement takes most of the job, and the early run needs only the taps and constraints.
 (
   step signoff-early signoff run "$config" --early build/flow/2_pdn.odb --out build/signoff/early -j 4
 ) > build/ci_early.log 2>&1 &
 early_job=$!
 
-# The floorplan check runs on the legalized database: global placement alone leaves cells in the
-# macro keep-outs and its repair buffers off the supply nets.
-step flow-to-placement make place THREADS="$threads" || failures+=(flow-to-placement)
-step floorplan-check make check-floorplan THREADS="$threads" || failures+=(floorplan-check)
+step flow-to-global-placement make global-place THREADS="$threads" || failures+=(flow-to-global-placement)
+step floorplan-check make check-floorplan PLACED_DATABASE=3_gpl THREADS="$threads" || failures+=(floorplan-check)
 
 wait "$early_job" || failures+=(signoff-early)
 cat build/ci_early.log
