@@ -2,10 +2,136 @@
 Kogel-XBR integration notes
 ===========================
 
-Kogel-XBR is delivered as one hard block, ``kogel_xbr``. These notes give
-what the chip needs to connect, constrain and test it. Ports, formats and
-registers are in the interface document (Kogel-XBR interface), and the design
-and its derivations in the plan (Kogel-XBR plan).
+Kogel-XBR is delivered as one hard block, ``kogel_xbr``, built in ASAP7 with
+routing on M1 to M7. These notes give what the chip needs to place, connect,
+constrain and test it. Ports, formats and registers are specified in
+Kogel-XBR interface, and the design and its derivations are in Kogel-XBR plan.
+
+Layout figures come from the second full pass (run record Second full pass,
+make signoff from a clean checkout), which built the RTL of commit a80ded4
+with the flow of commit 783a1b4. Figures of the views come from the read-back
+of that pass's views (run record Hand-off views and their read-back). The run
+records are kept in runs/. That layout is not signed off, and section Known
+limits and open items says where it falls short.
+
+
+Outline and pins
+================
+
+The block is a rectangle of 293.76 x 146.88 um with its origin at the lower
+left corner, and its core is inset by 1.08 um on every side. The outline is a
+goal of the sign-off limits, so it stays the same from one layout to the next.
+Signals are routed on M2 to M7 and clocks on M4 to M7, and nothing is routed
+above M7. The abstract obstructs every layer that the block uses over the whole
+outline, so the chip can route across the block on M8 and above only.
+
+Every signal pin touches the outline. On the south and north edges a pin is a
+0.024 x 0.192 um shape on M5, and on the west and east edges a 0.192 x 0.032 um
+shape on M6. The south edge holds 1,042 pins, the west and east edges 257 each
+and the north edge 125. The places are set by flow/floorplan.tcl, which has not
+changed them since the second full pass. Within a group the pins are spread
+evenly and snapped to the layer's tracks. The tables give the centres of the
+first and last pin of each group as the floorplan stage places them
+(``make floorplan``), and the LEF gives the exact place of every pin.
+
+The PHY ports sit on the south edge, ports 0 to 7 from west to east, each in a
+slice of 36.72 um. The transmit pins of a port take the outer half of its
+slice, next to its queue macro, and the receive pins the inner half.
+
+.. list-table:: South edge, M5, centres of the first and last pin of each group (um)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Port
+     - ``tx_valid``, ``tx_data``
+     - ``rx_data``, ``rx_valid``
+   * - 0
+     - 1.64 to 18.25
+     - 18.49 to 35.10
+   * - 1
+     - 38.36 to 54.97
+     - 55.21 to 71.82
+   * - 2
+     - 75.08 to 91.69
+     - 91.93 to 108.54
+   * - 3
+     - 111.80 to 128.41
+     - 128.65 to 145.26
+   * - 4
+     - 165.37 to 181.98
+     - 148.52 to 165.13
+   * - 5
+     - 202.09 to 218.70
+     - 185.24 to 201.85
+   * - 6
+     - 238.81 to 255.42
+     - 221.96 to 238.57
+   * - 7
+     - 275.53 to 292.14
+     - 258.68 to 275.29
+
+In ports 0 to 3 the pins run from west to east as ``tx_valid[p]``,
+``tx_data[64p]`` up to ``tx_data[64p+63]``, ``rx_data[64p]`` up to
+``rx_data[64p+63]`` and ``rx_valid[p]``. Ports 4 to 7 are mirrored, so from west
+to east they run ``rx_valid[p]``, ``rx_data[64p+63]`` down to ``rx_data[64p]``,
+``tx_data[64p+63]`` down to ``tx_data[64p]`` and ``tx_valid[p]``. ``port_clk``
+(146.65 um) and ``port_rst_n`` (147.13 um) sit between ports 3 and 4.
+
+.. list-table:: West, east and north edges, centres of the pins (um)
+   :header-rows: 1
+   :widths: 46 10 8 8 28
+
+   * - Pins, from south to north or from west to east
+     - Edge
+     - Layer
+     - Count
+     - Place
+   * - ``trace_in_data[0]`` to ``trace_in_data[255]``, ``trace_in_valid``
+     - west
+     - M6
+     - 257
+     - y = 80.91 to 139.41
+   * - ``trace_out_data[0]`` to ``trace_out_data[255]``, ``trace_out_valid``
+     - east
+     - M6
+     - 257
+     - y = 80.91 to 139.41
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - north
+     - M5
+     - 16
+     - x = 59.48 to 81.52
+   * - ``ahb_hsel``, ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans[0]`` and
+       ``[1]``, ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_hready``,
+       ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hrdata[0]`` to ``[31]``,
+       ``ahb_hreadyout``, ``ahb_hresp``
+     - north
+     - M5
+     - 86
+     - x = 88.38 to 131.92
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - north
+     - M5
+     - 2
+     - x = 136.62 and 139.55
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - north
+     - M5
+     - 3
+     - x = 144.92, 146.89 and 148.86
+   * - ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - 2
+     - x = 154.24 and 157.16
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - north
+     - M5
+     - 16
+     - x = 212.22 to 234.25
+
+``ahb_htrans[0]`` has a pin but drives nothing inside, because bit 1 alone
+tells whether a transfer starts (NONSEQ and SEQ against IDLE and BUSY).
 
 
 Clocks
@@ -13,187 +139,492 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 30 38
+   :widths: 14 18 26 12 30
 
    * - Pin
      - Period
      - Source
-     - Notes
+     - Edge
+     - Reaches the registers through
    * - ``core_clk``
-     - 1.25 ns
+     - 1.25 ns (800 MHz)
      - Chip PLL
-     - North edge, through the core clock controller
+     - north
+     - Core clock controller
    * - ``port_clk``
-     - 1.28 ns
-     - PHY word clock, shared by all eight ports
-     - South edge at the centre, through the port clock controller
+     - 1.28 ns (781.25 MHz)
+     - PHY word clock, one for all eight ports
+     - south
+     - Port clock controller
    * - ``fabric_clk``
-     - 5.0 ns
+     - 5.0 ns (200 MHz)
      - AHB fabric
-     - North edge, through the fabric test mux
+     - north
+     - Fabric clock mux
    * - ``scan_clk``
-     - 10.0 ns
+     - 10.0 ns (100 MHz)
      - Test pad
-     - North edge, to both controllers and the fabric mux
+     - north
+     - Both controllers and the fabric mux
 
-The three functional clocks are asynchronous to each other and every crossing
-between them is synchronized inside the block. Setup uncertainty is 3% of
-each period and hold uncertainty 8 ps. For the core and port clocks, the
-insertion delay from the clock pin through the controller to every sink is
-at most 420 ps and the skew at most 80 ps, in every mode.
+The three functional clocks are asynchronous to each other and to
+``scan_clk``, and the chip needs to keep no phase or frequency relation between
+any two of them. Every crossing inside the block ends in a two-flop
+synchronizer, or in data that a synchronized pointer or handshake qualifies,
+and the constraints bound each crossing to one core period (1.25 ns) with no
+hold check. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+Which clock reaches the registers in each mode, and how the controllers switch, is
+described in Kogel-XBR plan, section Clocks and modes.
+
+For the core and port clocks, the insertion delay from the clock pin through
+the controller to every sink must stay within 420 ps and the skew within
+80 ps, in every mode. In shift mode the insertion counts from the ``scan_clk``
+pin. How the trees are built is described in Kogel-XBR plan, section Floorplan
+and clocking. The second full pass measured, at SS:
+
+.. list-table:: Clock trees of the second full pass at SS (own check ``make check-clock-tree``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree (modes)
+     - Insertion (ps)
+     - Skew (ps)
+   * - core (func, capture)
+     - 394.3
+     - 65.2
+   * - core (shift)
+     - 409.2
+     - 65.2
+   * - port (func, capture)
+     - 303.8
+     - 64.1
+   * - port (shift)
+     - 347.6
+     - 64.1
+
+At FF the skews were 49.4 ps (core) and 49.7 ps (port). The latest core sink is
+the write clock of the queue macro of port 0, and the earliest the second trace
+stage at the east edge (329.1 ps). Sign-off's port skew check, which measures
+how far the registers at the ports lie from the mean arrival of their clock,
+read 31.7 ps for ``port_clk`` and 27.2 ps for ``core_clk`` at SS, against its
+bar of 64 ps.
 
 
 Resets
 ======
 
-Each domain has an active-low reset (``core_rst_n``, ``port_rst_n``,
-``fabric_rst_n``). Each can be asserted without a clock and is released
-through a synchronizer and two retiming flops inside. The resets can be
-asserted and released in any order, alone or together, but each must be held
-low for its minimum length with all functional clocks running, because every
-domain that shares a crossing with the one in reset must see the reset and
-answer it. The lengths are derived in the plan, section Resets.
+Each domain has its own active-low reset pin. A pin can be asserted at any
+time without a clock. Its release is synchronized inside the block by a
+two-flop synchronizer of the domain's clock and two retiming flops, so the
+domain's reset also asserts only on a clock edge. The resets can be asserted
+and released in any order, alone, together or overlapping. Each must be held
+low for at least the time below, with all four clocks running (``scan_clk`` may
+be idle in functional mode), because every domain that shares a crossing with
+the one in reset must see the reset and answer it. Shorter pulses are not
+supported.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 30 45
+   :widths: 24 20 56
 
-   * - Reset
+   * - Pin
+     - Domain
      - Low for at least
-     - Seen by
    * - ``core_rst_n``
+     - core
      - 20 ns (16 core cycles)
-     - Port and fabric domains
    * - ``port_rst_n``
+     - port
      - 7.68 ns (6 port cycles)
-     - Core domain
    * - ``fabric_rst_n``
+     - fabric
      - 5 ns (1 fabric cycle)
-     - Core domain
 
-A reset takes effect on the third edge of its own clock after the pin falls.
-After a core reset, the AHB slave answers ERROR for about four more fabric
-cycles, and the receive ports take traffic again from the first header after
-an idle cycle, within 12 port cycles. After a port reset that takes up to 18
-port cycles. The interface document gives the exact rules.
+These lengths are specified in Kogel-XBR interface, section Resets, which also
+gives what the pins show while each reset is asserted and from which clock
+edge traffic and register accesses are accepted again. Kogel-XBR plan, section
+Minimum reset lengths, derives them.
 
-The route table is not cleared by any reset. Software writes every entry that
-traffic uses after power-up and before the boards start sending, and can keep
-the table across later resets.
+At power-up each reset pin must stay low for its minimum length after the
+clocks are running. The route table is cleared by no reset and
+starts unknown, so software writes every entry that traffic uses before the
+boards start sending. The table keeps its contents across later resets.
+
+The reset pins are asynchronous. The constraints bound each one to one core
+period (1.25 ns) from the pin to its synchronizer and drop its hold check, so
+the chip's reset distribution needs no timing against the block's clocks. In
+test mode the synchronizers are bypassed and each pin drives its domain's
+retiming flops directly, so the tester controls the resets. The tester must
+then hold the reset pins steady around each shift edge, since the shift
+constraints rest on that.
 
 
 Test
 ====
 
-``test_mode`` is 1 in scan shift and capture, and changes only while all
-clocks are stopped. It bypasses the three reset synchronizers, so the reset
-pins act through the two retiming flops alone. The procedure is:
+The block has full scan, as described in Kogel-XBR plan, section Test. Every
+flop is a scan flop except the two synchronizer flops of each reset
+synchronizer and the five raw-clock flops of each clock controller, which made
+28,517 scan flops and 16 others in the first and second full passes. The SRAMs
+have no built-in test, and their outputs are not observed by scan.
+``test_mode`` is 1 in shift and capture, is held constant within a mode, and
+changes only while all clocks are stopped.
 
-1. With ``test_mode`` and ``scan_en`` high, shift the 16 chains on ``scan_clk``
-   at up to 100 MHz. The shift also loads each clock controller's burst
-   length register (one or two capture pulses).
-2. Hold ``scan_clk`` low and lower ``scan_en``.
-3. Keep ``core_clk`` and ``port_clk`` running. Each controller passes its
-   burst at the functional rate, starting three to four functional cycles
-   after ``scan_en`` falls. For the fabric domain, give one ``scan_clk`` pulse
-   while ``scan_en`` is low.
-4. At least eight cycles of the slower functional clock after ``scan_en``
-   fell, with ``scan_clk`` low, raise ``scan_en``.
-5. Shift out.
+Chains
+------
 
-The tester must never let ``scan_clk`` rise while ``scan_en`` changes, because
-the scan side of each controller is a plain AND of ``scan_clk``,
-``test_mode`` and ``scan_en`` and would pass a cut pulse.
+The flow stitches 16 chains after placement. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]`` and stays inside one clock domain, so that
+none needs a lockup latch. The chains are numbered from west to east by the
+place of their first flop at stitching, and the scan stitching stage prints the
+domain and length of each in its log. Each step of a chain inverts the shifted bit, because the scan flops
+have a QN output only, and a chain of odd length ends in an inverter, so
+``scan_out[k]`` repeats ``scan_in[k]`` exactly L shift cycles later for a chain
+of length L. Once the clock tree stands, the flow reorders each chain by clock
+arrival (Kogel-XBR plan, section Test), so every layout has its own order. The
+flow writes it to ``build/flow/scan_chains.txt``, one line per flop with its
+chain, its position from the head, its instance and whether it holds the
+shifted bit inverted.
 
-
-Port timing budgets
-===================
-
-These are the external delays that the block is timed against, at SS,
-0.63 V, 100 C with OCV, and hold also at FF. Each input is driven by a
-``BUFx4_ASAP7_75t_L`` and each output drives 4 fF.
-
-.. list-table::
+.. list-table:: Chains of the second full pass
    :header-rows: 1
-   :widths: 34 18 16 32
+   :widths: 16 16 34 34
 
-   * - Ports
-     - Clock
-     - Budget
-     - Notes
-   * - ``rx_data``, ``rx_valid``
-     - ``port_clk``
-     - 580 ps in
-     - Registered at the pins
-   * - ``tx_data``, ``tx_valid``
-     - ``port_clk``
-     - 580 ps out
-     - Driven from flops
-   * - ``trace_in_data``, ``trace_in_valid``
-     - ``core_clk``
-     - 680 ps in
-     - Registered at the west edge
-   * - ``trace_out_data``, ``trace_out_valid``
-     - ``core_clk``
-     - 560 ps out
-     - Driven from flops at the east edge, exactly two core cycles after
-       the input
-   * - ``ahb_*``
-     - ``fabric_clk``
-     - 2.5 ns in and out
-     - Outputs driven from flops
-   * - ``scan_in``, ``scan_out``
-     - ``scan_clk``
-     - 2.5 ns in and out
-     - Shift mode only
+   * - Domain
+     - Chains
+     - Length (flops)
+     - Scan flops
+   * - core
+     - 12
+     - 1,955 or 1,956
+     - 23,464
+   * - port
+     - 3
+     - 1,655
+     - 4,965
+   * - fabric
+     - 1
+     - 88
+     - 88
 
-The trace bus passes through two core-clock register stages that the block
-owns, so the chip sees it two core cycles late. ``trace_out_data`` changes
-only with a valid word.
+All chains shift together, so a full load takes 1,956 shift cycles, 19.56 us
+at 100 MHz. The scan shift simulation passed on all 16 chains of that pass's
+routed netlist.
+
+Capture burst
+-------------
+
+Each clock controller has a burst length register
+(``u_core_clock_controller.u_burst_two_reg`` and
+``u_port_clock_controller.u_burst_two_reg``). It is a scan flop on a chain of
+its own domain, keeps its value in every functional and capture cycle, and
+changes only through the shift. When it holds 0 the controller passes one
+functional-rate pulse after ``scan_en`` falls, and when it holds 1 two pulses.
+Each pattern therefore sets the burst of its capture, with the wanted value at
+the register's place in the chain description. After a load of N shift
+cycles, the flop at position i of a chain holds the bit that its ``scan_in``
+pin carried at shift edge N - i, inverted where the description marks it so.
+In the second full pass the core controller's register was the head of
+chain 9. The scan shift simulation (``scripts/scan_shift_sim``) prints the
+chain and position of both registers for any layout.
+
+Procedure
+---------
+
+1. With every clock stopped, raise ``test_mode`` and ``scan_en``.
+2. Shift the chains on ``scan_clk`` at up to 100 MHz. ``core_clk`` and
+   ``port_clk`` may run, since the burst gates stay shut while ``scan_en`` is
+   high. They must run for at least five of their cycles before ``scan_en``
+   falls, so that the burst logic starts from a known state.
+3. With ``scan_clk`` low, lower ``scan_en``.
+4. Keep ``core_clk`` and ``port_clk`` running. Each controller passes its burst
+   at its functional rate, the first pulse three to four functional cycles
+   after ``scan_en`` falls. To capture in the fabric domain, give one
+   ``scan_clk`` pulse while ``scan_en`` is low.
+5. At least eight cycles of the slower functional clock after ``scan_en`` fell,
+   and with ``scan_clk`` low, raise ``scan_en``.
+6. Shift the result out while the next pattern shifts in, and go on from step 3.
+7. Stop every clock before ``test_mode`` falls.
+
+``scan_clk`` must never rise while ``scan_en`` changes. The scan side of each
+controller is a plain AND of ``scan_clk``, ``test_mode`` and ``scan_en``, so a
+change of ``scan_en`` while ``scan_clk`` is high would pass a cut pulse.
+``scan_en`` is held constant in the constraints of both test modes, so sign-off
+does not time its path to the scan enables. Only the flow times it, as an
+input on ``scan_clk`` with the 2.5 ns scan budget, so the tester should keep
+``scan_clk`` low for one whole scan period after each change of ``scan_en``.
+
+A testbench on the RTL runs this procedure with six captures of one and two
+pulses (Kogel-XBR verification, section Testbench).
 
 
 Supplies
 ========
 
-The block has one supply and one ground. Its power grid ends in vertical M7
-straps, 0.544 um wide and 10.8 um apart for each net, which are the supply
-pins, and the chip connects to them from above M7. The
-static IR drop inside the block is held to 3% per rail, taking 2.5 mW per
-``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``.
+The block has one supply, ``VDD``, and one ground, ``VSS``. The power grid ends
+in vertical M7 straps, which are the supply pins, 27 per net, 0.544 um wide and
+10.8 um apart, each running from y = 1.071 um to 145.809 um. The first ``VSS``
+strap spans x = 1.808 to 2.352 um and the first ``VDD`` strap x = 2.48 to
+3.024 um, so each ``VDD`` strap lies 0.672 um east of a ``VSS`` strap. These
+places are set by flow/pdn.tcl and the outline, and the LEF gives them exactly.
+The chip connects to every strap from above M7. The grid below the straps is
+described in Kogel-XBR plan, section Floorplan and clocking.
+
+Sign-off's static IR drop on the layout of the second full pass was 1.87% on
+``VDD`` and 1.67% on ``VSS``, against 3% per rail. The analysis takes the
+specification's macro powers, 2.5 mW per ``fakeram_256x64`` and 1.5 mW per
+``fakeregfile_64x64``, which stand in the sign-off limits, and each queue
+macro draws its whole current at one node of its rails. The standard cells
+draw their instance powers from sign-off's power analysis of the testbench's
+sustained workload, which gave 102.96 mW on that layout. The drop is counted
+from the M7 straps, so the chip's own drop down to the straps adds to it, and
+the 3% must be shared between the two levels. The percentages are of the 0.7 V
+nominal supply, as the report lines in run record Supply grid and SRAM clock
+pins show (30.3 mV for 4.32%).
+
+
+Timing budgets
+==============
+
+Every interface is timed at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty, and for hold also at FF. Each input, the clock
+pins included, is driven by a ``BUFx4_ASAP7_75t_L``, and each output drives
+4 fF. The budgets below stand
+in the sign-off limits and in each mode's constraints (constraints/func.sdc,
+shift.sdc and capture.sdc), each with a minimum delay of 0 for hold. They
+count from the mean arrival of the clock at the block's registers, which the
+sign-off command's helper ``at_mean_arrival`` finds on the layout, and not from
+the clock pin. A chip budget counted from the pin must therefore add the mean
+insertion of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 14 20
+
+   * - Ports
+     - Clock
+     - Modes
+     - Budget
+     - At the block
+   * - ``rx_data``, ``rx_valid``
+     - ``port_clk``
+     - func, capture
+     - 580 ps in
+     - Registered at the pins
+   * - ``tx_data``, ``tx_valid``
+     - ``port_clk``
+     - func, capture
+     - 580 ps out
+     - Driven from flops
+   * - ``trace_in_data``, ``trace_in_valid``
+     - ``core_clk``
+     - func, capture
+     - 680 ps in
+     - Registered at the west edge
+   * - ``trace_out_data``, ``trace_out_valid``
+     - ``core_clk``
+     - func, capture
+     - 560 ps out
+     - Driven from flops at the east edge
+   * - AHB-Lite inputs
+     - ``fabric_clk``, ``scan_clk`` in capture
+     - func, capture
+     - 2.5 ns in
+     - Sampled by the AHB slave
+   * - AHB-Lite outputs
+     - ``fabric_clk``, ``scan_clk`` in capture
+     - func, capture
+     - 2.5 ns out
+     - Driven from flops
+   * - ``scan_in``
+     - ``scan_clk``
+     - shift
+     - 2.5 ns in
+     - Chain heads
+   * - ``scan_out``
+     - ``scan_clk``
+     - shift
+     - 2.5 ns out
+     - Chain ends, through a buffer
+
+The constraints also hold these exceptions at the pins, and the chip's
+constraints must carry the same ones:
+
+* ``core_rst_n``, ``port_rst_n`` and ``fabric_rst_n`` are bounded to 1.25 ns
+  from the pin and have no hold check, in every mode.
+* In func and capture, ``scan_in`` is bounded to 1.25 ns with no hold check and
+  ``scan_out`` is a false path, since the tester uses them only in shift.
+* In shift, every functional input and output is a false path, since the
+  tester holds the inputs and ignores the outputs.
+* ``test_mode`` and ``scan_en`` are constants of each mode.
+
+In the second full pass setup was met in every mode at every corner, the worst
+being +92.5 ps at SS inside the block, on the arbitration loop. The one pin
+path that misses is the shift-mode hold from ``scan_in[9]`` to the head of
+chain 9 (section Known limits and open items).
+
+
+Estimates from the SRAM models
+==============================
+
+The kit's SRAM macros, ``fakeram_256x64`` and ``fakeregfile_64x64``, have a
+typical Liberty view only. The flow and sign-off use it at every corner, with
+twice the OCV margin on the macros' own delays (10% each way, in
+constraints/common.sdc). Every figure that depends on an SRAM's timing, pin
+capacitance or power is therefore an estimate:
+
+* The timing of the paths into and out of the route tables and queues,
+  including the hold misses at FF at the write data of the queue macro of
+  port 0.
+* The core clock insertion, whose latest sink is the write clock of that
+  queue macro, and the load of the SRAM clock pins on both trees.
+* The power on the workload (102.96 mW).
+* The IR drop, which also rests on the specification's macro powers rather
+  than on a model of the macros.
+
+No port budget passes through an SRAM, because every port is registered at
+the pins or driven from flops. The SRAMs have no layout and are empty cells in
+the GDS, so DRC and LVS don't look inside them.
 
 
 Hand-off views
 ==============
 
-The block is handed over as the views below, built by ``make`` from a clean
-checkout with the installed tools. Timing views rest on the kit's abstract
-SRAM models, so their figures are estimates.
+``make views`` builds the views from the final layout into ``build/flow/views``,
+and ``make signoff`` builds them before it runs the sign-off command. None of
+them is committed. ``make views-check`` reads each one back with the tool that
+consumes it and compares it with the layout and with the full sign-off run in
+``build/signoff/full``, which must have run before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 26 44 30
 
-   * - View
+   * - File
      - Content
-     - State
-   * - Netlist
-     - Synthesized netlist with scan flops (``make synth``), later the final
-       routed netlist
-     - Pre-layout netlist built, final netlist not built yet
-   * - SDC
-     - Constraints of the three modes (``constraints/func.sdc``,
-       ``shift.sdc``, ``capture.sdc``)
-     - Written. Functional and capture modes have been timed after
-       placement with ideal clocks.
-   * - GDS
-     - Routed layout
-     - Not built yet, the flow ends at global placement
-   * - LEF
-     - Abstract with pins and M7 supply straps
-     - Not built yet
-   * - Liberty
-     - Timing model at the slow, typical and fast corners
-     - Not built yet
-   * - SPEF
-     - Extracted parasitics of the routed block
-     - Not built yet
+     - Read back by ``make views-check``
+   * - ``kogel_xbr.gds``
+     - Routed layout (a copy of ``6_final.gds``). The SRAMs are empty cells.
+     - Not read back there. Sign-off's DRC and LVS read the same GDS.
+   * - ``kogel_xbr.lef``
+     - Abstract: outline, every pin on its edge and layer, obstructions on
+       M1 to M7, ``VDD`` and ``VSS`` as M7 strap pins
+     - OpenROAD ``read_lef``, against the layout's pins and straps
+   * - ``kogel_xbr.v``
+     - Routed netlist with the scan chains, without fill and tap cells
+     - OpenSTA, with the SPEF and SDC of each mode and corner
+   * - ``kogel_xbr.pg.v``
+     - The same netlist with supply pins, for LVS
+     - Not read back
+   * - ``kogel_xbr_scan_chains.txt``
+     - Chain, position and inversion of every scan flop
+     - Flop count against the netlist
+   * - ``kogel_xbr_slow.spef``, ``kogel_xbr_fast.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so the
+       two files are the same.
+     - OpenSTA, every net annotated
+   * - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
+       ``common.sdc``
+     - The constraints of each mode as written for the block
+     - OpenSTA: worst slack and every endpoint against sign-off
+   * - ``kogel_xbr_<mode>_<corner>.lib``
+     - Liberty timing model of each mode (func, shift, capture) at slow (SS)
+       and fast (FF)
+     - OpenSTA, port arcs against the block's own timing
+
+The mode files source ``constraints/common.sdc`` by that relative path, so they
+are read from the view folder, and they call the port-budget helper that the
+installed sign-off command provides (``at_mean_arrival``). Without the layout
+that helper may choose another register near the mean than sign-off did, and
+the read-back found up to 1.1 ps between its endpoint slacks and sign-off's for
+that reason.
+
+Each Liberty model is written by OpenSTA's ``write_timing_model`` from the
+mode's SDC with two changes: the clock pins have no driving cell, since the
+model would otherwise count that driver into every arc, and the outputs have
+no load, since the model's output tables add it. ``write_timing_model``
+leaves out the derates, so the model holds the block's timing without OCV. The
+read-back found its setup, hold and clock-to-output arcs within 1.1 ps of the
+block's timing under the same rule, and the table below gives how far the
+model falls short of the block's timing with OCV. Chip timing with the model
+must add these margins, or time the block from its netlist, SPEF and SDC.
+
+.. list-table:: Model minus the block's timing with OCV, worst port, SS / FF (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports (mode)
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``rx_*``, ``tx_*`` (func, capture)
+     - -27.2 / -15.3
+     - -24.3 / -14.8
+     - -25.0 / -14.4
+     - +37.9 / +21.9
+   * - ``trace_in_*``, ``trace_out_*`` (func, capture)
+     - -26.7 / -17.6
+     - -28.7 / -19.0
+     - -24.3 / -15.3
+     - +41.9 / +24.1
+   * - AHB (func)
+     - -15.9 / -8.6
+     - -10.3 / -6.0
+     - -12.4 / -6.6
+     - +24.3 / +13.3
+   * - AHB (capture, on ``scan_clk``)
+     - -18.4 / -10.4
+     - -12.8 / -7.8
+     - -14.9 / -8.4
+     - +27.8 / +15.6
+   * - ``scan_in``, ``scan_out`` (shift)
+     - -27.0 / -17.8
+     - -27.6 / -18.0
+     - -33.9 / -20.4
+     - +57.8 / +33.2
+
+A negative figure is a setup, hold or output time that the model gives too
+small, and a positive one an earliest output that it gives too late, which
+matters for hold at the chip register that takes the output. The model has a
+single clock-to-output table per output, so its earliest output is close to
+its latest.
+
+
+Known limits and open items
+===========================
+
+- The second full pass is not signed off. Its sign-off run ended in SIGNOFF
+  FAIL, and its misses stand in signoff/pending. Nine endpoints at FF in func
+  and capture miss hold by up to 8.0 ps (crossbar to the write data of the
+  queue macro of port 0). In shift mode the path from ``scan_in[9]`` to the core
+  controller's burst register misses hold by 14.1 ps at SS and 8.8 ps at TT,
+  and ten endpoints at FF miss by up to 8.0 ps. Twenty pins are over the
+  320 ps slew limit at SS, the worst at 355.9 ps. The ECO stage that mends these
+  was stopped in its router in that pass.
+- The ``scan_in[9]`` miss is a pin path. That chain head is clocked from the
+  raw ``core_clk`` net behind the tree builder's delay buffers, later than the
+  mean arrival from which the scan input budget counts.
+- The ECO stage now reroutes only the nets that it changes. On the second
+  pass's routed database it cleared every hold and slew miss by the flow's own
+  extraction, with +3.0 ps of hold slack left at FF (run record ECO with a
+  scratch router that holds every other wire), but that result has not been
+  through GDS and sign-off.
+- Since that pass the flow also repairs hold with margins by endpoint class
+  and slew with a 15% margin before routing, set from the measured gap to
+  sign-off (run record Hold and slew before routing against sign-off). No full
+  pass has used them yet.
+- Sign-off's DRC found no marker outside the 15 rules that stock ASAP7 blocks
+  break too. Those rules had 38,618 markers in the second pass, which sign-off
+  does not judge. Its antenna check was not applicable to that run.
+- No check shows that the fall of ``scan_en`` reaches every scan enable before
+  the first capture pulse, which comes three to four functional cycles after
+  it. Sign-off holds ``scan_en`` constant, and the flow bounds its path only to
+  a scan period.
+- Figures that rest on the SRAM models are estimates (section Estimates from
+  the SRAM models).
+- The main testbench runs functional mode. The capture procedure was simulated
+  on the RTL with the burst length forced rather than shifted in, and the
+  chains are covered by the scan shift simulation on the routed netlist
+  (Kogel-XBR verification, section Known weaknesses).
+- What the views leave out is given in section Hand-off views.
