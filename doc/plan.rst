@@ -318,9 +318,9 @@ any pin pulse that clears the synchronizer is long enough.
 The domain reset lasts at least one cycle longer than the pin, so the pins
 need 17.5 ns, 6.3 ns and no particular length. We round these up to 16 core
 cycles (20 ns) for ``core_rst_n``, 6 port cycles (7.68 ns) for ``port_rst_n``
-and one fabric cycle (5 ns) for ``fabric_rst_n``, with every clock running. The interface
-document gives them with the times at which traffic and register access
-resume after each reset.
+and one fabric cycle (5 ns) for ``fabric_rst_n``, with every clock running.
+Kogel-XBR interface, section Resets, gives them with the times at which
+traffic and register access resume after each reset.
 
 
 Data path
@@ -554,7 +554,8 @@ reset cycle or drop the two-cycle tail of the copy flag fail. The pipeline
 model still caps the pointer shown to the transmit port at a pending
 boundary, where the RTL instead treats a class that has passed the boundary as
 drained, so the RTL's boundary rule is checked by the bench and not by the
-model. What both models leave out is listed in the verification document.
+model. What both models leave out is listed in Kogel-XBR verification,
+section Models and proofs.
 
 Trace pipe
 ----------
@@ -574,9 +575,13 @@ utilization of 48% of cells and macros. The utilization is low because the
 crossbar is bound by wires. The first synthesis at ``FIFO_DEPTH`` = 6 gave
 100,353 cells with 16,881 um2 of standard cells after the scan swap, and the
 ten macros add 3,277 um2 (two ``fakeram_256x64`` of 16.72 x 42.0 um and eight
-``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48% that asks for about
-41,900 um2 of core, which the floorplan makes a die of 292.68 x 146.34 um with
-a starting utilization of 48.1%.
+``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48% that asked for about
+41,900 um2 of core, a die of 292.68 x 146.34 um with a starting utilization of
+48.1% (run record Placement at FIFO_DEPTH 6). The frozen RTL synthesizes to
+101,035 cells, and the first full pass sized the die from it in the same way,
+to 293.76 x 146.88 um with a starting utilization of 47.85% (run record First
+full pass to GDS). That outline has been a goal of the sign-off limits since,
+and the floorplan states it instead of deriving it again.
 
 The cell count is twice the estimate of about 50,000 in the statement of
 work. The eight 32-entry input buffers alone hold about 16,900 flops, and
@@ -600,7 +605,7 @@ Throughput).
    +---------------------------------------------------------------------+
    south: PHY ports 0..7 from west to east, port_clk and port_rst_n at the centre
 
-Each port owns a slice of one eighth of the width, about 36.6 um. Its receive
+Each port owns a slice of one eighth of the width, 36.72 um. Its receive
 and transmit pins sit on the south edge inside the slice, and its queue macro
 (DQ) stands upright at the outer side of the slice, just above the south row
 of cells, with its pins facing the slice's logic. The macros' pins are on M4
@@ -613,34 +618,20 @@ macro has a 2.16 um halo and a 4.32 um soft blockage on its pin side. The
 arbiters sit together in the middle of the band. The trace bus is kept in the
 north band on M6, out of the crossbar band.
 
-.. list-table:: Pin edges
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Edge
-     - Ports
-   * - South
-     - ``rx_data``, ``rx_valid``, ``tx_data`` and ``tx_valid`` of each port in
-       its slice, ``port_clk`` and ``port_rst_n`` at the centre
-   * - West
-     - ``trace_in_data``, ``trace_in_valid``
-   * - East
-     - ``trace_out_data``, ``trace_out_valid``
-   * - North
-     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``core_clk``,
-       ``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-
-The south edge carries 1,042 pins on 292.68 um, one every 0.28 um, and the
-west and east edges 257 each on 146.34 um. Routing uses M1 to M7, and the power grid ends
-in M7 straps, which are the block's supply pins.
+The south edge carries 1,042 pins. Each port spreads its 130 pins over
+33.72 um of its slice, one every 0.26 um or about five M5 tracks, and the west
+and east edges carry 257 pins each over 58.75 um, one every 0.23 um. Kogel-XBR
+integration notes, section Outline and pins, gives every pin with its edge,
+layer and place. Routing uses M1 to M7, and the power grid ends in M7 straps,
+which are the block's supply pins.
 
 The grid has rails on M1 and M2 along the rows, M5 straps every 10.8 um, M6 straps every 5.4 um
 and M7 straps every 10.8 um, and denser M5 straps (2.16 um) over each macro to tie its M4 rails
 to the M6 straps. Each queue macro draws its 1.5 mW at one node of its rails, so the drop at a
 macro depends mostly on how far its current has to run along M6 to reach M7. With M6 at 10.8 um
 and M7 at 21.6 um, the macros midway between two M7 straps dropped 4.32%. The present pitches
-bring them to about 1.5% (runs/grid_and_sram_clocks.rst).
+bring them to about 1.5% (run record Supply grid and SRAM clock pins). Sign-off's drop on the
+routed layout is given in Kogel-XBR integration notes, section Supplies.
 
 The core clock enters on the north edge and the port clock at the south
 centre. The clock tree stage moves each controller to the centre of its own
@@ -656,7 +647,9 @@ the pin, driven by the same net as the nearest ungated leaf buffer of its
 domain, so the SRAM is clocked like the flops around it. In shift mode, ``scan_clk`` enters on the north edge and
 the leg from there to the port clock controller crosses the whole height of
 the die. That leg counts against the same 420 ps insertion limit, so the tree
-builder gives it buffers of its own on upper metal.
+builder gives it buffers of its own on upper metal. In the second full pass both
+trees met both limits in every mode (Kogel-XBR integration notes, section
+Clocks).
 
 Test
 ====
@@ -671,7 +664,7 @@ and the groups run from the latest shift-mode clock arrival to the earliest
 in 10 ps bands, so that nearly every shift hands its bit to a flop clocked no
 later than its source. Sorted into 20 ps bands without the grouping, the
 chains needed 18,809 hold buffers after the tree, and grouped by leaf net
-they needed 3,046 (run record of the first full pass). Every clock gate is a ``clock_gate`` wrapper around
+they needed 3,046 (run record First full pass to GDS). Every clock gate is a ``clock_gate`` wrapper around
 an ICG cell whose test enable is ``scan_en``, so every gated register shifts.
 The controllers' own ICG has its test enable tied low, since the scan side of
 the controller carries the shift clock. The SRAM outputs are not observed by
@@ -829,11 +822,14 @@ oversubscribed. Every stage of the path supports it:
   bundle is waiting, which the credit round trip guarantees.
 
 The arbitration loop is the path that has to hold for the third point. After
-global placement at the slow corner with ideal clocks, its worst path (an
+detailed placement at the slow corner with ideal clocks, its worst path (an
 input's ``request_class`` through the class compare and grant of an arbiter to
-the crossbar's data mux) has 205 ps of slack in the 1.25 ns core cycle, of
-which fan-out buffering takes most of the delay. The clock tree and routing
-will take part of that slack, so this is not yet a sign-off figure.
+the crossbar's data mux) had 205 ps of slack in the 1.25 ns core cycle, of
+which fan-out buffering took most of the delay (run record Placement at
+FIFO_DEPTH 6). On the routed layout of the second full pass, sign-off gives
+the loop +92.5 ps at SS, from ``g_port[5].u_input_stage.request_class[0]`` to
+the enable of the clock gate of crossbar output 1, and it is still the worst
+setup path of the block (run record Second full pass).
 
 The receive FIFO must also cover the round trip of its pointers at full rate.
 An entry written on a port edge is seen by the core one to two core cycles
@@ -851,6 +847,6 @@ RTL freeze
 The RTL is frozen at commit a80ded4, the RTL that the first full layout run
 was built from. From here on an RTL change needs a reason from a sign-off
 report, a review case or a failing test, and the change names that reason in
-its commit and in the review table. The layout reports of the first full run
-called for no RTL change. Coverage is part of the sign-off run in CI from the
-freeze on.
+its commit and in the review table. The layout reports of the first and second
+full passes called for no RTL change. Coverage is part of the sign-off run in
+CI from the freeze on.
