@@ -133,15 +133,15 @@ First review
        north edge and the port clock controller sits at the south centre.
      - Noted
      - The leg is routed on upper metal with its own buffers.
-     - Open until the clock tree is built (skew and insertion script)
+     - ``make check-clock-tree``, met in the second full pass (Kogel-XBR
+       integration notes, section Clocks)
    * - N4
      - Checked and found sound: uncertainties and port budgets, macro area,
        die size, pin counts per edge, crossbar tracks, the arbitration loop,
        header latency, credit round trip, lookup load and the trace pipe.
      - Noted
-     - None needed. Recounted from the RTL, the header latency is 15 to 16
-       port cycles (at most 18) and the credit round trip 12 to 14 port
-       cycles against 16.
+     - None needed. Header latency and credit round trip are recounted
+       from the RTL in Kogel-XBR plan, section Sizes and margins.
      - ``latency``, ``workload``
 
 
