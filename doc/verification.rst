@@ -215,10 +215,14 @@ across either switch-over) and a four-state simulation of the whole top, in
 which ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and
 ``scan_out`` are never unknown once reset has acted. ``make own-signoff`` runs
 the scan shift simulation through all 16 chains on the stitched netlist, and
-the skew, insertion, SLVT share and utilization measurements on the layout.
+the skew, insertion, SLVT share and utilization measurements and the floorplan
+check on the layout. In the second full pass the controller, four-state and
+pointer-code checks and every layout measurement passed (run record Second full
+pass). The mutant proofs joined ``make checks``, and the floorplan check
+joined ``make own-signoff``, after that pass.
 
-On the first and second full passes (runs/full_pass_first.rst,
-runs/full_pass_second.rst) the sign-off run passed all 12 bench runs on the
+On the first and second full passes (run records First full pass to GDS and
+Second full pass) the sign-off run passed all 12 bench runs on the
 synthesized and on the routed netlist, each from three random starts and from
 all ones (24 items), proved the routed netlist equivalent to the synthesized
 one with ``scan_en`` at 0, and compared it with the RTL register by register. Two compare points, the burst-length registers
