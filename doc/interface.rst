@@ -293,8 +293,8 @@ With every input offered a bundle flit in every port cycle and the outputs
 taken as a fixed permutation of the inputs, every offered flit is delivered,
 one flit per port per port cycle. Without contention, a header leaves
 ``tx_data`` at most 20 port cycles after the edge that sampled it on
-``rx_data``, counted edge to edge (the design gives 15 to 18, see the plan,
-section Header latency).
+``rx_data``, counted edge to edge. Kogel-XBR plan, section Header latency,
+counts 15 to 18 for the design.
 
 
 Route table
