@@ -137,6 +137,8 @@ tells whether a transfer starts (NONSEQ and SEQ against IDLE and BUSY).
 Clocks
 ======
 
+The block takes three functional clocks and a scan clock.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 18 26 12 30
@@ -277,14 +279,14 @@ The flow stitches 16 chains after placement. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and stays inside one clock domain, so that
 none needs a lockup latch. The chains are numbered from west to east by the
 place of their first flop at stitching, and the scan stitching stage prints the
-domain and length of each in its log. Each step of a chain inverts the shifted bit, because the scan flops
-have a QN output only, and a chain of odd length ends in an inverter, so
-``scan_out[k]`` repeats ``scan_in[k]`` exactly L shift cycles later for a chain
-of length L. Once the clock tree stands, the flow reorders each chain by clock
-arrival (Kogel-XBR plan, section Test), so every layout has its own order. The
-flow writes it to ``build/flow/scan_chains.txt``, one line per flop with its
-chain, its position from the head, its instance and whether it holds the
-shifted bit inverted.
+domain and length of each in its log. Each step of a chain inverts the shifted
+bit, because the scan flops have a QN output only, and a chain of odd length
+ends in an inverter, so ``scan_out[k]`` repeats ``scan_in[k]`` exactly L shift
+cycles later for a chain of length L. Once the clock tree stands, the flow
+reorders each chain by clock arrival (Kogel-XBR plan, section Test), so every
+layout has its own order. The flow writes it to ``build/flow/scan_chains.txt``,
+one line per flop with its chain, its position from the head, its instance and
+whether it holds the shifted bit inverted.
 
 .. list-table:: Chains of the second full pass
    :header-rows: 1
