@@ -22,48 +22,93 @@ if {$step eq "final"} {
     save_stage 6_final
     write_def $build_dir/6_final.def
     write_verilog -remove_cells [concat $fill_masters [cell_name TAPCELL LVT]] $build_dir/6_final.v
-} elseif {$step eq "views"} {
-    # One corner a session
+} elseif {$step eq "parasitics"} {
+    # The kit has one set of extraction rules, so both corners' SPEF come from the same wires.
+    # setRC.tcl gives the vias the resistance that the rules lack, as sign-off does.
+    set view_dir $build_dir/views
+    file mkdir $view_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach file [cell_libs $slow_corner] {
+        read_liberty $file
+    }
+    read_db $build_dir/6_final.odb
+    source $platform_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $view_dir/kogel_xbr_slow.spef
+    file copy -force $view_dir/kogel_xbr_slow.spef $view_dir/kogel_xbr_fast.spef
+} elseif {$step in {constraints model}} {
+    # One mode and one corner a session
+    set mode [setting VIEW_MODE func]
     set corner [setting VIEW_CORNER slow]
     set library_corner [dict get [list slow $slow_corner fast $fast_corner] $corner]
     set view_dir $build_dir/views
-    file mkdir $view_dir
     set_thread_count $thread_count
     source $platform_dir/liberty_suppressions.tcl
     foreach file [concat [lmap file [cell_libs $library_corner] { timer_liberty $file }] $macro_libs] {
         read_liberty $file
     }
     read_db $build_dir/6_final.odb
-    source $platform_dir/setRC.tcl
-
-    # Parasitics
-    # The kit has one set of extraction rules, so both corners' SPEF come from the same wires.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $view_dir/kogel_xbr_$corner.spef
     read_spef $view_dir/kogel_xbr_$corner.spef
+    set mode_sdc $view_dir/kogel_xbr_$mode.sdc
 
-    # Functional timing model
-    # Inputs are driven ideally here, because write_timing_model would otherwise add the driving
-    # cell of each clock port to every arc of the model.
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-    set_drive 0 [all_inputs]
-    write_timing_model -library_name kogel_xbr_$corner $view_dir/kogel_xbr_$corner.lib
+    if {$step eq "constraints"} {
+        # The mode's SDC as the timer holds it on this layout, so that the port budgets name the
+        # registers that sign-off counts from and a reader needs no sign-off helper
+        set ::clock_tree_built 1
+        read_sdc constraints/$mode.sdc
+        foreach clock [all_clocks] {
+            set_propagated_clock $clock
+        }
+        write_sdc -no_timestamp $mode_sdc.part
+        file rename -force $mode_sdc.part $mode_sdc
+    } else {
+        # Model constraints
+        # The mode's SDC without the clock ports' driving cell, which write_timing_model would count
+        # into every arc, and without the output loads, which the model's output tables add again.
+        set handle [open $mode_sdc]
+        set lines [split [read $handle] \n]
+        close $handle
+        set clock_ports {}
+        foreach line $lines {
+            if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]$} $line -> port]} {
+                lappend clock_ports $port
+            }
+        }
+        set model_sdc $build_dir/views_model/${mode}_$corner.sdc
+        file mkdir [file dirname $model_sdc]
+        set handle [open $model_sdc w]
+        set dropped {}
+        foreach line $lines {
+            if {[regexp {^set_load } $line]} continue
+            if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+                lappend dropped $port
+                continue
+            }
+            puts $handle $line
+        }
+        close $handle
+        if {![llength $clock_ports] || [lsort $dropped] ne [lsort $clock_ports]} {
+            error "$mode_sdc: clock ports '$clock_ports', driving cells taken off '$dropped'"
+        }
 
-    # Constraints as read on the final layout
-    if {$corner eq "slow"} {
-        write_sdc -no_timestamp $view_dir/kogel_xbr_func.sdc
+        read_sdc $model_sdc
+        sta::set_analysis_type_cmd on_chip_variation
+        sta::set_recovery_removal_checks_enabled 1
+        sta::set_gated_clk_checks_enabled 1
+        write_timing_model -library_name kogel_xbr_${mode}_$corner $view_dir/kogel_xbr_${mode}_$corner.lib
     }
 } elseif {$step eq "abstract"} {
     set view_dir $build_dir/views
     file mkdir $view_dir
     read_db $build_dir/6_final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/kogel_xbr.lef
-    write_verilog $view_dir/kogel_xbr.v
-    foreach mode {func shift capture} {
-        file copy -force constraints/$mode.sdc $view_dir/kogel_xbr_$mode.source.sdc
-    }
+
+    # Netlists without fill and tap cells, one with the supply pins for LVS
+    set physical [concat $fill_masters [cell_name TAPCELL LVT]]
+    write_verilog -remove_cells $physical $view_dir/kogel_xbr.v
+    write_verilog -include_pwr_gnd -remove_cells $physical $view_dir/kogel_xbr.pg.v
+    file copy -force $build_dir/scan_chains.txt $view_dir/kogel_xbr_scan_chains.txt
 } elseif {$step eq "pictures"} {
     # Run under openroad -gui. The congestion map needs the router's own data, so global routing
     # runs again here on the routed database's cells.
@@ -95,5 +140,5 @@ if {$step eq "final"} {
         save_image -area $area -resolution 0.2 $build_dir/congestion.png
     }
 } else {
-    error "FINISH_STEP must be final, views, abstract or pictures, not $step"
+    error "FINISH_STEP must be final, parasitics, constraints, model, abstract or pictures, not $step"
 }

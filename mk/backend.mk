@@ -93,12 +93,32 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	@mv $(FLOW_BUILD)/6_final.part.gds $@
 
 # Hand-off views
-# Each corner is written in a session of its own, because a session with both corners loaded gives
-# the fast view the slow corner's clock-to-output.
-$(FLOW_BUILD)/views/kogel_xbr.lef: $(FLOW_BUILD)/6_final.odb $(BACKEND_SDC) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-	$(call run_stage,views_slow,env FINISH_STEP=views VIEW_CORNER=slow openroad -exit -no_init flow/finish.tcl)
-	$(call run_stage,views_fast,env FINISH_STEP=views VIEW_CORNER=fast openroad -exit -no_init flow/finish.tcl)
+# Each mode's SDC is written as read on the layout at SS, and each Liberty model in a session of
+# its own: with both corners loaded, the fast model gets the slow clock-to-output.
+VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_MODES = func shift capture
+VIEW_CORNERS = slow fast
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/kogel_xbr_$(mode).sdc)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kogel_xbr_$(mode)_$(corner).lib))
+VIEW_SCRIPTS = flow/setup.tcl flow/finish.tcl
+
+views: $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_DIR)/kogel_xbr.gds
+
+$(VIEW_DIR)/kogel_xbr_slow.spef: $(FLOW_BUILD)/6_final.odb $(VIEW_SCRIPTS)
+	$(call run_stage,views_parasitics,env FINISH_STEP=parasitics openroad -exit -no_init flow/finish.tcl)
+
+$(VIEW_DIR)/kogel_xbr_%.sdc: $(VIEW_DIR)/kogel_xbr_slow.spef constraints/%.sdc constraints/common.sdc $(VIEW_SCRIPTS)
+	$(call run_stage,views_$*_sdc,env FINISH_STEP=constraints VIEW_MODE=$* openroad -exit -no_init flow/finish.tcl)
+
+$(VIEW_DIR)/kogel_xbr_%.lib: $(VIEW_DIR)/kogel_xbr_slow.spef $(VIEW_SDCS) $(VIEW_SCRIPTS)
+	$(call run_stage,views_$*,env FINISH_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+		VIEW_CORNER=$(word 2,$(subst _, ,$*)) openroad -exit -no_init flow/finish.tcl)
+
+$(VIEW_DIR)/kogel_xbr.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	$(call run_stage,views_abstract,env FINISH_STEP=abstract openroad -exit -no_init flow/finish.tcl)
+
+$(VIEW_DIR)/kogel_xbr.gds: $(FLOW_BUILD)/6_final.gds
+	cp $< $@
 
 # Pictures of the placed and routed layouts and of the global route's congestion
 PICTURE = env FINISH_STEP=pictures QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/finish.tcl
