@@ -120,6 +120,33 @@ $(VIEW_DIR)/kogel_xbr.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SCRIPTS)
 $(VIEW_DIR)/kogel_xbr.gds: $(FLOW_BUILD)/6_final.gds
 	cp $< $@
 
+# Read-back of the views
+# The LEF is read by OpenROAD against the layout, and the netlist, SPEF, SDC and models by OpenSTA
+# against the full sign-off run, which must have run on the same layout. Every session runs even
+# after a failure, and the summary fails on any failed or missing result.
+SIGNOFF_RUN ?= build/signoff/full
+VIEWS_CHECK = $(FLOW_BUILD)/views_check
+VIEWS_CHECK_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEWS_CHECK=$(VIEWS_CHECK) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)"
+
+.PHONY: views-check
+views-check: views
+	@rm -rf $(VIEWS_CHECK)
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "views-check: logs in $(VIEWS_CHECK)"
+	@$(VIEWS_CHECK_ENV) CHECK_STEP=abstract openroad -exit -no_init scripts/views_readback.tcl \
+		> $(VIEWS_CHECK)/abstract.log 2>&1; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			for step in timing model; do \
+				$(VIEWS_CHECK_ENV) CHECK_STEP=$$step VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+					sta -no_init -exit -threads $(THREADS) scripts/views_readback.tcl \
+					> $(VIEWS_CHECK)/$${step}_$${mode}_$$corner.log 2>&1; \
+			done; \
+		done; \
+	done; \
+	$(VIEWS_CHECK_ENV) CHECK_STEP=summary tclsh scripts/views_readback.tcl
+
 # Pictures of the placed and routed layouts and of the global route's congestion
 PICTURE = env FINISH_STEP=pictures QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/finish.tcl
 
