@@ -279,25 +279,33 @@ if {$step eq "model"} {
             set_output_delay 0 -clock [[$arcs from] name] -add_delay [get_ports $pin]
         }
     }
-    foreach side {max min} {
-        foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 4] {
-            set clock [sta::get_name [$end target_clk]]
-            switch [$end check_role] {
-                setup - recovery {
-                    set key [list setup [sta::get_full_name [[[$end path] start_path] pin]] $clock]
-                    set value [expr {$period - [ps [$end slack]]}]
+
+    # Each arc is keyed by the transition at its port, since the model gives rise and fall apart.
+    # A search frees the paths of the one before, so each is read at once.
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            foreach direction [list -${edge}_from -${edge}_to] objects [list [all_inputs -no_clocks] [all_outputs]] {
+                foreach end [sta::find_timing_paths $direction $objects -path_delay $side -group_path_count 100000000] {
+                    set clock [get_name [$end target_clk]]
+                    set port [sta::get_full_name [[[$end path] start_path] pin]]
+                    switch [$end check_role] {
+                        setup - recovery {
+                            set key [list setup $port $clock $edge]
+                            set value [expr {$period - [ps [$end slack]]}]
+                        }
+                        hold - removal {
+                            set key [list hold $port $clock $edge]
+                            set value [expr {-[ps [$end slack]]}]
+                        }
+                        "output setup" - "output hold" {
+                            set key [list output_$side [sta::get_full_name [$end pin]] $clock $edge]
+                            set value [ps [$end data_arrival_time]]
+                        }
+                        default continue
+                    }
+                    set model($key) [expr {![info exists model($key)] ? $value : [lindex $key 0] ne "output_min" ? max($model($key), $value) : min($model($key), $value)}]
                 }
-                hold - removal {
-                    set key [list hold [sta::get_full_name [[[$end path] start_path] pin]] $clock]
-                    set value [expr {-[ps [$end slack]]}]
-                }
-                "output setup" - "output hold" {
-                    set key [list output_$side [sta::get_full_name [$end pin]] $clock]
-                    set value [ps [$end data_arrival_time]]
-                }
-                default continue
             }
-            set model($key) [expr {[info exists model($key)] ? max($model($key), $value) : $value}]
         }
     }
     record model/read/$name pass "[file tail $library]: [llength $ports] ports and buses, clock pins $clock_pins, [array size model] arcs"
@@ -316,8 +324,9 @@ if {$step eq "model"} {
 
     # An input's setup arc is its latest data delay plus the setup time less the earliest clock
     # delay to that flop, and its hold arc the other way round. Ports that meet at one flop can
-    # hide each other's worst path, so where the model differs the port is timed alone.
-    proc input_arcs {ends table} {
+    # hide each other's worst path, so where the model differs or has an arc that was not found,
+    # the port is timed alone.
+    proc input_arcs {ends edge table} {
         upvar $table arcs
         foreach end $ends {
             set role [$end check_role]
@@ -325,34 +334,37 @@ if {$step eq "model"} {
             set start [[$end path] start_path]
             set data [expr {[$end data_arrival_time] - [$start arrival]}]
             set capture [[$end target_clk_path] arrival]
+            set clock [get_name [$end target_clk]]
             if {$role in {setup recovery}} {
-                set key [list setup [sta::get_full_name [$start pin]] [get_name [$end target_clk]]]
+                set key [list setup [sta::get_full_name [$start pin]] $clock $edge]
                 set value [ps [expr {$data + [$end margin] - $capture}]]
             } else {
-                set key [list hold [sta::get_full_name [$start pin]] [get_name [$end target_clk]]]
+                set key [list hold [sta::get_full_name [$start pin]] $clock $edge]
                 set value [ps [expr {$capture + [$end margin] - $data}]]
             }
             set arcs($key) [expr {[info exists arcs($key)] ? max($arcs($key), $value) : $value}]
         }
     }
-    foreach side {max min} {
-        input_arcs [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay $side \
-            -group_path_count 100000000 -endpoint_path_count 8 -unique_paths_to_endpoint] block
-        foreach end [sta::find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100000000] {
-            set launch [sta::get_property $end startpoint_clock]
-            if {[$end is_path_delay] || $launch in {"" NULL}} continue
-            set key [list output_$side [sta::get_full_name [$end pin]] [get_name $launch]]
-            set value [ps [$end data_arrival_time]]
-            set block($key) [expr {![info exists block($key)] ? $value : $side eq "max" ? max($block($key), $value) : min($block($key), $value)}]
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            input_arcs [sta::find_timing_paths -${edge}_from [all_inputs -no_clocks] -path_delay $side \
+                -group_path_count 100000000 -endpoint_path_count 8 -unique_paths_to_endpoint] $edge block
+            foreach end [sta::find_timing_paths -${edge}_to [all_outputs] -path_delay $side -group_path_count 100000000] {
+                set launch [sta::get_property $end startpoint_clock]
+                if {[$end is_path_delay] || $launch in {"" NULL}} continue
+                set key [list output_$side [sta::get_full_name [$end pin]] [get_name $launch] $edge]
+                set value [ps [$end data_arrival_time]]
+                set block($key) [expr {![info exists block($key)] ? $value : $side eq "max" ? max($block($key), $value) : min($block($key), $value)}]
+            }
         }
     }
     set alone {}
-    foreach key [array names block] {
-        lassign $key kind port
-        if {$kind ni {setup hold} || ![info exists model($key)] || abs($model($key) - $block($key)) <= $arc_tolerance} continue
+    foreach key [array names model] {
+        lassign $key kind port clock edge
+        if {$kind ni {setup hold} || [info exists block($key)] && abs($model($key) - $block($key)) <= $arc_tolerance} continue
         array unset single
-        input_arcs [sta::find_timing_paths -from [get_ports $port] -path_delay [dict get {setup max hold min} $kind] \
-            -group_path_count 100000 -endpoint_path_count 4] single
+        input_arcs [sta::find_timing_paths -${edge}_from [get_ports $port] -path_delay [dict get {setup max hold min} $kind] \
+            -group_path_count 100000 -endpoint_path_count 4] $edge single
         if {[info exists single($key)]} {
             set block($key) $single($key)
         }
@@ -362,13 +374,13 @@ if {$step eq "model"} {
     # The model has one clock-to-output table an output, so its earliest output is its latest
     # one, and is reported but not judged.
     set handle [open $check_dir/arcs_${mode}_$corner.tsv w]
-    puts $handle "# arc\tport\tclock\tmodel\tblock (ps)"
+    puts $handle "# arc\tport\tclock\ttransition\tmodel\tblock (ps)"
     foreach kind {setup hold output_max output_min} {
         set compared 0
         set largest 0.0
         set largest_at ""
         set unmodelled {}
-        foreach key [lsort [array names block [list $kind * *]]] {
+        foreach key [lsort [array names block [list $kind * * *]]] {
             if {![info exists model($key)]} {
                 lappend unmodelled [lindex $key 1]
                 continue
@@ -377,13 +389,14 @@ if {$step eq "model"} {
             set difference [expr {$model($key) - $block($key)}]
             if {abs($difference) > abs($largest)} {
                 set largest $difference
-                set largest_at [lrange $key 1 2]
+                set largest_at [lrange $key 1 3]
             }
             puts $handle [join [list {*}$key [format %.2f $model($key)] [format %.2f $block($key)]] \t]
         }
-        set unmatched [lmap key [array names model [list $kind * *]] { if {[info exists block($key)]} continue; lindex $key 1 }]
-        set text [format "%d ports, largest difference %+.2f ps (%s); %d block ports without a model arc %s; %d model arcs not timed in the block %s" \
-            $compared $largest $largest_at [llength $unmodelled] [lrange $unmodelled 0 3] [llength $unmatched] [lrange [lsort $unmatched] 0 3]]
+        set unmodelled [lsort -unique $unmodelled]
+        set unmatched [lsort -unique [lmap key [array names model [list $kind * * *]] { if {[info exists block($key)]} continue; lindex $key 1 }]]
+        set text [format "%d arcs, largest difference %+.2f ps (%s); %d block ports without a model arc %s; %d ports with model arcs not timed in the block %s" \
+            $compared $largest $largest_at [llength $unmodelled] [lrange $unmodelled 0 3] [llength $unmatched] [lrange $unmatched 0 3]]
         if {$kind eq "output_min"} {
             record model/$kind/$name note $text
         } else {
