@@ -50,11 +50,12 @@ if {$step eq "final"} {
     }
     read_db $build_dir/6_final.odb
     read_spef $view_dir/kogel_xbr_$corner.spef
-    set mode_sdc $view_dir/kogel_xbr_$mode.sdc
+    set mode_sdc $view_dir/kogel_xbr_${mode}_$corner.sdc
 
     if {$step eq "constraints"} {
-        # The mode's SDC as the timer holds it on this layout, so that the port budgets name the
-        # registers that sign-off counts from and a reader needs no sign-off helper
+        # The mode's SDC as the timer holds it on this layout at this corner, so that the port
+        # budgets name the registers that sign-off counts from there and a reader needs no
+        # sign-off helper
         set ::clock_tree_built 1
         read_sdc constraints/$mode.sdc
         foreach clock [all_clocks] {

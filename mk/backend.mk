@@ -93,26 +93,28 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	@mv $(FLOW_BUILD)/6_final.part.gds $@
 
 # Hand-off views
-# Each mode's SDC is written as read on the layout at SS, and each Liberty model in a session of
-# its own: with both corners loaded, the fast model gets the slow clock-to-output.
+# The SDC and Liberty model of each mode and corner are written in a session of their own: with
+# both corners loaded the fast model gets the slow clock-to-output, and the port budgets count
+# from a register that sign-off picks at each corner.
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_MODES = func shift capture
 VIEW_CORNERS = slow fast
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/kogel_xbr_$(mode).sdc)
-VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kogel_xbr_$(mode)_$(corner).lib))
+VIEW_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_SCRIPTS = flow/setup.tcl flow/finish.tcl
+VIEW_CONSTRAINTS = constraints/common.sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 
-views: $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_DIR)/kogel_xbr.gds
+views: $(foreach pair,$(VIEW_PAIRS),$(VIEW_DIR)/kogel_xbr_$(pair).sdc $(VIEW_DIR)/kogel_xbr_$(pair).lib) $(VIEW_DIR)/kogel_xbr.gds
 
 $(VIEW_DIR)/kogel_xbr_slow.spef: $(FLOW_BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	$(call run_stage,views_parasitics,env FINISH_STEP=parasitics openroad -exit -no_init flow/finish.tcl)
 
-$(VIEW_DIR)/kogel_xbr_%.sdc: $(VIEW_DIR)/kogel_xbr_slow.spef constraints/%.sdc constraints/common.sdc $(VIEW_SCRIPTS)
-	$(call run_stage,views_$*_sdc,env FINISH_STEP=constraints VIEW_MODE=$* openroad -exit -no_init flow/finish.tcl)
+VIEW_STEP = VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) openroad -exit -no_init flow/finish.tcl
 
-$(VIEW_DIR)/kogel_xbr_%.lib: $(VIEW_DIR)/kogel_xbr_slow.spef $(VIEW_SDCS) $(VIEW_SCRIPTS)
-	$(call run_stage,views_$*,env FINISH_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) \
-		VIEW_CORNER=$(word 2,$(subst _, ,$*)) openroad -exit -no_init flow/finish.tcl)
+$(VIEW_DIR)/kogel_xbr_%.sdc: $(VIEW_DIR)/kogel_xbr_slow.spef $(VIEW_CONSTRAINTS) $(VIEW_SCRIPTS)
+	$(call run_stage,views_$*_sdc,env FINISH_STEP=constraints $(VIEW_STEP))
+
+$(VIEW_DIR)/kogel_xbr_%.lib: $(VIEW_DIR)/kogel_xbr_%.sdc
+	$(call run_stage,views_$*,env FINISH_STEP=model $(VIEW_STEP))
 
 $(VIEW_DIR)/kogel_xbr.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	$(call run_stage,views_abstract,env FINISH_STEP=abstract openroad -exit -no_init flow/finish.tcl)

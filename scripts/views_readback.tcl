@@ -176,7 +176,7 @@ if {$step eq "timing"} {
         "[llength $instances] cells, $scan_flops scan flops, $chained in the chain list"
 
     # Constraints as handed off
-    read_sdc $view_dir/kogel_xbr_$mode.sdc
+    read_sdc $view_dir/kogel_xbr_${mode}_$corner.sdc
     analysis_settings
 
     # Parasitics, read after the SDC so that the port loads reach the reduced nets
