@@ -7,12 +7,12 @@ routing on M1 to M7. These notes give what the chip needs to place, connect,
 constrain and test it. Ports, formats and registers are specified in
 Kogel-XBR interface, and the design and its derivations are in Kogel-XBR plan.
 
-Layout figures come from the second full pass (run record Second full pass,
-make signoff from a clean checkout), which built the RTL of commit a80ded4
-with the flow of commit 783a1b4. Figures of the views come from the read-back
-of that pass's views (run record Hand-off views and their read-back). The run
-records are kept in runs/. That layout is not signed off, and section Known
-limits and open items says where it falls short.
+Layout figures come from the closure run (run record Closure run, make
+signoff with margins before routing), which built the RTL of commit a80ded4
+with the flow of commit 263af70 and met every sign-off check on that layout.
+Figures of the views come from their read-back (run record Hand-off views and
+their read-back), which says on which layout it ran. The run records are kept
+in runs/. Section Known limits and open items says what is still open.
 
 
 Outline and pins
@@ -28,8 +28,7 @@ outline, so the chip can route across the block on M8 and above only.
 Every signal pin touches the outline. On the south and north edges a pin is a
 0.024 x 0.192 um shape on M5, and on the west and east edges a 0.192 x 0.032 um
 shape on M6. The south edge holds 1,042 pins, the west and east edges 257 each
-and the north edge 125. The places are set by flow/floorplan.tcl, which has not
-changed them since the second full pass. Within a group the pins are spread
+and the north edge 125. The places are set by flow/floorplan.tcl. Within a group the pins are spread
 evenly and snapped to the layer's tracks. The tables give the centres of the
 first and last pin of each group as the floorplan stage places them
 (``make floorplan``), and the LEF gives the exact place of every pin.
@@ -182,9 +181,9 @@ For the core and port clocks, the insertion delay from the clock pin through
 the controller to every sink must stay within 420 ps and the skew within
 80 ps, in every mode. In shift mode the insertion counts from the ``scan_clk``
 pin. How the trees are built is described in Kogel-XBR plan, section Floorplan
-and clocking. The second full pass measured, at SS:
+and clocking. The closure run measured, at SS:
 
-.. list-table:: Clock trees of the second full pass at SS (own check ``make check-clock-tree``)
+.. list-table:: Clock trees of the closure run at SS (own check ``make check-clock-tree``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -192,24 +191,24 @@ and clocking. The second full pass measured, at SS:
      - Insertion (ps)
      - Skew (ps)
    * - core (func, capture)
-     - 394.3
-     - 65.2
+     - 386.4
+     - 63.5
    * - core (shift)
-     - 409.2
-     - 65.2
+     - 408.8
+     - 63.5
    * - port (func, capture)
-     - 303.8
-     - 64.1
+     - 301.2
+     - 50.4
    * - port (shift)
-     - 347.6
-     - 64.1
+     - 345.0
+     - 50.4
 
-At FF the skews were 49.4 ps (core) and 49.7 ps (port). The latest core sink is
-the write clock of the queue macro of port 0, and the earliest the second trace
-stage at the east edge (329.1 ps). Sign-off's port skew check, which measures
-how far the registers at the ports lie from the mean arrival of their clock,
-read 31.7 ps for ``port_clk`` and 27.2 ps for ``core_clk`` at SS, against its
-bar of 64 ps.
+At FF the skews were 50.5 ps (core) and 39.4 ps (port). At SS the latest core
+sink is a route register of port 4's input stage, and the earliest the second
+trace stage (322.9 ps). Sign-off's port skew check, which measures how far the
+registers at the ports lie from the mean arrival of their clock, read 23.3 ps
+for ``port_clk`` and 28.3 ps for ``core_clk`` at SS, against its bars of 64 ps
+and 62.5 ps.
 
 
 Resets
@@ -267,7 +266,7 @@ Test
 The block has full scan, as described in Kogel-XBR plan, section Test. Every
 flop is a scan flop except the two synchronizer flops of each reset
 synchronizer and the five raw-clock flops of each clock controller, which made
-28,517 scan flops and 16 others in the first and second full passes. The SRAMs
+28,517 scan flops and 16 others in every full pass so far. The SRAMs
 have no built-in test, and their outputs are not observed by scan.
 ``test_mode`` is 1 in shift and capture, is held constant within a mode, and
 changes only while all clocks are stopped.
@@ -288,7 +287,7 @@ layout has its own order. The flow writes it to ``build/flow/scan_chains.txt``,
 one line per flop with its chain, its position from the head, its instance and
 whether it holds the shifted bit inverted.
 
-.. list-table:: Chains of the second full pass
+.. list-table:: Chains of the closure run
    :header-rows: 1
    :widths: 16 16 34 34
 
@@ -326,8 +325,8 @@ Each pattern therefore sets the burst of its capture, with the wanted value at
 the register's place in the chain description. After a load of N shift
 cycles, the flop at position i of a chain holds the bit that its ``scan_in``
 pin carried at shift edge N - i, inverted where the description marks it so.
-In the second full pass the core controller's register was the head of
-chain 9. The scan shift simulation (``scripts/scan_shift_sim``) prints the
+In the closure run the core controller's register was at position 614 of
+chain 9, and the port controller's at position 47 of chain 8. The scan shift simulation (``scripts/scan_shift_sim``) prints the
 chain and position of both registers for any layout.
 
 Procedure
@@ -372,13 +371,14 @@ places are set by flow/pdn.tcl and the outline, and the LEF gives them exactly.
 The chip connects to every strap from above M7. The grid below the straps is
 described in Kogel-XBR plan, section Floorplan and clocking.
 
-Sign-off's static IR drop on the layout of the second full pass was 1.87% on
-``VDD`` and 1.67% on ``VSS``, against 3% per rail. The analysis takes the
+Sign-off's static IR drop on the layout of the closure run was 1.86% on
+``VDD`` and 2.07% on ``VSS`` (14.5 mV at a clock buffer of port 3's transmit
+clock), against 3% per rail. The analysis takes the
 specification's macro powers, 2.5 mW per ``fakeram_256x64`` and 1.5 mW per
 ``fakeregfile_64x64``, which stand in the sign-off limits, and each queue
 macro draws its whole current at one node of its rails. The standard cells
 draw their instance powers from sign-off's power analysis of the testbench's
-sustained workload, which gave 102.96 mW on that layout. The drop is counted
+sustained workload, which gave 103.2 mW on that layout. The drop is counted
 from the M7 straps, so the chip's own drop down to the straps adds to it, and
 the 3% must be shared between the two levels. The percentages are of the 0.7 V
 nominal supply, as the report lines in run record Supply grid and SRAM clock
@@ -460,10 +460,11 @@ constraints must carry the same ones:
   tester holds the inputs and ignores the outputs.
 * ``test_mode`` and ``scan_en`` are constants of each mode.
 
-In the second full pass setup was met in every mode at every corner, the worst
-being +92.5 ps at SS inside the block, on the arbitration loop. The one pin
-path that misses is the shift-mode hold from ``scan_in[9]`` to the head of
-chain 9 (section Known limits and open items).
+In the closure run setup was met in every mode at every corner, the worst
+being +98.8 ps at SS inside the block, on the arbitration loop, and hold was
+met everywhere. The tightest pin path is the capture-mode hold at FF from
+``ahb_haddr[5]`` to the AHB address register, +0.9 ps, so the fabric must keep
+the AHB inputs' hold budget as given above.
 
 
 Estimates from the SRAM models
@@ -596,29 +597,20 @@ its latest.
 Known limits and open items
 ===========================
 
-- The second full pass is not signed off. Its sign-off run ended in SIGNOFF
-  FAIL, and its misses stand in signoff/pending. Nine endpoints at FF in func
-  and capture miss hold by up to 8.0 ps (crossbar to the write data of the
-  queue macro of port 0). In shift mode the path from ``scan_in[9]`` to the core
-  controller's burst register misses hold by 14.1 ps at SS and 8.8 ps at TT,
-  and ten endpoints at FF miss by up to 8.0 ps. Twenty pins are over the
-  320 ps slew limit at SS, the worst at 355.9 ps. The ECO stage that mends these
-  was stopped in its router in that pass.
-- The ``scan_in[9]`` miss is a pin path. That chain head is clocked from the
-  raw ``core_clk`` net behind the tree builder's delay buffers, later than the
-  mean arrival from which the scan input budget counts.
-- The ECO stage now reroutes only the nets that it changes. On the second
-  pass's routed database it cleared every hold and slew miss by the flow's own
-  extraction, with +3.0 ps of hold slack left at FF (run record ECO with a
-  scratch router that holds every other wire), but that result has not been
-  through GDS and sign-off.
-- Since that pass the flow also repairs hold with margins by endpoint class
-  and slew with a 15% margin before routing, set from the measured gap to
-  sign-off (run record Hold and slew before routing against sign-off). No full
-  pass has used them yet.
+- Detailed routing peaks at 46.2 GB at 12 threads (run record Closure run,
+  section Router memory), which fits a 48 GiB machine without swap but leaves
+  little headroom. The cause inside the router was not found.
+- Hold at FF is met with 0.9 to 2.7 ps to spare on the tightest paths. Flat
+  timing at the chip, with the chip's own parasitics at the pins, should be
+  expected to read a few ps worse than the block alone.
+- The ECO stage ran inside the closure run and found nothing to mend. The
+  only ECO with changes ran on the second pass's routed database (run record
+  ECO with a scratch router that holds every other wire), and that result has
+  not been through GDS and sign-off.
 - Sign-off's DRC found no marker outside the 15 rules that stock ASAP7 blocks
-  break too. Those rules had 38,618 markers in the second pass, which sign-off
-  does not judge. Its antenna check was not applicable to that run.
+  break too. Those rules had 35,886 markers in the closure run, which sign-off
+  does not judge. Its antenna check is not applicable, since the kit states no
+  antenna rules.
 - No check shows that the fall of ``scan_en`` reaches every scan enable before
   the first capture pulse, which comes three to four functional cycles after
   it. Sign-off holds ``scan_en`` constant, and the flow bounds its path only to
