@@ -206,14 +206,15 @@ if {$step eq "timing"} {
         "[llength $unannotated] drivers without parasitics [lrange $unannotated 0 3], $partial in part; [llength $unused] drive nothing [lrange $unused 0 3]"
 
     # Worst slack against sign-off's
-    set report [read_file $::env(SIGNOFF_RUN)/report.json]
+    package require json
+    set figures [dict get [json::json2dict [read_file $::env(SIGNOFF_RUN)/report.json]] figures]
     foreach side {max min} check {setup hold} {
         set figure ${check}_slack_${mode}_${library_corner}_ns
-        if {![regexp "\"$figure\": (\[-+0-9.eE]+)" $report -> signed]} {
+        if {![dict exists $figures $figure]} {
             record slack/$check/$name fail "no $figure in $::env(SIGNOFF_RUN)/report.json"
             continue
         }
-        set signed [expr {$signed * 1000}]
+        set signed [expr {[dict get $figures $figure] * 1000}]
         set worst [ps [sta::worst_slack_cmd $side]]
         record slack/$check/$name [verdict [expr {abs($worst - $signed) <= $slack_tolerance}]] \
             [format "%.2f ps, sign-off %.2f ps, difference %+.2f ps" $worst $signed [expr {$worst - $signed}]]
