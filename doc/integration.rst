@@ -497,7 +497,7 @@ Hand-off views
 and ``make signoff`` builds them before it runs the sign-off command. None of
 them is committed. ``make views-check`` reads each one back with the tool that
 consumes it and compares it with the layout and with the full sign-off run in
-``build/signoff/full``, which must have run before.
+``build/signoff/full``, which must have run on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -510,88 +510,66 @@ consumes it and compares it with the layout and with the full sign-off run in
      - Routed layout (a copy of ``6_final.gds``). The SRAMs are empty cells.
      - Not read back there. Sign-off's DRC and LVS read the same GDS.
    * - ``kogel_xbr.lef``
-     - Abstract: outline, every pin on its edge and layer, obstructions on
-       M1 to M7, ``VDD`` and ``VSS`` as M7 strap pins
-     - OpenROAD ``read_lef``, against the layout's pins and straps
+     - Abstract: the outline as ``CLASS BLOCK``, every signal pin with its
+       layout shape, obstructions over the whole outline on M1 to M7, and
+       ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) on the 27 M7
+       straps of each net
+     - OpenROAD, against the layout's die, pins, pin edges and layers, and M7
+       straps
    * - ``kogel_xbr.v``
-     - Routed netlist with the scan chains, without fill and tap cells
+     - Routed netlist without fill and tap cells
      - OpenSTA, with the SPEF and SDC of each mode and corner
    * - ``kogel_xbr.pg.v``
      - The same netlist with supply pins, for LVS
      - Not read back
    * - ``kogel_xbr_scan_chains.txt``
-     - Chain, position and inversion of every scan flop
+     - Chain, position, instance and inversion of every scan flop
      - Flop count against the netlist
    * - ``kogel_xbr_slow.spef``, ``kogel_xbr_fast.spef``
      - Extracted parasitics. The kit has one set of extraction rules, so the
        two files are the same.
-     - OpenSTA, every net annotated
-   * - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
-       ``common.sdc``
-     - The constraints of each mode as written for the block
-     - OpenSTA: worst slack and every endpoint against sign-off
+     - OpenSTA, every driven net annotated
+   * - ``kogel_xbr_<mode>_<corner>.sdc``
+     - Constraints of each mode (func, shift, capture) at slow (SS) and fast
+       (FF), as the timer holds them on the final layout
+     - OpenSTA: worst setup and hold slack within 2 ps of sign-off's
    * - ``kogel_xbr_<mode>_<corner>.lib``
-     - Liberty timing model of each mode (func, shift, capture) at slow (SS)
-       and fast (FF)
-     - OpenSTA, port arcs against the block's own timing
+     - Liberty timing model of each mode at each corner
+     - OpenSTA: each port arc within 2 ps of the block's own timing (5 ps for
+       clock-to-output)
 
-The mode files source ``constraints/common.sdc`` by that relative path, so they
-are read from the view folder, and they call the port-budget helper that the
-installed sign-off command provides (``at_mean_arrival``). Without the layout
-that helper may choose another register near the mean than sign-off did, and
-the read-back found up to 1.1 ps between its endpoint slacks and sign-off's for
-that reason.
+The constraints in ``constraints/`` count each port budget from the register
+whose clock arrival is nearest the mean, which the sign-off helper
+``at_mean_arrival`` finds on the layout. The view SDC is written by OpenSTA
+after the mode's constraints have been read on the final layout, so it names
+that register with ``-reference_pin`` and needs neither the helper nor the
+layout. The helper picks the register at each corner, and the picks differ, so
+each corner has its own file. The SS file read at FF gave setup slack 1.0 ps
+away from sign-off's on a trial layout.
 
-Each Liberty model is written by OpenSTA's ``write_timing_model`` from the
-mode's SDC with two changes: the clock pins have no driving cell, since the
+Each Liberty model is written by ``write_timing_model`` from the SDC of its mode
+and corner with two changes. The clock ports have no driving cell, since the
 model would otherwise count that driver into every arc, and the outputs have
-no load, since the model's output tables add it. ``write_timing_model``
-leaves out the derates, so the model holds the block's timing without OCV. The
-read-back found its setup, hold and clock-to-output arcs within 1.1 ps of the
-block's timing under the same rule, and the table below gives how far the
-model falls short of the block's timing with OCV. Chip timing with the model
-must add these margins, or time the block from its netlist, SPEF and SDC.
+no load, since the model's output tables add the chip's load. The model holds
+the block's nominal delays, because ``write_timing_model`` leaves out the
+derates, and the chip's own derates apply to its arcs as to any cell. Setup
+and hold arcs are one value for each transition, with no slew table.
 
-.. list-table:: Model minus the block's timing with OCV, worst port, SS / FF (ps)
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+Each output has one clock-to-output table for each transition, taken from the
+latest path, so the model's earliest output is later than the block's. On the
+closure run's layout the difference was up to 20.5 ps at SS and 10.7 ps at FF
+on the trace and PHY outputs, and 27.9 ps and 15.3 ps on ``scan_out`` in shift
+mode. Hold at a chip register that takes a block output must therefore be
+timed from the netlist, SPEF and SDC, or with that margin. The model's latest
+outputs run up to 2.7 ps early on the longest output nets, because the model
+lumps each net into its load table.
 
-   * - Ports (mode)
-     - Setup
-     - Hold
-     - Latest output
-     - Earliest output
-   * - ``rx_*``, ``tx_*`` (func, capture)
-     - -27.2 / -15.3
-     - -24.3 / -14.8
-     - -25.0 / -14.4
-     - +37.9 / +21.9
-   * - ``trace_in_*``, ``trace_out_*`` (func, capture)
-     - -26.7 / -17.6
-     - -28.7 / -19.0
-     - -24.3 / -15.3
-     - +41.9 / +24.1
-   * - AHB (func)
-     - -15.9 / -8.6
-     - -10.3 / -6.0
-     - -12.4 / -6.6
-     - +24.3 / +13.3
-   * - AHB (capture, on ``scan_clk``)
-     - -18.4 / -10.4
-     - -12.8 / -7.8
-     - -14.9 / -8.4
-     - +27.8 / +15.6
-   * - ``scan_in``, ``scan_out`` (shift)
-     - -27.0 / -17.8
-     - -27.6 / -18.0
-     - -33.9 / -20.4
-     - +57.8 / +33.2
-
-A negative figure is a setup, hold or output time that the model gives too
-small, and a positive one an earliest output that it gives too late, which
-matters for hold at the chip register that takes the output. The model has a
-single clock-to-output table per output, so its earliest output is close to
-its latest.
+In func and capture the models give plain setup and hold arcs to the reset pins
+and ``scan_in``, which the block bounds with ``set_max_delay`` instead, and the
+shift models give clock-to-output arcs to the functional outputs, which the
+shift constraints leave untimed. The chip's constraints must carry the same
+exceptions as the block's. The LEF has no antenna data, since the abstract
+writer gives none, and there is no view at TT.
 
 
 Known limits and open items
