@@ -4,7 +4,16 @@ kogel_xbr,bench_throughput_pct,100
 kogel_xbr,bench_trace_latency_cycles,2
 kogel_xbr,bench_workload_end_ns,8353.8
 kogel_xbr,bench_workload_start_ns,2721.6
-kogel_xbr,cell_area_um2,18323.6
+kogel_xbr,cell_area_um2,18379.3
 kogel_xbr,core_area_um2,42200.4
 kogel_xbr,die_area_um2,43147.5
+kogel_xbr,excepted_endpoints,102404
+kogel_xbr,exceptions,38
+kogel_xbr,hold_slack_ns,0.000928
+kogel_xbr,max_delays_ns,1.25
+kogel_xbr,period_ns,1.25
+kogel_xbr,power_mw,103.206
+kogel_xbr,setup_slack_ns,0.098841
 kogel_xbr,synth_cells,101025
+kogel_xbr,timed_endpoints,147928
+kogel_xbr,wire_length_um,942048
