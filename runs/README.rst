@@ -99,6 +99,24 @@ clocks, so hold is not yet meaningful there and is left blank.
      - not judged
      - 0 router violations on the 57 rerouted nets
      - 30 buffers added
+   * - `closure_run <closure_run.rst>`_
+     - a80ded4
+     - make signoff from a clean clone: GDS, views, full sign-off and own checks, ECO with nothing to mend
+     - +98.8 (all modes, sign-off at SS)
+     - 0
+     - +0.9 at FF (capture), +2.7 at FF (func, shift), +19.8 at SS
+     - 0
+     - 0 router violations, 0 DRC violations beyond the stock classes
+     - 18,379 um2 of cells, die 293.76 x 146.88 um, 51.70% routed
+   * - `views_readback <views_readback.rst>`_
+     - a80ded4
+     - hand-off views of the closure run's layout read back by OpenROAD and OpenSTA
+     - equal to sign-off's in every mode and corner (within 0.01)
+     - 0
+     - equal to sign-off's in every mode and corner (within 0.01)
+     - not a new layout
+     - not a new layout
+     - not a new layout
 
 Each record names its make targets. `make place` rebuilds the placed database from a clean
 checkout, and `make place-timing` writes the timing reports quoted in the records.

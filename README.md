@@ -9,69 +9,83 @@ deadline class first. Barrier flits close each emulated cycle. The block is one 
 
 ![Routed kogel_xbr](doc/images/kogel_xbr_routed.png)
 
-The picture is the routed layout of the second full pass (runs/full_pass_second.rst), drawn by
+The picture is the routed layout of the closure run (runs/closure_run.rst), drawn by
 `make pictures` and scaled to 700 x 350 pixels with ImageMagick: the eight queue macros along the
 south edge, one per port slice, and the two route tables above the crossbar band.
 
 ## Targets and results
 
-Layout figures come from the second full pass (runs/full_pass_second.rst): `make signoff` from a
-clean clone, RTL of commit a80ded4 and flow of commit 783a1b4, routed to the end with no router
-violation. Its ECO stage was stopped in the router and the run was finished with `ECO_REPAIR=0`,
-so the routed database went to sign-off with its hold and slew misses. The design is not signed
-off.
+Figures come from the closure run (runs/closure_run.rst): `make signoff` from a clean clone, with
+the RTL of commit a80ded4 and every layout stage as at commit 263af70, routed with no router
+violation and met before the ECO stage, which found nothing to mend. Sign-off figures are those
+of its `signoff run` (build/signoff/full of that clone), recorded in runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +92.5 ps at SS (arbitration to the crossbar's clock gate) | sign-off `slack` |
-| hold | met at SS and FF | 9 endpoints at FF miss by up to 8.0 ps in func and capture (crossbar to the queue macro of port 0); in shift, scan_in[9] to the core controller's burst register misses by 14.1 ps at SS (ECO not completed) | sign-off `slack` |
-| skew, core and port | at most 80 ps, every mode | core 65.2 ps, port 64.1 ps at SS in every mode | `make check-clock-tree` |
-| insertion, core and port | at most 420 ps, every mode | core 394.3 ps (func, capture) and 409.2 ps (shift); port 303.8 ps and 347.6 ps | as above |
-| SLVT share | at most 28% of cells | 10.53% of logic cells | `make check-slvt` |
-| static IR drop | at most 3% per rail | 1.87% on VDD, 1.67% on VSS | sign-off `ir` |
+| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
+| hold | met at SS, TT and FF | met in every mode; worst +0.9 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
+| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit | sign-off `electrical` |
+| skew, core and port | at most 80 ps, every mode | core 63.5 ps, port 50.4 ps at SS in every mode | `make check-clock-tree` |
+| insertion, core and port | at most 420 ps, every mode | core 386.4 ps (func, capture) and 408.8 ps (shift); port 301.2 ps and 345.0 ps, at SS | as above |
+| SLVT share | at most 28% of cells | 10.62% of logic cells | `make check-slvt` |
+| static IR drop | at most 3% | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | sign-off `ir` |
+| power | none set | 103.2 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | sign-off `power` |
 | throughput | 100% of offered flits, fixed permutation | 100.000% | bench `test=workload` |
 | header latency | at most 20 port cycles | 19 port cycles (worst over 272 bundles) | bench `test=latency` |
 | trace bus latency | exactly 2 core cycles | 2 | bench `test=latency` |
-| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 synthesized at FIFO_DEPTH 6 (sign-off's count) | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization | 293.76 x 146.88 um, 47.85% at the start and 51.52% routed | runs/full_pass_second.rst, `make check-utilization` |
+| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 synthesized at FIFO_DEPTH 6 (sign-off's count), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
+| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | 293.76 x 146.88 um, 47.85% at the start and 51.70% routed | `make check-floorplan`, `make check-utilization` |
+| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | sign-off `routing`, `drc`, `lvs` |
+
+The clock controller simulation (`make check-controller`, part of `make signoff`) drives both
+controllers through the scan-to-capture switch-over and back, with both burst lengths and three
+random phase offsets each, at the core period (1,250 ps) and the port period (1,280 ps). All 12
+runs pass in the closure run. Each capture gives exactly the programmed number of pulses (1 or
+2). The shortest functional clock phase is 625 ps at 1,250 ps and 640 ps at 1,280 ps, against
+limits of 562 ps and 576 ps. Across each switch-over the shortest phase is 5,000 ps, the scan
+clock's own half period, so no clock phase is cut.
 
 ## Status
 
-The RTL is frozen at commit a80ded4 (doc/plan.rst, section RTL freeze). The design is not signed
-off: the second full pass ran `make signoff` from a clean checkout to GDS, a complete sign-off run
-and the own checks, and its misses are listed in signoff/pending. That run's verdict was SIGNOFF
-FAIL with 19 checks passed: `slack` failed on hold and `electrical` was open on slew, both pending;
-`record` failed because runs/signoff.csv lacked nine of the run's new figures, and stays pending
-until a run that records them has finished; and
-`routing`, `drc`, `lvs`, `ir`, `clocks` and `constrained` failed only on pending rows of misses
-that the run showed fixed, and those rows are removed. All own checks passed.
+The RTL is frozen at commit a80ded4 (doc/plan.rst, section RTL freeze).
+
+The design is signed off at `kogel_xbr`: `make signoff` in a clean clone gave SIGNOFF PASS
+(28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable, and record not
+applicable in a run that writes it), with signoff/pending empty, on the layout that every stage
+builds at commit 263af70. The clone built the layout, views and a first sign-off, which failed
+only on the pending rows of the second pass that it showed fixed; those rows were removed
+(commit e3020a4) and `make signoff` was run again in the same clone, which reused every stage by
+its content keys and ran the sign-off and own checks alone (runs/closure_run.rst).
 
 Closed:
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
 - specification (doc/plan.rst, doc/interface.rst), review table (doc/design_review.rst),
   verification summary (doc/verification.rst) and integration notes (doc/integration.rst);
 - Murphi models of the barrier protocol and the queue pipeline (`make model`);
-- all 12 bench runs pass on the RTL and on both netlists; coverage 99.6% of lines and 99.0% of
-  branches, and 27 of 30 and 19 of 20 mutants caught; coverage runs in CI;
-- own checks: clock controller simulation, four-state reset simulation, pointer-code proofs, and
-  on the routed layout clock-tree skew and insertion, SLVT share, utilization and scan shift;
-- the whole flow to GDS and the hand-off views in one `make signoff` from a clean checkout, routed
-  with no router violation (seven passes, 140 minutes at 14 threads);
-- clock trees within 80 ps and 420 ps in every mode, since each SRAM clock pin got a leaf buffer
-  of its own (runs/grid_and_sram_clocks.rst);
-- routing, DRC and LVS: no router violation, no DRC marker beyond the classes that stock blocks
-  break, no short or open; static IR drop 1.87% after the denser M6 and M7 straps; port skew
-  within its budget; the scan_in crossing bound in func and capture.
+- all bench runs pass on the RTL and on both netlists; coverage 99.6% of lines and 99.0% of
+  branches; sign-off's mutant draw catches 29 of 30 and 19 of 20, and the two survivors have
+  proofs that they change no output where it is used (doc/verification.rst);
+- hold and slew met before the ECO, by margins before routing that were measured against
+  sign-off (runs/timing_correlation.rst); each mode timed in the flow with its own constraints
+  (runs/mode_timing.rst);
+- an ECO stage that routes only the changed nets, completed on a routed database with misses
+  (runs/eco_incremental.rst), and run inside `make signoff`;
+- own checks on the routed layout: clock-tree skew and insertion in every mode and corner, SLVT
+  share, utilization, scan shift through all 16 chains, the floorplan check, and the controller,
+  four-state, pointer-code and mutant proofs;
+- CI through global placement, 18 minutes on a clean clone (runs/closure_run.rst).
 
 Open:
-- the ECO stage has not completed on a layout: its router went through the whole routed die at
-  the speed of a first routing pass and was stopped (runs/full_pass_second.rst), so the layout
-  keeps 9 hold misses at FF of up to 8.0 ps, one shift-mode hold miss of 14.1 ps at SS on the
-  core controller's burst register, and 20 pins over the 320 ps slew limit at SS;
-- `make signoff` in one go with the ECO completed: the run above was finished with `ECO_REPAIR=0`
-  in the same clone after the ECO's router was stopped;
-- four surviving mutants have no effect that the specification makes visible
-  (doc/verification.rst).
+- detailed routing peaks at 46.2 GB (43 GiB) at 12 threads. It fits in the 47 GiB of this machine
+  without swap, but lies above the 40 GB that leaves headroom, and the cause inside the router
+  was not found (runs/closure_run.rst, section Router memory);
+- no check shows that the fall of `scan_en` reaches every scan flop before the first capture
+  pulse, three to four functional cycles later: sign-off holds `scan_en` constant in each mode,
+  and the flow bounds its path only to a scan period (doc/integration.rst, section Known limits
+  and open items);
+- release 1.0: `signoff run --release` has not run on the signed layout, and `make views-check`
+  (every view read back, 59 of 59 checks passing on this layout, runs/views_readback.rst) runs
+  outside `make signoff`.
 
 ## Tools
 
@@ -86,16 +100,19 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs `signoff run signoff/kogel_xbr.toml --only lock,design,bench,coverage,mutants`, the own
-checks, the flow through detailed placement, the floorplan and scan check on the placed database,
-and `signoff run --early` on it (about 34 minutes at 8 threads). Other targets: `make bench`,
-`make checks`, `make synth`, `make place`, `make place-timing`, `make model` (outside CI), and
+checks, the flow through global placement, the floorplan and scan check on the globally placed
+database, and `signoff run --early` on the power-grid database (18 minutes at 8 threads on a
+clean clone in the closure run's session). Other targets: `make bench`, `make checks`,
+`make synth`, `make place`, `make place-timing`, `make model` (outside CI), and
 `make own-signoff` on a layout.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the hand-off views in
-build/flow/views (LEF, Liberty at SS and FF, SPEF, netlist and SDC), runs the full sign-off into
-build/signoff/full, and then the own checks (controller, four-state and pointer checks, and on the
-layout the clock-tree skew and insertion, SLVT share, utilization and scan shift). It takes
-several hours: in the second full pass, 21 minutes of placement, 140 minutes of detailed routing
-at 14 threads and up to 46 GB of memory, and 53 minutes of sign-off. A trial run
-can cap the router with `ROUTE_END_ITERATION=N`, skip the ECO repair with `ECO_REPAIR=0`, and give
-the router its own thread count with `ROUTE_THREADS`.
+build/flow/views (GDS, LEF, Liberty for each mode at SS and FF, SPEF, netlists, scan chains and
+the SDC of each mode), runs the full sign-off into build/signoff/full, and then the own checks.
+It takes about four and a quarter hours at 8 threads with `ROUTE_THREADS=12`: 17 minutes of global placement,
+128 minutes of detailed routing at up to 46 GB, and 58 minutes of sign-off
+(runs/closure_run.rst). `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv.
+`make views` builds the views alone, `make views-check` reads them back, and `make mode-timing`
+times each mode on the flow's extraction. A trial run can cap the router with
+`ROUTE_END_ITERATION=N`, skip the ECO repair with `ECO_REPAIR=0`, and give the router its own
+thread count with `ROUTE_THREADS`.
