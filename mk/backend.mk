@@ -172,9 +172,11 @@ mode-timing: $(FLOW_BUILD)/6_final.odb
 # is to be committed as the reference.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-# The own checks run even when the command's verdict fails, and either failure fails the target.
+# The own checks and the views' read-back run even when the command's verdict fails, and any
+# failure fails the target. The read-back compares the views with this run's report.
 signoff: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks own-signoff || status=1; \
+	$(MAKE) views-check SIGNOFF_RUN=build/signoff/full || status=1; \
 	exit $$status

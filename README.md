@@ -108,11 +108,12 @@ clean clone in the closure run's session). Other targets: `make bench`, `make ch
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the hand-off views in
 build/flow/views (GDS, LEF, Liberty for each mode at SS and FF, SPEF, netlists, scan chains and
-the SDC of each mode), runs the full sign-off into build/signoff/full, and then the own checks.
+the SDC of each mode), runs the full sign-off into build/signoff/full, then the own checks, and
+last `make views-check`, which reads every view back and compares it with that sign-off run.
 It takes about four and a quarter hours at 8 threads with `ROUTE_THREADS=12`: 17 minutes of global placement,
 128 minutes of detailed routing at up to 46 GB, and 58 minutes of sign-off
 (runs/closure_run.rst). `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv.
-`make views` builds the views alone, `make views-check` reads them back, and `make mode-timing`
-times each mode on the flow's extraction. A trial run can cap the router with
+`make views` builds the views alone, and `make mode-timing` times each mode on the flow's
+extraction. A trial run can cap the router with
 `ROUTE_END_ITERATION=N`, skip the ECO repair with `ECO_REPAIR=0`, and give the router its own
 thread count with `ROUTE_THREADS`.
