@@ -2,22 +2,23 @@
 Kogel-XBR verification
 =========================
 
-The design is verified at four levels: the top-level testbench on the RTL and
-netlists, Murphi models of the barrier protocol, a formal proof of the FIFO
-pointer code, and short simulations of the clock controllers, reset and scan.
-This page says what each one covers, what it found and what it leaves out.
-Figures name the commit that produced them.
+The testbench and its reference model were written from Kogel-XBR interface,
+and the RTL is checked against them on every landing and again on both
+netlists in sign-off. The barrier protocol and the receive FIFO's pointer
+code, where a simulation is least likely to hit a fault, are also checked by
+Murphi models and SBY proofs. Short simulations of our own cover the clock
+controllers, reset and scan. Every figure below names the run that made it.
 
 Testbench
 =========
 
 The self-checking testbench (``tb/kogel_xbr_tb.sv``) was written from the
 specification, with the reference model ``model/kogel_xbr_model.sv`` as its
-scoreboard. It drives every clock at its specified period and has twelve runs,
-which together take about 5 s of simulation. Every run checks the order of
-bundles per input, output and class, the exact header rewrite, unchanged
-payloads, whole bundles at every output, the side of every barrier on which
-each bundle leaves, and at each quiet point every counter against the model.
+scoreboard. It drives every clock at its specified period and has twelve
+runs. Every run checks the order of bundles per input, output and class, the
+exact header rewrite, unchanged payloads, whole bundles at every output, the
+side of every barrier on which each bundle leaves, and at each quiet point
+every counter against the model.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,7 @@ of commit 266a5e8 on the frozen RTL (a80ded4):
 
    * - Figure
      - Result
-     - Bar
+     - Limit
    * - runs passing
      - 12 of 12, and the capture run
      - all
@@ -108,16 +109,26 @@ of commit 266a5e8 on the frozen RTL (a80ded4):
      - 19 of 20
      - 14
 
-The twelve runs take 161 µs of simulated time and 5 s of wall time together,
-the capture run 1 µs. Before the changes of section Surviving mutants the same
-draw caught 27 of 30 and 19 of 20. The extended ``reset_port`` also passed on
-the routed netlist of the second full pass, from all ones and from two random
-starts, in a gate-level build made by hand like sign-off's. It has not been run
-on the synthesized netlist.
+In that run the twelve runs took 161 µs of simulated time and 5 s of wall time
+together, and the capture run 1 µs. Before the changes of section Surviving
+mutants the same draw caught 27 of 30 and 19 of 20.
 
 The header latency of 19 port cycles comes from runs in which four headers
 reach one table copy in the same core cycle, so the last one waits three
 cycles for its lookup. A lone header takes 15 to 16 port cycles.
+
+Sign-off also runs the twelve runs on the synthesized and on the routed
+netlist, each from three random starts and from all ones (24 items). It proves
+the routed netlist equivalent to the synthesized one with ``scan_en`` at 0 and
+compares it with the RTL register by register. Two compare points, the
+burst-length registers of the two clock controllers, rest on 20,000 random
+cycles rather than a proof, because only the scan chain loads them.
+
+The closure run (runs/closure_run.rst) ran all of these with the RTL of
+a80ded4 and the testbenches above, and passed them, the gate-level runs of the
+extended ``reset_port`` included. The bench figures that it wrote to
+runs/signoff.csv (throughput 100%, header latency 19 port cycles, trace bus
+latency 2 core cycles) are those of the table.
 
 Surviving mutants
 -----------------
@@ -162,7 +173,7 @@ two input stages, one as written and one with the mutation that Yosys's
 state (all zeros) and then take any inputs, resets included, with ``scan_en``
 low. Every output must be equal, except that ``request_output`` need only be
 equal while ``request_valid`` is set and ``request_class`` while
-``request_first`` is set. No consumer reads them otherwise: an output arbiter
+``request_first`` is set. No consumer reads them otherwise. An output arbiter
 compares ``request_output`` only with ``request_valid`` and reads
 ``request_class`` only with ``request_first``, and a deadline queue takes a
 bundle's class from its first flit. Both proofs pass on abc pdr after a
@@ -177,63 +188,77 @@ Models and proofs
 =================
 
 ``make model`` runs two Murphi models of the barrier and epoch protocol with
-Rumur. The message model has three inputs (two in the mask, one outside it and
-streaming), two outputs and two classes of two slots. The pipeline model
-follows one deadline queue cycle by cycle with its synchronizers, each of whose
-first stages may settle one edge late, and with resets of either side. Both
-check ownership of every slot, whole and unchanged bundles, order against the
-barriers, and that every barrier comes back. Each was seen to fail on a
-deliberately broken rule (no release latency, read pointer advanced early, an
-acknowledge that never falls).
+Rumur, at the smallest size at which requests collide. In the message model,
+boards 0 and 1 are in the mask and receive on outputs 0 and 1, and board 2 is
+outside the mask and streams bundles to both outputs, with two classes of two
+slots. A bundle moves as one message, the core clock is one rule that moves
+every core unit by one cycle, and the board, transmit and synchronizer events
+interleave freely. Grants are chosen freely among the legal ones, which covers
+every round-robin position without keeping the pointers in the state. The
+pipeline model follows one deadline queue cycle by cycle with its
+synchronizers, each of whose first stages may settle one edge late, and with
+resets of either side.
 
-The models settled three rules of the design: the boundary is recorded at
-least as many cycles after the barriers are consumed as there are register
-stages from a grant to the published pointer; "barrier sent" means that the
-boundary handshake is idle; and a reset may end only after the other side has
-seen it and echoed it back. The message model showed that the hold of the
-masked inputs changes nothing while boards keep to the barrier rule, so no test
-can show it. Both models are cut down to run in under five minutes: bundles
-move whole in the message model, one bundle per board and epoch, no resets and
-no mask writes there; the pipeline model has two classes of one slot and
+Both models check ownership of every slot, whole and unchanged bundles, that
+every bundle of a masked board leaves on the side of the barrier on which it
+was sent, and that every barrier comes back to every board. The message model
+explores 1,545,192 states in 83 s and the pipeline model 7,673,767 states in
+200 s (4 threads), both without an error, and the liveness property holds in
+both. Each was seen to fail on a deliberately broken rule (no release latency,
+read pointer advanced early, an acknowledge that never falls). ``make model``
+is not part of CI or of ``make signoff``, so the closure run did not run it.
+
+The models settled three rules of the design:
+
+* the boundary is recorded at least as many cycles after the barriers are
+  consumed as there are register stages from a grant to the published
+  pointer;
+* "barrier sent" means that the boundary handshake is idle;
+* a reset may end only after the other side has seen it and echoed it back.
+
+What they found in the queue's reset rule is described in Kogel-XBR plan,
+section Protocol models.
+
+Both models are cut down to run in under five minutes. In the message model
+bundles move whole, each board sends one bundle per epoch, and there are no
+resets and no mask writes. The pipeline model has two classes of one slot and
 treats metastability as a one-edge delay, never a wrong value. A multi-bit
-sample of a pointer is outside both, and is covered by the pointer-code proof
-and the crossing check.
+sample of a pointer is outside both. What makes it safe is that every pointer
+step changes one bit, which the pointer-code proof below shows.
 
 ``make checks`` proves with SBY, on the real ``rx_fifo``, that outside reset
 every pointer only holds or steps, that every step changes exactly one bit, the
 wrap included, and that positions stay in range, at depths 5 to 8. The same
-proof fails for plain Gray code at depths 5, 6 and 7.
-It also runs the two mutant proofs of section Surviving mutants.
+proof fails for plain Gray code at depths 5, 6 and 7. ``make checks`` also runs
+the two mutant proofs of section Surviving mutants.
 
 Own simulations
 ===============
 
-``make checks`` also runs the clock controller simulation (Icarus, bursts of
-one and two pulses at 1.25 ns and 1.28 ns, scan_en falling at many phases of
-the functional clock: exact pulse counts and no phase under 45% of the period
-across either switch-over) and a four-state simulation of the whole top, in
-which ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and
-``scan_out`` are never unknown once reset has acted. ``make own-signoff`` runs
-the scan shift simulation through all 16 chains on the stitched netlist, and
-the skew, insertion, SLVT share and utilization measurements and the floorplan
-check on the layout. In the second full pass the controller, four-state and
-pointer-code checks and every layout measurement passed (run record Second full
-pass). The mutant proofs joined ``make checks``, and the floorplan check
-joined ``make own-signoff``, after that pass.
+``make checks`` also runs the clock controller simulation and a four-state
+simulation of the whole top. The controller simulation (Icarus) gives bursts
+of one and two pulses at 1.25 ns and 1.28 ns, with ``scan_en`` falling at
+many phases of the functional clock, and requires exact pulse counts and no
+phase under 45% of the period across either switch-over. In the four-state
+simulation ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp``
+and ``scan_out`` must never be unknown once reset has acted. ``make
+own-signoff`` runs the scan shift simulation through all 16 chains on the
+stitched netlist, and the skew, insertion, SLVT share and utilization
+measurements and the floorplan check on the layout.
 
-On the first and second full passes (run records First full pass to GDS and
-Second full pass) the sign-off run passed all 12 bench runs on the
-synthesized and on the routed netlist, each from three random starts and from
-all ones (24 items), proved the routed netlist equivalent to the synthesized
-one with ``scan_en`` at 0, and compared it with the RTL register by register. Two compare points, the burst-length registers
-of the two clock controllers, rest on 20,000 random cycles rather than a proof,
-because only the scan chain loads them.
+In the closure run every one of these passed: the controller, four-state,
+pointer-code and mutant proofs, the clock trees in every mode and corner, the
+SLVT share, utilization, the scan shift through all 16 chains of the routed
+netlist, and the floorplan check on the legalized placement
+(runs/closure_run.rst). Kogel-XBR integration notes, section Clocks, gives
+the clock-tree figures of that run.
 
 Known weaknesses
 ================
 
-* The models are cut down as described above, and the hold of the masked
-  inputs is untested because no legal traffic depends on it.
+* The hold of the masked inputs is not tested. The message model showed that
+  it changes nothing while boards keep to the barrier rule, so no legal
+  traffic can show it.
 * The pipeline model caps the pointer that the transmit port sees at a
   pending boundary, while the RTL treats a class that has passed the boundary
   as drained. The RTL's rule is checked by the bench only.
