@@ -316,10 +316,9 @@ The fabric reset must reach the core side of the bridge (three core cycles,
 any pin pulse that clears the synchronizer is long enough.
 
 The domain reset lasts at least one cycle longer than the pin, so the pins
-need 17.5 ns, 6.3 ns and no particular length. We round these up to 16 core
-cycles (20 ns) for ``core_rst_n``, 6 port cycles (7.68 ns) for ``port_rst_n``
-and one fabric cycle (5 ns) for ``fabric_rst_n``, with every clock running.
-Kogel-XBR interface, section Resets, gives them with the times at which
+need 17.5 ns, 6.3 ns and no particular length. We round these up to whole
+cycles of each pin's own clock. Kogel-XBR interface, section Resets, gives the
+resulting minimum lengths, with every clock running, and the times at which
 traffic and register access resume after each reset.
 
 
@@ -422,8 +421,9 @@ output register, where the entry's half of the word is checked (parity, then
 valid) and the route is returned to its input. With whole bundles an input
 has at most one header waiting, so a header waits at most three cycles, one
 behind each other input. The route is in the output register three core
-cycles after the header was read from the FIFO without contention, and six
-with it.
+cycles after the edge that read the header from its FIFO without contention,
+and six with it. The head waits for the route, so contention for a copy costs
+latency but never data.
 
 A register access uses only a cycle in which no header waits, and it never
 holds the SRAM for more than that cycle, so it adds nothing to a lookup's
@@ -514,48 +514,33 @@ crossbar to drain, because traffic from those inputs could keep it busy for
 ever. Their bundles fall on either side of the barrier, and a class whose
 read pointer has already passed the boundary (a bundle published after the
 record but started before the boundary arrived) counts as drained. A barrier
-that reaches the head of an input outside the mask is consumed one cycle
-after it shows and plays no part in any release. With an empty mask no
-barrier is ever released.
+at an input outside the mask, and an empty mask, are handled as Kogel-XBR
+interface, section Where requests meet, gives.
 
 Protocol models
 ---------------
 
 The barrier and epoch protocol is model-checked in Murphi (``model/murphi``,
-run by ``make model``) at the smallest size at which requests collide. In
-the message model, boards 0 and 1 are in the mask and receive on outputs 0
-and 1, and board 2 is outside the mask and streams bundles to both outputs,
-with two classes of two slots. A bundle moves as one message, the core clock
-is one rule that moves every core unit by one cycle, and the board, transmit
-and synchronizer events interleave freely. Grants are chosen freely among
-the legal ones, which covers every round-robin position without keeping the
-pointers in the state. A second model follows the flits of a bundle through
-the queue pipeline with its synchronizers.
+run by ``make model``) at the smallest size at which requests collide, in a
+model of the messages between three boards and two outputs and in a model of
+one deadline queue's pipeline with its synchronizers. Kogel-XBR verification,
+section Models and proofs, gives their sizes, what they check, their results
+and what they leave out.
 
-The models check that no bundle is lost, duplicated or reordered within its
-class, that every bundle of a masked board leaves on the side of the barrier
-on which it was sent, and that every barrier comes back to every board. One race that
-they had to settle is a bundle of an outside board published in the cycle in
-which the boundary is recorded, whose pointer can reach the transmit port
-before the boundary request does. The RTL handles it as described above, by
-treating a class whose read pointer has already passed the boundary as
-drained.
+One race that the models had to settle is a bundle of an outside board
+published in the cycle in which the boundary is recorded, whose pointer can
+reach the transmit port before the boundary request does. The RTL handles it
+as described above, by treating a class whose read pointer has already passed
+the boundary as drained.
 
-The message model explores 1,545,192 states in 83 s and the pipeline model
-7,673,767 states in 200 s (4 threads), both without an error, and the
-liveness property holds in both. The pipeline model first showed that the
-queue's original reset rule was unsafe: each side judged the other's reset
-through its own synchronizer, so after a core reset and a port reset that
-overlapped, one side could zero its pointers while the other copied a stale
-value, and the transmit port then read an empty slot. The rule described
-under Resets, in which the transmit port always follows the core side,
-replaced it, and the model passes with it. Variants that zero in the first
-reset cycle or drop the two-cycle tail of the copy flag fail. The pipeline
-model still caps the pointer shown to the transmit port at a pending
-boundary, where the RTL instead treats a class that has passed the boundary as
-drained, so the RTL's boundary rule is checked by the bench and not by the
-model. What both models leave out is listed in Kogel-XBR verification,
-section Models and proofs.
+The pipeline model first showed that the queue's original reset rule was
+unsafe. Each side judged the other's reset through its own synchronizer, so
+after a core reset and a port reset that overlapped, one side could zero its
+pointers while the other copied a stale value, and the transmit port then read
+an empty slot. The rule described under Resets, in which the transmit port
+always follows the core side, replaced it, and the model passes with it.
+Variants that zero in the first reset cycle or drop the two-cycle tail of the
+copy flag fail.
 
 Trace pipe
 ----------
@@ -573,23 +558,25 @@ Floorplan and clocking
 The die is a 2:1 rectangle, twice as wide as high, sized for a starting
 utilization of 48% of cells and macros. The utilization is low because the
 crossbar is bound by wires. The first synthesis at ``FIFO_DEPTH`` = 6 gave
-100,353 cells with 16,881 um2 of standard cells after the scan swap, and the
-ten macros add 3,277 um2 (two ``fakeram_256x64`` of 16.72 x 42.0 um and eight
-``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48% that asked for about
-41,900 um2 of core, a die of 292.68 x 146.34 um with a starting utilization of
-48.1% (run record Placement at FIFO_DEPTH 6). The frozen RTL synthesizes to
-101,035 cells, and the first full pass sized the die from it in the same way,
-to 293.76 x 146.88 um with a starting utilization of 47.85% (run record First
-full pass to GDS). That outline has been a goal of the sign-off limits since,
-and the floorplan states it instead of deriving it again.
+100,353 cells (runs/synthesis_sweep.rst), with 16,881 um2 of standard cells
+after the scan swap, and the ten macros add 3,277 um2 (two ``fakeram_256x64``
+of 16.72 x 42.0 um and eight ``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48%
+that asked for about 41,900 um2 of core, a die of 292.68 x 146.34 um with a
+starting utilization of 48.1% (runs/placement_depth6.rst). The frozen RTL
+synthesizes to 101,035 cells, and the first full pass sized the die from it in
+the same way, to 293.76 x 146.88 um with a starting utilization of 47.85%
+(runs/full_pass_first.rst). The closure run synthesized to the same count on
+the same outline (runs/closure_run.rst). That outline has been a goal of the
+sign-off limits since, and the floorplan states it instead of deriving it
+again.
 
 The cell count is twice the estimate of about 50,000 in the statement of
 work. The eight 32-entry input buffers alone hold about 16,900 flops, and
 their read muxes and the inverters that the QN-only flops need make up much of
-the rest. The FIFO depth moves the count by only about 600 cells a step, so it
-can't bring the size near the estimate. We keep the depth at 6, because at
-depth 5 the FIFO's pointer round trip has almost no margin (section
-Throughput).
+the rest. The FIFO depth moves the count by only about 600 cells a step
+(runs/synthesis_sweep.rst), so it can't bring the size near the estimate. We
+keep the depth at 6, because at depth 5 the FIFO's pointer round trip has
+almost no margin (section Throughput).
 
 ::
 
@@ -629,9 +616,10 @@ The grid has rails on M1 and M2 along the rows, M5 straps every 10.8 um, M6 stra
 and M7 straps every 10.8 um, and denser M5 straps (2.16 um) over each macro to tie its M4 rails
 to the M6 straps. Each queue macro draws its 1.5 mW at one node of its rails, so the drop at a
 macro depends mostly on how far its current has to run along M6 to reach M7. With M6 at 10.8 um
-and M7 at 21.6 um, the macros midway between two M7 straps dropped 4.32%. The present pitches
-bring them to about 1.5% (run record Supply grid and SRAM clock pins). Sign-off's drop on the
-routed layout is given in Kogel-XBR integration notes, section Supplies.
+and M7 at 21.6 um, the macros midway between two M7 straps dropped 4.32% in the first full pass.
+OpenROAD's analysis of that pass's layout with the present pitches gave 1.53% on VDD
+(runs/grid_and_sram_clocks.rst). Sign-off's drop on the closure run's routed layout is given in
+Kogel-XBR integration notes, section Supplies.
 
 The core clock enters on the north edge and the port clock at the south
 centre. The clock tree stage moves each controller to the centre of its own
@@ -644,12 +632,14 @@ queue read ports. The SRAM clock pins are kept off the tree builder's list,
 since it would give them a macro tree of their own, clocked well ahead of the
 registers. Once the tree stands, each pin gets a leaf buffer of its own at
 the pin, driven by the same net as the nearest ungated leaf buffer of its
-domain, so the SRAM is clocked like the flops around it. In shift mode, ``scan_clk`` enters on the north edge and
-the leg from there to the port clock controller crosses the whole height of
-the die. That leg counts against the same 420 ps insertion limit, so the tree
-builder gives it buffers of its own on upper metal. In the second full pass both
-trees met both limits in every mode (Kogel-XBR integration notes, section
-Clocks).
+domain, so the SRAM is clocked like the flops around it.
+
+In shift mode, ``scan_clk`` enters on the north edge and the leg from there to
+the port clock controller crosses the whole height of the die. That leg counts
+against the same 420 ps insertion limit, so the tree builder gives it buffers
+of its own on upper metal. In the closure run both trees met both limits in
+every mode and corner (runs/closure_run.rst), and Kogel-XBR integration notes,
+section Clocks, gives their figures.
 
 Test
 ====
@@ -664,8 +654,10 @@ and the groups run from the latest shift-mode clock arrival to the earliest
 in 10 ps bands, so that nearly every shift hands its bit to a flop clocked no
 later than its source. Sorted into 20 ps bands without the grouping, the
 chains needed 18,809 hold buffers after the tree, and grouped by leaf net
-they needed 3,046 (run record First full pass to GDS). Every clock gate is a ``clock_gate`` wrapper around
-an ICG cell whose test enable is ``scan_en``, so every gated register shifts.
+they needed 3,046 (first full pass, runs/full_pass_first.rst).
+
+Every clock gate is a ``clock_gate`` wrapper around an ICG cell whose test
+enable is ``scan_en``, so every gated register shifts.
 The controllers' own ICG has its test enable tied low, since the scan side of
 the controller carries the shift clock. The SRAM outputs are not observed by
 scan. ``scan_in`` and ``scan_out`` stand in the RTL from the start, with
@@ -729,16 +721,6 @@ measured 15 and 16 port cycles over all clock phases. A late sample at both
 synchronizers adds one core and one port cycle, which gives at most 18 port
 cycles, two inside the limit.
 
-Lookup wait bound
------------------
-
-A header's route is in the lookup output register at most six core cycles
-after the edge that read the header from its FIFO. The request is presented
-from that edge, waits up to three cycles behind the other three inputs, and
-then takes one cycle each for the address register, the SRAM and the output
-register. The head waits for the route, so the bound costs latency under
-contention but never data.
-
 Credit round trip
 -----------------
 
@@ -784,9 +766,10 @@ of the input can stall for about 32 - 6 - 5 = 21 core cycles without a drop,
 and for about three cycles more when there is no lookup contention. The
 design case is one bundle waiting behind five others at the same output,
 which is 20 core cycles. The FIFO depth adds nothing to this tolerance,
-because the core reads the FIFO at full rate whatever the head does. This
-figure is an estimate from the room rule, and the bench's overrun run checks
-it.
+because the core reads the FIFO at full rate whatever the head does. The
+figure is an estimate from the room rule and has not been measured. The
+bench's ``overrun`` run shows the design case, a six-way collision at one
+output, without a drop.
 
 Rate difference and recovery
 ----------------------------
@@ -825,11 +808,11 @@ The arbitration loop is the path that has to hold for the third point. After
 detailed placement at the slow corner with ideal clocks, its worst path (an
 input's ``request_class`` through the class compare and grant of an arbiter to
 the crossbar's data mux) had 205 ps of slack in the 1.25 ns core cycle, of
-which fan-out buffering took most of the delay (run record Placement at
-FIFO_DEPTH 6). On the routed layout of the second full pass, sign-off gives
-the loop +92.5 ps at SS, from ``g_port[5].u_input_stage.request_class[0]`` to
-the enable of the clock gate of crossbar output 1, and it is still the worst
-setup path of the block (run record Second full pass).
+which fan-out buffering took most of the delay (placement at depth 6,
+runs/placement_depth6.rst). On the routed layout of the closure run, sign-off
+gives the loop +98.8 ps at SS, from ``g_port[2].u_input_stage.request_first``
+to the clock gate of crossbar output 7 (``u_crossbar.g_output[7].u_flit_gate``),
+and it is still the worst setup path of the block (runs/closure_run.rst).
 
 The receive FIFO must also cover the round trip of its pointers at full rate.
 An entry written on a port edge is seen by the core one to two core cycles
@@ -848,5 +831,5 @@ The RTL is frozen at commit a80ded4, the RTL that the first full layout run
 was built from. From here on an RTL change needs a reason from a sign-off
 report, a review case or a failing test, and the change names that reason in
 its commit and in the review table. The layout reports of the first and second
-full passes called for no RTL change. Coverage is part of the sign-off run in
+full passes and of the closure run called for no RTL change. Coverage is part of the sign-off run in
 CI from the freeze on.
