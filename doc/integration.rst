@@ -7,12 +7,11 @@ routing on M1 to M7. These notes give what the chip needs to place, connect,
 constrain and test it. Ports, formats and registers are specified in
 Kogel-XBR interface, and the design and its derivations are in Kogel-XBR plan.
 
-Layout figures come from the closure run (run record Closure run, make
-signoff with margins before routing), which built the RTL of commit a80ded4
-with the flow of commit 263af70 and met every sign-off check on that layout.
-Figures of the views come from their read-back (run record Hand-off views and
-their read-back), which says on which layout it ran. The run records are kept
-in runs/. Section Known limits and open items says what is still open.
+Layout figures come from the closure run (runs/closure_run.rst), which built
+the RTL of commit a80ded4 with the flow of commit 263af70 from a clean clone.
+Its second sign-off run, made after signoff/pending was emptied at commit
+e3020a4, gave SIGNOFF PASS, and every own check passed. Figures of the views
+come from their read-back on that layout (runs/views_readback.rst).
 
 
 Outline and pins
@@ -28,10 +27,10 @@ outline, so the chip can route across the block on M8 and above only.
 Every signal pin touches the outline. On the south and north edges a pin is a
 0.024 x 0.192 um shape on M5, and on the west and east edges a 0.192 x 0.032 um
 shape on M6. The south edge holds 1,042 pins, the west and east edges 257 each
-and the north edge 125. The places are set by flow/floorplan.tcl. Within a group the pins are spread
-evenly and snapped to the layer's tracks. The tables give the centres of the
-first and last pin of each group as the floorplan stage places them
-(``make floorplan``), and the LEF gives the exact place of every pin.
+and the north edge 125. The places are set by flow/floorplan.tcl. Within a
+group the pins are spread evenly and snapped to the layer's tracks. The tables
+give the centres of the first and last pin of each group as read from the
+closure run's LEF, which gives the exact place of every pin.
 
 The PHY ports sit on the south edge, ports 0 to 7 from west to east, each in a
 slice of 36.72 um. The transmit pins of a port take the outer half of its
@@ -247,9 +246,9 @@ edge traffic and register accesses are accepted again. Kogel-XBR plan, section
 Minimum reset lengths, derives them.
 
 At power-up each reset pin must stay low for its minimum length after the
-clocks are running. The route table is cleared by no reset and
-starts unknown, so software writes every entry that traffic uses before the
-boards start sending. The table keeps its contents across later resets.
+clocks are running. The route table is cleared by no reset and starts
+unknown, so software writes every entry that traffic uses before the boards
+start sending. The table keeps its contents across later resets.
 
 The reset pins are asynchronous. The constraints bound each one to one core
 period (1.25 ns) from the pin to its synchronizer and drop its hold check, so
@@ -265,9 +264,9 @@ Test
 
 The block has full scan, as described in Kogel-XBR plan, section Test. Every
 flop is a scan flop except the two synchronizer flops of each reset
-synchronizer and the five raw-clock flops of each clock controller, which made
-28,517 scan flops and 16 others in every full pass so far. The SRAMs
-have no built-in test, and their outputs are not observed by scan.
+synchronizer and the five raw-clock flops of each clock controller. In the
+closure run that made 28,517 scan flops and 16 others. The SRAMs have no
+built-in test, and their outputs are not observed by scan.
 ``test_mode`` is 1 in shift and capture, is held constant within a mode, and
 changes only while all clocks are stopped.
 
@@ -309,8 +308,8 @@ whether it holds the shifted bit inverted.
      - 88
 
 All chains shift together, so a full load takes 1,956 shift cycles, 19.56 us
-at 100 MHz. The scan shift simulation passed on all 16 chains of that pass's
-routed netlist.
+at 100 MHz. The scan shift simulation passed on all 16 chains of the closure
+run's routed netlist.
 
 Capture burst
 -------------
@@ -326,8 +325,9 @@ the register's place in the chain description. After a load of N shift
 cycles, the flop at position i of a chain holds the bit that its ``scan_in``
 pin carried at shift edge N - i, inverted where the description marks it so.
 In the closure run the core controller's register was at position 614 of
-chain 9, and the port controller's at position 47 of chain 8. The scan shift simulation (``scripts/scan_shift_sim``) prints the
-chain and position of both registers for any layout.
+chain 9, and the port controller's at position 47 of chain 8. The scan shift
+simulation (``scripts/scan_shift_sim``) prints the chain and position of both
+registers for any layout.
 
 Procedure
 ---------
@@ -355,8 +355,11 @@ does not time its path to the scan enables. Only the flow times it, as an
 input on ``scan_clk`` with the 2.5 ns scan budget, so the tester should keep
 ``scan_clk`` low for one whole scan period after each change of ``scan_en``.
 
-A testbench on the RTL runs this procedure with six captures of one and two
-pulses (Kogel-XBR verification, section Testbench).
+The capture testbench runs this procedure on the RTL with six captures of one
+and two pulses, with the burst length forced at the register rather than
+shifted in (Kogel-XBR verification, section Testbench). It passed in the
+closure run's sign-off, which runs it for coverage and mutants. No simulation shifts a pattern in and captures it on
+the netlist.
 
 
 Supplies
@@ -371,18 +374,20 @@ places are set by flow/pdn.tcl and the outline, and the LEF gives them exactly.
 The chip connects to every strap from above M7. The grid below the straps is
 described in Kogel-XBR plan, section Floorplan and clocking.
 
-Sign-off's static IR drop on the layout of the closure run was 1.86% on
-``VDD`` and 2.07% on ``VSS`` (14.5 mV at a clock buffer of port 3's transmit
-clock), against 3% per rail. The analysis takes the
+Sign-off's static IR drop on the closure run's layout was 1.86% on ``VDD``
+(13 mV at an SRAM clock buffer) and 2.07% on ``VSS`` (14.5 mV at a clock
+buffer of port 3's transmit clock), against the specification's 3% per rail.
+The percentages are of the 0.7 V nominal supply. The analysis takes the
 specification's macro powers, 2.5 mW per ``fakeram_256x64`` and 1.5 mW per
-``fakeregfile_64x64``, which stand in the sign-off limits, and each queue
-macro draws its whole current at one node of its rails. The standard cells
-draw their instance powers from sign-off's power analysis of the testbench's
-sustained workload, which gave 103.2 mW on that layout. The drop is counted
-from the M7 straps, so the chip's own drop down to the straps adds to it, and
-the 3% must be shared between the two levels. The percentages are of the 0.7 V
-nominal supply, as the report lines in run record Supply grid and SRAM clock
-pins show (30.3 mV for 4.32%).
+``fakeregfile_64x64``, and each queue macro draws its whole current at one
+node of its rails. The standard cells draw their instance powers from
+sign-off's power analysis of the testbench's sustained workload, which gave
+103.2 mW in func mode at TT on that layout. Its activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+The drop is counted from ideal supplies at the M7 straps. The chip's own drop
+down to the straps adds to it, so the 3% must be shared between the two
+levels, and the block leaves 0.93% of it on ``VSS`` for the chip.
 
 
 Timing budgets
@@ -476,12 +481,10 @@ twice the OCV margin on the macros' own delays (10% each way, in
 constraints/common.sdc). Every figure that depends on an SRAM's timing, pin
 capacitance or power is therefore an estimate:
 
-* The timing of the paths into and out of the route tables and queues,
-  including the hold misses at FF at the write data of the queue macro of
-  port 0.
-* The core clock insertion, whose latest sink is the write clock of that
-  queue macro, and the load of the SRAM clock pins on both trees.
-* The power on the workload (102.96 mW).
+* The timing of the paths into and out of the route tables and queues.
+* The load of the ten SRAM clock pins on both clock trees, and with it the
+  insertion and skew of both trees.
+* The power on the workload (103.2 mW in the closure run).
 * The IR drop, which also rests on the specification's macro powers rather
   than on a model of the macros.
 
@@ -493,11 +496,16 @@ the GDS, so DRC and LVS don't look inside them.
 Hand-off views
 ==============
 
-``make views`` builds the views from the final layout into ``build/flow/views``,
-and ``make signoff`` builds them before it runs the sign-off command. None of
-them is committed. ``make views-check`` reads each one back with the tool that
-consumes it and compares it with the layout and with the full sign-off run in
-``build/signoff/full``, which must have run on the same layout.
+``make views`` builds the views from the final layout into
+``build/flow/views``. None of them is committed. ``make views-check`` reads
+each one back with the tool that consumes it and compares it with the layout
+and with a full sign-off run on the same layout (``build/signoff/full`` by
+default), and fails if any view differs. ``make signoff`` builds the views
+before it runs the sign-off command, and runs ``make views-check`` against
+that run's report after the sign-off command and the own checks, so a view
+that differs fails ``make signoff``. In the closure run ``make views-check``
+was not yet part of ``make signoff``. It ran on copies of that run's database,
+views and sign-off report and passed all 59 checks (runs/views_readback.rst).
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +552,9 @@ whose clock arrival is nearest the mean, which the sign-off helper
 after the mode's constraints have been read on the final layout, so it names
 that register with ``-reference_pin`` and needs neither the helper nor the
 layout. The helper picks the register at each corner, and the picks differ, so
-each corner has its own file. The SS file read at FF gave setup slack 1.0 ps
-away from sign-off's on a trial layout.
+each corner has its own file. In the trials of the views' read-back on a
+stand-in layout, the SS file read at FF gave setup slack 1.0 ps away from
+sign-off's.
 
 Each Liberty model is written by ``write_timing_model`` from the SDC of its mode
 and corner with two changes. The clock ports have no driving cell, since the
@@ -575,28 +584,29 @@ writer gives none, and there is no view at TT.
 Known limits and open items
 ===========================
 
-- Detailed routing peaks at 46.2 GB at 12 threads (run record Closure run,
-  section Router memory), which fits a 48 GiB machine without swap but leaves
-  little headroom. The cause inside the router was not found.
-- Hold at FF is met with 0.9 to 2.7 ps to spare on the tightest paths. Flat
-  timing at the chip, with the chip's own parasitics at the pins, should be
-  expected to read a few ps worse than the block alone.
-- The ECO stage ran inside the closure run and found nothing to mend. The
-  only ECO with changes ran on the second pass's routed database (run record
-  ECO with a scratch router that holds every other wire), and that result has
-  not been through GDS and sign-off.
-- Sign-off's DRC found no marker outside the 15 rules that stock ASAP7 blocks
-  break too. Those rules had 35,886 markers in the closure run, which sign-off
-  does not judge. Its antenna check is not applicable, since the kit states no
-  antenna rules.
+- Hold at FF is met in the block with only 0.9 to 2.7 ps to spare in the
+  closure run. On this kit, flat timing at a top level has been seen to read
+  hold 4 to 6 ps worse inside a block than the block timed alone, which is
+  more than these margins. The chip must therefore time the block flat, from
+  the netlist, SPEF and mode SDC of the views, or keep a hold margin of that
+  size.
+- Detailed routing peaked at 46.2 GB at 12 threads in the closure run,
+  against an aim of 40 GB, which leaves headroom on a machine without swap.
+  The memory is held by the router's own data, and which of its structures
+  holds it was not found (runs/closure_run.rst, section Router memory).
 - No check shows that the fall of ``scan_en`` reaches every scan enable before
   the first capture pulse, which comes three to four functional cycles after
   it. Sign-off holds ``scan_en`` constant, and the flow bounds its path only to
   a scan period.
+- The ECO stage ran inside the closure run and found nothing to mend. An ECO
+  with changes was shown only on the second full pass's routed database
+  (runs/eco_incremental.rst), and that result has not been through GDS and
+  sign-off.
+- Sign-off's DRC ran on 90 of the die's 450 windows. It found no marker
+  outside the 16 rules that stock ASAP7 blocks break too, which had 35,886
+  markers and are not judged. The kit has no LVS deck, so LVS traces the
+  GDS's metal and vias to the cells' pins and extracts no device. The kit
+  states no antenna rules, so the antenna check does not apply.
 - Figures that rest on the SRAM models are estimates (section Estimates from
-  the SRAM models).
-- The main testbench runs functional mode. The capture procedure was simulated
-  on the RTL with the burst length forced rather than shifted in, and the
-  chains are covered by the scan shift simulation on the routed netlist
-  (Kogel-XBR verification, section Known weaknesses).
-- What the views leave out is given in section Hand-off views.
+  the SRAM models), and what the views leave out is given in section Hand-off
+  views.
