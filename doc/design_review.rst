@@ -112,10 +112,12 @@ First review
      - The cell limit of 100,000 is twice the planned 50,000.
      - Moderate
      - None. The limit is a ceiling on the synthesized netlist. The first
-       synthesis then gave 100,353 cells at depth 6, mostly because of the
-       input buffers that the second review added, so the estimate of 50,000
-       no longer holds and the plan says so.
-     - Cell count of the first synthesis
+       synthesis then gave 100,353 cells at depth 6 (runs/synthesis_sweep.rst),
+       mostly because of the input buffers that the second review added, so
+       the estimate of 50,000 no longer holds. Kogel-XBR plan, section
+       Floorplan and clocking, says so.
+     - Sign-off's size check, passed in the closure run
+       (runs/closure_run.rst)
    * - N1
      - A fixed FIFO depth of 8 was proposed to raise the stall tolerance.
      - Noted
@@ -133,15 +135,15 @@ First review
        north edge and the port clock controller sits at the south centre.
      - Noted
      - The leg is routed on upper metal with its own buffers.
-     - ``make check-clock-tree``, met in the second full pass (Kogel-XBR
-       integration notes, section Clocks)
+     - ``make check-clock-tree``. In the closure run the core tree's
+       insertion in shift mode at SS was 408.8 ps (runs/closure_run.rst).
    * - N4
      - Checked and found sound: uncertainties and port budgets, macro area,
        die size, pin counts per edge, crossbar tracks, the arbitration loop,
        header latency, credit round trip, lookup load and the trace pipe.
      - Noted
-     - None needed. Header latency and credit round trip are recounted
-       from the RTL in Kogel-XBR plan, section Sizes and margins.
+     - None needed. Header latency and credit round trip are counted step
+       by step in Kogel-XBR plan, section Sizes and margins.
      - ``latency``, ``workload``
 
 
@@ -162,11 +164,11 @@ Second review
        one waits about 20 core cycles, and a FIFO of 5 to 8 entries
        overruns long before that.
      - Serious
-     - A 32-entry input buffer behind the FIFO, and a stall tolerance of
-       about 21 core cycles stated in the plan. The backlog left after a
-       collision drains only when the board pauses if its output runs at
-       the full port rate, so the tolerance holds per emulated cycle, not
-       per collision.
+     - A 32-entry input buffer behind the FIFO. Kogel-XBR plan, section
+       Stall tolerance of the input, derives how long a stall it absorbs.
+       The backlog left after a collision drains only when the board pauses
+       if its output runs at the full port rate, so the tolerance holds per
+       emulated cycle, not per collision.
      - ``overrun``, ``workload``
    * - R2
      - An asynchronously asserted reset reaches flops that use it as a
@@ -228,4 +230,5 @@ Found by the protocol models
      - The transmit port treats a class whose read pointer has passed the
        boundary as drained. Bundles of inputs outside the mask may fall on
        either side of a barrier.
-     - ``barrier``, ``mixed``; the model checks a capped pointer instead
+     - ``barrier`` and ``mixed``. The pipeline model checks a capped
+       pointer instead (Kogel-XBR verification, section Known weaknesses).
