@@ -246,10 +246,9 @@ back-pressure. The switch accepts a flit in every port cycle of every port.
 A transmit port sends a bundle as four flits in four consecutive port cycles,
 and a barrier as one flit. It can send the next bundle or barrier in the
 cycle after the last flit, and drives ``tx_valid`` low when it has nothing
-ready. It finishes a started bundle when the core domain enters reset. A reset
-of its own port domain stops it at once: ``tx_valid`` is low from the first port
-cycle in which the port domain is in reset, so a bundle in flight is cut, and
-the receiving switch discards the cut bundle as an abort.
+ready. Whether a bundle in flight finishes when a reset begins is given in
+section Resets. A bundle that is cut there ends in an idle cycle, so the
+receiving switch discards it as an abort.
 
 A bundle that is cut short is discarded and never appears at any output in
 part or whole. ``ABORT_DROPS[p]`` counts it in these cases:
@@ -258,14 +257,11 @@ part or whole. ``ABORT_DROPS[p]`` counts it in these cases:
 * ``port_rst_n`` asserted after the core has read the bundle's header and
   before it has read the third payload flit.
 
-A core reset loses every bundle that the core holds, and the counters restart
-from zero. The flit after an idle cycle starts a new bundle or is a
-barrier. While the
-port domain or the core domain is in reset, and after it until the receive
-port has seen one idle cycle, every receive port discards flits, so a board
-that is in the middle of a bundle when the reset ends loses the rest of that
-bundle and the framing starts again at the next header. Such discarded flits
-are not counted. Section Resets gives how long this lasts.
+While the port domain or the core domain is in reset, and after it until the
+receive port has seen one idle cycle, every receive port discards flits. A
+board that is in the middle of a bundle when the reset ends therefore loses
+the rest of that bundle, and framing starts again at the next header. Such
+discarded flits are not counted. Section Resets gives how long this lasts.
 
 
 Ordering
@@ -395,7 +391,7 @@ a handshake bridge.
      - RO
      - 0x0
      - Bundles of input ``p`` dropped at the FIFO output because the input
-       had no room for them (see An input buffer overrun)
+       had no room for them (section Where requests meet)
    * - 0x160 + 4p
      - ``ABORT_DROPS[p]``
      - RO
@@ -455,9 +451,10 @@ previous handshake to return to idle. The lower figures were measured in a
 zero-delay simulation of the RTL, and the upper ones allow for a late sample
 in a synchronizer. A table access also waits for free cycles of its copy,
 which are cycles in which no header of the copy's four inputs waits for a
-lookup. At full load a copy is busy in about 98% of its cycles, so a table
-access can take much longer while traffic runs, but it never delays a
-lookup. A write completes when both copies are written.
+lookup. At full load a copy is busy in about 98% of its cycles (Kogel-XBR
+plan, section Throughput), so a table access can take much longer while
+traffic runs, but it never delays a lookup. A write completes when both copies
+are written.
 
 While the core domain is in reset, as seen by the fabric domain, every
 transfer gets the two-cycle ERROR response and has no effect. A transfer that
@@ -528,12 +525,13 @@ Traffic from inputs outside the mask during a release
 An input buffer overrun
   A header is dropped with its whole bundle, and ``OVERRUN_DROPS[p]`` counts
   it, when it reaches the FIFO output and its input has fewer than 5 free
-  buffer entries. With traffic that breaks the bundle timing rule, a header
-  is also dropped this way when 8 headers already wait in the buffer or two
-  earlier headers of the input still wait for their lookup. Only whole
-  bundles are dropped, and a barrier is never dropped. An input absorbs a
-  stall of its head of about 21 core cycles without any drop, which covers
-  one bundle waiting behind five others at the same output. Flits that the
+  buffer entries. With traffic that breaks the bundle timing rule, a header is
+  also dropped this way when 8 headers already wait in the buffer or two
+  earlier headers of the input still wait for their lookup. Only whole bundles
+  are dropped, and a barrier is never dropped. An input absorbs a stall of its
+  head of about 21 core cycles without any drop, which covers one bundle
+  waiting behind five others at the same output. This is an estimate
+  (Kogel-XBR plan, section Stall tolerance of the input). Flits that the
   receive port loses because its FIFO is full are not counted, and this can
   happen only while a barrier or marker waits for room in a full buffer.
 
@@ -599,8 +597,8 @@ pin falls, and ends on the fourth or fifth edge after the pin rises.
      - Flits discarded. Bundles already in the core are switched and then
        discarded at the queues, and an open one is aborted.
      - ``tx_valid`` and ``tx_data`` are 0 from the first port cycle of the
-       reset, so a started bundle is cut. Queued bundles are lost, and a pending barrier counts as sent for the
-       release of the next one.
+       reset, so a started bundle is cut. Queued bundles are lost, and a
+       pending barrier counts as sent for the release of the next one.
      - Unaffected
    * - ``fabric_rst_n``
      - Unaffected
@@ -647,7 +645,7 @@ must then reach the core and the core's copy flag fall and come back, each
 through a two-flop synchronizer. At the specified clocks the first accepted
 header is on port edge 13, or on edge 12 when the first core edge after port
 edge 6 follows it by less than 0.09 ns (three port periods less three core
-periods). In silicon a synchronizer that samples late can only move it later.
+periods). A synchronizer that resolves late can only move it later.
 
 After a core reset the outputs count as not having sent the last barrier for
 a few nanoseconds, so ``BARRIER_STATUS[15:8]`` can read 0xFF in the first
