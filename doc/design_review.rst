@@ -216,7 +216,7 @@ Found by the protocol models
        its own synchronizer, so one side zeroed its pointers while the other
        copied a stale value, and the transmit port read an emptied slot.
      - Serious
-     - The queue takes the receive FIFO's scheme: the core side owns the
+     - The queue takes the receive FIFO's scheme. The core side owns the
        pointers and zeroes them from the second cycle of its own reset, and
        the transmit port always follows it behind a copy flag with a
        two-cycle tail.
