@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV and the specification's uncertainty. Placement figures use placement RC and ideal
-clocks, so hold is not yet meaningful there and is left blank.
+with 5% OCV and the specification's uncertainty, and hold also at FF. Placement figures use
+placement RC and ideal clocks, so hold is not judged there. Sign-off's DRC ran on 90 of the
+die's 450 windows in the first full pass and the closure run. A figure that the run's record
+does not give is marked not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +36,16 @@ clocks, so hold is not yet meaningful there and is left blank.
      - not judged
      - not routed
      - not routed
-     - 20,337 um2 placed, die 292.68 x 146.34 um, 48.6%
-
+     - 20,337 um2 placed, die 292.68 x 146.34 um, 48.55%
    * - `clock_tree_first <clock_tree_first.rst>`_
      - 60f94a6
-     - global route
+     - global route; detailed route stopped in its second iteration
      - +15.4 (all clocks, flow SDC)
      - 0
      - -24.8 at FF
      - 0
-     - not routed
-     - 22,862 um2, 55%
+     - 40,722 router violations after the first iteration
+     - not recorded; about 20,000 hold buffers
    * - `full_pass_first <full_pass_first.rst>`_
      - a80ded4
      - GDS and full sign-off, router stopped after two passes, no ECO
@@ -57,12 +58,12 @@ clocks, so hold is not yet meaningful there and is left blank.
    * - `grid_and_sram_clocks <grid_and_sram_clocks.rst>`_
      - a80ded4
      - clock trees and global route on the first pass's databases, IR drop on its routed layout
-     - +110.2 (all clocks, flow SDC, after the tree's repair)
-     - 0
-     - +9.7 at FF (placement RC)
+     - not recorded
+     - not recorded
+     - not recorded
      - 0
      - not routed
-     - 21,739 um2, 52%; IR drop 4.32% to 1.53%
+     - 2,837 hold buffers at the tree; IR drop on VDD 4.32% before, 1.53% after
    * - `full_pass_second <full_pass_second.rst>`_
      - a80ded4
      - GDS and full sign-off from ``make signoff`` on a clean clone, routed to the end, ECO stopped
@@ -77,14 +78,14 @@ clocks, so hold is not yet meaningful there and is left blank.
      - analysis of the second full pass: tree and global-route estimates against sign-off
      - not a new layout
      - not a new layout
-     - sign-off minus global route, worst: -18.6 (SRAM data), -17.2 (chain heads, SS), -5.3 (others near zero)
+     - sign-off minus global route, worst: -18.6 (SRAM data), -17.2 (chain heads, SS), -5.3 (scan SI pins near zero)
      - not a new layout
      - not a new layout
      - not a new layout
    * - `mode_timing <mode_timing.rst>`_
      - a80ded4
      - analysis of the second full pass: each mode's own constraints in the flow
-     - equal to sign-off in every mode
+     - within 0.1 of sign-off in every mode and corner
      - 0
      - within 0.8 ps of sign-off in every mode and corner
      - not a new layout
@@ -97,7 +98,7 @@ clocks, so hold is not yet meaningful there and is left blank.
      - 0
      - -8.0 at FF before, +3.0 after; slew misses 20 before, 0 after
      - not judged
-     - 0 router violations on the 57 rerouted nets
+     - 0 router violations on the 57 rerouted nets; not streamed, so no sign-off DRC
      - 30 buffers added
    * - `closure_run <closure_run.rst>`_
      - a80ded4
@@ -118,5 +119,5 @@ clocks, so hold is not yet meaningful there and is left blank.
      - not a new layout
      - not a new layout
 
-Each record names its make targets. `make place` rebuilds the placed database from a clean
-checkout, and `make place-timing` writes the timing reports quoted in the records.
+Each record names its make targets. ``make place`` rebuilds the placed database from a clean
+checkout, and ``make place-timing`` writes the timing reports quoted in the records.

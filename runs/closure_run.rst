@@ -136,7 +136,7 @@ was not used (at most 1 MiB in the samples taken every minute).
 
 Against the second pass (34,206 after pass 0, 140 minutes at 14 threads, 46.4 GB), the padding cut
 the first pass's violations by 5%, and the run took 128 minutes at 12 threads. Memory stayed
-above the 40 GB that a machine without swap should leave as headroom.
+above our aim of 40 GB, which leaves headroom on a machine without swap.
 
 Router memory
 -------------
@@ -253,6 +253,18 @@ run's, both without an ECO change:
    * - static IR drop, VDD and VSS
      - 1.87% and 1.67%
      - 1.86% and 2.07%
+   * - DRC
+     - 0, and 38,618 markers in the 15 rules that stock blocks break too
+     - 0, and 35,886 markers in the 16 rules that stock blocks break too
+   * - LVS
+     - 0 shorts, 0 opens
+     - 0 shorts, 0 opens
+   * - utilization, routed
+     - 51.52%
+     - 51.70% (18,379 um2 of cells)
+   * - power on the workload
+     - 102.96 mW
+     - 103.2 mW (func at TT)
    * - record
      - nine figures missing
      - all 19 written
@@ -388,6 +400,8 @@ the floorplan check on the global placement took 13 s.
 Not run
 -------
 
-``signoff run --release`` was not run on this layout. ``make views-check`` is not part of
-``make signoff``: it ran separately on copies of this layout's database and views against the
-first sign-off run's report (runs/views_readback.rst), and passed.
+``make views-check`` was not part of ``make signoff`` at commit 263af70. It ran separately on
+copies of this layout's database and views against the first sign-off run's report
+(runs/views_readback.rst) and passed. A ``signoff run --release`` on this layout was started
+beside the second sign-off run and is not reported here. Sign-off's DRC ran on 90 of the die's
+450 windows, and the markers of the 16 stock rules were not judged.
