@@ -6,8 +6,9 @@ back with ``make views-check``. The closure run is make signoff in a clone of it
 263af70 when its finish stage and sign-off ran. We copied its 6_final.odb, 6_final.gds and
 scan_chains.txt into a scratch build folder and ran both targets there with ``FLOW_BUILD`` set to
 that folder, ``THREADS=2``, ``SIGNOFF_RUN`` set to a copy of that run's build/signoff/full
-(report.json), and make's ``-o`` on the copied database and GDS, so that no flow stage ran. Its sign-off verdict was FAIL only because seven rows in signoff/pending had
-nothing left under them. Every slack item passed.
+(report.json), and make's ``-o`` on the copied database and GDS, so that no flow stage ran. That
+report is the closure run's first sign-off run, whose verdict was FAIL only because seven rows in
+signoff/pending had nothing left under them. Every slack item passed.
 
 ``make views`` took 20 minutes: extraction 56 s, each SDC session 71 to 95 s at 2.1 to 2.2 GB,
 each model session 94 to 115 s at 1.7 GB. ``make views-check`` took 13 minutes, one session at a
@@ -177,5 +178,6 @@ Not compared
   capture, 19 ports) or leaves untimed (``scan_out`` in func and capture, the 811 functional
   outputs in shift) have nothing to compare with. The integration notes list them.
 - There is no view at TT, and the earliest outputs are not judged.
-- ``make views-check`` is not part of ``make signoff``, since it needs the sign-off run first. It
-  ran by hand after that run.
+- ``make views-check`` was not part of ``make signoff`` at the closure run's commit, so it ran by
+  hand after that run. ``make signoff`` now runs it after the sign-off command and the own checks,
+  against that run's report. No ``make signoff`` run with it is recorded here.
