@@ -106,5 +106,5 @@ was as slow as the first. It reached 41.6 GB of the machine's 47 GB at 8 threads
 after 66 minutes. Global routing was rerun with more capacity held back on M2 (0.6) and M3
 (0.45) and 0.2 above, which moved 37% of the M2 demand to M4 to M6 with no overflow and left
 setup at +13.2 ps and hold at -7.9 ps at FF. The detailed route of that database had not finished
-when the session's runs were stopped, so no routed figures exist yet. Next time it must run with
-fewer threads to stay inside memory.
+when the session's runs were stopped, so this run has no routed figures. The next routing had to
+run with fewer threads to stay inside memory.

@@ -207,15 +207,15 @@ Sign-off
    * - constraints
      - constrained
      - scan_in to the heads of the port and fabric chains unbounded in func and capture
-     - the false path on scan_in overrides the crossing bound; still open
+     - the false path on scan_in overrides the crossing bound; open after this run
    * - clock tree
      - clocks
      - port registers up to 89 ps from their mean arrival at SS, against 64 ps
-     - the tail of the port tree at port 7; still open
+     - the tail of the port tree at port 7; open after this run
    * - power grid
      - ir
      - 4.32% on VDD and VSS at the queue macro of port 2, against 3%
-     - the south band is fed only through the M7 straps; still open
+     - the south band is fed only through the M7 straps; open after this run
    * - record
      - record
      - no runs/signoff.csv

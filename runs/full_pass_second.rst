@@ -122,8 +122,8 @@ clone was run on with::
 
 which kept every stage up to the routed database (their content keys were unchanged), passed the
 routed database on through the ECO stage, and went on to GDS, views and sign-off. The hold and
-slew misses of the routed database therefore stand in this sign-off run. The ECO stage itself has
-still not completed on a layout: its router needs either a faster way to route a few nets of a
+slew misses of the routed database therefore stand in this sign-off run. The ECO stage itself had
+not completed on a layout by this run: its router needs either a faster way to route a few nets of a
 routed database, or the time of a whole pass of the router for each of its passes.
 
 Sign-off

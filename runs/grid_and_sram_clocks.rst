@@ -106,4 +106,4 @@ FIFO on a branch net (249 ps).
 The clock tree figures come from flow/cts.tcl, the script of ``make cts``, run on a copy of the
 first pass's 3_stitch.odb in a build folder of its own. The grid figures come from scratch
 OpenROAD sessions that are not kept in the repository. Not checked here: routing, extraction and
-sign-off with either fix. Those come from the second full run.
+sign-off with either fix. Those come from the second full pass (runs/full_pass_second.rst).

@@ -59,4 +59,5 @@ statement of work asks for at every accepted depth. We therefore set ``FIFO_DEPT
 planned depth, which tolerates one late resolution.
 
 The synthesized netlist holds 100,353 cells, 92,800 without buffers and ties, which the sign-off
-size rule (1.5 times the specification's 100,000) allows. It is twice the plan's estimate.
+size rule (1.5 times the specification's 100,000) allows. It is twice the plan's estimate. The
+netlists of this sweep were not timed or placed.

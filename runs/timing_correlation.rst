@@ -225,8 +225,9 @@ constraint on those pins or a second repair over them, which we have not tried.
 What was not checked
 --------------------
 
-No flow run used these margins, so how many buffers they add and whether routing then meets
-sign-off is not known. Our global route is a fresh run on 5_1_grt and is not identical to the
+No flow run used these margins at the time of this analysis. The closure run
+(runs/closure_run.rst) later used them, with 28 ps in all rather than 12 ps on the chain heads, and
+sign-off found no hold or slew miss on its routed layout. Our global route is a fresh run on 5_1_grt and is not identical to the
 route stage's incremental one: the burst register reads -4.9 ps at SS there against +2.3 ps in the
 route stage's log, and the tree view reads 9.4 ps at SS against 11.8 ps in its log, because the
 port delays count from a register chosen when the constraints are read. Slew was read at SS only,
