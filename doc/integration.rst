@@ -358,8 +358,8 @@ input on ``scan_clk`` with the 2.5 ns scan budget, so the tester should keep
 The capture testbench runs this procedure on the RTL with six captures of one
 and two pulses, with the burst length forced at the register rather than
 shifted in (Kogel-XBR verification, section Testbench). It passed in the
-closure run's sign-off, which runs it for coverage and mutants. No simulation shifts a pattern in and captures it on
-the netlist.
+closure run's sign-off, which runs it for coverage and mutants. No simulation
+shifts a pattern in and captures it on the netlist.
 
 
 Supplies
@@ -396,13 +396,14 @@ Timing budgets
 Every interface is timed at SS (0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, and for hold also at FF. Each input, the clock
 pins included, is driven by a ``BUFx4_ASAP7_75t_L``, and each output drives
-4 fF. The budgets below stand
-in the sign-off limits and in each mode's constraints (constraints/func.sdc,
-shift.sdc and capture.sdc), each with a minimum delay of 0 for hold. They
-count from the mean arrival of the clock at the block's registers, which the
-sign-off command's helper ``at_mean_arrival`` finds on the layout, and not from
-the clock pin. A chip budget counted from the pin must therefore add the mean
-insertion of that clock.
+4 fF. The budgets below stand in the sign-off limits and in each mode's
+constraints (constraints/func.sdc, shift.sdc and capture.sdc), each with a
+minimum delay of 0 for hold. They
+count from the clock arrival at the register nearest the mean arrival of that
+clock at the block's registers, which the sign-off command's Tcl procedure
+``at_mean_arrival`` picks on the layout at each corner, and not from the clock
+pin. A chip budget counted from the pin must therefore add the mean insertion
+of that clock.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +516,7 @@ views and sign-off report and passed all 59 checks (runs/views_readback.rst).
      - Content
      - Read back by ``make views-check``
    * - ``kogel_xbr.gds``
-     - Routed layout (a copy of ``6_final.gds``). The SRAMs are empty cells.
+     - Routed layout (a copy of ``6_final.gds``)
      - Not read back there. Sign-off's DRC and LVS read the same GDS.
    * - ``kogel_xbr.lef``
      - Abstract: the outline as ``CLASS BLOCK``, every signal pin with its
@@ -546,13 +547,11 @@ views and sign-off report and passed all 59 checks (runs/views_readback.rst).
      - OpenSTA: each port arc within 2 ps of the block's own timing (5 ps for
        clock-to-output)
 
-The constraints in ``constraints/`` count each port budget from the register
-whose clock arrival is nearest the mean, which the sign-off helper
-``at_mean_arrival`` finds on the layout. The view SDC is written by OpenSTA
-after the mode's constraints have been read on the final layout, so it names
-that register with ``-reference_pin`` and needs neither the helper nor the
-layout. The helper picks the register at each corner, and the picks differ, so
-each corner has its own file. In the trials of the views' read-back on a
+The view SDC is written by OpenSTA after the mode's constraints have been read
+on the final layout, so it names the register that the port budgets count
+from with ``-reference_pin`` and needs neither ``at_mean_arrival`` nor the
+layout. The register is picked at each corner, and the picks differ, so each
+corner has its own file. In the trials of the views' read-back on a
 stand-in layout, the SS file read at FF gave setup slack 1.0 ps away from
 sign-off's.
 

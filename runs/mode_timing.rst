@@ -21,9 +21,9 @@ then sees every scene at once. We tried it and dropped it for three reasons:
 
 - ``set_mode`` and a second ``read_sdc -mode`` do not switch back to a mode that exists, so the
   constraints land in the mode made last (a mode can only be entered through one of its scenes);
-- the port budgets call the sign-off helper ``at_mean_arrival``, which reads the clock arrivals
+- the port budgets call sign-off's Tcl procedure ``at_mean_arrival``, which reads the clock arrivals
   of every scene in the session and stopped on another mode's clocks (``invalid command name
-  "NULL"``); the only way round was to patch the helper at run time, which we won't do;
+  "NULL"``); the only way round was to patch that procedure at run time, which we won't do;
 - in that session the shift-mode reset bound ended at an internal pin of the clock controllers
   (``_166491_/A1``, 1184.1 ps) that sign-off never reports, because all modes shared one timing
   graph. One session per mode reads 1206.8 ps there, as sign-off does.
@@ -85,7 +85,7 @@ and corner.
 The flow's own extraction (``extract_parasitics`` with rcx_patterns.rules, as in the routing
 stage) writes a SPEF that differs from sign-off's only in its date line, so it gives the same
 table. The 0.8 ps left on the burst register is most likely the reference pin that the scan_in
-budget counts from, which the helper picks for both corners together in the flow and for each
+budget counts from, which ``at_mean_arrival`` picks for both corners together in the flow and for each
 corner alone in sign-off. We did not compare the two pins.
 
 What this means for repair
