@@ -1,4 +1,4 @@
-# Own sign-off checks: clock trees, SLVT share, utilization, scan shift and the legalized floorplan
+# Own sign-off checks: clock trees, SLVT share, utilization, scan shift, scan enable reach and the legalized floorplan
 
 FLOW_BUILD ?= build/flow
 OWN_BUILD ?= build/own
@@ -15,9 +15,11 @@ UTILIZATION_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/2_floorplan.odb
 SCAN_DESIGN ?= $(FLOW_BUILD)/6_final.odb
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_ENABLE_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+SCAN_ENABLE_CORNERS ?= slow fast
 
 # CI holds the global placement to the floorplan; the full run holds the legalized placement too.
-OWN_CHECKS := check-clock-tree check-slvt check-utilization check-scan-shift check-floorplan
+OWN_CHECKS := check-clock-tree check-slvt check-utilization check-scan-shift check-scan-enable check-floorplan
 OWN_ENV = FLOW_BUILD=$(OWN_BUILD) THREADS=$(THREADS)
 # OpenROAD's banner and its library warnings stay in the log.
 OWN_FILTER = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD ' -e '^Features included' \
@@ -57,6 +59,22 @@ check-utilization:
 
 check-scan-shift:
 	@env SCAN_BUILD=$(OWN_BUILD)/scan THREADS=$(THREADS) scripts/scan_shift_sim $(SCAN_DESIGN) $(SCAN_CHAINS)
+
+# Each corner runs in a session of its own, on that corner's SPEF, and passes only with its own PASS line.
+check-scan-enable:
+	@mkdir -p $(OWN_BUILD)
+	@failed=""; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+		log=$(OWN_BUILD)/scan_enable_$$corner.log; \
+		env $(OWN_ENV) CORNER=$$corner DATABASE=$(SCAN_ENABLE_DATABASE) \
+			SPEF=$(FLOW_BUILD)/views/kogel_xbr_$$corner.spef \
+			openroad -exit -no_init scripts/scan_enable_reach.tcl > $$log 2>&1; \
+		status=$$?; \
+		$(OWN_FILTER) $$log; \
+		if [ $$status -ne 0 ] || ! grep -q "^PASS scan enable reach, $$corner corner" $$log; then failed="$$failed $$corner"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-scan-enable:$$failed"; exit 1; fi; \
+	echo "PASS check-scan-enable: $(SCAN_ENABLE_CORNERS)"
 
 # Every check runs, whatever the one before it gave.
 own-signoff:

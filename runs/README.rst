@@ -118,6 +118,15 @@ does not give is marked not recorded.
      - not a new layout
      - not a new layout
      - not a new layout
+   * - `scan_enable_reach <scan_enable_reach.rst>`_
+     - a80ded4
+     - fall of ``scan_en`` against the first capture pulse on the closure run's layout, SS and FF
+     - margin +2,802.9 core, +3,033.1 port at SS
+     - 0
+     - not a hold check
+     - not a new layout
+     - not a new layout
+     - not a new layout
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.
