@@ -351,9 +351,38 @@ Procedure
 controller is a plain AND of ``scan_clk``, ``test_mode`` and ``scan_en``, so a
 change of ``scan_en`` while ``scan_clk`` is high would pass a cut pulse.
 ``scan_en`` is held constant in the constraints of both test modes, so sign-off
-does not time its path to the scan enables. Only the flow times it, as an
-input on ``scan_clk`` with the 2.5 ns scan budget, so the tester should keep
+does not time its path to the scan enables. The flow times it as an input on
+``scan_clk`` with the 2.5 ns scan budget, so the tester should keep
 ``scan_clk`` low for one whole scan period after each change of ``scan_en``.
+
+The fall of ``scan_en`` must also reach every register and clock gate of the
+core and port domains before their first capture pulse. That pulse comes on
+the third edge after the controller's synchronizer takes the fall, so the
+check counts from the earliest arrival of ``scan_en`` at the synchronizer,
+allows for its hold window, and compares the latest arrival at each endpoint
+with the capture edge three periods later. ``make check-scan-enable`` does
+this at SS and FF on the routed layout, and is one of the own checks of
+``make signoff``. On the closure run's layout every endpoint is reached in
+time (runs/scan_enable_reach.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Endpoints
+     - Worst margin at SS
+     - Worst margin at FF
+   * - core
+     - 23,850
+     - 2,802.9 ps
+     - 3,135.8 ps
+   * - port
+     - 5,029
+     - 3,033.1 ps
+     - 3,301.2 ps
+
+The 88 fabric registers on ``scan_clk`` are left to the tester's own capture
+pulse, and no endpoint in the fanout of ``scan_en`` is without a clock.
 
 The capture testbench runs this procedure on the RTL with six captures of one
 and two pulses, with the burst length forced at the register rather than
@@ -584,19 +613,16 @@ Known limits and open items
 ===========================
 
 - Hold at FF is met in the block with only 0.9 to 2.7 ps to spare in the
-  closure run. On this kit, flat timing at a top level has been seen to read
-  hold 4 to 6 ps worse inside a block than the block timed alone, which is
-  more than these margins. The chip must therefore time the block flat, from
-  the netlist, SPEF and mode SDC of the views, or keep a hold margin of that
-  size.
+  closure run. Timed flat at the top, with the chip's own drivers, loads and
+  clock arrivals at the block's pins, hold inside the block can come out a few
+  ps worse than the block timed alone, which would use up these margins. No
+  such flat run has been made here. The chip should time the block flat, from
+  the netlist, SPEF and mode SDC of the views, rather than from the Liberty
+  models alone.
 - Detailed routing peaked at 46.2 GB at 12 threads in the closure run,
   against an aim of 40 GB, which leaves headroom on a machine without swap.
   The memory is held by the router's own data, and which of its structures
   holds it was not found (runs/closure_run.rst, section Router memory).
-- No check shows that the fall of ``scan_en`` reaches every scan enable before
-  the first capture pulse, which comes three to four functional cycles after
-  it. Sign-off holds ``scan_en`` constant, and the flow bounds its path only to
-  a scan period.
 - The ECO stage ran inside the closure run and found nothing to mend. An ECO
   with changes was shown only on the second full pass's routed database
   (runs/eco_incremental.rst), and that result has not been through GDS and

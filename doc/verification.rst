@@ -244,7 +244,11 @@ simulation ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp``
 and ``scan_out`` must never be unknown once reset has acted. ``make
 own-signoff`` runs the scan shift simulation through all 16 chains on the
 stitched netlist, and the skew, insertion, SLVT share and utilization
-measurements and the floorplan check on the layout.
+measurements and the floorplan check on the layout. It also times the fall of
+``scan_en`` to every register and clock gate of the core and port domains
+against the first capture pulse at SS and FF (``make check-scan-enable``).
+That check came after the closure run. Run on its layout, it passed with
+2,802.9 ps to spare at SS (runs/scan_enable_reach.rst).
 
 In the closure run every one of these passed: the controller, four-state,
 pointer-code and mutant proofs, the clock trees in every mode and corner, the

@@ -195,7 +195,7 @@ place, and they were its only failures::
 
 Every other check passed, and so did every own check (controller, four-state, pointer-code and
 mutant proofs, clock trees in every mode and corner, SLVT share, utilization, scan shift, and the
-floorplan check on the legalized placement). With ``--record`` the run wrote all 19 figures to
+floorplan check on the legalized placement). With ``--record`` the run wrote all 18 figures to
 runs/signoff.csv. signoff/pending was then emptied (commit e3020a4), and ``make signoff`` was run
 again in the same clone, pulled to that commit. Its stages were all up to date by their content
 keys, so it ran the sign-off and the own checks alone::
@@ -267,7 +267,7 @@ run's, both without an ECO change:
      - 103.2 mW (func at TT)
    * - record
      - nine figures missing
-     - all 19 written
+     - all 18 written
 
 The hold margins by class at the tree and global route (8 ps, with 12 ps more on the SRAM clock
 pins and 20 ps more on the 16 chain heads) and the 15% slew margin at global route took all of

@@ -73,19 +73,25 @@ Closed:
 - own checks on the routed layout: clock-tree skew and insertion in every mode and corner, SLVT
   share, utilization, scan shift through all 16 chains, the floorplan check, and the controller,
   four-state, pointer-code and mutant proofs;
+- the fall of `scan_en` timed to every register and clock gate of the core and port domains
+  against the first capture pulse, at SS and FF (`make check-scan-enable`, now one of the own
+  checks). Run after the closure run on its layout, it passed with at least 2,802.9 ps to spare
+  (runs/scan_enable_reach.rst);
 - CI through global placement, 18 minutes on a clean clone (runs/closure_run.rst).
 
 Open:
 - detailed routing peaks at 46.2 GB (43 GiB) at 12 threads. It fits in the 47 GiB of this machine
   without swap, but lies above the 40 GB that leaves headroom, and the cause inside the router
   was not found (runs/closure_run.rst, section Router memory);
-- no check shows that the fall of `scan_en` reaches every scan flop before the first capture
-  pulse, three to four functional cycles later: sign-off holds `scan_en` constant in each mode,
-  and the flow bounds its path only to a scan period (doc/integration.rst, section Known limits
-  and open items);
-- release 1.0: `signoff run --release` has not run on the signed layout, and `make views-check`
-  (every view read back, 59 of 59 checks passing on this layout, runs/views_readback.rst) runs
-  outside `make signoff`.
+- hold at FF is met with only 0.9 to 2.7 ps to spare. Chip integration should time the block
+  flat from the netlist, SPEF and SDC views rather than from the Liberty models alone
+  (doc/integration.rst, section Known limits and open items);
+- the ECO stage has made changes only on the second pass's routed database, whose result was
+  never streamed out or signed off (runs/eco_incremental.rst). In the closure run it found
+  nothing to mend;
+- release 1.0: `signoff run --release` has not run on the signed layout. `make views-check`
+  (59 of 59 checks passing on this layout, runs/views_readback.rst) and `make check-scan-enable`
+  are now part of `make signoff`, but no `make signoff` has run with them yet.
 
 ## Tools
 
