@@ -254,6 +254,8 @@ A bundle that is cut short is discarded and never appears at any output in
 part or whole. ``ABORT_DROPS[p]`` counts it in these cases:
 
 * an idle cycle in place of payload flit 1, 2 or 3;
+* a payload flit lost because the receive FIFO was full, after the bundle's
+  header went into it;
 * ``port_rst_n`` asserted after the core has read the bundle's header and
   before it has read the third payload flit.
 
