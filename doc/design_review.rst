@@ -112,12 +112,12 @@ First review
      - The cell limit of 100,000 is twice the planned 50,000.
      - Moderate
      - None. The limit is a ceiling on the synthesized netlist. The first
-       synthesis then gave 100,353 cells at depth 6 (runs/synthesis_sweep.rst),
+       synthesis then gave 100,353 cells at depth 6 (run record Synthesis sweep over FIFO_DEPTH),
        mostly because of the input buffers that the second review added, so
        the estimate of 50,000 no longer holds. Kogel-XBR plan, section
        Floorplan and clocking, says so.
      - Sign-off's size check, passed in the closure run
-       (runs/closure_run.rst)
+       (run record Closure run)
    * - N1
      - A fixed FIFO depth of 8 was proposed to raise the stall tolerance.
      - Noted
@@ -136,7 +136,7 @@ First review
      - Noted
      - The leg is routed on upper metal with its own buffers.
      - ``make check-clock-tree``. In the closure run the core tree's
-       insertion in shift mode at SS was 408.8 ps (runs/closure_run.rst).
+       insertion in shift mode at SS was 408.8 ps (run record Closure run).
    * - N4
      - Checked and found sound: uncertainties and port budgets, macro area,
        die size, pin counts per edge, crossbar tracks, the arbitration loop,

@@ -7,11 +7,11 @@ routing on M1 to M7. These notes give what the chip needs to place, connect,
 constrain and test it. Ports, formats and registers are specified in
 Kogel-XBR interface, and the design and its derivations are in Kogel-XBR plan.
 
-Layout figures come from the closure run (runs/closure_run.rst), which built
+Layout figures come from the closure run, which built
 the RTL of commit a80ded4 with the flow of commit 263af70 from a clean clone.
 Its second sign-off run, made after signoff/pending was emptied at commit
 e3020a4, gave SIGNOFF PASS, and every own check passed. Figures of the views
-come from their read-back on that layout (runs/views_readback.rst).
+come from their read-back on that layout (run record Hand-off views and their read-back).
 
 
 Outline and pins
@@ -363,7 +363,7 @@ allows for its hold window, and compares the latest arrival at each endpoint
 with the capture edge three periods later. ``make check-scan-enable`` does
 this at SS and FF on the routed layout, and is one of the own checks of
 ``make signoff``. On the closure run's layout every endpoint is reached in
-time (runs/scan_enable_reach.rst):
+time (run record Scan enable reach on the closure run's layout):
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ before it runs the sign-off command, and runs ``make views-check`` against
 that run's report after the sign-off command and the own checks, so a view
 that differs fails ``make signoff``. In the closure run ``make views-check``
 was not yet part of ``make signoff``. It ran on copies of that run's database,
-views and sign-off report and passed all 59 checks (runs/views_readback.rst).
+views and sign-off report and passed all 59 checks (run record Hand-off views and their read-back).
 
 .. list-table::
    :header-rows: 1
@@ -622,10 +622,10 @@ Known limits and open items
 - Detailed routing peaked at 46.2 GB at 12 threads in the closure run,
   against an aim of 40 GB, which leaves headroom on a machine without swap.
   The memory is held by the router's own data, and which of its structures
-  holds it was not found (runs/closure_run.rst, section Router memory).
+  holds it was not found (run record Closure run, section Router memory).
 - The ECO stage ran inside the closure run and found nothing to mend. An ECO
   with changes was shown only on the second full pass's routed database
-  (runs/eco_incremental.rst), and that result has not been through GDS and
+  (run record ECO with a scratch router that holds every other wire), and that result has not been through GDS and
   sign-off.
 - Sign-off's DRC ran on 90 of the die's 450 windows. It found no marker
   outside the 16 rules that stock ASAP7 blocks break too, which had 35,886

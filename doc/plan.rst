@@ -558,15 +558,15 @@ Floorplan and clocking
 The die is a 2:1 rectangle, twice as wide as high, sized for a starting
 utilization of 48% of cells and macros. The utilization is low because the
 crossbar is bound by wires. The first synthesis at ``FIFO_DEPTH`` = 6 gave
-100,353 cells (runs/synthesis_sweep.rst), with 16,881 um2 of standard cells
+100,353 cells (run record Synthesis sweep over FIFO_DEPTH), with 16,881 um2 of standard cells
 after the scan swap, and the ten macros add 3,277 um2 (two ``fakeram_256x64``
 of 16.72 x 42.0 um and eight ``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48%
 that asked for about 41,900 um2 of core, a die of 292.68 x 146.34 um with a
-starting utilization of 48.1% (runs/placement_depth6.rst). The frozen RTL
+starting utilization of 48.1% (run record Placement at FIFO_DEPTH 6). The frozen RTL
 synthesizes to 101,035 cells, and the first full pass sized the die from it in
 the same way, to 293.76 x 146.88 um with a starting utilization of 47.85%
-(runs/full_pass_first.rst). The closure run synthesized to the same count on
-the same outline (runs/closure_run.rst). That outline has been a goal of the
+(run record First full pass to GDS). The closure run synthesized to the same count on
+the same outline (run record Closure run). That outline has been a goal of the
 sign-off limits since, and the floorplan states it instead of deriving it
 again.
 
@@ -574,7 +574,7 @@ The cell count is twice the estimate of about 50,000 in the statement of
 work. The eight 32-entry input buffers alone hold about 16,900 flops, and
 their read muxes and the inverters that the QN-only flops need make up much of
 the rest. The FIFO depth moves the count by only about 600 cells a step
-(runs/synthesis_sweep.rst), so it can't bring the size near the estimate. We
+(run record Synthesis sweep over FIFO_DEPTH), so it can't bring the size near the estimate. We
 keep the depth at 6, because at depth 5 the FIFO's pointer round trip has
 almost no margin (section Throughput).
 
@@ -618,7 +618,7 @@ to the M6 straps. Each queue macro draws its 1.5 mW at one node of its rails, so
 macro depends mostly on how far its current has to run along M6 to reach M7. With M6 at 10.8 um
 and M7 at 21.6 um, the macros midway between two M7 straps dropped 4.32% in the first full pass.
 OpenROAD's analysis of that pass's layout with the present pitches gave 1.53% on VDD
-(runs/grid_and_sram_clocks.rst). Sign-off's drop on the closure run's routed layout is given in
+(run record Supply grid and SRAM clock pins). Sign-off's drop on the closure run's routed layout is given in
 Kogel-XBR integration notes, section Supplies.
 
 The core clock enters on the north edge and the port clock at the south
@@ -638,7 +638,7 @@ In shift mode, ``scan_clk`` enters on the north edge and the leg from there to
 the port clock controller crosses the whole height of the die. That leg counts
 against the same 420 ps insertion limit, so the tree builder gives it buffers
 of its own on upper metal. In the closure run both trees met both limits in
-every mode and corner (runs/closure_run.rst), and Kogel-XBR integration notes,
+every mode and corner (run record Closure run), and Kogel-XBR integration notes,
 section Clocks, gives their figures.
 
 Test
@@ -654,7 +654,7 @@ and the groups run from the latest shift-mode clock arrival to the earliest
 in 10 ps bands, so that nearly every shift hands its bit to a flop clocked no
 later than its source. Sorted into 20 ps bands without the grouping, the
 chains needed 18,809 hold buffers after the tree, and grouped by leaf net
-they needed 3,046 (first full pass, runs/full_pass_first.rst).
+they needed 3,046 (run record First full pass to GDS).
 
 Every clock gate is a ``clock_gate`` wrapper around an ICG cell whose test
 enable is ``scan_en``, so every gated register shifts.
@@ -809,10 +809,10 @@ detailed placement at the slow corner with ideal clocks, its worst path (an
 input's ``request_class`` through the class compare and grant of an arbiter to
 the crossbar's data mux) had 205 ps of slack in the 1.25 ns core cycle, of
 which fan-out buffering took most of the delay (placement at depth 6,
-runs/placement_depth6.rst). On the routed layout of the closure run, sign-off
+run record Placement at FIFO_DEPTH 6). On the routed layout of the closure run, sign-off
 gives the loop +98.8 ps at SS, from ``g_port[2].u_input_stage.request_first``
 to the clock gate of crossbar output 7 (``u_crossbar.g_output[7].u_flit_gate``),
-and it is still the worst setup path of the block (runs/closure_run.rst).
+and it is still the worst setup path of the block (run record Closure run).
 
 The receive FIFO must also cover the round trip of its pointers at full rate.
 An entry written on a port edge is seen by the core one to two core cycles

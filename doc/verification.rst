@@ -124,7 +124,7 @@ compares it with the RTL register by register. Two compare points, the
 burst-length registers of the two clock controllers, rest on 20,000 random
 cycles rather than a proof, because only the scan chain loads them.
 
-The closure run (runs/closure_run.rst) ran all of these with the RTL of
+The closure run ran all of these with the RTL of
 a80ded4 and the testbenches above, and passed them, the gate-level runs of the
 extended ``reset_port`` included. The bench figures that it wrote to
 runs/signoff.csv (throughput 100%, header latency 19 port cycles, trace bus
@@ -248,13 +248,13 @@ measurements and the floorplan check on the layout. It also times the fall of
 ``scan_en`` to every register and clock gate of the core and port domains
 against the first capture pulse at SS and FF (``make check-scan-enable``).
 That check came after the closure run. Run on its layout, it passed with
-2,802.9 ps to spare at SS (runs/scan_enable_reach.rst).
+2,802.9 ps to spare at SS (run record Scan enable reach on the closure run's layout).
 
 In the closure run every one of these passed: the controller, four-state,
 pointer-code and mutant proofs, the clock trees in every mode and corner, the
 SLVT share, utilization, the scan shift through all 16 chains of the routed
 netlist, and the floorplan check on the legalized placement
-(runs/closure_run.rst). Kogel-XBR integration notes, section Clocks, gives
+(run record Closure run). Kogel-XBR integration notes, section Clocks, gives
 the clock-tree figures of that run.
 
 Known weaknesses

@@ -1,11 +1,11 @@
-Closure run, make signoff with margins before routing
-=====================================================
+Closure run
+===========
 
-The second full pass (runs/full_pass_second.rst) routed clean but left hold and slew misses for an
+The second full pass (run record Second full pass) routed clean but left hold and slew misses for an
 ECO stage that never completed. This run is the first with the changes made since then: the
 frozen outline stated in the floorplan, one site of padding around every cell, hold margins by
-class and a 15% slew margin at the tree and global-route repairs (runs/timing_correlation.rst),
-the three-step ECO that routes only the changed nets (runs/eco_incremental.rst), and the hand-off
+class and a 15% slew margin at the tree and global-route repairs (run record Hold and slew before routing against sign-off),
+the three-step ECO that routes only the changed nets (run record ECO with a scratch router that holds every other wire), and the hand-off
 views of each mode and corner. The RTL is that of commit a80ded4.
 
 Attempts
@@ -93,7 +93,7 @@ the flow's extraction at both corners)::
 Against the second pass, whose routed database missed hold at FF by 8.0 ps and had 20 pins over
 the slew limit, the margins before routing left nothing for the ECO to mend. The ECO stage ran
 inside make and passed the database on. It was last seen mending misses on the second pass's
-routed database (runs/eco_incremental.rst), which is the only completed ECO with changes.
+routed database (run record ECO with a scratch router that holds every other wire), which is the only completed ECO with changes.
 
 Detailed routing
 ----------------
@@ -216,7 +216,7 @@ wrote equals the one of the first run, committed at 27b6f24. This sign-off took 
 Before and after by class
 -------------------------
 
-Sign-off's figures on the second pass's routed database (runs/full_pass_second.rst) and on this
+Sign-off's figures on the second pass's routed database (run record Second full pass) and on this
 run's, both without an ECO change:
 
 .. list-table::
@@ -402,6 +402,6 @@ Not run
 
 ``make views-check`` was not part of ``make signoff`` at commit 263af70. It ran separately on
 copies of this layout's database and views against the first sign-off run's report
-(runs/views_readback.rst) and passed. A ``signoff run --release`` on this layout was started
+(run record Hand-off views and their read-back) and passed. A ``signoff run --release`` on this layout was started
 beside the second sign-off run and is not reported here. Sign-off's DRC ran on 90 of the die's
 450 windows, and the markers of the 16 stock rules were not judged.

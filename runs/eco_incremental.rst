@@ -143,6 +143,6 @@ Not done
 --------
 
 This ECO's result has not been through finish, GDS and sign-off. The three-step stage later ran
-inside ``make signoff`` in the closure run (runs/closure_run.rst), where it found nothing to mend
+inside ``make signoff`` in the closure run, where it found nothing to mend
 and passed the routed database on, so no ECO with changes has yet been signed off. The router's step interface (``detailed_route -single_step_dr`` with
 ``drt::step_dr``) might save the second full pass, about 3 minutes, and was not tried.

@@ -1,5 +1,5 @@
-Second full pass, make signoff from a clean checkout
-====================================================
+Second full pass
+================
 
 This run rebuilt the level from a clean clone of the repository with one command, routed to the
 end, ran the ECO stage, wrote GDS and the hand-off views, and ran the full sign-off and the own
@@ -12,8 +12,8 @@ The clone was made at commit 4906dc3. While the router ran, it was fast-forwarde
 783a1b4, which changed only flow/eco.tcl (a retry when the router stops on a pin), a comment in
 constraints/shift.sdc and documents. The stages that had run by then have the same inputs at both
 commits, so every stage of this run is that of commit 783a1b4. The RTL is that of commit a80ded4.
-Against the first full pass (runs/full_pass_first.rst), the flow differs in the supply grid and
-the SRAM clock pins (runs/grid_and_sram_clocks.rst), in the scan_in bound of the func and capture
+Against the first full pass (run record First full pass to GDS), the flow differs in the supply grid and
+the SRAM clock pins (run record Supply grid and SRAM clock pins), in the scan_in bound of the func and capture
 constraints, and in the ECO stage, which now also mends slew and uses a 3 ps hold margin. The
 router and the ECO ran uncapped.
 

@@ -1,7 +1,7 @@
 Supply grid and SRAM clock pins
 ===============================
 
-Two misses of the first full pass (runs/full_pass_first.rst) were traced to their cause on that
+Two misses of the first full pass (run record First full pass to GDS) were traced to their cause on that
 pass's own databases, before the second full run: the static IR drop at the queue macros, and the
 late tail of both clock trees. Both fixes are in the flow from commits 0538b46 and 4906dc3.
 
@@ -106,4 +106,4 @@ FIFO on a branch net (249 ps).
 The clock tree figures come from flow/cts.tcl, the script of ``make cts``, run on a copy of the
 first pass's 3_stitch.odb in a build folder of its own. The grid figures come from scratch
 OpenROAD sessions that are not kept in the repository. Not checked here: routing, extraction and
-sign-off with either fix. Those come from the second full pass (runs/full_pass_second.rst).
+sign-off with either fix. Those come from the second full pass (run record Second full pass).

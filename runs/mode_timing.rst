@@ -92,7 +92,7 @@ What this means for repair
 --------------------------
 
 With the same parasitics, the merged constraints read every hold endpoint under 50 ps within
-0.8 ps of sign-off (runs/timing_correlation.rst), and the three modes read as above. So the gap
+0.8 ps of sign-off (run record Hold and slew before routing against sign-off), and the three modes read as above. So the gap
 between the routing log and sign-off was in the parasitics, not in the constraints: the global
 route's estimate against the extracted wires. Repair therefore stays on the merged constraints,
 which time the union of the modes' paths in one session, and takes its margins by class from the

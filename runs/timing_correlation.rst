@@ -1,7 +1,7 @@
 Hold and slew before routing against sign-off
 =============================================
 
-The routed layout of the second full pass (runs/full_pass_second.rst, RTL a80ded4, flow 783a1b4)
+The routed layout of the second full pass (run record Second full pass, RTL a80ded4, flow 783a1b4)
 missed hold at FF on nine endpoints by up to 8.0 ps, missed shift-mode hold at SS on
 ``u_core_clock_controller.u_burst_two_reg/SI`` by 14.1 ps, and had 20 pins over the 320 ps slew
 limit at SS. The flow repairs hold at global route with no margin and slew with the default
@@ -226,7 +226,7 @@ What was not checked
 --------------------
 
 No flow run used these margins at the time of this analysis. The closure run
-(runs/closure_run.rst) later used them, with 28 ps in all rather than 12 ps on the chain heads, and
+later used them, with 28 ps in all rather than 12 ps on the chain heads, and
 sign-off found no hold or slew miss on its routed layout. Our global route is a fresh run on 5_1_grt and is not identical to the
 route stage's incremental one: the burst register reads -4.9 ps at SS there against +2.3 ps in the
 route stage's log, and the tree view reads 9.4 ps at SS against 11.8 ps in its log, because the
