@@ -119,7 +119,20 @@ last `make views-check`, which reads every view back and compares it with that s
 It takes about four and a quarter hours at 8 threads with `ROUTE_THREADS=12`: 17 minutes of global placement,
 128 minutes of detailed routing at up to 46 GB, and 58 minutes of sign-off
 (runs/closure_run.rst). `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv.
-`make views` builds the views alone, and `make mode-timing` times each mode on the flow's
-extraction. A trial run can cap the router with
+`make views` builds the views alone from the final layout. A model, an SDC or the LEF can be
+built alone by naming its file as the target (for example
+`make build/flow/views/kogel_xbr_func_slow.lib`). The netlists and the chain list come with the
+LEF, and the fast SPEF with the slow one.
+
+| view | files in build/flow/views | written by |
+|---|---|---|
+| layout | `kogel_xbr.gds` | KLayout from the final DEF |
+| abstract | `kogel_xbr.lef`: outline, pins on their edges and layers, obstructions on M1 to M7, VDD and VSS straps on M7 as pins | OpenROAD `write_abstract_lef` |
+| netlists | `kogel_xbr.v`, and `kogel_xbr.pg.v` with supply pins; `kogel_xbr_scan_chains.txt` | OpenROAD `write_verilog`, the scan stitching stage |
+| parasitics | `kogel_xbr_slow.spef`, `kogel_xbr_fast.spef` (one set of extraction rules serves both) | OpenROAD `extract_parasitics` |
+| constraints | `kogel_xbr_MODE_CORNER.sdc` for func, shift and capture at slow and fast | OpenSTA `write_sdc`, one session each |
+| timing models | `kogel_xbr_MODE_CORNER.lib`, same set | OpenSTA `write_timing_model`, one session each |
+
+`make mode-timing` times each mode on the flow's extraction. A trial run can cap the router with
 `ROUTE_END_ITERATION=N`, skip the ECO repair with `ECO_REPAIR=0`, and give the router its own
 thread count with `ROUTE_THREADS`.
