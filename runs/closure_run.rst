@@ -52,7 +52,7 @@ Wall time and peak memory are those of /usr/bin/time for each stage (peak reside
    * - floorplan and grid
      - 32 s
      - 0.9 GB
-     - die 293.76 x 146.88 um, 47.85% starting utilization
+     - die 293.76 x 146.88 um, 47.85% starting utilization without tap cells (48.23% with them, own utilization check)
    * - global placement
      - 1,030 s
      - 2.0 GB

@@ -34,7 +34,7 @@ of its `signoff run` (build/signoff/full of that clone), recorded in runs/signof
 | header latency | at most 20 port cycles | 19 port cycles (worst over 272 bundles) | bench `test=latency` |
 | trace bus latency | exactly 2 core cycles | 2 | bench `test=latency` |
 | cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 synthesized at FIFO_DEPTH 6 (sign-off's count), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | 293.76 x 146.88 um, 47.85% at the start and 51.70% routed | `make check-floorplan`, `make check-utilization` |
+| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
 | routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | sign-off `routing`, `drc`, `lvs` |
 
 The clock controller simulation (`make check-controller`, part of `make signoff`) drives both
