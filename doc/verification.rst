@@ -109,13 +109,14 @@ of commit 266a5e8 on the frozen RTL (a80ded4):
      - 19 of 20
      - 14
 
-In that run the twelve runs took 161 µs of simulated time and 5 s of wall time
-together, and the capture run 1 µs. Before the changes of section Surviving
+Run alone at commit 5650e1a (run record Bench and models at the release
+commit), the twelve runs simulated 161.7 µs in 6.1 s of Verilator's wall time
+together, and the capture run 1.05 µs. Before the changes of section Surviving
 mutants the same draw caught 27 of 30 and 19 of 20.
 
 The header latency of 19 port cycles comes from runs in which four headers
 reach one table copy in the same core cycle, so the last one waits three
-cycles for its lookup. A lone header takes 15 to 16 port cycles.
+cycles for its lookup. No run prints the latency of a lone header.
 
 Sign-off also runs the twelve runs on the synthesized and on the routed
 netlist, each from three random starts and from all ones (24 items). It proves
@@ -202,8 +203,9 @@ resets of either side.
 Both models check ownership of every slot, whole and unchanged bundles, that
 every bundle of a masked board leaves on the side of the barrier on which it
 was sent, and that every barrier comes back to every board. The message model
-explores 1,545,192 states in 83 s and the pipeline model 7,673,767 states in
-200 s (4 threads), both without an error, and the liveness property holds in
+explores 1,545,192 states in 92 s and the pipeline model 7,673,767 states in
+223 s at 4 threads, with a build running beside them (run record Bench and
+models at the release commit), both without an error, and the liveness property holds in
 both. Each was seen to fail on a deliberately broken rule (no release latency,
 read pointer advanced early, an acknowledge that never falls). ``make model``
 is not part of CI or of ``make signoff``, so the closure run did not run it.

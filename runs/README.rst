@@ -127,6 +127,15 @@ does not give is marked not recorded.
      - not a new layout
      - not a new layout
      - not a new layout
+   * - `bench_models <bench_models.rst>`_
+     - a80ded4
+     - ``make model`` and ``make bench`` at commit 5650e1a: state counts, simulated and wall times
+     - not timed
+     - not timed
+     - not timed
+     - not a layout
+     - not a layout
+     - not a layout
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.
