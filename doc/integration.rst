@@ -533,9 +533,11 @@ and with a full sign-off run on the same layout (``build/signoff/full`` by
 default), and fails if any view differs. ``make signoff`` builds the views
 before it runs the sign-off command, and runs ``make views-check`` against
 that run's report after the sign-off command and the own checks, so a view
-that differs fails ``make signoff``. In the closure run ``make views-check``
-was not yet part of ``make signoff``. It ran on copies of that run's database,
-views and sign-off report and passed all 59 checks (run record Hand-off views and their read-back).
+that differs fails ``make signoff``. In the release run, ``make signoff`` from
+a clean clone at commit 5650e1a, ``make views-check`` passed all 59 checks
+against that run's sign-off (run record Release 1.0). The checks themselves
+and a doctored copy that fails them are described in run record Hand-off views
+and their read-back, which ran them on copies of the closure run's layout.
 
 .. list-table::
    :header-rows: 1

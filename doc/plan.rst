@@ -558,14 +558,15 @@ Floorplan and clocking
 The die is a 2:1 rectangle, twice as wide as high, sized for a starting
 utilization of 48% of cells and macros. The utilization is low because the
 crossbar is bound by wires. The first synthesis at ``FIFO_DEPTH`` = 6 gave
-100,353 cells (run record Synthesis sweep over FIFO_DEPTH), with 16,881 um2 of standard cells
-after the scan swap, and the ten macros add 3,277 um2 (two ``fakeram_256x64``
-of 16.72 x 42.0 um and eight ``fakeregfile_64x64`` of 8.36 x 28.0 um). At 48%
-that asked for about 41,900 um2 of core, a die of 292.68 x 146.34 um with a
-starting utilization of 48.1% (run record Placement at FIFO_DEPTH 6). The frozen RTL
-synthesizes to 101,035 cells, and the first full pass sized the die from it in
-the same way, to 293.76 x 146.88 um with a starting utilization of 47.85%
-(run record First full pass to GDS). The closure run synthesized to the same count on
+100,353 cells (run record Synthesis sweep over FIFO_DEPTH), and a die of
+292.68 x 146.34 um with a starting utilization of 48.1% (run record Placement at
+FIFO_DEPTH 6). The frozen RTL synthesizes to 101,035 cells, the ten macros included, and the first full
+pass sized the die from it in the same way, to 293.76 x 146.88 um with a
+starting utilization of 47.85% (run record First full pass to GDS). In the
+floorplan stage of the release run (run record Release 1.0) that is
+16,915.8 um2 of standard cells after the scan swap and 3,277.1 um2 of macros
+(two ``fakeram_256x64`` of 16.72 x 42.0 um and eight ``fakeregfile_64x64`` of
+8.36 x 28.0 um) in 42,200.4 um2 of core. The closure run synthesized to the same count on
 the same outline (run record Closure run). That outline has been a goal of the
 sign-off limits since, and the floorplan states it instead of deriving it
 again.

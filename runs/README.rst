@@ -136,6 +136,15 @@ does not give is marked not recorded.
      - not a layout
      - not a layout
      - not a layout
+   * - `release_1_0 <release_1_0.rst>`_
+     - a80ded4
+     - make signoff from a clean clone at 5650e1a: GDS, views, full sign-off, own checks, views-check; ``--release`` on the same layout
+     - +98.8 (all modes, sign-off at SS)
+     - 0
+     - +0.9 at FF (capture), +2.7 at FF (func, shift), +19.8 at SS
+     - 0
+     - 0 router violations, 0 DRC violations beyond the stock classes
+     - 18,379 um2 of cells, die 293.76 x 146.88 um, 51.70% routed; equal to the closure run
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.

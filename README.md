@@ -18,7 +18,9 @@ south edge, one per port slice, and the two route tables above the crossbar band
 Figures come from the closure run (runs/closure_run.rst): `make signoff` from a clean clone, with
 the RTL of commit a80ded4 and every layout stage as at commit 263af70, routed with no router
 violation and met before the ECO stage, which found nothing to mend. Sign-off figures are those
-of its `signoff run` (build/signoff/full of that clone), recorded in runs/signoff.csv.
+of its `signoff run`, recorded in runs/signoff.csv. The release run (runs/release_1_0.rst) rebuilt
+the same layout from a clean clone at commit 5650e1a: its router, flow timing, own checks and
+all 18 sign-off figures equal the closure run's, so every figure below holds for release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,65 +35,90 @@ of its `signoff run` (build/signoff/full of that clone), recorded in runs/signof
 | throughput | 100% of offered flits, fixed permutation | 100.000% | bench `test=workload` |
 | header latency | at most 20 port cycles | 19 port cycles (worst over 272 bundles) | bench `test=latency` |
 | trace bus latency | exactly 2 core cycles | 2 | bench `test=latency` |
-| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 synthesized at FIFO_DEPTH 6 (sign-off's count), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
+| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 standard cells synthesized at FIFO_DEPTH 6 (sign-off's count; the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
 | die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
 | routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | sign-off `routing`, `drc`, `lvs` |
 
 The clock controller simulation (`make check-controller`, part of `make signoff`) drives both
-controllers through the scan-to-capture switch-over and back, with both burst lengths and three
-random phase offsets each, at the core period (1,250 ps) and the port period (1,280 ps). All 12
-runs pass in the closure run. Each capture gives exactly the programmed number of pulses (1 or
-2). The shortest functional clock phase is 625 ps at 1,250 ps and 640 ps at 1,280 ps, against
-limits of 562 ps and 576 ps. Across each switch-over the shortest phase is 5,000 ps, the scan
-clock's own half period, so no clock phase is cut.
+controllers through the scan-to-capture switch-over and back, ten captures a run, with both
+burst lengths and three random phase offsets each, at the core period (1,250 ps) and the port
+period (1,280 ps). All 12 runs pass in the release run (runs/release_1_0.rst). The table gives,
+for each controller and burst, the pulses per capture and the shortest clock phase over the
+three offsets; a phase across a switch-over is judged against the functional limit.
+
+| controller | burst | pulses per capture | shortest functional phase | shortest phase across a switch-over | limit |
+|---|---|---|---|---|---|
+| core, 1,250 ps | 1 | 1 in each of 30 captures | 625 ps | 5,017 ps | 562 ps |
+| core, 1,250 ps | 2 | 2 in each of 30 captures | 625 ps | 5,017 ps | 562 ps |
+| port, 1,280 ps | 1 | 1 in each of 30 captures | 640 ps | 5,000 ps | 576 ps |
+| port, 1,280 ps | 2 | 2 in each of 30 captures | 640 ps | 5,000 ps | 576 ps |
+
+No clock phase is cut: the shortest phase across a switch-over is at least the scan clock's own
+half period (5,000 ps).
 
 ## Status
 
-The RTL is frozen at commit a80ded4 (doc/plan.rst, section RTL freeze).
-
-The design is signed off at `kogel_xbr`: `make signoff` in a clean clone gave SIGNOFF PASS
-(28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable, and record not
-applicable in a run that writes it), with signoff/pending empty, on the layout that every stage
-builds at commit 263af70. The clone built the layout, views and a first sign-off, which failed
-only on the pending rows of the second pass that it showed fixed; those rows were removed
-(commit e3020a4) and `make signoff` was run again in the same clone, which reused every stage by
-its content keys and ran the sign-off and own checks alone (runs/closure_run.rst).
+Release 1.0 is signed off at `kogel_xbr` (section Release 1.0). The RTL is frozen at commit
+a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending is empty.
 
 Closed:
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
 - specification (doc/plan.rst, doc/interface.rst), review table (doc/design_review.rst),
   verification summary (doc/verification.rst) and integration notes (doc/integration.rst);
-- Murphi models of the barrier protocol and the queue pipeline (`make model`);
+- Murphi models of the barrier protocol and the queue pipeline (`make model`, last run at
+  commit 5650e1a, runs/bench_models.rst);
 - all bench runs pass on the RTL and on both netlists; coverage 99.6% of lines and 99.0% of
-  branches; sign-off's mutant draw catches 29 of 30 and 19 of 20, and the two survivors have
-  proofs that they change no output where it is used (doc/verification.rst);
+  branches; sign-off's mutant draw catches 29 of 30 and 19 of 20 with both benches (28 of 30
+  by the main bench alone, which is what counts at a release), and the two survivors that no
+  bench catches have proofs that they change no output where it is used (doc/verification.rst);
 - hold and slew met before the ECO, by margins before routing that were measured against
   sign-off (runs/timing_correlation.rst); each mode timed in the flow with its own constraints
   (runs/mode_timing.rst);
 - an ECO stage that routes only the changed nets, completed on a routed database with misses
   (runs/eco_incremental.rst), and run inside `make signoff`;
 - own checks on the routed layout: clock-tree skew and insertion in every mode and corner, SLVT
-  share, utilization, scan shift through all 16 chains, the floorplan check, and the controller,
-  four-state, pointer-code and mutant proofs;
-- the fall of `scan_en` timed to every register and clock gate of the core and port domains
-  against the first capture pulse, at SS and FF (`make check-scan-enable`, now one of the own
-  checks). Run after the closure run on its layout, it passed with at least 2,802.9 ps to spare
-  (runs/scan_enable_reach.rst);
-- CI through global placement, 18 minutes on a clean clone (runs/closure_run.rst).
+  share, utilization, scan shift through all 16 chains, the floorplan check, the fall of
+  `scan_en` against the first capture pulse at SS and FF (at least 2,802.9 ps to spare), and
+  the controller, four-state, pointer-code and mutant proofs;
+- hand-off views built by `make signoff` and read back against its sign-off run
+  (`make views-check`, 59 of 59 checks pass in the release run);
+- CI, the test command on a clean clone: 18 minutes in the closure run's session, 30 minutes
+  on the release run's machine with a build beside it.
 
 Open:
-- detailed routing peaks at 46.2 GB (43 GiB) at 12 threads. It fits in the 47 GiB of this machine
-  without swap, but lies above the 40 GB that leaves headroom, and the cause inside the router
-  was not found (runs/closure_run.rst, section Router memory);
-- hold at FF is met with only 0.9 to 2.7 ps to spare. Chip integration should time the block
-  flat from the netlist, SPEF and SDC views rather than from the Liberty models alone
-  (doc/integration.rst, section Known limits and open items);
+- detailed routing peaks at 46.7 GB (43.5 GiB) at 12 threads in the release run (46.2 GB in the
+  closure run). It fits in the 47 GiB of this machine without swap, but lies above the 40 GB
+  that leaves headroom, and the cause inside the router was not found (runs/closure_run.rst,
+  section Router memory);
+- hold at FF is met with only 0.9 to 2.7 ps to spare, and the flow's own extraction reads
+  0.4 ps where sign-off reads 0.9 ps. Chip integration should time the block flat from the
+  netlist, SPEF and SDC views rather than from the Liberty models alone (doc/integration.rst,
+  section Known limits and open items);
 - the ECO stage has made changes only on the second pass's routed database, whose result was
-  never streamed out or signed off (runs/eco_incremental.rst). In the closure run it found
-  nothing to mend;
-- release 1.0: `signoff run --release` has not run on the signed layout. `make views-check`
-  (59 of 59 checks passing on this layout, runs/views_readback.rst) and `make check-scan-enable`
-  are now part of `make signoff`, but no `make signoff` has run with them yet.
+  never streamed out or signed off (runs/eco_incremental.rst). In the closure and release runs
+  it found nothing to mend;
+- mutant 15 (the port controller's burst length bit stuck at 1) is caught only by the capture
+  bench, so at a release, where the main bench alone counts, it survives; the bars still pass.
+
+## Release 1.0
+
+Release 1.0 is the layout that `make signoff` builds at commit 5650e1a (RTL of commit a80ded4).
+In a clean clone at that commit, on a machine whose build folder started empty,
+`make signoff THREADS=8 ROUTE_THREADS=12` rebuilt the level to GDS and the views, and exited 0
+after 4 h 59 min (runs/release_1_0.rst). Its sign-off run ended with
+
+    SIGNOFF PASS kogel_xbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+followed by PASS for every own check (`make checks own-signoff`) and
+`views-check: 59 of 59 checks pass`. On the same layout,
+`signoff run signoff/kogel_xbr.toml --release` ended with
+
+    SIGNOFF PASS kogel_xbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The command's reasons for the five: the configuration freezes nothing and lists no rebuilt view,
+the kit has no antenna rules, no macro is a hardened block with a GDS and no netlist (levels),
+and no planted fault is listed (faults).
+Commits after 5650e1a change only documents and run records.
 
 ## Tools
 
@@ -116,9 +143,10 @@ clean clone in the closure run's session). Other targets: `make bench`, `make ch
 build/flow/views (GDS, LEF, Liberty for each mode at SS and FF, SPEF, netlists, scan chains and
 the SDC of each mode), runs the full sign-off into build/signoff/full, then the own checks, and
 last `make views-check`, which reads every view back and compares it with that sign-off run.
-It takes about four and a quarter hours at 8 threads with `ROUTE_THREADS=12`: 17 minutes of global placement,
-128 minutes of detailed routing at up to 46 GB, and 58 minutes of sign-off
-(runs/closure_run.rst). `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv.
+It takes about four and a quarter hours at 8 threads with `ROUTE_THREADS=12` on an idle
+machine: 17 minutes of global placement, 128 minutes of detailed routing at up to 46 GB, and
+58 minutes of sign-off (runs/closure_run.rst). The release run took 4 h 59 min with a CI run and
+a second sign-off beside it (runs/release_1_0.rst). `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv.
 `make views` builds the views alone from the final layout. A model, an SDC or the LEF can be
 built alone by naming its file as the target (for example
 `make build/flow/views/kogel_xbr_func_slow.lib`). The netlists and the chain list come with the
