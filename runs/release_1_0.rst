@@ -24,7 +24,7 @@ machine).
 Stages
 ------
 
-Wall time and peak memory are those of /usr/bin/time for each stage (peak resident set). Global
+Wall time and peak memory are those of /usr/bin/time for each stage (maximum resident set, in GiB). Global
 placement ran beside the CI run, which made it slower than in the closure run (1,030 s).
 
 .. list-table::
@@ -37,47 +37,47 @@ placement ran beside the CI run, which made it slower than in the closure run (1
      - result
    * - synthesis
      - 181 s
-     - 0.5 GB
+     - 0.46 GiB
      - 101,035 cells, the ten macros included
    * - scan insertion
      - 23 s
-     - 1.0 GB
+     - 0.98 GiB
      - 28,517 scan flops
    * - floorplan and grid
      - 44 s
-     - 0.9 GB
+     - 0.82 GiB
      - 16,915.8 um2 of cells and 3,277.1 um2 of macros in 42,200.4 um2 of core, 47.85%
    * - global placement
      - 1,496 s
-     - 2.0 GB
+     - 1.87 GiB
      -
    * - detailed placement
      - 238 s
-     - 3.0 GB
+     - 2.88 GiB
      -
    * - scan stitching
      - 76 s
-     - 2.0 GB
+     - 1.88 GiB
      - 16 chains
    * - clock trees and repair
      - 572 s
-     - 3.2 GB
+     - 3.09 GiB
      - 3,060 hold buffers
    * - global route and repair
      - 579 s
-     - 4.3 GB
+     - 4.10 GiB
      - no overflow, 1,171,242 um; 16 slew buffers, 142 hold buffers
    * - detailed route
      - 8,331 s
-     - 46.7 GB (43.5 GiB)
+     - 43.46 GiB (46.7 GB)
      - 0 violations after 7 passes, at 12 threads
    * - ECO
      - 176 s
-     - 3.7 GB
+     - 3.54 GiB
      - no hold, slew or capacitance miss by its own figures; nothing changed, database passed on
    * - finish and GDS
      - 34 s
-     - 1.3 GB
+     - 1.23 GiB
      -
 
 The router's violations after each pass were 32,389, 3,469, 1,934, 38, 2, 2 and 0, the same as
@@ -109,7 +109,7 @@ report.json equal that file's (setup +98.841 ps, hold +0.928 ps, 103.206 mW, 942
 147,928 timed endpoints). Every figure of the README's table of targets therefore holds for this
 layout.
 
-The ``--release`` run took 75 minutes at ``-j 6`` (peak 11.4 GB resident)::
+The ``--release`` run took 75 minutes at ``-j 6`` (peak 10.85 GiB resident)::
 
     PASS  mutants      2 of 2 items passed, 2516 s
     PASS  exceptions   3 of 3 items passed, 4510 s
