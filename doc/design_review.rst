@@ -232,3 +232,97 @@ Found by the protocol models
        either side of a barrier.
      - ``barrier`` and ``mixed``. The pipeline model checks a capped
        pointer instead (Kogel-XBR verification, section Known weaknesses).
+
+
+Release 1.1
+===========
+
+The plan for release 1.1 (Kogel-XBR plan, section Release 1.1) was reviewed
+in the same way, from the statement of work, that plan and the released
+project. The new rule for ``BARRIER_STATUS[15:8]`` held in every barrier
+state traced: a port reset before and during a pending barrier, a release
+with an output in reset, masked inputs and back-to-back releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - After a core reset ``BARRIER_STATUS[15:8]`` reads 0xFF in the first
+       accesses, because it shows the inverse of each output's sent flag,
+       which stays low through the queue's exit wait. Software that polls
+       the field for zero after a reset waits on a barrier that was never
+       released.
+     - Moderate
+     - The change of release 1.1. Bit ``p`` reads 1 exactly while a released
+       barrier waits to leave output ``p``, and comes from the queue's
+       request toggle and synchronized acknowledge, gated by its ready
+       state. The rule says exactly, since a bit tied to 0 would also meet
+       "only while". The release logic is unchanged.
+     - ``barrier_status`` on the patched RTL and the ECO netlist, and the
+       ECO sign-off's equivalence of the final netlist with the patched RTL
+   * - E1
+     - Changing the RTL, bench and model in place makes a clean
+       ``make signoff`` place and route the new RTL. The start of the ECO
+       then already holds the change, so the ``[frozen]`` comparison proves
+       nothing, and release 1.0 can no longer be built.
+     - Serious
+     - The RTL, scripts and configuration of 1.0 stay as released. The RTL
+       and bench changes are patches in eco/ that make applies to a copy,
+       and the ECO has its own configuration, ``kogel_xbr_eco1``, with the
+       block's limits and a ``[frozen]`` table whose start is a copy of the
+       rebuilt 1.0 database.
+     - The ``[frozen]`` figures of ``signoff/kogel_xbr_eco1.toml`` and the
+       rebuilt 1.0 database against run record Release 1.0, both in run
+       record Release 1.1
+   * - E2
+     - The ``[frozen]`` check counts an added flop under its ``clock_tree``
+       item, and its ``except`` entries could name only removed cells, so
+       the spare flops alone fail it.
+     - Moderate
+     - ``except`` may also name the added spare flops and the fill that gives
+       way to new cells, each with its reason.
+     - The ``[frozen]`` check of ``signoff/kogel_xbr_eco1.toml`` in run
+       record Release 1.1
+   * - E3
+     - The status bits start in the eight queues along the south edge and
+       end at the register read mux beside the AHB slave on the north side,
+       a core-clock path of 1.25 ns. Without repair after the patch the long
+       wires fail slew or setup, and the 1.0 layout has only 0.9 ps of hold
+       slack at FF (run record Release 1.0).
+     - Serious
+     - Once the cones are placed, design and timing repair run on sign-off's
+       parasitics with every start cell locked and the flow's hold margin,
+       and the repair nets are routed with the changed nets. Neighbouring
+       nets that the router has to free are listed in the run record.
+     - Sign-off's setup, hold and electrical checks on the ECO layout (run
+       record Barrier status ECO)
+   * - E4
+     - Run in one piece, the job takes longer than an eight-hour working
+       day. In the 1.0 release run the stages to the final database took
+       3 h 16 min,
+       ``make signoff`` 4 h 59 min in all and the ``--release`` run another
+       75 minutes (run record Release 1.0), before any ECO stage.
+     - Moderate
+     - The start is built first in a clean clone with the release command,
+       the ECO is developed on a copy of it, and the final run reuses the
+       unchanged stages by their content key. Each record is committed when
+       it is written, and what is unfinished stays in signoff/pending.
+     - Run record Release 1.1
+   * - E5
+     - The capture bench forces the burst length register through a bound
+       module, which works on the RTL only. Running it on the ECO netlist
+       fails, and so would a main-bench test for mutant 15 built the same
+       way.
+     - Moderate
+     - On the ECO netlist the capture burst is checked through the chains
+       by the scan shift simulation. Mutant 15 gets a main-bench test that
+       passes on the RTL and both netlists, or stays a listed survivor with
+       its reason.
+     - Scan shift simulation on the ECO netlist, and the mutant count in
+       run record Release 1.1

@@ -371,9 +371,10 @@ a handshake bridge.
      - ``BARRIER_STATUS``
      - RO
      - 0x0
-     - [7:0] inputs whose head holds a barrier. [15:8] outputs that have
-       not yet sent the last released barrier. [31:16] barriers released
-       since reset, wrapping.
+     - [7:0] inputs whose head holds a barrier. [15:8] outputs at which a
+       released barrier still waits to leave, bit ``p`` for output ``p``
+       (section Barrier status). [31:16] barriers released since reset,
+       wrapping.
    * - 0x100 + 4p
      - ``RX_FLITS[p]``
      - RO
@@ -420,6 +421,51 @@ a handshake bridge.
 Counters are 32 bits, count up, wrap at 2^32 and are cleared only by the
 core reset. ``CTRL``, ``BARRIER_MASK`` and ``BARRIER_STATUS`` are also reset by
 the core reset and not by the fabric reset.
+
+Barrier status
+--------------
+
+Bit ``p`` of ``BARRIER_STATUS[15:8]`` reads 1 exactly while a released
+barrier still waits to leave output ``p``. It reads 0 from a core reset until
+the first release, and 0 once the last released barrier has left output ``p``
+or has been dropped there by a port reset.
+
+The bit is set in the same core cycle in which ``BARRIER_STATUS[31:16]``
+counts the release, so every read that returns the new count also shows the
+bit set at each output that takes the barrier. The outputs take every
+release except one counted while the port domain is in reset (section
+Resets).
+
+The transmit port acknowledges the barrier on the port edge before the one
+that puts the barrier flit on ``tx_data`` with ``tx_valid`` high. The
+acknowledge reaches the core through a two-flop synchronizer, and the bit
+falls on the second ``core_clk`` edge after the acknowledge, or on the third
+if the synchronizer resolves late. At the specified clocks that is at most
+0.03 ns (one port period less one core period) before the flit's edge, and no
+later than the second core edge after it. From the same core edge the output
+counts as having sent the barrier, and the next release can start in the
+following cycle. That release is counted on the third core edge after the
+fall, so the whole field reads 0 for at least three core cycles before every
+release.
+
+A read samples the field in one core cycle, more than 5 ns after the fabric
+edge that ends its address phase and before ``ahb_hreadyout`` rises. For a
+read that returns a count N above 0, with no port reset since barrier N was
+released, this gives:
+
+.. list-table:: Bit ``p`` in a read that returns count N
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Read
+     - Bit ``p``
+   * - ``ahb_hreadyout`` rises before output ``p`` puts barrier N on
+       ``tx_data``
+     - 1
+   * - Address phase ends on or after that port edge
+     - 0
+   * - Overlaps that port edge
+     - 0 or 1
 
 Responses
 ---------
@@ -649,7 +695,19 @@ header is on port edge 13, or on edge 12 when the first core edge after port
 edge 6 follows it by less than 0.09 ns (three port periods less three core
 periods). A synchronizer that resolves late can only move it later.
 
-After a core reset the outputs count as not having sent the last barrier for
-a few nanoseconds, so ``BARRIER_STATUS[15:8]`` can read 0xFF in the first
-accesses. ``trace_out_valid`` is low while the core domain is in reset and for
+After a core reset ``BARRIER_STATUS[15:8]`` reads 0 in every read answered
+with OKAY until the first release. Release 1.0 read 0xFF there in the first
+accesses after a core reset, although no barrier had been released yet.
+
+A port reset drops the barrier that waits at any output, unless the flit
+left before the reset took effect. Every bit of ``BARRIER_STATUS[15:8]`` reads
+0 from 7.6 ns after ``port_rst_n`` falls (the third port edge, then the
+core's synchronizer with a late sample) and stays 0 until a release that the
+outputs take. A release counted from then until ``port_rst_n`` rises is sent
+by no output and sets no bit, although ``BARRIER_STATUS[31:16]`` counts it. A
+release counted less than 7.6 ns after the fall, or less than 13 ns after the
+rise, may or may not be sent, and at an output that takes it the bit follows
+section Barrier status.
+
+``trace_out_valid`` is low while the core domain is in reset and for
 two core cycles after, and then follows ``trace_in_valid`` two cycles later.

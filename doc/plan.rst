@@ -509,6 +509,20 @@ boundary, sends one barrier flit once every class has reached it and no bundle
 is in progress, and acknowledges. An output counts as having sent the barrier
 when the acknowledge has come back, or while its port domain is in reset.
 
+Bit ``p`` of ``BARRIER_STATUS[15:8]`` reads 1 exactly while a released barrier
+still waits to leave output ``p``. Each queue gives it as ``barrier_waiting``,
+which is its request toggle compared with the synchronized acknowledge and
+gated by the queue's ready state (out of reset, exit wait over, no port reset
+seen and the copy flag low). The bit rises on the edge that records the
+boundary, the edge on which the release is counted, and falls when the
+acknowledge of the barrier flit has come through the two-flop synchronizer,
+which is the cycle in which the output counts as having sent the barrier. The
+gate hides the two cases in which the toggles differ although nothing waits.
+A port reset drops a pending boundary, and the toggles agree again only once
+the transmit port's acknowledge of it has come back. After a core reset the
+request is zeroed before the transmit port follows. Kogel-XBR interface,
+section Barrier status, gives the timing at the pins.
+
 Inputs outside the mask keep sending throughout. We do not wait for the
 crossbar to drain, because traffic from those inputs could keep it busy for
 ever. Their bundles fall on either side of the barrier, and a class whose
@@ -834,3 +848,46 @@ report, a review case or a failing test, and the change names that reason in
 its commit and in the review table. The layout reports of the first and second
 full passes and of the closure run called for no RTL change. Coverage is part of the sign-off run in
 CI from the freeze on.
+
+
+Release 1.1
+===========
+
+Release 1.0 is the layout that ``make signoff`` builds at commit 5650e1a, with
+the RTL of commit a80ded4 (run record Release 1.0). It stays buildable, and a
+clean checkout of that commit rebuilds and signs it off with::
+
+    make signoff THREADS=8 ROUTE_THREADS=12
+
+Release 1.1 changes what ``BARRIER_STATUS[15:8]`` reads, and nothing else. In
+1.0 the field was the inverse of each output's sent flag, which is also low
+during the exit wait after a core reset. It therefore read 0xFF in the first
+accesses after a core reset, before any barrier had been released, and
+software that polled it for zero waited on a barrier that did not exist. In
+1.1 it follows the rule of section Barrier and epochs and reads 0 from a core
+reset until the first release. The barrier release logic, the other registers
+and the register map are those of 1.0.
+
+The change is made as a functional ECO, ``kogel_xbr_eco1``, on the 1.0
+layout. The RTL, bench, model, scripts and sign-off configuration of 1.0 stay
+as they are, so make still builds the 1.0 database. The RTL and bench changes
+are patches in eco/ that make applies to a copy of the sources. The ECO starts
+from a copy of the rebuilt 1.0 database. We synthesize the patched RTL with
+the same settings, copy its changed fan-in cones into the database and remove
+the gates that are left without fan-out. The new cells are placed in free
+sites next to their loads with every start cell locked. Design and timing
+repair then run on sign-off's parasitics with the flow's margins, and only
+the nets whose pins changed and the repair nets are routed again. Every other
+wire is held.
+
+The same ECO adds spare cells, about 1% of the standard cells, in groups on a
+regular grid over the core. Each group holds NAND2, NOR2, INV, BUF, AOI21,
+OAI21, MUX2 and flop cells with their inputs tied and outputs open, so that a
+later change can be made in metal alone.
+
+The ECO has its own sign-off configuration (``signoff/kogel_xbr_eco1.toml``)
+with the block's limits and a ``[frozen]`` table that compares the final
+layout with its start. No start cell may move, the pins and outline stay, and
+the final netlist must be equivalent to the patched RTL synthesized again.
+Its ``except`` entries name only the removed cells, fill that gives way to
+new cells and the added spare flops, each with its reason.
