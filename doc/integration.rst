@@ -336,7 +336,10 @@ Procedure
 2. Shift the chains on ``scan_clk`` at up to 100 MHz. ``core_clk`` and
    ``port_clk`` may run, since the burst gates stay shut while ``scan_en`` is
    high. They must run for at least five of their cycles before ``scan_en``
-   falls, so that the burst logic starts from a known state.
+   falls, so that the burst logic starts from a known state. After power-up
+   they must also start before the first shift edge, because the burst logic
+   has no reset and its first functional edge can pass a pulse while
+   ``scan_en`` is high, which shifts every chain of that domain once.
 3. With ``scan_clk`` low, lower ``scan_en``.
 4. Keep ``core_clk`` and ``port_clk`` running. Each controller passes its burst
    at its functional rate, the first pulse three to four functional cycles
@@ -387,8 +390,21 @@ pulse, and no endpoint in the fanout of ``scan_en`` is without a clock.
 The capture testbench runs this procedure on the RTL with six captures of one
 and two pulses, with the burst length forced at the register rather than
 shifted in (Kogel-XBR verification, section Testbench). It passed in the
-closure run's sign-off, which runs it for coverage and mutants. No simulation
-shifts a pattern in and captures it on the netlist.
+closure run's sign-off, which runs it for coverage and mutants.
+
+On the stitched netlist the scan shift simulation (``make check-scan-shift``)
+runs the same procedure with the burst length shifted in. It makes four
+captures, which give the two controllers bursts of one and two in every
+combination, and reads back with the next load 1,040 flops that move once per
+capture edge:
+
+* both retiming stages of the core and port reset synchronizers,
+* both stages of the trace pipe, with their valid flops,
+* the receive sample register and its valid flop of each port,
+* the two burst length registers.
+
+It passes when each domain shows exactly the loaded number of edges and each
+burst length register keeps its value.
 
 
 Supplies

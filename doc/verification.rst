@@ -245,7 +245,8 @@ phase under 45% of the period across either switch-over. In the four-state
 simulation ``tx_valid``, ``trace_out_valid``, ``ahb_hreadyout``, ``ahb_hresp``
 and ``scan_out`` must never be unknown once reset has acted. ``make
 own-signoff`` runs the scan shift simulation through all 16 chains on the
-stitched netlist, and the skew, insertion, SLVT share and utilization
+stitched netlist, with its capture burst check (Kogel-XBR integration notes,
+section Test), and the skew, insertion, SLVT share and utilization
 measurements and the floorplan check on the layout. It also times the fall of
 ``scan_en`` to every register and clock gate of the core and port domains
 against the first capture pulse at SS and FF (``make check-scan-enable``).
@@ -278,5 +279,6 @@ Known weaknesses
 * The main testbench runs functional mode, apart from a stretch of capture
   mode for the fabric clock mux. The capture bench runs the whole test
   procedure, but with the burst length forced rather than shifted in, so it
-  runs on the RTL only. The chains themselves are covered by the scan shift
-  simulation.
+  runs on the RTL only. On the netlist the scan shift simulation loads the
+  burst length through the chains, but it reads back only flops whose next
+  state follows from the pins and their own state, and it watches no pin.

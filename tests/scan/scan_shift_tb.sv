@@ -1,4 +1,4 @@
-// Scan shift through every chain of the stitched netlist, with the flush sequences and a pseudo-random load
+// Scan shift through every chain of the stitched netlist, and capture bursts loaded through the chains
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -94,6 +94,7 @@ module scan_shift_tb;
   // and its QN is the complement of that.
   initial begin
     int failures;
+    int burst_failures;
     int chain_failures;
     int measured;
     int mismatches [PHASES];
@@ -199,10 +200,363 @@ module scan_shift_tb;
     $display("%0d flops on 16 chains, %0d shifts, every flop checked after every shift", FLOP_COUNT, CYCLES);
     if (failures) begin
       $display("FAIL scan shift: %0d of 16 chains broken, or longer or shorter than described", failures);
-      $fatal(1, "scan shift failed");
+    end else begin
+      $display("PASS scan shift: every chain shifts its described length, flushes and loads");
     end
-    $display("PASS scan shift: every chain shifts its described length, flushes and loads");
+
+    // The burst check reads its flops through the chains, so it needs them whole
+    if (failures) begin
+      $display("FAIL capture burst: not checked, because the chains do not shift");
+    end else begin
+      check_capture_bursts(burst_failures);
+    end
+
+    if (failures || burst_failures) begin
+      $fatal(1, "scan check failed");
+    end
     $finish;
   end
+
+  // Capture burst
+  // Each capture loads both burst length registers through the chains and reads back, with the
+  // next load, a set of flops that move once per capture edge. Every other flop is loaded at
+  // random and not read.
+  localparam int CAPTURES = 4;
+  localparam int CORE_BURSTS [CAPTURES] = '{1, 2, 1, 2};
+  localparam int PORT_BURSTS [CAPTURES] = '{1, 2, 2, 1};
+  localparam int MOST_EDGES = 3;
+  localparam real CORE_HALF_PERIOD = 0.625;
+  localparam real PORT_HALF_PERIOD = 0.64;
+  localparam int CORE_CYCLES = 32;
+  localparam int PORT_CYCLES = 31;
+
+  // Followed flops, as bits of one state vector
+  localparam int CORE_BURST = 0;
+  localparam int CORE_RETIME1 = 1;
+  localparam int CORE_RETIME2 = 2;
+  localparam int TRACE_VALID1 = 3;
+  localparam int TRACE_VALID2 = 4;
+  localparam int TRACE_DATA1 = 5;
+  localparam int TRACE_DATA2 = TRACE_DATA1 + 256;
+  localparam int PORT_BURST = TRACE_DATA2 + 256;
+  localparam int PORT_RETIME1 = PORT_BURST + 1;
+  localparam int PORT_RETIME2 = PORT_BURST + 2;
+  localparam int SAMPLE_VALID = PORT_BURST + 3;
+  localparam int SAMPLE_DATA = SAMPLE_VALID + 8;
+  localparam int FOLLOWED = SAMPLE_DATA + 512;
+
+  typedef logic [FOLLOWED-1:0] followed_t;
+
+  int   followed_chain [FOLLOWED];
+  int   followed_position [FOLLOWED];
+  logic followed_inverted [FOLLOWED];
+  int   followed_found [FOLLOWED];
+
+  logic [15:0] burst_load [MAX_LENGTH];
+  logic [15:0] burst_unload [MAX_LENGTH];
+  logic [31:0] burst_random = 32'h2545_f491;
+
+  function automatic void follow(int chain, int position, logic inverted, int bit_index);
+    followed_chain[bit_index] = chain;
+    followed_position[bit_index] = position;
+    followed_inverted[bit_index] = inverted;
+    followed_found[bit_index]++;
+  endfunction
+
+  // find_followed_flops, written from the chain description by the runner
+  `include "scan_followed.svh"
+
+  function automatic string followed_name(int bit_index);
+    if (bit_index == CORE_BURST) return "u_core_clock_controller.u_burst_two_reg";
+    if (bit_index == CORE_RETIME1) return "u_core_reset.retime_stage1";
+    if (bit_index == CORE_RETIME2) return "u_core_reset.retime_stage2";
+    if (bit_index == TRACE_VALID1) return "u_trace_pipe.stage1_valid";
+    if (bit_index == TRACE_VALID2) return "u_trace_pipe.stage2_valid";
+    if (bit_index < TRACE_DATA2) return $sformatf("u_trace_pipe.stage1_data[%0d]", bit_index - TRACE_DATA1);
+    if (bit_index < PORT_BURST) return $sformatf("u_trace_pipe.stage2_data[%0d]", bit_index - TRACE_DATA2);
+    if (bit_index == PORT_BURST) return "u_port_clock_controller.u_burst_two_reg";
+    if (bit_index == PORT_RETIME1) return "u_port_reset.retime_stage1";
+    if (bit_index == PORT_RETIME2) return "u_port_reset.retime_stage2";
+    if (bit_index < SAMPLE_DATA) return $sformatf("g_port[%0d].u_rx_port.sample_valid", bit_index - SAMPLE_VALID);
+    return $sformatf("g_port[%0d].u_rx_port.sample_data[%0d]", (bit_index - SAMPLE_DATA) / 64,
+                     (bit_index - SAMPLE_DATA) % 64);
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    burst_random = burst_random ^ (burst_random << 13);
+    burst_random = burst_random ^ (burst_random >> 17);
+    burst_random = burst_random ^ (burst_random << 5);
+    return burst_random;
+  endfunction
+
+  // Capture edges by domain
+  // The model follows the RTL of reset_sync, trace_pipe and rx_port in test mode, with each
+  // cell's Q (the complement of QN) as the register's value. The synchronous resets act on the
+  // edge after the retiming stage rises.
+  function automatic followed_t core_edge(followed_t state);
+    followed_t next;
+    next = state;
+    next[CORE_RETIME1] = ~core_rst_n;
+    next[CORE_RETIME2] = state[CORE_RETIME1];
+    next[TRACE_VALID1] = ~state[CORE_RETIME2] & trace_in_valid;
+    next[TRACE_VALID2] = ~state[CORE_RETIME2] & state[TRACE_VALID1];
+    if (trace_in_valid) begin
+      next[TRACE_DATA1 +: 256] = trace_in_data;
+    end
+    if (state[TRACE_VALID1]) begin
+      next[TRACE_DATA2 +: 256] = state[TRACE_DATA1 +: 256];
+    end
+    return next;
+  endfunction
+
+  function automatic followed_t port_edge(followed_t state);
+    followed_t next;
+    next = state;
+    next[PORT_RETIME1] = ~port_rst_n;
+    next[PORT_RETIME2] = state[PORT_RETIME1];
+    for (int port = 0; port < 8; port++) begin
+      next[SAMPLE_VALID + port] = ~state[PORT_RETIME2] & rx_valid[port];
+      if (rx_valid[port]) begin
+        next[SAMPLE_DATA + 64 * port +: 64] = rx_data[64 * port +: 64];
+      end
+    end
+    return next;
+  endfunction
+
+  // Each domain's bits start with its burst length register
+  function automatic int domain_mismatches(followed_t expected, followed_t captured, bit port_domain,
+                                           bit with_burst);
+    int count;
+    int first;
+    int last;
+    count = 0;
+    first = (port_domain ? PORT_BURST : CORE_BURST) + (with_burst ? 0 : 1);
+    last = port_domain ? FOLLOWED : PORT_BURST;
+    for (int bit_index = first; bit_index < last; bit_index++) begin
+      if (captured[bit_index] !== expected[bit_index]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The fewest edges that explain what a domain captured, or -1 if none up to MOST_EDGES does.
+  // The burst length register is left out here and checked on its own.
+  function automatic int edges_seen(followed_t loaded, followed_t captured, bit port_domain);
+    followed_t state;
+    state = loaded;
+    for (int edges = 0; edges <= MOST_EDGES; edges++) begin
+      if (domain_mismatches(state, captured, port_domain, 1'b0) == 0) begin
+        return edges;
+      end
+      state = port_domain ? port_edge(state) : core_edge(state);
+    end
+    return -1;
+  endfunction
+
+  // Load for one capture
+  // The retiming stages are loaded as a reset that has just ended and stage 1 of the trace pipe
+  // as valid, so that one edge and two leave the followed flops in different states.
+  task automatic prepare_load(input int capture, output followed_t loaded);
+    logic [31:0] word;
+    for (int cycle = 0; cycle < MAX_LENGTH; cycle++) begin
+      word = next_random();
+      burst_load[cycle] = word[15:0];
+    end
+    for (int bit_index = 0; bit_index < FOLLOWED; bit_index++) begin
+      if (bit_index % 32 == 0) begin
+        word = next_random();
+      end
+      loaded[bit_index] = word[bit_index % 32];
+    end
+    loaded[CORE_RETIME1] = 1'b1;
+    loaded[CORE_RETIME2] = 1'b0;
+    loaded[TRACE_VALID1] = 1'b1;
+    loaded[PORT_RETIME1] = 1'b1;
+    loaded[PORT_RETIME2] = 1'b0;
+    if (capture < CAPTURES) begin
+      loaded[CORE_BURST] = CORE_BURSTS[capture] == 2;
+      loaded[PORT_BURST] = PORT_BURSTS[capture] == 2;
+    end
+    for (int bit_index = 0; bit_index < FOLLOWED; bit_index++) begin
+      burst_load[MAX_LENGTH - 1 - followed_position[bit_index]][followed_chain[bit_index]] =
+          loaded[bit_index] ^ followed_inverted[bit_index];
+    end
+  endtask
+
+  // One full load, sampling scan_out before each edge as the shift check does
+  task automatic shift_pass();
+    for (int cycle = 0; cycle < MAX_LENGTH; cycle++) begin
+      scan_in = burst_load[cycle];
+      #4;
+      burst_unload[cycle] = scan_out;
+      #1;
+      scan_clk = 1'b1;
+      #5;
+      scan_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_functional_clocks();
+    fork
+      begin
+        #0.37;
+        repeat (CORE_CYCLES) begin
+          core_clk = 1'b1;
+          #(CORE_HALF_PERIOD);
+          core_clk = 1'b0;
+          #(CORE_HALF_PERIOD);
+        end
+      end
+      begin
+        #0.11;
+        repeat (PORT_CYCLES) begin
+          port_clk = 1'b1;
+          #(PORT_HALF_PERIOD);
+          port_clk = 1'b0;
+          #(PORT_HALF_PERIOD);
+        end
+      end
+    join
+  endtask
+
+  // One capture, as the test procedure gives it
+  // The functional clocks run only around scan_en low, which saves simulation time. They start
+  // eight cycles before the fall, and scan_clk stays low for a whole period after each change.
+  task automatic capture_burst();
+    core_rst_n = 1'b1;
+    port_rst_n = 1'b1;
+    trace_in_valid = 1'b1;
+    rx_valid = '1;
+    for (int word = 0; word < 8; word++) begin
+      trace_in_data[32 * word +: 32] = next_random();
+    end
+    for (int word = 0; word < 16; word++) begin
+      rx_data[32 * word +: 32] = next_random();
+    end
+
+    fork
+      run_functional_clocks();
+      begin
+        #10;
+        scan_en = 1'b0;
+        #20;
+        scan_en = 1'b1;
+      end
+    join
+    #10;
+  endtask
+
+  function automatic followed_t unloaded_state();
+    followed_t captured;
+    for (int bit_index = 0; bit_index < FOLLOWED; bit_index++) begin
+      int chain;
+      chain = followed_chain[bit_index];
+      captured[bit_index] = burst_unload[CHAIN_LENGTH[chain] - 1 - followed_position[bit_index]][chain] ^
+                            followed_inverted[bit_index];
+    end
+    return captured;
+  endfunction
+
+  task automatic check_capture_bursts(output int burst_failures);
+    followed_t loaded;
+    followed_t next_loaded;
+    followed_t captured;
+    int missing;
+    int first_missing;
+    int wrong;
+    int seen [2];
+    int burst_bit;
+    string seen_text;
+    string burst_text;
+    int mismatches [2];
+    int lengths [2];
+    string domains [2];
+
+    // Followed flops in the description
+    burst_failures = 0;
+    missing = 0;
+    first_missing = -1;
+    for (int bit_index = 0; bit_index < FOLLOWED; bit_index++) begin
+      followed_found[bit_index] = 0;
+    end
+    find_followed_flops();
+    for (int bit_index = 0; bit_index < FOLLOWED; bit_index++) begin
+      if (followed_found[bit_index] != 1) begin
+        if (missing == 0) begin
+          first_missing = bit_index;
+        end
+        missing++;
+      end
+    end
+    if (missing) begin
+      $display("FAIL capture burst: %0d of %0d followed flops are not in the chain description once, first %s",
+               missing, FOLLOWED, followed_name(first_missing));
+      burst_failures = 1;
+      return;
+    end
+
+    // Load, capture, unload with the next load
+    domains = '{"core", "port"};
+    wrong = 0;
+    $display("capture  domain  loaded  edges seen  burst register  wrong flops");
+
+    // The burst logic has no reset, and from its power-up state the first functional edge can
+    // pass a pulse while scan_en is high, which shifts every chain once. The functional clocks
+    // therefore run before the first load.
+    run_functional_clocks();
+    #10;
+    prepare_load(0, loaded);
+    shift_pass();
+    for (int capture = 0; capture < CAPTURES; capture++) begin
+      followed_t expected [2];
+      capture_burst();
+
+      lengths = '{CORE_BURSTS[capture], PORT_BURSTS[capture]};
+      for (int domain = 0; domain < 2; domain++) begin
+        expected[domain] = loaded;
+        for (int edge_count = 0; edge_count < lengths[domain]; edge_count++) begin
+          expected[domain] = domain ? port_edge(expected[domain]) : core_edge(expected[domain]);
+        end
+      end
+
+      prepare_load(capture + 1, next_loaded);
+      shift_pass();
+      captured = unloaded_state();
+
+      for (int domain = 0; domain < 2; domain++) begin
+        burst_bit = domain ? PORT_BURST : CORE_BURST;
+        seen[domain] = edges_seen(loaded, captured, domain[0]);
+        mismatches[domain] = domain_mismatches(expected[domain], captured, domain[0], 1'b1);
+        seen_text = seen[domain] < 0 ? "none" : $sformatf("%0d", seen[domain]);
+        burst_text = "kept";
+        if (captured[burst_bit] !== loaded[burst_bit]) begin
+          burst_text = "changed";
+        end
+        $display("%7d  %-6s  %-6d  %-10s  %-14s  %0d", capture, domains[domain], lengths[domain], seen_text,
+                 burst_text, mismatches[domain]);
+        if (mismatches[domain]) begin
+          for (int bit_index = burst_bit + 1; bit_index < (domain ? FOLLOWED : PORT_BURST); bit_index++) begin
+            if (captured[bit_index] !== expected[domain][bit_index]) begin
+              $display("         first wrong flop %s, read %b, expected %b", followed_name(bit_index),
+                       captured[bit_index], expected[domain][bit_index]);
+              break;
+            end
+          end
+          wrong++;
+        end
+      end
+      loaded = next_loaded;
+    end
+
+    $display("%0d flops followed through %0d captures of each controller", FOLLOWED, CAPTURES);
+    if (wrong) begin
+      $display("FAIL capture burst: %0d of %0d bursts did not give the loaded number of capture edges", wrong,
+               2 * CAPTURES);
+      burst_failures = 1;
+    end else begin
+      $display("PASS capture burst: both controllers gave bursts of one and two edges as loaded through the chains");
+    end
+  endtask
 
 endmodule
