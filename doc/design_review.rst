@@ -326,3 +326,16 @@ with an output in reset, masked inputs and back-to-back releases.
        its reason.
      - Scan shift simulation on the ECO netlist, and the mutant count in
        run record Release 1.1
+   * - E6
+     - Found while the capture burst check was written. The burst logic of
+       each clock controller has no reset, and from its power-up state the
+       first functional clock edge can pass a pulse while ``scan_en`` is
+       still high. That pulse shifts every chain of its domain once, so the
+       first pattern after power-up is corrupted when the functional clocks
+       start after shifting has begun.
+     - Moderate
+     - No design change in an ECO of the register only. The test procedure
+       in the integration notes (section Test) asks for ``core_clk`` and
+       ``port_clk`` to run before the first shift edge, and the scan shift
+       simulation starts them so.
+     - Scan shift simulation with its capture burst check

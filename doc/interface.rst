@@ -696,8 +696,10 @@ edge 6 follows it by less than 0.09 ns (three port periods less three core
 periods). A synchronizer that resolves late can only move it later.
 
 After a core reset ``BARRIER_STATUS[15:8]`` reads 0 in every read answered
-with OKAY until the first release. Release 1.0 read 0xFF there in the first
-accesses after a core reset, although no barrier had been released yet.
+with OKAY until the first release. Release 1.0 showed each output as owing a
+barrier while its queue waited after a core reset, and for a few cycles after a
+port reset ended, so the field could read 0xFF although no barrier had been
+released.
 
 A port reset drops the barrier that waits at any output, unless the flit
 left before the reset took effect. Every bit of ``BARRIER_STATUS[15:8]`` reads

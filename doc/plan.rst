@@ -861,9 +861,12 @@ clean checkout of that commit rebuilds and signs it off with::
 
 Release 1.1 changes what ``BARRIER_STATUS[15:8]`` reads, and nothing else. In
 1.0 the field was the inverse of each output's sent flag, which is also low
-during the exit wait after a core reset. It therefore read 0xFF in the first
-accesses after a core reset, before any barrier had been released, and
-software that polled it for zero waited on a barrier that did not exist. In
+during the exit wait after a core reset and in the few cycles after a port
+reset ends. It could therefore read 0xFF when no barrier had been released, and
+software that polled it for zero waited on a barrier that did not exist. At
+the specified clocks the main testbench sees this only after a port reset, for
+about 3 ns, because the window after a core reset closes before the first read
+is answered. In
 1.1 it follows the rule of section Barrier and epochs and reads 0 from a core
 reset until the first release. The barrier release logic, the other registers
 and the register map are those of 1.0.
