@@ -627,6 +627,39 @@ exceptions as the block's. The LEF has no antenna data, since the abstract
 writer gives none, and there is no view at TT.
 
 
+Spare cells
+===========
+
+Release 1.1 adds 1,040 spare cells, so that a later change can be made in
+metal only. They stand in 104 groups of ten, one at each point of a 16 x 8
+grid (a pitch of 18.225 x 18.090 um) over the core rows. The 24 grid points
+that fall on an SRAM, its halo or the hold-buffer band beside its pins get no
+group. Each group holds an SDFHx1 flop, an AO22x1, an AOI21x1, an OAI21x1, a
+NAND2x1, a NOR2x1, a BUFx2 and two INVx1 cells, all LVT, and a TIELO cell
+whose net (``spare_gNNN_tie``) holds every input low. Outputs are open. Every
+instance and net name begins with ``spare_``, and the cells and tie nets are
+dont_touch. The kit has no 2:1 mux cell, so a mux is the AO22 with an
+inverter on its select.
+
+Each spare flop is clocked from a nearby ``core_clk`` leaf (one flop to a
+leaf), because sign-off wants every register clocked. Its D, SE and SI pins
+are tied low, it is on no scan chain, it has only an inverted output and no
+asynchronous reset.
+
+A metal-only change can reach, from any point of the standard-cell area, a
+group about 7 um away on average and 14 um away for 95% of points (34 um at
+worst, under the corner queue macros). One group serves one register bit of
+the core domain with a few gates in front of it (AND and OR from a NAND2 or
+NOR2 and an inverter, XOR from the NOR2 and the AOI21). A change as wide as a
+byte needs eight groups tens of microns apart, and the wires may then cost
+timing at 800 MHz. It cannot add a register of the port or fabric domain
+without moving a flop's clock pin to another clock's leaf, nor a latch, a
+clock gate, a delay cell or a strong buffer, nor anything inside an SRAM halo,
+and it cannot move pins. A flop brought into use is not scan-tested unless
+the chains are stitched again. The change must first unset dont_touch on the
+spares it uses and take their inputs off the group's tie net.
+
+
 Known limits and open items
 ===========================
 

@@ -4,15 +4,27 @@
 # DEF, because a database whose nets are made special in place crashes the router.
 source flow/setup.tcl
 
-set handle [open $build_dir/eco_nets.txt]
-set changed [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
-close $handle
+proc read_names {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set handle [open $file]
+    set names [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+    close $handle
+    return $names
+}
+
+set changed [read_names $build_dir/eco_nets.txt]
 if {[llength $changed] == 0} {
     puts "eco_route: nothing was changed, no routing"
     exit
 }
 
-exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $build_dir/eco_nets.txt \
+# Held neighbours that an earlier attempt had to free are routed with the changed nets.
+set freed_file $build_dir/eco_freed.txt
+set freed_nets [read_names $freed_file]
+set free_arguments [expr {[llength $freed_nets] ? [list --free $freed_file] : {}}]
+exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $build_dir/eco_nets.txt {*}$free_arguments \
     $build_dir/eco_patched.def $build_dir/eco_scratch.def >@ stdout 2>@ stderr
 
 set_thread_count $thread_count
@@ -21,53 +33,64 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $build_dir/eco_scratch.def
-set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Routing
-# The router can stop on a pin that lost its access point to a new neighbour. That neighbour's net
-# is then routed afresh too: its special wires are removed and it becomes a regular net again.
-set attempt 1
-while 1 {
-    global_route -allow_congestion
-    if {![catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
-                     -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
-        break
-    }
-    puts "eco_route: router stopped in attempt $attempt: $message"
-    set freed 0
+# The router can stop on a pin that lost its access point to a new neighbour, or leave violations
+# against a held wire that it may not move. The held nets that it names are then added to the
+# freed list, and the session ends with status 3 so that make starts a fresh one, which routes
+# them with the changed nets. Each attempt starts from the DEF, because the global router gave
+# guides that miss the pins of nets freed inside a session (DRT-0218).
+set block [ord::get_db_block]
+set to_free {}
+set clean 0
+global_route -allow_congestion
+if {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
+                -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "eco_route: router stopped: $message"
     foreach {whole inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/().,]+)} $message] {
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} continue
         set iterm [$inst findITerm $term_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
+        lappend to_free [$iterm getNet]
+    }
+} else {
+    set handle [open $build_dir/eco_drc.rpt]
+    set report [read $handle]
+    close $handle
+    set violations [regexp -all -line {^\s*violation type:} $report]
+    if {$violations > 0} {
+        puts "eco_route: $violations violations left"
+        foreach {whole sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+            foreach source $sources {
+                if {![regexp {^net:(.*)$} $source -> name]} continue
+                lappend to_free [$block findNet $name]
+            }
         }
-        $net clearSpecial
-        foreach net_iterm [$net getITerms] {
-            $net_iterm clearSpecial
-        }
-        lappend changed [$net getName]
-        incr freed
+    } else {
+        set clean 1
     }
-    if {$freed == 0} {
-        error "eco_route: the router stopped and no net of its message could be freed"
-    }
-    if {$attempt == 3} {
-        error "eco_route: the router stopped three times"
-    }
-    incr attempt
 }
-
-set handle [open $build_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco_route: [llength $changed] nets routed, $violations violations left"
-if {$violations > 0} {
-    error "eco_route: the router left $violations violations, see $build_dir/eco_drc.rpt"
+if {$clean} {
+    puts "eco_route: [llength [concat $changed $freed_nets]] nets routed, 0 violations left"
+    puts "eco_route: [llength $freed_nets] held neighbours freed and routed again: [join $freed_nets { }]"
+} else {
+    set names {}
+    foreach net $to_free {
+        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+        }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+        error "eco_route: the router left violations or stopped, and no held net of its report can be freed"
+    }
+    set handle [open $freed_file a]
+    puts $handle [join $names \n]
+    close $handle
+    puts "eco_route: [llength $names] held neighbours to free in the next attempt: [join $names { }]"
+    exit 3
 }
 
 # Wires for the splice step

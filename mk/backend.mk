@@ -58,10 +58,26 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(BACKEND_SDC))
 
+# Scratch routing in up to three sessions: a session that must free held neighbours ends with
+# status 3, and the next one routes them too.
+define eco_route_attempts
+	@rm -f $(1)/eco_freed.txt
+	@for attempt in 1 2 3; do \
+		log=$(1)/eco_route_$$attempt.log; \
+		echo "eco_route, attempt $$attempt: $$log"; \
+		$(2) /usr/bin/time -f "wall %e s, peak %M kB" -o $(1)/eco_route_$$attempt.time \
+			openroad -exit -no_init flow/eco_route.tcl > $$log 2>&1; \
+		status=$$?; \
+		cat $(1)/eco_route_$$attempt.time; \
+		if [ $$status -eq 0 ]; then cp $$log $(1)/eco_route.log; break; fi; \
+		if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -n 30 $$log; exit 1; fi; \
+	done
+endef
+
 # Repair, routing of the changed nets alone in a scratch session, and their wires spliced back
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
 	$(call run_stage,eco,env $(ROUTE_ENV) ECO_STEP=repair openroad -exit -no_init flow/eco.tcl)
-	$(call run_stage,eco_route,env $(ROUTE_ENV) openroad -exit -no_init flow/eco_route.tcl)
+	$(call eco_route_attempts,$(FLOW_BUILD),$(FLOW_ENV) env $(ROUTE_ENV))
 	$(call run_stage,eco_splice,env $(ROUTE_ENV) ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
 	@grep -hE '^(routed|repaired|after eco|eco)' $(FLOW_BUILD)/eco.log $(FLOW_BUILD)/eco_route.log $(FLOW_BUILD)/eco_splice.log
 
@@ -171,10 +187,11 @@ mode-timing: $(FLOW_BUILD)/6_final.odb
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv with the run's figures, for a run whose layout
 # is to be committed as the reference.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-# The own checks and the views' read-back run even when the command's verdict fails, and any
-# failure fails the target. The read-back compares the views with this run's report.
-signoff: $(FLOW_BUILD)/6_final.gds views
+.PHONY: signoff-release-1.0
+# Release 1.0 on its own. The own checks and the views' read-back run even when the command's
+# verdict fails, and any failure fails the target. The read-back compares the views with this
+# run's report.
+signoff-release-1.0: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks own-signoff || status=1; \

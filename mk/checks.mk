@@ -48,8 +48,8 @@ check-controller: checks-tools
 	[ $$failed -eq 0 ]
 
 check-four-state: checks-tools
-	@rtl=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  || { echo "check-four-state: cannot read the RTL file list from design.json"; exit 1; }; \
+	@rtl=$$(python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') \
+	  || { echo "check-four-state: cannot read the RTL file list from $(DESIGN_JSON)"; exit 1; }; \
 	$(call checks_compile,$(CHECKS_DIR)/four_state.vvp,four_state_tb,$$rtl tb/kit_cells.sv $(wildcard model/sram/*.sv) tests/reset/four_state_tb.sv); \
 	log=$(CHECKS_DIR)/four_state.log; \
 	timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/four_state.vvp > $$log 2>&1; code=$$?; \

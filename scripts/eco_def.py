@@ -176,9 +176,24 @@ def net_entries(lines):
     return entries
 
 
+def unrouted_entry(net):
+    """A net's DEF entry without its wires, for a held neighbour that is to be routed again."""
+    entry = [f"    - {net['name']} " + " ".join(net["connections"])]
+    entry.extend(f"      {option}" for option in net["options"])
+    if net["rule"]:
+        entry.append(f"      + NONDEFAULTRULE {net['rule']}")
+    entry[-1] += " ;"
+    return entry
+
+
 def hold(arguments):
     with open(arguments.changed) as handle:
         changed = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    freed = set()
+    if arguments.free:
+        with open(arguments.free) as handle:
+            freed = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    changed |= freed
     lines = read_lines(arguments.patched_def)
     units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
     widths = layer_widths(arguments.tech_lef, units)
@@ -192,7 +207,10 @@ def hold(arguments):
     found = set()
     for entry in net_entries(lines):
         net = parse_net(" ".join(entry))
-        if net["name"].replace("\\", "") in changed:
+        if net["name"].replace("\\", "") in freed:
+            regular.append(unrouted_entry(net))
+            found.add(net["name"].replace("\\", ""))
+        elif net["name"].replace("\\", "") in changed:
             if net["routing"]:
                 raise DefError(f"changed net {net['name']} still has wires")
             regular.append(entry)
@@ -243,6 +261,7 @@ def main():
     hold_parser = commands.add_parser("hold", help="make every net but the changed ones special")
     hold_parser.add_argument("--tech-lef", required=True)
     hold_parser.add_argument("--changed", required=True, help="file with one changed net a line")
+    hold_parser.add_argument("--free", help="file with one held neighbour a line, whose wires are dropped")
     hold_parser.add_argument("patched_def")
     hold_parser.add_argument("scratch_def")
     routes_parser = commands.add_parser("routes", help="write the routed nets' wires as Tcl")

@@ -1,0 +1,159 @@
+# Release 1.1: functional ECO on the release 1.0 layout
+# The frozen design's RTL, bench and model stay as released. Each patch in eco/ applies to a copy
+# in build/eco/src, in the order of its number. The ECO's stages have keys as the flow's do, and
+# the start is the database that the release 1.0 stages build.
+
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_DESIGN_JSON := eco/design.json
+ECO_SIGNOFF_CONFIG := signoff/kogel_xbr_eco1.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv model/*.sv model/sram/*.sv)
+ECO_RTL_FILES = $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(ECO_DESIGN_JSON)]]] files]' | tclsh)
+ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
+# The scratch router comes within a few violations of clean in six to eight passes on the ECO's
+# nets, and what it leaves after eight goes to a fresh attempt with the held neighbours freed.
+ECO_ROUTE_END_ITERATION ?= 8
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FIFO_DEPTH=$(FIFO_DEPTH) THREADS=$(THREADS) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+define eco_stage
+	@echo "$(1): $(ECO_FLOW)/$(1).log"
+	@$(ECO_ENV) /usr/bin/time -f "wall %e s, peak %M kB" -o $(ECO_FLOW)/$(1).time $(2) > $(ECO_FLOW)/$(1).log 2>&1 \
+		|| { tail -n 30 $(ECO_FLOW)/$(1).log; exit 1; }
+	@cat $(ECO_FLOW)/$(1).time
+endef
+
+.PHONY: eco-source eco-synth eco-patch eco-apply eco-finish eco-views eco-own-signoff eco-views-check
+
+eco-source: $(ECO_SRC)/.applied
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-patch: $(ECO_FLOW)/eco_patch.tcl
+eco-apply: $(ECO_FLOW)/5_eco.odb
+eco-finish: $(ECO_FLOW)/6_final.gds
+
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_COPIED)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+		echo "eco-source: applied $$patch"; \
+	done
+	@touch $@
+
+# Start
+# A copy of the release 1.0 database, its SPEF (sign-off's extraction, without the date line, so
+# that a rewritten SPEF of the same layout starts nothing again) and its scan chains
+$(ECO_DIR)/start.key: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/views/kogel_xbr_slow.spef flow-inputs
+	$(call stage_key,start,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt)
+
+$(ECO_DIR)/start.odb: $(ECO_DIR)/start.key
+	@mkdir -p $(ECO_FLOW)
+	cp $(FLOW_BUILD)/6_final.odb $@.part
+	grep -v '^\*DATE' $(FLOW_BUILD)/views/kogel_xbr_slow.spef > $(ECO_DIR)/start.spef
+	cp $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+	@mv $@.part $@
+
+# Synthesis of the patched RTL with the flow's settings
+$(ECO_FLOW)/synth.key: $(ECO_SRC)/.applied flow-inputs
+	$(call stage_key,$(FIFO_DEPTH) $(ECO_RTL_FILES) $(shell yosys -V),$(ECO_RTL_FILES) flow/setup.tcl flow/synth.tcl)
+
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/synth.key
+	$(call eco_stage,synth,yosys -c flow/synth.tcl)
+	@cat $(ECO_FLOW)/synth_counts.txt
+
+# Patch: the changed fan-in cones, cut at nets the start already has
+ECO_LIBERTY = $(shell echo 'source flow/setup.tcl; puts [cell_libs $$slow_corner]' | FLOW_BUILD=$(ECO_FLOW) tclsh)
+
+$(ECO_FLOW)/patch.key: $(ECO_FLOW)/1_synth.v $(ECO_DIR)/start.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$(filter-out flow-inputs,$^) flow/setup.tcl flow/eco_netlist.tcl scripts/eco_cones.py)
+
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/patch.key
+	$(call eco_stage,netlist_start,env ECO_NETLIST_SOURCE=$(ECO_DIR)/start.odb ECO_NETLIST_DUMP=$(ECO_FLOW)/start.tsv \
+		openroad -exit -no_init flow/eco_netlist.tcl)
+	$(call eco_stage,netlist_patched,env ECO_NETLIST_SOURCE=$(ECO_FLOW)/1_synth.v ECO_NETLIST_DUMP=$(ECO_FLOW)/patched.tsv \
+		openroad -exit -no_init flow/eco_netlist.tcl)
+	$(call eco_stage,patch,python3 scripts/eco_cones.py --start $(ECO_FLOW)/start.tsv --patched $(ECO_FLOW)/patched.tsv \
+		--liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 --tcl $@.part --report $(ECO_FLOW)/eco_patch.txt)
+	@mv $@.part $@
+	@grep -vE '^(added|removed|changed) ' $(ECO_FLOW)/eco_patch.txt
+
+# Patch, spares and repair, then the changed nets routed with every other wire held
+$(ECO_FLOW)/apply.key: $(ECO_FLOW)/eco_patch.tcl $(ECO_DIR)/start.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION) $(ECO_ROUTE_END_ITERATION),$(filter-out flow-inputs,$^) $(ECO_DIR)/start.spef flow/setup.tcl \
+		flow/eco_apply.tcl flow/eco_spares.tcl flow/hold_margins.tcl flow/eco_route.tcl flow/eco.tcl scripts/eco_def.py $(BACKEND_SDC))
+
+$(ECO_FLOW)/5_eco.odb: $(ECO_FLOW)/apply.key
+	$(call eco_stage,apply,env ECO_START=$(ECO_DIR)/start.odb ECO_START_SPEF=$(ECO_DIR)/start.spef \
+		openroad -exit -no_init flow/eco_apply.tcl)
+	$(call eco_route_attempts,$(ECO_FLOW),$(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
+	$(call eco_stage,eco_splice,env ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
+	@grep -hE '^(start|patched|repaired|after eco|eco|spares)' $(ECO_FLOW)/apply.log $(ECO_FLOW)/eco_route.log \
+		$(ECO_FLOW)/eco_splice.log
+	@rm -rf $(ECO_FLOW)/views
+
+# Fill, final database, DEF, netlist and GDS, as for release 1.0
+$(ECO_FLOW)/finish.key: $(ECO_FLOW)/5_eco.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION) $(KLAYOUT_VERSION),$< flow/setup.tcl flow/finish.tcl)
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/finish.key
+	$(call eco_stage,finish,openroad -exit -no_init flow/finish.tcl)
+	@rm -rf $(ECO_FLOW)/views
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(ECO_FLOW)/klayout.lyt --reference-dir $(ECO_FLOW) --lef-files $(GDS_LEFS)
+	$(call eco_stage,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kogel_xbr \
+		-rd in_def=$(ECO_FLOW)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+		-rd out_file=$(ECO_FLOW)/6_final.part.gds -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+	@mv $(ECO_FLOW)/6_final.part.gds $@
+
+# Frozen table
+# Written from the start and final DEF, and compared with the committed one, which sign-off reads.
+ECO_FROZEN := signoff/kogel_xbr_eco1.frozen.toml
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FLOW)/6_final.odb
+	python3 scripts/eco_frozen.py $(FLOW_BUILD)/6_final.def $(ECO_FLOW)/6_final.def $(ECO_FLOW)/frozen.toml
+	@cmp -s $(ECO_FLOW)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO_FLOW)/frozen.toml | head -n 20; \
+		echo "eco-frozen: $(ECO_FROZEN) differs from this layout's, see $(ECO_FLOW)/frozen.toml"; exit 1; }
+	@echo "eco-frozen: $(ECO_FROZEN) matches this layout"
+
+# Pictures of the patch and the spare cells
+.PHONY: eco-pictures
+eco-pictures: $(ECO_FLOW)/6_final.odb
+	$(call eco_stage,picture_eco_die,env PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS=$(ECO_FLOW)/eco_cells.txt \
+		PICTURE_PNG=$(ECO_FLOW)/eco_die.png PICTURE_REGION=die QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py)
+	$(call eco_stage,picture_eco_patch,env PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS=$(ECO_FLOW)/eco_cells.txt \
+		PICTURE_PNG=$(ECO_FLOW)/eco_patch.png PICTURE_REGION=patch QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py)
+
+# Views, own checks and read-back on the ECO layout
+# The release 1.0 rules run again on the ECO's folder. Its final database and GDS are taken as
+# made, so that make does not look for the 1.0 stages there; the ECO rules above remove the views
+# whenever they renew the database.
+ECO_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.gds
+
+eco-views: $(ECO_FLOW)/6_final.gds
+	$(ECO_SUBMAKE) views
+
+eco-own-signoff: eco-views
+	$(ECO_SUBMAKE) OWN_BUILD=$(ECO_DIR)/own FLOORPLAN_DATABASE=$(FLOW_BUILD)/2_floorplan.odb \
+		PLACED_DATABASE=6_final own-signoff
+
+eco-views-check: eco-views
+	$(ECO_SUBMAKE) SIGNOFF_RUN=build/signoff/eco1 views-check
+
+# Sign-off of release 1.1
+# One run rebuilds the release 1.0 stages where their inputs changed, applies the ECO and signs
+# off the ECO layout. Own checks and the read-back run whatever the verdict, and any failure fails
+# the target.
+.PHONY: signoff
+signoff: eco-views eco-frozen
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks DESIGN_JSON=$(ECO_DESIGN_JSON) || status=1; \
+	$(MAKE) eco-own-signoff || status=1; \
+	$(MAKE) eco-views-check || status=1; \
+	exit $$status

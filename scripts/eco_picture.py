@@ -1,0 +1,104 @@
+# Picture of the ECO layout with the patch and the spare cells marked (klayout -zz -r scripts/eco_picture.py)
+# PICTURE_REGION=die shows the whole die, PICTURE_REGION=patch the box around the patch cells.
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file = os.environ["PICTURE_DEF"]
+cells_file = os.environ["PICTURE_CELLS"]
+png_file = os.environ["PICTURE_PNG"]
+region = os.environ.get("PICTURE_REGION", "die")
+width = int(os.environ.get("PICTURE_WIDTH", "1000"))
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+for name in sorted(os.listdir(os.path.join(platform, "lef"))):
+    if name.startswith("asap7sc7p5t_28_") or name in ("fakeram_256x64.lef", "fakeregfile_64x64.lef"):
+        lef_files.append(os.path.join(platform, "lef", name))
+lefdef.lef_files = lef_files
+
+# Cell sizes from the LEF
+sizes = {}
+for path in lef_files[1:]:
+    macro = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+
+# Patch and spare cells with their places from the DEF
+marked = {}
+with open(cells_file) as handle:
+    for line in handle:
+        words = line.split()
+        if words and words[0] == "added":
+            marked[words[1].replace("\\", "")] = "spare" if words[1].startswith("spare_") else "patch"
+places = {}
+units = 1000.0
+with open(def_file) as handle:
+    for line in handle:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if match:
+            name = match.group(1).replace("\\", "")
+            if name in marked:
+                places[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+missing = [name for name in marked if name not in places]
+if missing:
+    sys.exit(f"eco_picture: {len(missing)} marked cells are not in {def_file}, first {missing[0]}")
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(def_file, options, True)
+layout = view.cellview(index).layout()
+top = layout.top_cell()
+
+# Markers, enlarged on the whole die so that single cells show
+colours = {"patch": 0xd62728, "spare": 0x1f77b4}
+layers = {kind: layout.layer(900 + number, 0) for number, kind in enumerate(colours)}
+grow = 0.6 if region == "die" else 0.0
+patch_box = db.DBox()
+for name, (master, x, y) in places.items():
+    cell_width, cell_height = sizes[master]
+    box = db.DBox(x, y, x + cell_width, y + cell_height)
+    top.shapes(layers[marked[name]]).insert(box.enlarged(grow, grow))
+    if marked[name] == "patch":
+        patch_box += box
+
+view.max_hier()
+view.add_missing_layers()
+for layer_properties in view.each_layer():
+    layer_info = layer_properties.source_layer, layer_properties.source_datatype
+    for number, kind in enumerate(colours):
+        if layer_info == (900 + number, 0):
+            layer_properties.fill_color = colours[kind]
+            layer_properties.frame_color = colours[kind]
+            layer_properties.dither_pattern = 0
+
+if region == "patch":
+    if patch_box.empty():
+        sys.exit("eco_picture: no patch cells to show")
+    view.zoom_box(patch_box.enlarged(3.0, 3.0))
+    shown = patch_box.enlarged(3.0, 3.0)
+else:
+    view.zoom_fit()
+    shown = top.dbbox()
+height = max(1, int(width * shown.height() / shown.width()))
+view.save_image(png_file, width, height)
+if not os.path.exists(png_file):
+    sys.exit("eco_picture: no picture written")
+print(f"eco_picture: {sum(1 for k in marked.values() if k == 'patch')} patch and "
+      f"{sum(1 for k in marked.values() if k == 'spare')} spare cells marked in {png_file}")
