@@ -636,7 +636,7 @@ grid (a pitch of 18.225 x 18.090 um) over the core rows. The 24 grid points
 that fall on an SRAM, its halo or the hold-buffer band beside its pins get no
 group. Each group holds an SDFHx1 flop, an AO22x1, an AOI21x1, an OAI21x1, a
 NAND2x1, a NOR2x1, a BUFx2 and two INVx1 cells, all LVT, and a TIELO cell
-whose net (``spare_gNNN_tie``) holds every input low. Outputs are open. Every
+whose net (``spare_gNNN_low``) holds every input low. Outputs are open. Every
 instance and net name begins with ``spare_``, and the cells and tie nets are
 dont_touch. The kit has no 2:1 mux cell, so a mux is the AO22 with an
 inverter on its select.

@@ -131,6 +131,48 @@ extended ``reset_port`` included. The bench figures that it wrote to
 runs/signoff.csv (throughput 100%, header latency 19 port cycles, trace bus
 latency 2 core cycles) are those of the table.
 
+Release 1.1
+-----------
+
+Release 1.1 changes what ``BARRIER_STATUS[15:8]`` reads (Kogel-XBR interface,
+section Barrier status). Its RTL, bench and model changes are patches in eco/
+that ``make eco-source`` applies to a copy in build/eco/src, so the frozen
+files above stay as released. The bench gains one test and one check:
+
+* ``barrier_status`` runs after ``mixed`` in the same run (``+test=mixed,barrier_status``),
+  because sign-off allows twelve runs and the bench has them. It reads the
+  register at the first access after four core resets taken while barriers
+  leave, at 48 points swept in 0.3 ns steps across the end of a port reset,
+  through 48 barrier rounds while the barriers leave, and inside a long port
+  reset with a core reset in it. Each read is held to the table of the
+  interface's section Barrier status, keyed by the release count that the
+  read returns, and every output's bit must be seen set at least once. The
+  model records the time of each barrier flit for this. On the release 1.0
+  RTL the test fails (``BARRIER_STATUS reads 0000ff00, expected no output
+  owing a barrier`` at the end of a port reset) and on the patched RTL it
+  passes (run record Barrier status ECO).
+* ``reset_fabric`` fills the scan chains with ones and then with zeros before
+  its capture-mode stretch, and checks at ``tx_data`` that a stitched netlist
+  gives bursts of two and of one pulse, while the RTL and the synthesized
+  netlist, which have no chains, give equal bursts.
+
+Mutant 15 (the port controller's ``burst_two_n`` stuck at 1) still survives
+the main bench. The burst length register is loaded only by the scan chains,
+which exist in the routed netlist alone, while the mutant draw runs on the
+RTL. There its value is the simulator's start value, and the mutant, which
+forces one pulse, looks at every pin like the unchanged RTL started from zero.
+A test that demanded two pulses would fail the RTL's own run, and one that
+accepts either cannot catch the mutant. The capture bench still catches it,
+and the scan shift simulation checks the capture burst through the chains on
+the ECO netlist.
+
+The test does not show release 1.0 reading 0xFF after a core reset. At the
+specified clocks that window closes before the first read is answered, in
+each of more than 100 core resets tried. Release 1.0's fault shows after a port reset, for about
+3 ns, and that is the case the test fails on. A bit that clears a little early
+would not be caught, because no barrier waits longer than about 20 ns while a
+read takes about 35 ns.
+
 Surviving mutants
 -----------------
 

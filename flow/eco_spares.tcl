@@ -193,7 +193,7 @@ for {set row 0} {$row < $rows} {incr row} {
         set nearby [lmap entry [lsort -integer -index 1 $nearby] { lindex $entry 0 }]
 
         # Cells, placed and tied
-        set tie_net [odb::dbNet_create $block ${group}_tie]
+        set tie_net [odb::dbNet_create $block ${group}_low]
         set members {}
         foreach {kind base} $group_cells {
             set master [[ord::get_db] findMaster [cell_name $base LVT]]

@@ -43,7 +43,7 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_COPIED)
 	@touch $@
 
 # Start
-# A copy of the release 1.0 database, its SPEF (sign-off's extraction, without the date line, so
+# A copy of the release 1.0 database, its SPEF (sign-off's extraction, with a fixed date line, so
 # that a rewritten SPEF of the same layout starts nothing again) and its scan chains
 $(ECO_DIR)/start.key: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/views/kogel_xbr_slow.spef flow-inputs
 	$(call stage_key,start,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt)
@@ -51,7 +51,7 @@ $(ECO_DIR)/start.key: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/views/kogel_xbr_sl
 $(ECO_DIR)/start.odb: $(ECO_DIR)/start.key
 	@mkdir -p $(ECO_FLOW)
 	cp $(FLOW_BUILD)/6_final.odb $@.part
-	grep -v '^\*DATE' $(FLOW_BUILD)/views/kogel_xbr_slow.spef > $(ECO_DIR)/start.spef
+	sed -e '1,10s/^\*DATE .*/*DATE "release 1.0 layout"/' $(FLOW_BUILD)/views/kogel_xbr_slow.spef > $(ECO_DIR)/start.spef
 	cp $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
 	@mv $@.part $@
 
@@ -63,7 +63,7 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/synth.key
 	$(call eco_stage,synth,yosys -c flow/synth.tcl)
 	@cat $(ECO_FLOW)/synth_counts.txt
 
-# Patch: the changed fan-in cones, cut at nets the start already has
+# Patch: the changed fan-in cones, cut at nets the start already has, each cut proved by z3
 ECO_LIBERTY = $(shell echo 'source flow/setup.tcl; puts [cell_libs $$slow_corner]' | FLOW_BUILD=$(ECO_FLOW) tclsh)
 
 $(ECO_FLOW)/patch.key: $(ECO_FLOW)/1_synth.v $(ECO_DIR)/start.odb flow-inputs
@@ -74,8 +74,10 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/patch.key
 		openroad -exit -no_init flow/eco_netlist.tcl)
 	$(call eco_stage,netlist_patched,env ECO_NETLIST_SOURCE=$(ECO_FLOW)/1_synth.v ECO_NETLIST_DUMP=$(ECO_FLOW)/patched.tsv \
 		openroad -exit -no_init flow/eco_netlist.tcl)
+	@mkdir -p $(ECO_FLOW)/patch_proofs
 	$(call eco_stage,patch,python3 scripts/eco_cones.py --start $(ECO_FLOW)/start.tsv --patched $(ECO_FLOW)/patched.tsv \
-		--liberty $(ECO_LIBERTY) --hold scan_en=0 test_mode=0 --tcl $@.part --report $(ECO_FLOW)/eco_patch.txt)
+		--liberty $(ECO_LIBERTY) --hold scan_en=0 --tcl $@.part --report $(ECO_FLOW)/eco_patch.txt \
+		--work $(ECO_FLOW)/patch_proofs)
 	@mv $@.part $@
 	@grep -vE '^(added|removed|changed) ' $(ECO_FLOW)/eco_patch.txt
 
@@ -135,8 +137,9 @@ eco-pictures: $(ECO_FLOW)/6_final.odb
 # whenever they renew the database.
 ECO_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.gds
 
+# The mode and corner sessions are independent, so four run side by side.
 eco-views: $(ECO_FLOW)/6_final.gds
-	$(ECO_SUBMAKE) views
+	$(ECO_SUBMAKE) -j 4 views
 
 eco-own-signoff: eco-views
 	$(ECO_SUBMAKE) OWN_BUILD=$(ECO_DIR)/own FLOORPLAN_DATABASE=$(FLOW_BUILD)/2_floorplan.odb \
@@ -147,13 +150,17 @@ eco-views-check: eco-views
 
 # Sign-off of release 1.1
 # One run rebuilds the release 1.0 stages where their inputs changed, applies the ECO and signs
-# off the ECO layout. Own checks and the read-back run whatever the verdict, and any failure fails
-# the target.
+# off the ECO layout. The own checks run beside the command, the read-back after it, all of them
+# whatever the verdict, and any failure fails the target.
 .PHONY: signoff
 signoff: eco-views eco-frozen
 	status=0; \
+	$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN_JSON) > $(ECO_DIR)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory eco-own-signoff > $(ECO_DIR)/own_signoff.log 2>&1 & own=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks DESIGN_JSON=$(ECO_DESIGN_JSON) || status=1; \
-	$(MAKE) eco-own-signoff || status=1; \
+	wait $$checks || status=1; \
+	cat $(ECO_DIR)/checks.log; \
+	wait $$own || status=1; \
+	cat $(ECO_DIR)/own_signoff.log; \
 	$(MAKE) eco-views-check || status=1; \
 	exit $$status

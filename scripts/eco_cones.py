@@ -7,6 +7,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -58,6 +59,145 @@ def compile_function(text):
     expression = re.sub(r"\b0\b", "0", expression)
     code = f"lambda {', '.join(names)}: ({expression}) & MASK" if names else f"lambda: ({expression}) & MASK"
     return names, eval(code, {"MASK": MASK})
+
+
+# Liberty functions as SMT-LIB terms, for the proof of each cut
+def parse_function(text):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()']", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def unary():
+        token = take()
+        if token == "!":
+            node = ("not", unary())
+        elif token == "(":
+            node = disjunction()
+            if take() != ")":
+                raise PatchError(f"function {text} not understood")
+        elif token in ("0", "1"):
+            node = ("const", token == "1")
+        else:
+            node = ("pin", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def conjunction():
+        node = unary()
+        while peek() not in (None, "+", "^", ")"):
+            if peek() == "*":
+                take()
+            node = ("and", node, unary())
+        return node
+
+    def exclusive():
+        node = conjunction()
+        while peek() == "^":
+            take()
+            node = ("xor", node, conjunction())
+        return node
+
+    def disjunction():
+        node = exclusive()
+        while peek() == "+":
+            take()
+            node = ("or", node, exclusive())
+        return node
+
+    tree = disjunction()
+    if peek() is not None:
+        raise PatchError(f"function {text} not understood")
+    return tree
+
+
+def smt_term(tree, pins):
+    kind = tree[0]
+    if kind == "pin":
+        return pins[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt_term(tree[1], pins)})"
+    return f"({kind} {smt_term(tree[1], pins)} {smt_term(tree[2], pins)})"
+
+
+class Prover:
+    """Proves two nets equal with z3, over register, macro and port outputs as free inputs."""
+
+    def __init__(self, netlists, functions, sequential, held, work):
+        self.netlists = netlists
+        self.functions = functions
+        self.sequential = sequential
+        self.held = held
+        self.work = work
+        self.trees = {}
+        self.sources = {}
+        self.proved = 0
+        self.refuted = 0
+
+    def term(self, tag, net, definitions, names):
+        netlist = self.netlists[tag]
+        key = (tag, net)
+        if key in names:
+            return names[key]
+        driver = netlist.net_driver.get(net)
+        if driver is None:
+            raise PatchError(f"net {net} has no driver")
+        if driver[0] == "port":
+            if driver[1] in self.held:
+                names[key] = "true" if self.held[driver[1]] else "false"
+                return names[key]
+            source = "port:" + driver[1]
+        else:
+            name, pin = driver
+            master = netlist.instances[name]["master"]
+            cell_functions = self.functions.get(master)
+            if master in self.sequential or not cell_functions or pin not in cell_functions:
+                source = f"cell:{name}/{pin}"
+            else:
+                source = None
+        if source is not None:
+            symbol = self.sources.setdefault(source, f"s{len(self.sources)}")
+            definitions.setdefault(symbol, f"(declare-const {symbol} Bool)")
+            names[key] = symbol
+            return symbol
+        if (master, pin) not in self.trees:
+            self.trees[(master, pin)] = parse_function(cell_functions[pin])
+        tree = self.trees[(master, pin)]
+        pins = {}
+        for argument in set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", cell_functions[pin])):
+            pins[argument] = self.term(tag, netlist.pins[name][argument], definitions, names)
+        symbol = f"{tag}{len(names)}"
+        definitions[symbol] = f"(define-fun {symbol} () Bool {smt_term(tree, pins)})"
+        names[key] = symbol
+        return symbol
+
+    def equal(self, patched_net, start_net):
+        definitions = {}
+        names = {}
+        left = self.term("b", patched_net, definitions, names)
+        right = self.term("a", start_net, definitions, names)
+        path = f"{self.work}/cut.smt2"
+        with open(path, "w") as handle:
+            handle.write("\n".join(definitions.values()))
+            handle.write(f"\n(assert (not (= {left} {right})))\n(check-sat)\n")
+        result = subprocess.run(["z3", "-smt2", "-T:60", path], capture_output=True, text=True)
+        answer = result.stdout.strip()
+        if answer not in ("sat", "unsat"):
+            raise PatchError(f"z3 gave no answer on {patched_net} against {start_net}: {answer or result.stderr.strip()}")
+        if answer == "unsat":
+            self.proved += 1
+        else:
+            self.refuted += 1
+        return answer == "unsat"
 
 
 # Connectivity dumps of flow/eco_netlist.tcl
@@ -179,6 +319,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True, help="folder for the proofs' scratch files")
     arguments = parser.parse_args()
 
     functions, sequential = read_liberty(arguments.liberty)
@@ -231,6 +372,10 @@ def main():
             by_pattern[pattern].append(net)
 
     # Cone copy, cut at nets the start already has
+    # Equal patterns only nominate a start net. z3 proves each cut before it is taken, because a
+    # condition that random patterns never meet can hide a difference.
+    prover = Prover({"a": start, "b": patched}, functions, sequential, held, arguments.work)
+    refuted = []
     new_cells = {}
     new_nets = {}
     choices = {}
@@ -256,9 +401,12 @@ def main():
         start_net = start_net_of_source(net)
         if start_net is None:
             candidates = by_pattern.get(patched_values[net]) if active(patched_values[net]) else None
-            if candidates:
-                start_net = candidates[0]
-                choices[net] = candidates
+            for candidate in candidates or []:
+                if prover.equal(net, candidate):
+                    start_net = candidate
+                    choices[net] = candidates
+                    break
+                refuted.append((net, candidate))
         if start_net is not None:
             new_nets[net] = ("start", start_net)
             return new_nets[net]
@@ -338,7 +486,10 @@ def main():
                 cx, cy = centre(driver[0])
                 return abs(cx - x) + abs(cy - y)
 
-            cell["inputs"][input_pin] = ("start", min(choices[patched_net], key=distance))
+            for candidate in sorted(choices[patched_net], key=distance):
+                if candidate == net_name or prover.equal(patched_net, candidate):
+                    cell["inputs"][input_pin] = ("start", candidate)
+                    break
 
     # Sweep of start gates left without loads
     loads = {net: list(items) for net, items in start.net_loads.items()}
@@ -421,6 +572,7 @@ def main():
             handle.write(f"removed {name} {start.instances[name]['master']}\n")
         cut = sum(1 for kind, _ in new_nets.values() if kind == "start")
         handle.write(f"cone inputs taken from start nets {cut}\n")
+        handle.write(f"cuts proved equal by z3 {prover.proved}, nominated by pattern and refuted {prover.refuted}\n")
     print(open(arguments.report).read(), end="")
 
 
