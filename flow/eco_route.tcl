@@ -65,7 +65,12 @@ if {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
         foreach {whole sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
             foreach source $sources {
                 if {![regexp {^net:(.*)$} $source -> name]} continue
-                lappend to_free [$block findNet $name]
+                # The report escapes brackets that the database's names lack.
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                lappend to_free $net
             }
         }
     } else {

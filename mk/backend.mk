@@ -58,11 +58,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(BACKEND_SDC))
 
-# Scratch routing in up to three sessions: a session that must free held neighbours ends with
+# Scratch routing in up to four sessions: a session that must free held neighbours ends with
 # status 3, and the next one routes them too.
 define eco_route_attempts
 	@rm -f $(1)/eco_freed.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4; do \
 		log=$(1)/eco_route_$$attempt.log; \
 		echo "eco_route, attempt $$attempt: $$log"; \
 		$(2) /usr/bin/time -f "wall %e s, peak %M kB" -o $(1)/eco_route_$$attempt.time \
@@ -70,7 +70,7 @@ define eco_route_attempts
 		status=$$?; \
 		cat $(1)/eco_route_$$attempt.time; \
 		if [ $$status -eq 0 ]; then cp $$log $(1)/eco_route.log; break; fi; \
-		if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then tail -n 30 $$log; exit 1; fi; \
+		if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 30 $$log; exit 1; fi; \
 	done
 endef
 

@@ -24,12 +24,13 @@ define eco_stage
 	@cat $(ECO_FLOW)/$(1).time
 endef
 
-.PHONY: eco-source eco-synth eco-patch eco-apply eco-finish eco-views eco-own-signoff eco-views-check
+.PHONY: eco-source eco-synth eco-patch eco-apply eco-route eco-finish eco-views eco-own-signoff eco-views-check
 
 eco-source: $(ECO_SRC)/.applied
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-patch: $(ECO_FLOW)/eco_patch.tcl
-eco-apply: $(ECO_FLOW)/5_eco.odb
+eco-apply: $(ECO_FLOW)/eco_patched.odb
+eco-route: $(ECO_FLOW)/5_eco.odb
 eco-finish: $(ECO_FLOW)/6_final.gds
 
 $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_COPIED)
@@ -81,18 +82,25 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/patch.key
 	@mv $@.part $@
 	@grep -vE '^(added|removed|changed) ' $(ECO_FLOW)/eco_patch.txt
 
-# Patch, spares and repair, then the changed nets routed with every other wire held
+# Patch, spares and repair
 $(ECO_FLOW)/apply.key: $(ECO_FLOW)/eco_patch.tcl $(ECO_DIR)/start.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION) $(ECO_ROUTE_END_ITERATION),$(filter-out flow-inputs,$^) $(ECO_DIR)/start.spef flow/setup.tcl \
-		flow/eco_apply.tcl flow/eco_spares.tcl flow/hold_margins.tcl flow/eco_route.tcl flow/eco.tcl scripts/eco_def.py $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION),$(filter-out flow-inputs,$^) $(ECO_DIR)/start.spef flow/setup.tcl \
+		flow/eco_apply.tcl flow/eco_spares.tcl flow/hold_margins.tcl $(BACKEND_SDC))
 
-$(ECO_FLOW)/5_eco.odb: $(ECO_FLOW)/apply.key
+$(ECO_FLOW)/eco_patched.odb: $(ECO_FLOW)/apply.key
 	$(call eco_stage,apply,env ECO_START=$(ECO_DIR)/start.odb ECO_START_SPEF=$(ECO_DIR)/start.spef \
 		openroad -exit -no_init flow/eco_apply.tcl)
+	@grep -hE '^(start|patched|repaired|eco|spares)' $(ECO_FLOW)/apply.log
+
+# The changed nets routed with every other wire held, and their wires spliced back
+$(ECO_FLOW)/route.key: $(ECO_FLOW)/eco_patched.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION) $(ECO_ROUTE_END_ITERATION),$< $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt \
+		flow/setup.tcl flow/eco_route.tcl flow/eco.tcl scripts/eco_def.py $(BACKEND_SDC))
+
+$(ECO_FLOW)/5_eco.odb: $(ECO_FLOW)/route.key
 	$(call eco_route_attempts,$(ECO_FLOW),$(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
 	$(call eco_stage,eco_splice,env ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
-	@grep -hE '^(start|patched|repaired|after eco|eco|spares)' $(ECO_FLOW)/apply.log $(ECO_FLOW)/eco_route.log \
-		$(ECO_FLOW)/eco_splice.log
+	@grep -hE '^(after eco|eco)' $(ECO_FLOW)/eco_route.log $(ECO_FLOW)/eco_splice.log
 	@rm -rf $(ECO_FLOW)/views
 
 # Fill, final database, DEF, netlist and GDS, as for release 1.0

@@ -1,0 +1,92 @@
+Barrier status ECO
+==================
+
+Release 1.1 changes what ``BARRIER_STATUS[15:8]`` reads (Kogel-XBR interface, section Barrier
+status) as an ECO on the release 1.0 database, with spare cells added in the same step. This
+record covers the ECO's stages as ``make signoff`` runs them (mk/eco.mk), what failed while they
+were written, and the result on the development build. The run that signed the result off is in
+run record Release 1.1.
+
+RTL change
+----------
+
+eco/01-barrier-status-rtl.patch gives each deadline queue an output ``barrier_waiting``, its
+boundary request toggle compared with the synchronized acknowledge and gated by the queue's
+ready state, and the status register reads it in place of the inverted sent flag. No register is
+added. The barrier release logic still reads the sent flag, so it is unchanged.
+
+Stages
+------
+
+All stages work in build/eco, and each has a content key as the flow's stages do.
+
+1. ``start``: copies of the release 1.0 final database, its slow SPEF (the views' extraction,
+   which equals sign-off's parasitics of the release 1.0 run but for the date line) and its
+   scan chain list. The SPEF's date line is fixed, so that a rewritten SPEF of the same layout
+   starts nothing again.
+2. ``synth``: the patched copy synthesised by flow/synth.tcl with the flow's settings.
+3. ``patch``: flow/eco_netlist.tcl writes the connectivity of the start database and of the
+   new netlist, and scripts/eco_cones.py compares every register and macro input and output
+   port of the two on 16,384 random patterns, with register, macro and port outputs as free
+   inputs and ``scan_en`` at 0. The inputs whose function changed are the endpoints. Their fan-in
+   cones are copied from the new netlist, cut wherever a start net carries the same function.
+   Equal patterns only nominate a start net, and z3 proves each cut before it is taken. Start
+   gates left without loads are swept.
+4. ``apply`` (flow/eco_apply.tcl): removes the fill, adds the patch cells at the centre of what
+   they connect to, adds the spare cells (flow/eco_spares.tcl), and legalizes with every start
+   cell locked. Repair then runs with the flow's margins (slew margin 15%, setup margin 10 ps,
+   hold margin 8 ps with the SRAM and chain-head extras of flow/hold_margins.tcl) on the start's
+   extraction, with placement estimates for the new nets. Every net that the patch left alone is
+   dont_touch, so repair works on the patched nets alone, and a start cell can only be resized
+   within its footprint. Every net whose pins changed, and every new net, loses its wires.
+5. ``eco_route`` (flow/eco_route.tcl): routes those nets in a scratch session read from DEF, in
+   which every other net is a special net whose wires are held as they are. A session that ends
+   with violations against held wires names the held nets involved and ends with status 3, and
+   make starts a fresh session in which those neighbours are routed too, up to four sessions.
+6. ``eco_splice`` (flow/eco.tcl): copies the new wires into the patched database, checks that
+   every other net has exactly its wires from before the ECO and that no net is without wires,
+   and extracts and times the result.
+7. ``finish`` and ``gds``: fill, the final database, DEF, netlist and GDS, by the release 1.0
+   scripts. ``eco-frozen`` writes the ``[frozen]`` table from the start and final DEF and
+   compares it with signoff/kogel_xbr_eco1.frozen.toml, which sign-off reads.
+
+What failed on the way
+----------------------
+
+Each of these was met on the development build and mended before the run of record Release
+1.1.
+
+- The first patch took cuts on equal patterns alone, at 8 or more ones or zeros in 16,384. The
+  patched database failed sign-off's ``equiv``::
+
+      FAIL  equiv        5 of 6 items passed, 187 s
+              fail registers: 1 of 28535 registers' next states differ from the synthesised netlist: u_status_registers.read_data_q[15]
+
+  A condition that random patterns never met hid the difference. Every cut is now proved by
+  z3, which refuted one of the 444 nominated, and ``equiv`` and ``structure`` then passed on
+  the patched database::
+
+      PASS  structure    7 of 7 items passed, 43 s
+      PASS  equiv        6 of 6 items passed, 70 s
+
+- The spare groups' tie nets had the names of their tie cells, and Yosys refused sign-off's
+  netlist (``Cannot add cell `\spare_g000_tie' because a signal with the same name was already
+  created``). The nets are now ``spare_gNNN_low``.
+- With their clock pins tied low, the spare flops were unclocked registers, which sign-off's
+  ``constrained`` check does not allow. Each spare flop now hangs on a ``core_clk`` leaf whose
+  flops have at least 10 ps of hold and 20 ps of setup slack, one flop to a leaf.
+- With every start cell dont_touch, repair stopped (``RSZ-3006 Failed to insert buffer before
+  loads``) on a patched net with a start cell as a load. Only the unchanged nets are dont_touch
+  now, and sizing keeps to the footprint.
+- The scratch router left 12 violations without the spares and 20 to 27 with them, M2 shorts
+  between new nets and held wires, which it may not move. Freeing those neighbours inside the
+  session gave guides that miss their pins (``DRT-0218 Guide is not connected to design``), so
+  each attempt now starts from the DEF with the freed neighbours routed too.
+- A SPEF without its date line is a syntax error for OpenSTA (``STA-1670``), so the start's SPEF
+  keeps a fixed one.
+
+Development build
+-----------------
+
+The development build ran the stages above with ``make eco-finish THREADS=8 ROUTE_THREADS=12``
+on the release 1.0 database of the release run, whose 1.0 stages it reused.

@@ -5,7 +5,8 @@ eight PHY receive ports, looks each bundle's header up in a 512-entry destinatio
 the bundle through an 8x8 crossbar into a deadline queue at its output, and sends it out earliest
 deadline class first. Barrier flits close each emulated cycle. The block is one flat level,
 `kogel_xbr`, in ASAP7 with ten SRAM macros, a 800 MHz core clock, a 781.25 MHz port clock, a
-200 MHz AHB-Lite fabric clock and a 100 MHz scan clock.
+200 MHz AHB-Lite fabric clock and a 100 MHz scan clock. Release 1.1 is a functional ECO on the
+release 1.0 layout: it changes what `BARRIER_STATUS[15:8]` reads and adds spare cells.
 
 ![Routed kogel_xbr](doc/images/kogel_xbr_routed.png)
 
@@ -100,6 +101,19 @@ Open:
 - mutant 15 (the port controller's burst length bit stuck at 1) is caught only by the capture
   bench, so at a release, where the main bench alone counts, it survives; the bars still pass.
 
+## Release 1.1
+
+Release 1.1 is a functional ECO on the release 1.0 database. `BARRIER_STATUS[15:8]` now reads 1
+for output p exactly while a released barrier waits to leave it, and 0 from a core reset until
+the first release (doc/interface.rst, section Barrier status). Release 1.0 could show outputs as
+owing a barrier when none had been released. The frozen design's RTL, bench, model, constraints,
+flow scripts and signoff/kogel_xbr.toml are those of release 1.0. The RTL, bench and model
+changes are patches in eco/ that `make eco-source` applies to a copy, and the ECO is signed off
+by its own configuration, signoff/kogel_xbr_eco1.toml, with the same limits and a `[frozen]`
+table whose start is the rebuilt 1.0 database.
+
+RELEASE_1_1_RUN
+
 ## Release 1.0
 
 Release 1.0 is the layout that `make signoff` builds at commit 5650e1a (RTL of commit a80ded4).
@@ -118,7 +132,11 @@ followed by PASS for every own check (`make checks own-signoff`) and
 The command's reasons for the five: the configuration freezes nothing and lists no rebuilt view,
 the kit has no antenna rules, no macro is a hardened block with a GDS and no netlist (levels),
 and no planted fault is listed (faults).
-Commits after 5650e1a change only documents and run records.
+
+Release 1.0 stays buildable: `make signoff THREADS=8 ROUTE_THREADS=12` in a checkout of commit
+5650e1a rebuilds it, and its figures stand. In the current tree the same stages build it as the
+ECO's start, and `make signoff-release-1.0` signs it off with signoff/kogel_xbr.toml as that
+commit did.
 
 ## Tools
 
