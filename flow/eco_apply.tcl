@@ -2,6 +2,9 @@
 # The result feeds the scratch routing of flow/eco_route.tcl and the splice step of flow/eco.tcl,
 # which read the same files as for the timing ECO.
 source flow/setup.tcl
+# ECO_ROUND=timing repairs a routed ECO database instead, on its own extraction, with only the
+# nets that the first round routed open to repair (ECO_OPEN_NETS).
+set round [setting ECO_ROUND patch]
 set start_database [setting ECO_START $build_dir/start.odb]
 set start_spef [setting ECO_START_SPEF build/flow/views/kogel_xbr_slow.spef]
 set changed_file $build_dir/eco_nets.txt
@@ -69,6 +72,16 @@ foreach corner {slow fast} {
 }
 timing_summary "start"
 
+# A routed ECO database that meets timing and the electrical limits is passed on as it is.
+if {$round eq "timing" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    file copy -force $start_database $build_dir/5_eco.odb
+    file mtime $build_dir/5_eco.odb [clock seconds]
+    close [open $changed_file w]
+    puts "eco: no violation, database passed on"
+    exit
+}
+
 # Start state
 set handle [open $signature_file.part w]
 set start_pins {}
@@ -88,32 +101,35 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Patch cones
-source $build_dir/eco_patch.tcl
-foreach {name master x y} $eco_cells {
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-foreach name $eco_nets {
-    odb::dbNet_create $block $name
-}
-foreach {inst_name pin net_name} [concat $eco_connections $eco_reconnections] {
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
+if {$round eq "patch"} {
+    # Patch cones
+    source [setting ECO_PATCH $build_dir/eco_patch.tcl]
+    foreach {name master x y} $eco_cells {
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
     }
-    $iterm connect [$block findNet $net_name]
-}
-foreach name $eco_removed {
-    odb::dbInst_destroy [$block findInst $name]
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] == 0} {
-        odb::dbNet_destroy $net
+    foreach name $eco_nets {
+        odb::dbNet_create $block $name
     }
+    foreach {inst_name pin net_name} [concat $eco_connections $eco_reconnections] {
+        set iterm [[$block findInst $inst_name] findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect [$block findNet $net_name]
+    }
+    foreach name $eco_removed {
+        odb::dbInst_destroy [$block findInst $name]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "eco: [expr {[llength $eco_cells] / 4}] patch cells added, [llength $eco_removed] start cells removed"
+
 }
-puts "eco: [expr {[llength $eco_cells] / 4}] patch cells added, [llength $eco_removed] start cells removed"
 
 # Every start cell is locked, so that only new cells move.
 set locked {}
@@ -125,7 +141,9 @@ foreach inst [$block getInsts] {
 }
 
 # Spare cells
-source flow/eco_spares.tcl
+if {$round eq "patch"} {
+    source flow/eco_spares.tcl
+}
 
 global_connect
 detailed_placement
@@ -133,15 +151,31 @@ detailed_placement
 # Repair
 # Nets that the patch left alone are dont_touch, so repair works on the patched nets alone. Start
 # cells may only be resized within their footprint, because they are locked in place.
+set open_nets {}
+if {$round eq "timing"} {
+    foreach file [split [setting ECO_OPEN_NETS ""]] {
+        set handle [open $file]
+        foreach name [split [read $handle] "\n"] {
+            dict set open_nets [string map {\\ {}} $name] 1
+        }
+        close $handle
+    }
+}
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+    if {$round eq "timing"} {
+        set held [expr {![dict exists $open_nets [string map {\\ {}} $name]]}]
+    } else {
+        set held [expr {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]}]
+    }
+    if {$held} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
 }
+puts "eco: [llength $held_nets] nets held, the rest open to repair"
 
 # New nets get placement estimates and every other net keeps the start's extraction.
 estimate_parasitics -placement
@@ -204,7 +238,7 @@ foreach inst [$block getInsts] {
         puts $handle [list resized $name [lindex [dict get $start_cells $name] 0] [[$inst getMaster] getName]]
     }
 }
-foreach name $eco_removed {
+foreach name [expr {$round eq "patch" ? $eco_removed : {}}] {
     puts $handle [list removed $name [lindex [dict get $start_cells $name] 0]]
 }
 close $handle

@@ -17,11 +17,12 @@ ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 ECO_ROUTE_END_ITERATION ?= 8
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FIFO_DEPTH=$(FIFO_DEPTH) THREADS=$(THREADS) DESIGN_JSON=$(ECO_DESIGN_JSON)
 
+# A stage's log and time go to its folder, ECO_FLOW unless a third argument names another.
 define eco_stage
-	@echo "$(1): $(ECO_FLOW)/$(1).log"
-	@$(ECO_ENV) /usr/bin/time -f "wall %e s, peak %M kB" -o $(ECO_FLOW)/$(1).time $(2) > $(ECO_FLOW)/$(1).log 2>&1 \
-		|| { tail -n 30 $(ECO_FLOW)/$(1).log; exit 1; }
-	@cat $(ECO_FLOW)/$(1).time
+	@echo "$(1): $(or $(3),$(ECO_FLOW))/$(1).log"
+	@$(ECO_ENV) FLOW_BUILD=$(or $(3),$(ECO_FLOW)) /usr/bin/time -f "wall %e s, peak %M kB" -o $(or $(3),$(ECO_FLOW))/$(1).time \
+		$(2) > $(or $(3),$(ECO_FLOW))/$(1).log 2>&1 || { tail -n 30 $(or $(3),$(ECO_FLOW))/$(1).log; exit 1; }
+	@cat $(or $(3),$(ECO_FLOW))/$(1).time
 endef
 
 .PHONY: eco-source eco-synth eco-patch eco-apply eco-route eco-finish eco-views eco-own-signoff eco-views-check
@@ -29,7 +30,7 @@ endef
 eco-source: $(ECO_SRC)/.applied
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-patch: $(ECO_FLOW)/eco_patch.tcl
-eco-apply: $(ECO_FLOW)/eco_patched.odb
+eco-apply: $(ECO_ROUND1)/eco_patched.odb
 eco-route: $(ECO_FLOW)/5_eco.odb
 eco-finish: $(ECO_FLOW)/6_final.gds
 
@@ -82,23 +83,51 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/patch.key
 	@mv $@.part $@
 	@grep -vE '^(added|removed|changed) ' $(ECO_FLOW)/eco_patch.txt
 
-# Patch, spares and repair
-$(ECO_FLOW)/apply.key: $(ECO_FLOW)/eco_patch.tcl $(ECO_DIR)/start.odb flow-inputs
+# First round: patch, spares and repair on the start's extraction, then the changed nets routed
+# with every other wire held and their wires spliced back, in a folder of its own
+ECO_ROUND1 := $(ECO_DIR)/round1
+ECO_ROUTE_ENV = $(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+ECO_ROUTE_SCRIPTS = flow/setup.tcl flow/eco_route.tcl flow/eco.tcl scripts/eco_def.py $(BACKEND_SDC)
+
+$(ECO_ROUND1)/apply.key: $(ECO_FLOW)/eco_patch.tcl $(ECO_DIR)/start.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION),$(filter-out flow-inputs,$^) $(ECO_DIR)/start.spef flow/setup.tcl \
 		flow/eco_apply.tcl flow/eco_spares.tcl flow/hold_margins.tcl $(BACKEND_SDC))
 
-$(ECO_FLOW)/eco_patched.odb: $(ECO_FLOW)/apply.key
+$(ECO_ROUND1)/eco_patched.odb: $(ECO_ROUND1)/apply.key
 	$(call eco_stage,apply,env ECO_START=$(ECO_DIR)/start.odb ECO_START_SPEF=$(ECO_DIR)/start.spef \
-		openroad -exit -no_init flow/eco_apply.tcl)
-	@grep -hE '^(start|patched|repaired|eco|spares)' $(ECO_FLOW)/apply.log
+		ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl openroad -exit -no_init flow/eco_apply.tcl,$(ECO_ROUND1))
+	@grep -hE '^(start|patched|repaired|eco|spares)' $(ECO_ROUND1)/apply.log
 
-# The changed nets routed with every other wire held, and their wires spliced back
+$(ECO_ROUND1)/route.key: $(ECO_ROUND1)/eco_patched.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION) $(ECO_ROUTE_END_ITERATION),$< $(ECO_ROUND1)/eco_patched.def \
+		$(ECO_ROUND1)/eco_nets.txt $(ECO_ROUTE_SCRIPTS))
+
+$(ECO_ROUND1)/5_eco.odb: $(ECO_ROUND1)/route.key
+	$(call eco_route_attempts,$(ECO_ROUND1),$(ECO_ROUTE_ENV) FLOW_BUILD=$(ECO_ROUND1))
+	$(call eco_stage,eco_splice,env ECO_STEP=splice openroad -exit -no_init flow/eco.tcl,$(ECO_ROUND1))
+	@grep -hE '^(after eco|eco)' $(ECO_ROUND1)/eco_route.log $(ECO_ROUND1)/eco_splice.log
+
+# Second round: the first round's routed result repaired on its own extraction, with only the nets
+# that the first round routed open to repair, and routed again the same way. A result without
+# violations is passed on as it is.
+ECO_OPEN_NETS = $(ECO_ROUND1)/eco_nets.txt $(ECO_ROUND1)/eco_freed.txt
+
+$(ECO_FLOW)/apply.key: $(ECO_ROUND1)/5_eco.odb flow-inputs
+	$(call stage_key,$(OPENROAD_VERSION),$< $(ECO_ROUND1)/eco.spef $(ECO_ROUND1)/eco_nets.txt flow/setup.tcl \
+		flow/eco_apply.tcl flow/hold_margins.tcl $(BACKEND_SDC))
+
+$(ECO_FLOW)/eco_patched.odb: $(ECO_FLOW)/apply.key
+	@touch $(ECO_ROUND1)/eco_freed.txt
+	$(call eco_stage,timing,env ECO_ROUND=timing ECO_START=$(ECO_ROUND1)/5_eco.odb ECO_START_SPEF=$(ECO_ROUND1)/eco.spef \
+		ECO_OPEN_NETS="$(ECO_OPEN_NETS)" openroad -exit -no_init flow/eco_apply.tcl)
+	@grep -hE '^(start|patched|repaired|eco)' $(ECO_FLOW)/timing.log
+	@test -f $@ || cp $(ECO_ROUND1)/5_eco.odb $@
+
 $(ECO_FLOW)/route.key: $(ECO_FLOW)/eco_patched.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION) $(ECO_ROUTE_END_ITERATION),$< $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt \
-		flow/setup.tcl flow/eco_route.tcl flow/eco.tcl scripts/eco_def.py $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION) $(ECO_ROUTE_END_ITERATION),$< $(ECO_FLOW)/eco_nets.txt $(ECO_ROUTE_SCRIPTS))
 
 $(ECO_FLOW)/5_eco.odb: $(ECO_FLOW)/route.key
-	$(call eco_route_attempts,$(ECO_FLOW),$(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
+	$(call eco_route_attempts,$(ECO_FLOW),$(ECO_ROUTE_ENV))
 	$(call eco_stage,eco_splice,env ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
 	@grep -hE '^(after eco|eco)' $(ECO_FLOW)/eco_route.log $(ECO_FLOW)/eco_splice.log
 	@rm -rf $(ECO_FLOW)/views
@@ -134,9 +163,9 @@ eco-frozen: $(ECO_FLOW)/6_final.odb
 # Pictures of the patch and the spare cells
 .PHONY: eco-pictures
 eco-pictures: $(ECO_FLOW)/6_final.odb
-	$(call eco_stage,picture_eco_die,env PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS=$(ECO_FLOW)/eco_cells.txt \
+	$(call eco_stage,picture_eco_die,env PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS="$(ECO_ROUND1)/eco_cells.txt $(ECO_FLOW)/eco_cells.txt" \
 		PICTURE_PNG=$(ECO_FLOW)/eco_die.png PICTURE_REGION=die QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py)
-	$(call eco_stage,picture_eco_patch,env PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS=$(ECO_FLOW)/eco_cells.txt \
+	$(call eco_stage,picture_eco_patch,env PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS="$(ECO_ROUND1)/eco_cells.txt $(ECO_FLOW)/eco_cells.txt" \
 		PICTURE_PNG=$(ECO_FLOW)/eco_patch.png PICTURE_REGION=patch QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py)
 
 # Views, own checks and read-back on the ECO layout

@@ -8,7 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file = os.environ["PICTURE_DEF"]
-cells_file = os.environ["PICTURE_CELLS"]
+cells_file = os.environ["PICTURE_CELLS"]  # one or more cell lists of the ECO steps
 png_file = os.environ["PICTURE_PNG"]
 region = os.environ.get("PICTURE_REGION", "die")
 width = int(os.environ.get("PICTURE_WIDTH", "1000"))
@@ -38,11 +38,12 @@ for path in lef_files[1:]:
 
 # Patch and spare cells with their places from the DEF
 marked = {}
-with open(cells_file) as handle:
-    for line in handle:
-        words = line.split()
-        if words and words[0] == "added":
-            marked[words[1].replace("\\", "")] = "spare" if words[1].startswith("spare_") else "patch"
+for path in cells_file.split():
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "added":
+                marked[words[1].replace("\\", "")] = "spare" if words[1].startswith("spare_") else "patch"
 places = {}
 units = 1000.0
 with open(def_file) as handle:

@@ -60,7 +60,9 @@ half period (5,000 ps).
 ## Status
 
 Release 1.0 is signed off at `kogel_xbr` (section Release 1.0). The RTL is frozen at commit
-a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending is empty.
+a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending is empty. Release 1.1, the
+functional ECO `kogel_xbr_eco1`, is in progress and not signed off (section Release 1.1). The
+figures of the table above are release 1.0's.
 
 Closed:
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
@@ -87,6 +89,16 @@ Closed:
   on the release run's machine with a build beside it.
 
 Open:
+- release 1.1: its specification (doc/interface.rst, section Barrier status), RTL, bench and
+  model patches, the bench test that fails on the release 1.0 RTL and passes on the patched one
+  (doc/verification.rst, section Release 1.1), the ECO stages and the spare cells are done, and
+  CI judges both configurations. Not done: the ECO's second round of routing on the
+  development build, and the one `make signoff` from a clean checkout with its `--release`
+  run. The ECO's router takes about 25 minutes a session and needed four sessions in the first
+  round, so the ECO's own stages take about two hours, not minutes;
+- mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
+  burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
+  release;
 - detailed routing peaks at 46.7 GB (43.5 GiB) at 12 threads in the release run (46.2 GB in the
   closure run). It fits in the 47 GiB of this machine without swap, but lies above the 40 GB
   that leaves headroom, and the cause inside the router was not found (runs/closure_run.rst,
@@ -98,8 +110,6 @@ Open:
 - the ECO stage has made changes only on the second pass's routed database, whose result was
   never streamed out or signed off (runs/eco_incremental.rst). In the closure and release runs
   it found nothing to mend;
-- mutant 15 (the port controller's burst length bit stuck at 1) is caught only by the capture
-  bench, so at a release, where the main bench alone counts, it survives; the bars still pass.
 
 ## Release 1.1
 
@@ -112,7 +122,22 @@ changes are patches in eco/ that `make eco-source` applies to a copy, and the EC
 by its own configuration, signoff/kogel_xbr_eco1.toml, with the same limits and a `[frozen]`
 table whose start is the rebuilt 1.0 database.
 
-RELEASE_1_1_RUN
+Release 1.1 is not signed off yet. The ECO's stages run under make (mk/eco.mk, run record
+Barrier status ECO), and the development build took them from the release 1.0 database through
+a first round and into a second round of repair and routing:
+
+| step | result on the development build |
+|---|---|
+| endpoints whose function changed | 8 of 60,547 compared: the D pins of `u_status_registers.read_data_q[15:8]` |
+| patch | 253 cells added from the new netlist's cones, 63 start gates swept, 334 cone inputs taken from start nets, each of 443 cuts proved by z3 (1 refuted) |
+| spare cells | 1,040 in 104 groups on a 16 x 8 grid, each spare flop on a `core_clk` leaf |
+| first round | 1 repair buffer; 745 nets routed again with every other wire held, and 14 held neighbours freed over four router sessions; setup then -16.6 ps at SS on the patched read path, 24 slew violations |
+| second round | 7 buffers on 2 nets, 9 nets to route again |
+
+No start cell moved. Sign-off's `equiv` and `structure` passed on the first round's patched
+database, before routing. The full `make signoff` from a clean checkout, which signs off
+`kogel_xbr_eco1` in func, shift and capture with `frozen`, `equiv` and `rtl` judged, and the
+`--release` run have not been made.
 
 ## Release 1.0
 
@@ -141,8 +166,9 @@ commit did.
 ## Tools
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed
-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, SBY and KLayout, and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, SBY, KLayout and, for the
+ECO's patch, z3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model`
+also needs Debian's `rumur`.
 
 ## Use
 
@@ -150,14 +176,22 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/kogel_xbr.toml --only lock,design,bench,coverage,mutants`, the own
-checks, the flow through global placement, the floorplan and scan check on the globally placed
+It runs `signoff run --only lock,design,bench,coverage` on both configurations,
+signoff/kogel_xbr.toml (release 1.0) and signoff/kogel_xbr_eco1.toml (release 1.1, on the
+patched copy that `make eco-source` writes), the mutant draw on release 1.1, the own checks with
+the four-state check on both, the flow through global placement, the floorplan and scan check on the globally placed
 database, and `signoff run --early` on the power-grid database (18 minutes at 8 threads on a
 clean clone in the closure run's session). Other targets: `make bench`, `make checks`,
 `make synth`, `make place`, `make place-timing`, `make model` (outside CI), and
 `make own-signoff` on a layout.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and the hand-off views in
+`make signoff` builds the release 1.0 stages where their inputs changed, applies the ECO in
+build/eco (`make eco-finish` stops at its GDS), builds the ECO layout's views, and signs it off
+with signoff/kogel_xbr_eco1.toml into build/signoff/eco1, with the own checks on the ECO layout
+beside it and the views' read-back after it. `make signoff-release-1.0` is the release 1.0
+sign-off as described next.
+
+`make signoff-release-1.0` rebuilds the level from a clean checkout to GDS and the hand-off views in
 build/flow/views (GDS, LEF, Liberty for each mode at SS and FF, SPEF, netlists, scan chains and
 the SDC of each mode), runs the full sign-off into build/signoff/full, then the own checks, and
 last `make views-check`, which reads every view back and compares it with that sign-off run.
