@@ -90,3 +90,69 @@ Development build
 
 The development build ran the stages above with ``make eco-finish THREADS=8 ROUTE_THREADS=12``
 on the release 1.0 database of the release run, whose 1.0 stages it reused.
+It was started before the ECO had two rounds. Its first round was run by make up to the third
+router session, which stopped on the name lookup mended since. The fourth session, the splice
+step and the second round were then run by hand, with the same scripts and settings as the make
+rules (``THREADS=8``, the router at 12 threads and 8 passes a session). The stage keys of this
+build therefore do not match the committed rules, and a clean ``make signoff`` repeats every ECO
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - step
+     - wall time
+     - peak memory
+     - result
+   * - synthesis of the patched RTL
+     - 145 s
+     - 0.46 GiB
+     - 100,603 cells (release 1.0: 101,035), 28,533 flops
+   * - netlists and patch
+     - 27 s and 271 s
+     - 1.1 GiB
+     - 8 of 60,547 endpoints changed; 253 cells added, 63 removed; 443 cuts proved, 1 refuted
+   * - first round, patch, spares and repair
+     - 530 s
+     - 5.5 GiB
+     - 1,040 spare cells; 1 buffer (slew); 745 nets to route again
+   * - first round, router sessions 1 to 4
+     - 1,555 s, 1,243 s, 1,157 s, 1,127 s
+     - 31.1 GiB
+     - 20, 4 and 2 violations left, then 0; 10, 2 and 2 held neighbours freed
+   * - first round, splice and extraction
+     - 376 s
+     - 4.1 GiB
+     - 759 nets copied, 108,950 kept nets with exactly their wires from before
+
+The nets that the router had to free were ``_013074_``, ``_013907_``, ``_092193_``, ``_092537_``,
+``net10521``, ``net10871``, ``net12116``, ``net12556``, ``net14223``, ``net9557``, ``_002660_``,
+``_033589_``, ``u_crossbar.g_output[6].select_data[29]`` and the port clock leaf
+``clknet_leaf_82_g_port[0].u_deadline_queue.port_clock_regs``. Most violations were M2 shorts
+between a spare group's tie net or a patch net and a held wire.
+
+The first round's timing on its own extraction, against the start::
+
+    start        slow  setup WNS     98.8 ps  TNS        0.0 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    start        fast  setup WNS    367.5 ps  TNS        0.0 ps   hold WNS      0.4 ps  TNS        0.0 ps
+    after eco    slow  setup WNS    -16.6 ps  TNS      -16.6 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    after eco    fast  setup WNS    365.2 ps  TNS        0.0 ps   hold WNS      2.6 ps  TNS        0.0 ps
+    after eco    slew violations 24, capacitance violations 0
+
+The miss is on the patched read path of ``read_data_q[14]``: the start gate ``_156818_``, a
+NAND2 of the address decode that now also drives patch cells, reached 427 ps of slew, and the
+patch's OR3 after it 249 ps. Repair had seen that net with its start parasitics, which lack the
+new branch, so it left it alone. The second round repairs on the routed extraction instead::
+
+    eco: 108948 nets held, the rest open to repair
+    [INFO RSZ-0038] Inserted 7 buffers in 2 nets.
+    [INFO RSZ-0098] No setup violations found
+    repaired     slow  setup WNS     90.2 ps  TNS        0.0 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    repaired     fast  setup WNS    365.2 ps  TNS        0.0 ps   hold WNS      0.3 ps  TNS        0.0 ps
+    repaired     slew violations 0, capacitance violations 0
+    eco: 9 nets to route again
+
+In both rounds repair reports hold endpoints within its 8 ps margin that it may not mend
+(``RSZ-0064``, 76 and 77 endpoints): they are start endpoints on held nets, with hold met (0.3
+to 2.6 ps at FF by the flow's extraction).

@@ -226,6 +226,8 @@ verdict pins [expr {$pin_count > 0 && ![llength $pin_faults]}] \
 # Scan
 # Every flop is a scan flop except the reset synchronizers' asynchronous-clear stages and the
 # controllers' flops on a raw clock pin. The clock is traced back through buffers and inverters.
+# Spare flops (spare_gNNN_flop) are scan flops on no chain, with every input but the clock tied
+# to their group's tie net, and are counted apart.
 proc clock_source {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         set ports [$net getBTerms]
@@ -248,11 +250,22 @@ proc clock_source {net} {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_count 0
+set spare_count 0
 set kept {}
 set scan_faults {}
 set open_scan_inputs 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master] && [regexp {^(spare_g\d+)_flop$} [$inst getName] -> group]} {
+        incr spare_count
+        foreach pin {D SE SI} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+                lappend scan_faults "spare [$inst getName] $pin is not on ${group}_low"
+            }
+        }
+        continue
+    }
     if {[regexp {^SDF} $master]} {
         incr scan_count
         set enable_net [[$inst findITerm SE] getNet]
@@ -279,7 +292,7 @@ foreach inst [$block getInsts] {
     lappend scan_faults "[$inst getName] ($master) is not a scan flop"
 }
 verdict scan [expr {$scan_count > 0 && ![llength $scan_faults]}] \
-    "$scan_count scan flops, [llength $kept] kept as planned[expr {[llength $scan_faults] ? ", [llength $scan_faults] faults: [join [lrange $scan_faults 0 9] {; }]" : ""}]"
+    "$scan_count scan flops, [llength $kept] kept as planned, $spare_count spare flops[expr {[llength $scan_faults] ? ", [llength $scan_faults] faults: [join [lrange $scan_faults 0 9] {; }]" : ""}]"
 foreach entry [lsort $kept] {
     puts "      kept $entry"
 }
