@@ -156,3 +156,50 @@ new branch, so it left it alone. The second round repairs on the routed extracti
 In both rounds repair reports hold endpoints within its 8 ps margin that it may not mend
 (``RSZ-0064``, 76 and 77 endpoints): they are start endpoints on held nets, with hold met (0.3
 to 2.6 ps at FF by the flow's extraction).
+
+The second round, run with the rules' settings from the first round's routed database (build
+folder build/eco/timing of the development build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - step
+     - wall time
+     - peak memory
+     - result
+   * - repair on the routed extraction
+     - 539 s
+     - 5.2 GiB
+     - 7 buffers on 2 nets; 9 nets to route again
+   * - router session 1
+     - 129 s
+     - 5.4 GiB
+     - 0 violations
+   * - splice and extraction
+     - 385 s
+     - 4.0 GiB
+     - 9 nets copied, 109,707 kept nets with exactly their wires from before
+   * - finish and GDS
+     - 25 s and 16 s
+     - 1.2 GiB
+     - 2,677 fill cells gave way to new cells
+
+::
+
+    after eco    slow  setup WNS     85.8 ps  TNS        0.0 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    after eco    fast  setup WNS    365.2 ps  TNS        0.0 ps   hold WNS      2.6 ps  TNS        0.0 ps
+    after eco    slew violations 0, capacitance violations 0
+
+signoff/kogel_xbr_eco1.frozen.toml was written by scripts/eco_frozen.py from this layout: the 63
+swept gates, the 2,677 fill cells that gave way and the 104 spare flops. The pictures are of this
+layout (scripts/eco_picture.py): the patch and repair cells in red, the spare groups in blue, on
+the whole die and on the box around the central 80% of the patch cells.
+
+.. image:: ../doc/images/eco_barrier_status_die.png
+
+.. image:: ../doc/images/eco_barrier_status_patch.png
+
+The patch sits mostly below the AHB and register block at the north edge, where the read-data
+mux is, with a second cluster halfway down towards the queues, whose request and acknowledge
+flops feed it.

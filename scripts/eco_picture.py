@@ -1,5 +1,5 @@
 # Picture of the ECO layout with the patch and the spare cells marked (klayout -zz -r scripts/eco_picture.py)
-# PICTURE_REGION=die shows the whole die, PICTURE_REGION=patch the box around the patch cells.
+# PICTURE_REGION=die shows the whole die, PICTURE_REGION=patch the box around most of the patch cells.
 import os
 import re
 import sys
@@ -70,14 +70,11 @@ top = layout.top_cell()
 # Markers, enlarged on the whole die so that single cells show
 colours = {"patch": 0xd62728, "spare": 0x1f77b4}
 layers = {kind: layout.layer(900 + number, 0) for number, kind in enumerate(colours)}
-grow = 0.6 if region == "die" else 0.0
-patch_box = db.DBox()
+grow = 0.6 if region == "die" else 0.1
 for name, (master, x, y) in places.items():
     cell_width, cell_height = sizes[master]
     box = db.DBox(x, y, x + cell_width, y + cell_height)
     top.shapes(layers[marked[name]]).insert(box.enlarged(grow, grow))
-    if marked[name] == "patch":
-        patch_box += box
 
 view.max_hier()
 view.add_missing_layers()
@@ -90,10 +87,15 @@ for layer_properties in view.each_layer():
             layer_properties.dither_pattern = 0
 
 if region == "patch":
-    if patch_box.empty():
+    # The box around the central 80% of the patch cells, where most of the patch sits
+    spots = sorted((x, y) for name, (master, x, y) in places.items() if marked[name] == "patch")
+    if not spots:
         sys.exit("eco_picture: no patch cells to show")
-    view.zoom_box(patch_box.enlarged(3.0, 3.0))
-    shown = patch_box.enlarged(3.0, 3.0)
+    xs = sorted(x for x, _ in spots)
+    ys = sorted(y for _, y in spots)
+    low, high = len(spots) // 10, len(spots) - 1 - len(spots) // 10
+    shown = db.DBox(xs[low], ys[low], xs[high], ys[high]).enlarged(4.0, 4.0)
+    view.zoom_box(shown)
 else:
     view.zoom_fit()
     shown = top.dbbox()

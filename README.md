@@ -132,7 +132,13 @@ a first round and into a second round of repair and routing:
 | patch | 253 cells added from the new netlist's cones, 63 start gates swept, 334 cone inputs taken from start nets, each of 443 cuts proved by z3 (1 refuted) |
 | spare cells | 1,040 in 104 groups on a 16 x 8 grid, each spare flop on a `core_clk` leaf |
 | first round | 1 repair buffer; 745 nets routed again with every other wire held, and 14 held neighbours freed over four router sessions; setup then -16.6 ps at SS on the patched read path, 24 slew violations |
-| second round | 7 buffers on 2 nets, 9 nets to route again |
+| second round | 7 buffers on 2 nets; 9 nets routed again in one router session (129 s); setup +85.8 ps at SS and hold +2.6 ps at FF by the flow's extraction, no slew or capacitance violation |
+| final layout | 2,677 fill cells gave way to new cells; the `[frozen]` table in signoff/kogel_xbr_eco1.frozen.toml is written from it |
+
+![ECO cells on the die](doc/images/eco_barrier_status_die.png)
+
+The picture shows the development build's final layout with the patch and repair cells in red
+and the spare groups in blue, drawn by `make eco-pictures` (run record Barrier status ECO).
 
 No start cell moved. Sign-off's `equiv` and `structure` passed on the first round's patched
 database, before routing. The full `make signoff` from a clean checkout, which signs off
