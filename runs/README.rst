@@ -145,6 +145,15 @@ does not give is marked not recorded.
      - 0
      - 0 router violations, 0 DRC violations beyond the stock classes
      - 18,379 um2 of cells, die 293.76 x 146.88 um, 51.70% routed; equal to the closure run
+   * - `eco_barrier_status <eco_barrier_status.rst>`_
+     - a80ded4 with eco/01-barrier-status-rtl.patch
+     - release 1.1 ECO on the development build: patch, spares, two rounds of repair and routing, GDS; partial sign-off
+     - +85.8 (flow's extraction at SS, after the second round; -16.6 after the first)
+     - 0
+     - +2.6 at FF, +19.8 at SS (flow's extraction)
+     - not reported (the scratch global route allows congestion)
+     - 0 router violations after four sessions and one
+     - 253 patch cells, 63 swept, 1,040 spare cells, 8 repair buffers; no start cell moved
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.

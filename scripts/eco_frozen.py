@@ -66,16 +66,14 @@ def main():
         handle.write(f"  # {len(removed_logic)} gates of the old read-data cones, swept once the patch left them without loads\n")
         for name in sorted(removed_logic):
             handle.write(f'  "{name}",\n')
-        handle.write(f"  # {len(removed_fill)} fill and decap cells that gave way to the patch, its repair and the spares\n")
-        for name in sorted(removed_fill):
-            handle.write(f'  "{name}",\n')
         handle.write(f"  # {len(spare_flops)} spare flops, each on a core clock leaf\n")
         handle.write('  "spare_g*_flop",\n')
         handle.write("]\n")
-        handle.write('reason = "the patch replaces the read-data cones of BARRIER_STATUS[15:8] and sweeps the old gates, fill gives '
-                     'way where new cells stand, and the spare flops join the core clock tree so that every register is clocked"\n')
-    print(f"eco_frozen: {len(removed_logic)} removed gates, {len(removed_fill)} fill cells given way, "
-          f"{len(spare_flops)} spare flops, written to {arguments.output}")
+        handle.write('reason = "the patch replaces the read-data cones of BARRIER_STATUS[15:8] and sweeps the old gates, '
+                     'and the spare flops join the core clock tree so that every register is clocked"\n')
+    # Sign-off's frozen check counts no fill, so the fill that gave way is reported and not listed.
+    print(f"eco_frozen: {len(removed_logic)} removed gates and {len(spare_flops)} spare flops listed, "
+          f"{len(removed_fill)} fill cells gave way, written to {arguments.output}")
 
 
 if __name__ == "__main__":
