@@ -50,6 +50,11 @@ All stages work in build/eco, and each has a content key as the flow's stages do
    scripts. ``eco-frozen`` writes the ``[frozen]`` table from the start and final DEF and
    compares it with signoff/kogel_xbr_eco1.frozen.toml, which sign-off reads.
 
+The stages above describe the rules as committed. Between the first round and the finish, the
+rules also run a second round: the first round's routed database is repaired again on its own
+extraction, with only the nets that the first round routed open to repair, and routed again the
+same way. A routed result without violations is passed on as it is.
+
 What failed on the way
 ----------------------
 
@@ -191,8 +196,14 @@ folder build/eco/timing of the development build):
     after eco    fast  setup WNS    365.2 ps  TNS        0.0 ps   hold WNS      2.6 ps  TNS        0.0 ps
     after eco    slew violations 0, capacitance violations 0
 
-signoff/kogel_xbr_eco1.frozen.toml was written by scripts/eco_frozen.py from this layout: the 63
-swept gates, the 2,677 fill cells that gave way and the 104 spare flops. The pictures are of this
+signoff/kogel_xbr_eco1.frozen.toml was written by scripts/eco_frozen.py from this layout. Its
+first version also listed the 2,677 fill cells that gave way, and sign-off's ``frozen`` failed on
+them, because it counts no fill::
+
+    FAIL  frozen       4 of 5 items passed, 211 s
+            fail listed: 2677 frozen.except names that match no change: FILLER_100_1167, FILLER_100_1173, ...
+
+The table now lists the 63 swept gates and the 104 spare flops alone. The pictures are of this
 layout (scripts/eco_picture.py): the patch and repair cells in red, the spare groups in blue, on
 the whole die and on the box around the central 80% of the patch cells.
 
@@ -203,3 +214,62 @@ the whole die and on the box around the central 80% of the patch cells.
 The patch sits mostly below the AHB and register block at the north edge, where the read-data
 mux is, with a second cluster halfway down towards the queues, whose request and acknowledge
 flops feed it.
+
+Partial sign-off and own checks
+-------------------------------
+
+On the development build's final layout, with a copy of signoff/kogel_xbr_eco1.toml whose
+``odb`` and ``gds`` name that build's folder::
+
+    signoff run build/eco_check/eco1_dev.toml --only frozen,equiv,structure,placement,slack,electrical,constrained -j 8
+
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  equiv        6 of 6 items passed, 150 s
+            note: compared only with scan_en = 0
+    PASS  electrical   19 of 19 items passed, 522 s
+    PASS  slack        63 of 63 items passed, 527 s
+
+``frozen`` failed in this run on the fill names described above and passed (5 of 5) in a run of
+its own with the corrected table. Sign-off's worst slack by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - func
+     - +85.8
+     - +19.8
+     - +370.0
+     - +2.6
+   * - shift
+     - +1,222.2
+     - +19.8
+     - +1,234.0
+     - +2.6
+   * - capture
+     - +85.8
+     - +19.8
+     - +370.0
+     - +0.8
+
+Against release 1.0 (setup +98.8 ps, hold +0.9 ps at FF in capture), setup fell by 13.0 ps on
+the patched read path and the worst hold, the same path from ``ahb_haddr[5]`` to the AHB address
+register, by 0.08 ps. The flow's own extraction gave +85.8 ps and +2.6 ps, as sign-off did for
+setup. The scan shift simulation (``scripts/scan_shift_sim``) on the same layout shifted all 16
+chains and passed its capture burst check::
+
+    PASS scan shift: every chain shifts its described length, flushes and loads
+    PASS capture burst: both controllers gave bursts of one and two edges as loaded through the chains
+
+The floorplan check passed on the first round's final layout after spare flops were counted
+apart, and failed before that on the 104 spare flops (``spare_g004_flop SE is not on scan_en``).
+
+Not run on this layout: ``rtl``, ``gatesim``, ``crossings``, ``routing``, ``drc``, ``lvs``,
+``ir``, ``power``, the clock and constraint audits, the other own checks, the views and the
+``--release`` run. They belong to the clean ``make signoff`` of run record Release 1.1, which has
+not been made.

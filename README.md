@@ -86,7 +86,9 @@ Closed:
 - hand-off views built by `make signoff` and read back against its sign-off run
   (`make views-check`, 59 of 59 checks pass in the release run);
 - CI, the test command on a clean clone: 18 minutes in the closure run's session, 30 minutes
-  on the release run's machine with a build beside it.
+  on the release run's machine with a build beside it, and 25 minutes with both configurations
+  and the mutant draw of release 1.1 at commit 2bcda76, with an ECO router and a sign-off run
+  beside it.
 
 Open:
 - release 1.1: its specification (doc/interface.rst, section Barrier status), RTL, bench and
@@ -140,10 +142,16 @@ a first round and into a second round of repair and routing:
 The picture shows the development build's final layout with the patch and repair cells in red
 and the spare groups in blue, drawn by `make eco-pictures` (run record Barrier status ECO).
 
-No start cell moved. Sign-off's `equiv` and `structure` passed on the first round's patched
-database, before routing. The full `make signoff` from a clean checkout, which signs off
+No start cell moved. On the development build's final layout, a partial sign-off with the ECO's
+configuration (`signoff run --only frozen,equiv,structure,placement,slack,electrical,constrained`)
+passed `frozen` (5 of 5, the 63 swept gates and 104 spare flops excepted), `equiv` (6 of 6,
+the final netlist against the resynthesised patched RTL), `structure`, `placement`,
+`electrical` (19 of 19) and `slack` (63 of 63): setup +85.8 ps at SS in func and capture, hold
++0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register, +0.9 ps in release 1.0)
+and +2.6 ps in func and shift. The scan shift simulation with its capture burst check passed
+on the same layout. The full `make signoff` from a clean checkout, which signs off
 `kogel_xbr_eco1` in func, shift and capture with `frozen`, `equiv` and `rtl` judged, and the
-`--release` run have not been made.
+`--release` run have not been made (run record Barrier status ECO).
 
 ## Release 1.0
 
@@ -186,8 +194,8 @@ It runs `signoff run --only lock,design,bench,coverage` on both configurations,
 signoff/kogel_xbr.toml (release 1.0) and signoff/kogel_xbr_eco1.toml (release 1.1, on the
 patched copy that `make eco-source` writes), the mutant draw on release 1.1, the own checks with
 the four-state check on both, the flow through global placement, the floorplan and scan check on the globally placed
-database, and `signoff run --early` on the power-grid database (18 minutes at 8 threads on a
-clean clone in the closure run's session). Other targets: `make bench`, `make checks`,
+database, and `signoff run --early` on the power-grid database (25 minutes at 8 threads on a
+clean clone at commit 2bcda76, on a loaded machine). Other targets: `make bench`, `make checks`,
 `make synth`, `make place`, `make place-timing`, `make model` (outside CI), and
 `make own-signoff` on a layout.
 
