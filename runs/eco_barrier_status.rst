@@ -229,6 +229,8 @@ On the development build's final layout, with a copy of signoff/kogel_xbr_eco1.t
             note: compared only with scan_en = 0
     PASS  electrical   19 of 19 items passed, 522 s
     PASS  slack        63 of 63 items passed, 527 s
+    PASS  constrained  26 of 26 items passed, 3493 s
+    figures: die_area_um2=43147 core_area_um2=42200 cell_area_um2=18513 period_ns=1.25 setup_slack_ns=0.085835 hold_slack_ns=0.000849 timed_endpoints=1.4793e+05
 
 ``frozen`` failed in this run on the fill names described above and passed (5 of 5) in a run of
 its own with the corrected table. Sign-off's worst slack by mode and corner:

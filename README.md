@@ -146,7 +146,8 @@ No start cell moved. On the development build's final layout, a partial sign-off
 configuration (`signoff run --only frozen,equiv,structure,placement,slack,electrical,constrained`)
 passed `frozen` (5 of 5, the 63 swept gates and 104 spare flops excepted), `equiv` (6 of 6,
 the final netlist against the resynthesised patched RTL), `structure`, `placement`,
-`electrical` (19 of 19) and `slack` (63 of 63): setup +85.8 ps at SS in func and capture, hold
+`electrical` (19 of 19), `constrained` (26 of 26, the clocked spare flops included) and `slack`
+(63 of 63): setup +85.8 ps at SS in func and capture, hold
 +0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register, +0.9 ps in release 1.0)
 and +2.6 ps in func and shift. The scan shift simulation with its capture burst check passed
 on the same layout. The full `make signoff` from a clean checkout, which signs off
