@@ -80,7 +80,10 @@ place-timing: $(FLOW_BUILD)/3_place.odb
 # CI checks the globally placed database, and a full run checks the legalized one as well.
 PLACED_DATABASE ?= 3_place
 
+# The ECO's folder has no floorplan of its own, and names release 1.0's.
+FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/2_floorplan.odb
+
 check-floorplan: $(FLOW_BUILD)/$(PLACED_DATABASE).odb
-	$(FLOW_ENV) PLACED_DATABASE=$(PLACED_DATABASE) openroad -exit -no_init scripts/check_floorplan.tcl
+	$(FLOW_ENV) PLACED_DATABASE=$(PLACED_DATABASE) FLOORPLAN_DATABASE=$(FLOORPLAN_DATABASE) openroad -exit -no_init scripts/check_floorplan.tcl
 
 flow-inputs:

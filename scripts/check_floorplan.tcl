@@ -18,7 +18,7 @@ proc open_database {path} {
     return [[$database getChip] getBlock]
 }
 
-set floorplan [open_database $build_dir/2_floorplan.odb]
+set floorplan [open_database [setting FLOORPLAN_DATABASE $build_dir/2_floorplan.odb]]
 set block [open_database $build_dir/[setting PLACED_DATABASE 3_place].odb]
 set dbu [$block getDbUnitsPerMicron]
 
