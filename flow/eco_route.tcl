@@ -63,9 +63,10 @@ if {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
     if {$violations > 0} {
         puts "eco_route: $violations violations left"
         foreach {whole sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
-            foreach source $sources {
+            # Split on blanks, not as a Tcl list, which would drop the backslashes that escape
+            # brackets in the names of the DEF that this session read.
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {![regexp {^net:(.*)$} $source -> name]} continue
-                # The report escapes brackets that the database's names lack.
                 set net [$block findNet $name]
                 if {$net eq "NULL"} {
                     set net [$block findNet [string map {\\ {}} $name]]
