@@ -87,6 +87,17 @@ Each of these was met on the development build and mended before the run of reco
   between new nets and held wires, which it may not move. Freeing those neighbours inside the
   session gave guides that miss their pins (``DRT-0218 Guide is not connected to design``), so
   each attempt now starts from the DEF with the freed neighbours routed too.
+- The first try of the final run (run record Release 1.1) stopped after its third router
+  session in the first round, with 2 violations left::
+
+      eco_route: 2 violations left
+      Error: eco_route.tcl, 99 eco_route: the router left violations or stopped, and no held net of its report can be freed
+
+  The two held nets were ``u_crossbar.g_output\[6\].select_data\[29\]`` and a port clock leaf,
+  both with escaped brackets in the names of the DEF that the session reads. The report's source
+  list was split as a Tcl list, which drops those backslashes, so neither name was found. It is
+  split on blanks now; on a scratch DEF written for that attempt, the corrected lookup named both
+  nets. This is the lookup that had stopped the development build's third session.
 - A SPEF without its date line is a syntax error for OpenSTA (``STA-1670``), so the start's SPEF
   keeps a fixed one.
 
@@ -96,7 +107,9 @@ Development build
 The development build ran the stages above with ``make eco-finish THREADS=8 ROUTE_THREADS=12``
 on the release 1.0 database of the release run, whose 1.0 stages it reused.
 It was started before the ECO had two rounds. Its first round was run by make up to the third
-router session, which stopped on the name lookup mended since. The fourth session, the splice
+router session, which stopped on the name lookup described above. A first mend, which also
+tried each name without its backslashes, was not tried on a router report before the final run,
+and did not serve there. The fourth session, the splice
 step and the second round were then run by hand, with the same scripts and settings as the make
 rules (``THREADS=8``, the router at 12 threads and 8 passes a session). The stage keys of this
 build therefore do not match the committed rules, and a clean ``make signoff`` repeats every ECO
