@@ -180,7 +180,7 @@ eco-views: $(ECO_FLOW)/6_final.gds
 
 eco-own-signoff: eco-views
 	$(ECO_SUBMAKE) OWN_BUILD=$(ECO_DIR)/own FLOORPLAN_DATABASE=$(FLOW_BUILD)/2_floorplan.odb \
-		PLACED_DATABASE=6_final own-signoff
+		PLACED_DATABASE=6_final OWN_OLD_FILES="$(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds" own-signoff
 
 eco-views-check: eco-views
 	$(ECO_SUBMAKE) SIGNOFF_RUN=build/signoff/eco1 views-check

@@ -18,6 +18,10 @@ SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SCAN_ENABLE_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 SCAN_ENABLE_CORNERS ?= slow fast
 
+# Files that the checks' own make calls take as made, as the caller's -o does: the ECO's final
+# database has no rule in its folder.
+OWN_OLD_FILES ?=
+
 # CI holds the global placement to the floorplan; the full run holds the legalized placement too.
 OWN_CHECKS := check-clock-tree check-slvt check-utilization check-scan-shift check-scan-enable check-floorplan
 OWN_ENV = FLOW_BUILD=$(OWN_BUILD) THREADS=$(THREADS)
@@ -80,7 +84,7 @@ check-scan-enable:
 own-signoff:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $(addprefix -o ,$(OWN_OLD_FILES)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own-signoff:$$failed"; exit 1; fi; \
 	echo "PASS own-signoff"
