@@ -136,6 +136,7 @@ $(VIEW_DIR)/kogel_xbr.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	$(call run_stage,views_abstract,env FINISH_STEP=abstract openroad -exit -no_init flow/finish.tcl)
 
 $(VIEW_DIR)/kogel_xbr.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 # Read-back of the views
