@@ -169,11 +169,21 @@ if {$step eq "timing"} {
     set library_corner [read_block $corner]
 
     # Netlist and scan chains
+    # Spare flops (names beginning spare_, release 1.1 on) are on no chain and are counted apart.
     set instances [sta::network_leaf_instances]
-    set scan_flops [llength [lmap instance $instances { if {![string match SDFH* [[$instance cell] name]]} continue; set instance }]]
+    set scan_flops 0
+    set spare_flops 0
+    foreach instance $instances {
+        if {![string match SDFH* [[$instance cell] name]]} continue
+        if {[string match spare_* [sta::get_full_name $instance]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
+    }
     set chained [regexp -all -line {^\d+\t\d+\t\S+\t[01]$} [read_file $view_dir/kogel_xbr_scan_chains.txt]]
     record netlist/$name [verdict [expr {$scan_flops > 0 && $scan_flops == $chained}]] \
-        "[llength $instances] cells, $scan_flops scan flops, $chained in the chain list"
+        "[llength $instances] cells, $scan_flops scan flops, $chained in the chain list, $spare_flops spare flops"
 
     # Constraints as handed off
     read_sdc $view_dir/kogel_xbr_${mode}_$corner.sdc
