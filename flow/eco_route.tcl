@@ -24,7 +24,19 @@ if {[llength $changed] == 0} {
 set freed_file $build_dir/eco_freed.txt
 set freed_nets [read_names $freed_file]
 set free_arguments [expr {[llength $freed_nets] ? [list --free $freed_file] : {}}]
+# The router takes held wires and placed cells as fixed and checks neither against the other, so a
+# held net whose wires cross the metal of a cell that this round added or resized (the spare
+# flops' M2, for one) is routed again too, and listed in eco_crossing.txt.
+set cell_list $build_dir/eco_cells.txt
+if {![file exists $cell_list]} {
+    error "eco_route: $cell_list is missing"
+}
+set crossing_arguments [list --cells $cell_list --crossing $build_dir/eco_crossing.txt]
+foreach lef $cell_lefs {
+    lappend crossing_arguments --cell-lef $lef
+}
 exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $build_dir/eco_nets.txt {*}$free_arguments \
+    {*}$crossing_arguments \
     $build_dir/eco_patched.def $build_dir/eco_scratch.def >@ stdout 2>@ stderr
 
 set_thread_count $thread_count
@@ -81,6 +93,8 @@ if {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
 if {$clean} {
     puts "eco_route: [llength [concat $changed $freed_nets]] nets routed, 0 violations left"
     puts "eco_route: [llength $freed_nets] held neighbours freed and routed again: [join $freed_nets { }]"
+    set crossing_nets [read_names $build_dir/eco_crossing.txt]
+    puts "eco_route: [llength $crossing_nets] held nets crossing the ECO's cells routed again: [join $crossing_nets { }]"
 } else {
     set names {}
     foreach net $to_free {

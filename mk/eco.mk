@@ -110,7 +110,7 @@ $(ECO_ROUND1)/5_eco.odb: $(ECO_ROUND1)/route.key
 # Second round: the first round's routed result repaired on its own extraction, with only the nets
 # that the first round routed open to repair, and routed again the same way. A result without
 # violations is passed on as it is.
-ECO_OPEN_NETS = $(ECO_ROUND1)/eco_nets.txt $(ECO_ROUND1)/eco_freed.txt
+ECO_OPEN_NETS = $(ECO_ROUND1)/eco_nets.txt $(ECO_ROUND1)/eco_freed.txt $(ECO_ROUND1)/eco_crossing.txt
 
 $(ECO_FLOW)/apply.key: $(ECO_ROUND1)/5_eco.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION),$< $(ECO_ROUND1)/eco.spef $(ECO_ROUND1)/eco_nets.txt flow/setup.tcl \

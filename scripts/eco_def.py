@@ -186,6 +186,189 @@ def unrouted_entry(net):
     return entry
 
 
+def lef_vias(lef_path, units):
+    """Fixed vias of the technology LEF: their rectangles by layer, in database units."""
+    vias = {}
+    via = None
+    layer = None
+    with open(lef_path) as lef:
+        for line in lef:
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "VIA" and len(words) > 1:
+                via = vias.setdefault(words[1], [])
+                layer = None
+            elif via is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif via is not None and words[0] == "RECT":
+                values = [round(float(value) * units) for value in words[1:5]]
+                via.append((layer,) + tuple(values))
+            elif words[0] == "END" and via is not None and len(words) > 1:
+                via = None
+    return vias
+
+
+def lef_spacings(lef_path, units):
+    spacings = {}
+    layer = None
+    with open(lef_path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) > 1:
+                layer = words[1]
+            elif layer and words[0] == "SPACING" and len(words) > 1 and layer not in spacings:
+                spacings[layer] = round(float(words[1]) * units)
+            elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+    return spacings
+
+
+def macro_shapes(lef_paths, units):
+    """Size and every pin and obstruction rectangle of each cell, in database units."""
+    macros = {}
+    for path in lef_paths:
+        macro = None
+        name = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macro = macros.setdefault(name, {"size": None, "rects": []})
+                    layer = None
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE":
+                    macro["size"] = (round(float(words[1]) * units), round(float(words[3]) * units))
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT" and layer:
+                    values = [word for word in words[1:] if word != ";"]
+                    if values[0] == "MASK":
+                        values = values[2:]
+                    macro["rects"].append((layer,) + tuple(round(float(value) * units) for value in values[:4]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    macro = None
+    return macros
+
+
+def placed_rects(macro, x, y, orient):
+    width, height = macro["size"]
+    placed = []
+    for layer, x1, y1, x2, y2 in macro["rects"]:
+        if orient == "N":
+            box = (x1, y1, x2, y2)
+        elif orient == "FS":
+            box = (x1, height - y2, x2, height - y1)
+        elif orient == "S":
+            box = (width - x2, height - y2, width - x1, height - y1)
+        elif orient == "FN":
+            box = (width - x2, y1, width - x1, y2)
+        else:
+            raise DefError(f"orientation {orient} not handled")
+        placed.append((layer, x + box[0], y + box[1], x + box[2], y + box[3]))
+    return placed
+
+
+def component_places(lines):
+    start, end = section(lines, "COMPONENTS")
+    places = {}
+    text = " ".join(lines[start + 1:end])
+    for entry in text.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        for keyword in ("PLACED", "FIXED"):
+            if keyword in words:
+                index = words.index(keyword)
+                places[words[1].replace("\\", "")] = (words[2], int(words[index + 2]), int(words[index + 3]), words[index + 5])
+    return places
+
+
+def net_rects(net, widths, rules, vias):
+    """Every rectangle of a regular net's wires, vias and patches, in database units."""
+    rule = rules.get(net["rule"], {}) if net["rule"] else {}
+    rects = []
+    for layer, taper, items in routing_statements(net):
+        width = widths[layer] if taper or layer not in rule else rule[layer]
+        points = [(item[1], item[2], item[3] if len(item) == 4 else width // 2)
+                  for item in items if item[0] == "point"]
+        for start, end in zip(points, points[1:]):
+            if start[1] == end[1]:
+                low, high = (start, end) if start[0] <= end[0] else (end, start)
+                rects.append((layer, low[0] - low[2], start[1] - width // 2, high[0] + high[2], start[1] + width // 2))
+            else:
+                low, high = (start, end) if start[1] <= end[1] else (end, start)
+                rects.append((layer, start[0] - width // 2, low[1] - low[2], start[0] + width // 2, high[1] + high[2]))
+        x, y = points[-1][:2]
+        for item in items:
+            if item[0] == "via":
+                if item[1] not in vias:
+                    raise DefError(f"net {net['name']}: via {item[1]} is not in the technology LEF")
+                rects.extend((via_layer, x + x1, y + y1, x + x2, y + y2) for via_layer, x1, y1, x2, y2 in vias[item[1]])
+            elif item[0] == "rect":
+                rects.append((layer, x + item[1], y + item[2], x + item[3], y + item[4]))
+    return rects
+
+
+def crossing_nets(lines, entries, held, cells_file, cell_lefs, tech_lef, units, widths, rules):
+    """Held nets whose wires touch, or come closer than the layer's spacing to, a metal shape of a
+    cell that the ECO added or resized. The router takes held wires and cells as fixed and checks
+    neither against the other, so these would be shorts or spacing errors in the layout."""
+    names = []
+    with open(cells_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] in ("added", "resized"):
+                names.append(words[1].strip("{}").replace("\\", ""))
+    macros = macro_shapes(cell_lefs, units)
+    spacings = lef_spacings(tech_lef, units)
+    vias = lef_vias(tech_lef, units)
+    places = component_places(lines)
+    bucket = 2 * units
+    grid = {}
+    for name in names:
+        if name not in places:
+            raise DefError(f"ECO cell {name} is not placed in the DEF")
+        master, x, y, orient = places[name]
+        if master not in macros or macros[master]["size"] is None:
+            raise DefError(f"cell {master} of {name} is not in the cell LEFs")
+        for layer, x1, y1, x2, y2 in placed_rects(macros[master], x, y, orient):
+            margin = spacings.get(layer, 0)
+            box = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+            for bx in range(box[0] // bucket, box[2] // bucket + 1):
+                for by in range(box[1] // bucket, box[3] // bucket + 1):
+                    grid.setdefault((layer, bx, by), []).append(box)
+    crossing = []
+    for entry in entries:
+        net = parse_net(" ".join(entry))
+        if net["name"].replace("\\", "") not in held:
+            continue
+        hit = False
+        for layer, x1, y1, x2, y2 in net_rects(net, widths, rules, vias):
+            for bx in range(x1 // bucket, x2 // bucket + 1):
+                for by in range(y1 // bucket, y2 // bucket + 1):
+                    for box in grid.get((layer, bx, by), ()):
+                        if x1 < box[2] and box[0] < x2 and y1 < box[3] and box[1] < y2:
+                            hit = True
+                            break
+                    if hit:
+                        break
+                if hit:
+                    break
+            if hit:
+                break
+        if hit:
+            crossing.append(net["name"])
+    return len(names), crossing
+
+
 def hold(arguments):
     with open(arguments.changed) as handle:
         changed = {line.strip().replace("\\", "") for line in handle if line.strip()}
@@ -202,10 +385,21 @@ def hold(arguments):
         start, end = section(lines, "NONDEFAULTRULES")
         rules = rule_widths(lines[start + 1:end])
 
+    entries = net_entries(lines)
+    if arguments.cells:
+        held = {entry[0].split()[1].replace("\\", "") for entry in entries} - changed
+        checked, crossing = crossing_nets(lines, entries, held, arguments.cells, arguments.cell_lef,
+                                          arguments.tech_lef, units, widths, rules)
+        with open(arguments.crossing, "w") as handle:
+            handle.write("".join(name + "\n" for name in crossing))
+        print(f"eco_def: {len(crossing)} held nets cross the metal of {checked} added or resized cells and are routed again")
+        freed |= {name.replace("\\", "") for name in crossing}
+        changed |= freed
+
     regular = []
     special = []
     found = set()
-    for entry in net_entries(lines):
+    for entry in entries:
         net = parse_net(" ".join(entry))
         if net["name"].replace("\\", "") in freed:
             regular.append(unrouted_entry(net))
@@ -262,12 +456,17 @@ def main():
     hold_parser.add_argument("--tech-lef", required=True)
     hold_parser.add_argument("--changed", required=True, help="file with one changed net a line")
     hold_parser.add_argument("--free", help="file with one held neighbour a line, whose wires are dropped")
+    hold_parser.add_argument("--cells", help="the ECO's cell list; held nets that cross an added or resized cell are freed")
+    hold_parser.add_argument("--cell-lef", action="append", default=[], help="cell LEF, once for each")
+    hold_parser.add_argument("--crossing", help="file to write the held nets freed for crossing a cell to")
     hold_parser.add_argument("patched_def")
     hold_parser.add_argument("scratch_def")
     routes_parser = commands.add_parser("routes", help="write the routed nets' wires as Tcl")
     routes_parser.add_argument("routed_def")
     routes_parser.add_argument("routes")
     arguments = parser.parse_args()
+    if arguments.command == "hold" and arguments.cells and not (arguments.cell_lef and arguments.crossing):
+        parser.error("--cells needs --cell-lef and --crossing")
     {"hold": hold, "routes": routes}[arguments.command](arguments)
 
 
