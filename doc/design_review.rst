@@ -339,3 +339,17 @@ with an output in reset, masked inputs and back-to-back releases.
        ``port_clk`` to run before the first shift edge, and the scan shift
        simulation starts them so.
      - Scan shift simulation with its capture burst check
+   * - E7
+     - Found by sign-off's LVS on the first ECO layout of a clean run. The
+       spare flop has M2 across most of its width, and spares placed in
+       former fill sites stood under M2 wires of the release 1.0 layout.
+       The ECO's router holds those wires as fixed and does not check them
+       against fixed cells, so it reported no violation while LVS found 110
+       shorts.
+     - Serious
+     - Before each router session the ECO compares every held net's wires
+       and vias with the metal of the round's added and resized cells,
+       grown by the layer's spacing, and routes the nets that come closer
+       again with the changed nets, listed in the round's folder.
+     - Sign-off's ``lvs`` on the ECO layout built with the comparison (run
+       record Release 1.1)

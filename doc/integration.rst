@@ -543,7 +543,8 @@ Hand-off views
 ==============
 
 ``make views`` builds the views from the final layout into
-``build/flow/views``. None of them is committed. ``make views-check`` reads
+``build/flow/views``, and for the ECO layout of release 1.1 ``make signoff``
+builds the same set into ``build/eco/flow/views``. None of them is committed. ``make views-check`` reads
 each one back with the tool that consumes it and compares it with the layout
 and with a full sign-off run on the same layout (``build/signoff/full`` by
 default), and fails if any view differs. ``make signoff`` builds the views
@@ -659,6 +660,15 @@ and it cannot move pins. A flop brought into use is not scan-tested unless
 the chains are stitched again. The change must first unset dont_touch on the
 spares it uses and take their inputs off the group's tie net.
 
+The spare flop (SDFHx1) has pins and obstructions on M2 across most of its
+width, unlike the other spare kinds, which use M1 alone. The spares were placed
+in sites that fill had held, under wires of the release 1.0 layout. The ECO's
+router holds such wires and does not check them against cells, so the ECO now
+routes again every held net that comes within spacing of a new cell's metal
+(run record Release 1.1, section Why LVS failed). A later metal-only change
+that rewires a spare flop must keep its new M2 and M3 clear of the flop's own
+M2 in the same way.
+
 
 Known limits and open items
 ===========================
@@ -675,9 +685,11 @@ Known limits and open items
   The memory is held by the router's own data, and which of its structures
   holds it was not found (run record Closure run, section Router memory).
 - The ECO stage ran inside the closure run and found nothing to mend. An ECO
-  with changes was shown only on the second full pass's routed database
-  (run record ECO with a scratch router that holds every other wire), and that result has not been through GDS and
-  sign-off.
+  with changes was shown on the second full pass's routed database (run record
+  ECO with a scratch router that holds every other wire), which was not
+  streamed out. Release 1.1's ECO layout went through GDS and sign-off and
+  failed LVS on shorts between held wires and the spare flops; its mend and
+  the state of release 1.1 are in run record Release 1.1.
 - Sign-off's DRC ran on 90 of the die's 450 windows. It found no marker
   outside the 16 rules that stock ASAP7 blocks break too, which had 35,886
   markers and are not judged. The kit has no LVS deck, so LVS traces the

@@ -98,6 +98,14 @@ Each of these was met on the development build and mended before the run of reco
   list was split as a Tcl list, which drops those backslashes, so neither name was found. It is
   split on blanks now; on a scratch DEF written for that attempt, the corrected lookup named both
   nets. This is the lookup that had stopped the development build's third session.
+- On the final run's ECO layout, sign-off's ``lvs`` found 110 shorts between held wires of the
+  release 1.0 layout and the spare flops, whose layout has M2. The router takes held wires and
+  cells as fixed and checks neither against the other. Each router session now first routes again
+  every held net that comes within spacing of a new or resized cell's metal (run record Release
+  1.1, section Why LVS failed).
+- With four view rules side by side on the ECO layout, the GDS copy ran before the views' folder
+  existed; that rule now makes it. The views' read-back counted the 104 spare flops as scan flops
+  missing from the chain list; it now counts them apart.
 - A SPEF without its date line is a syntax error for OpenSTA (``STA-1670``), so the start's SPEF
   keeps a fixed one.
 
@@ -285,6 +293,11 @@ The floorplan check passed on the first round's final layout after spare flops w
 apart, and failed before that on the 104 spare flops (``spare_g004_flop SE is not on scan_en``).
 
 Not run on this layout: ``rtl``, ``gatesim``, ``crossings``, ``routing``, ``drc``, ``lvs``,
-``ir``, ``power``, the clock and constraint audits, the other own checks, the views and the
-``--release`` run. They belong to the clean ``make signoff`` of run record Release 1.1, which has
-not been made.
+``ir``, ``power``, the clock and constraint audits and the ``--release`` run. The own checks and
+the views' read-back were run on it later, through make, while the scripts above were mended:
+the clock trees, SLVT share (10.50%), utilization (52.01%), scan shift with the capture burst,
+scan enable reach and the floorplan check passed. The read-back, against the partial sign-off
+run above, passed 53 of its 59 checks and failed the six netlist checks, which counted the spare
+flops as scan flops missing from the chain list; with spare flops counted apart, the netlist
+check of func at SS, the one session run again, passed. The runs from clean clones
+are in run record Release 1.1.

@@ -1,0 +1,180 @@
+Release 1.1
+===========
+
+Release 1.1 of ``kogel_xbr`` is the ECO layout that ``make signoff`` builds on the release 1.0
+database (run record Barrier status ECO). This record gives the runs made to sign it off, in the
+order they were made, with what each one showed.
+
+Status: release 1.1 is not signed off. The first ECO layout that reached the sign-off command
+failed ``lvs`` on shorts between held wires and the spare flops. The mend and the run on it are
+in sections Fourth run and Where it stands.
+
+Commands
+--------
+
+Each run is a clean clone of the repository in a folder of its own under /var/cache, with an
+empty build folder but for hard links to earlier build folders, which make reuses stage by stage
+where a stage's content key matches::
+
+    git clone /work/main runN && cd runN
+    mkdir build && cp -al ../main_build/flow build/flow     # release 1.0 stages
+    make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record
+
+build/flow holds the release 1.0 stages of the release 1.0 run (run record Release 1.0),
+hard-linked through the development build's folder. Their keys matched in every run below, so
+no release 1.0 stage up to the final database ran again. The release 1.0 ECO stage ran again in
+each run (238 s) because its router script had changed; it found nothing to mend and passed the
+database on, so its finish stage and the final database stayed as they were, and the ECO's
+start is byte for byte the database of the release 1.0 run. The views' parasitics of release
+1.0 were written again (68 s); the start's copy of the slow SPEF has a fixed date line, so its
+key did not change.
+
+The release 1.0 configuration, signoff/kogel_xbr.toml, was not signed off again in these runs.
+Its figures stand as the release 1.0 run gave them.
+
+First run: stopped in the first round's router
+-----------------------------------------------
+
+Commit 4fbeaa2, with build/flow linked alone, so every ECO stage ran under make. The first
+round's third router session ended with 2 violations and no held net found to free::
+
+    eco_route: 2 violations left
+    Error: eco_route.tcl, 99 eco_route: the router left violations or stopped, and no held net of its report can be freed
+
+The router report's source list was split as a Tcl list, which drops the backslashes of escaped
+brackets, so ``u_crossbar.g_output\[6\].select_data\[29\]`` and a port clock leaf were not found
+(run record Barrier status ECO, section What failed on the way). Commit 5aec9c1 splits it on
+blanks. The run took 4,642 s to that point.
+
+Second run: the ECO to its GDS
+------------------------------
+
+Commit 5aec9c1, build/flow linked alone. With the corrected lookup the first router session
+named 15 held neighbours, five of them with escaped brackets, and the second session routed
+clean, so the first round took two sessions where the development build had taken four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 13 13 44
+
+   * - stage
+     - wall time
+     - peak memory
+     - result
+   * - synthesis of the patched RTL
+     - 159 s
+     - 0.44 GiB
+     - 100,603 cells, 28,533 flops
+   * - netlists of start and patch
+     - 16 s and 10 s
+     - 1.05 GiB
+     -
+   * - patch
+     - 326 s
+     - 1.11 GiB
+     - 8 of 60,547 endpoints changed; 253 cells added, 63 removed; 443 cuts proved by z3, 1 refuted
+   * - first round: patch, spares, repair
+     - 593 s
+     - 5.49 GiB
+     - 1,040 spare cells; 1 buffer (slew); 745 nets to route again
+   * - first round: router sessions 1 and 2
+     - 1,431 s and 1,028 s
+     - 31.0 GiB
+     - 15 held neighbours freed after session 1; 760 nets routed, 0 violations
+   * - first round: splice and extraction
+     - 405 s
+     - 4.12 GiB
+     - 760 nets copied, 108,949 kept nets with exactly their wires from before
+   * - second round: repair on the routed extraction
+     - 528 s
+     - 5.24 GiB
+     - 7 buffers on 2 nets; 9 nets to route again
+   * - second round: router session
+     - 118 s
+     - 5.41 GiB
+     - 9 nets routed, 0 violations
+   * - second round: splice and extraction
+     - 378 s
+     - 4.03 GiB
+     - 9 nets copied, 109,707 kept nets with exactly their wires from before
+   * - finish and GDS
+     - 31 s and 23 s
+     - 1.23 GiB
+     -
+
+The first router session ran beside a CI run (at a lower priority) and the second round's repair
+beside the own checks of the development layout, which makes both slower than on an idle machine.
+From the start copy to the GDS the ECO's stages took 5,054 s (84 min), of which the router took
+2,576 s and the three extraction and timing steps (splice, repair) 1,311 s.
+
+The flow's timing of the ECO's stages, by its own extraction::
+
+    start        slow  setup WNS     98.8 ps  TNS        0.0 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    start        fast  setup WNS    367.5 ps  TNS        0.0 ps   hold WNS      0.4 ps  TNS        0.0 ps
+    after eco    slow  setup WNS    -11.9 ps  TNS      -11.9 ps   hold WNS     19.8 ps  TNS        0.0 ps   (first round)
+    after eco    fast  setup WNS    365.3 ps  TNS        0.0 ps   hold WNS      2.6 ps  TNS        0.0 ps
+    after eco    slew violations 24, capacitance violations 0
+    repaired     slow  setup WNS     94.5 ps  TNS        0.0 ps   hold WNS     19.8 ps  TNS        0.0 ps   (second round)
+    after eco    slow  setup WNS     91.1 ps  TNS        0.0 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    after eco    fast  setup WNS    365.3 ps  TNS        0.0 ps   hold WNS      2.6 ps  TNS        0.0 ps
+    after eco    slew violations 0, capacitance violations 0
+
+The views then failed: with four view rules side by side, the GDS copy ran before any other rule
+had made the views' folder (``cp: cannot create regular file 'build/eco/flow/views/kogel_xbr.gds'``).
+Commit 26ba500 makes the folder in that rule.
+
+Third run and the release run: sign-off of the second run's layout
+------------------------------------------------------------------
+
+A third clone, at commit 26ba500, took hard links to the second run's build/eco as well, so
+that its ECO stages were reused by key, built the views and started the sign-off command. The
+scan flop count of the views' read-back had failed on the development layout, which has 104
+spare flops outside the chains; commit 2c77273 counts them apart, and the clone was
+fast-forwarded to it before the read-back would have run.
+
+Beside it, on the second run's layout, from the moment its GDS was written::
+
+    signoff run signoff/kogel_xbr_eco1.toml --release -j 6 --out build/signoff/release11
+
+The release run gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  placement    4 of 4 items passed, 105 s
+    PASS  structure    7 of 7 items passed, 111 s
+    PASS  grid         7 of 7 items passed, 152 s
+    PASS  design       14 of 14 items passed, 161 s
+    PASS  bench        18 of 18 items passed, 306 s
+    PASS  equiv        6 of 6 items passed, 334 s
+    PASS  coverage     3 of 3 items passed, 432 s
+    PASS  crossings    13 of 13 items passed, 438 s
+    PASS  frozen       5 of 5 items passed, 529 s
+    FAIL  lvs          6 of 7 items passed, 762 s
+            fail shorts: 110 shorts: _022103_ to the inside of spare_g090_flop, _018918_ to spare_g092_low, _002660_ to clknet_3_7_0_g_port[2].u_input_stage.u_input_buffer.g_entry[25].entry_clock to spare_g036_low, net11720 to the inside of spare_g084_flop, _011415_ to clknet_3_2_0_g_port[5].u_input_stage.u_input_buffer.g_entry[30].entry_clock to spare_g043_low and 105 more
+
+The third run was stopped once this was known, since it signed off the same layout.
+
+Why LVS failed
+--------------
+
+The spare flop, SDFHx1, has pins and obstructions on M2 (four M2 rectangles across most of its
+1.3 um width). The spares were placed in sites that fill had held, under wires of the release
+1.0 layout. Those wires are held nets in the scratch router session, read as special wires, and
+the router checks neither them nor the cells as fixed objects against each other. It reported 0
+violations while 144 held nets crossed or came within M2 spacing of a spare flop's M2, for
+instance ``_022103_``, whose M2 wire at y = 137.853 um runs through ``spare_g090_flop``
+(placed at y = 137.700 um, M2 obstruction at 0.144 to 0.162 um in the cell). No patch cell and
+no other spare kind has M2, and none of them crossed a held wire.
+
+Commit 5efd136 has ``scripts/eco_def.py hold`` compare, before each router session, every held
+net's wires and vias with the metal of every cell that the round added or resized, grown by the
+layer's spacing. A held net that comes closer is routed again with the changed nets, listed in
+eco_crossing.txt of the round's folder, and open to repair in the second round. On the second
+run's first-round DEF the comparison named 144 nets (22 of them clock nets), among them every
+net of the LVS report's five quoted shorts; with the patch cells alone it named none.
+
+Fourth run
+----------
+
+Commit 5efd136, with build/eco linked from the second run: the patch and the first round's
+placement and repair were reused by key, and both rounds' routing ran again.

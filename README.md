@@ -91,13 +91,15 @@ Closed:
   beside it.
 
 Open:
-- release 1.1: its specification (doc/interface.rst, section Barrier status), RTL, bench and
-  model patches, the bench test that fails on the release 1.0 RTL and passes on the patched one
-  (doc/verification.rst, section Release 1.1), the ECO stages and the spare cells are done, and
-  CI judges both configurations. Not done: the ECO's second round of routing on the
-  development build, and the one `make signoff` from a clean checkout with its `--release`
-  run. The ECO's router takes about 25 minutes a session and needed four sessions in the first
-  round, so the ECO's own stages take about two hours, not minutes;
+- release 1.1 is not signed off. Its specification (doc/interface.rst, section Barrier status),
+  RTL, bench and model patches, the bench test that fails on the release 1.0 RTL and passes on
+  the patched one (doc/verification.rst, section Release 1.1), the ECO stages and the spare
+  cells are done, and CI judges both configurations. The first ECO layout that `make signoff`
+  built from a clean clone passed `frozen`, `equiv`, `bench`, `coverage`, `crossings` and the
+  other early checks, and failed `lvs` on 110 shorts between wires of the release 1.0 layout and
+  the spare flops' M2, which the ECO's router had not checked (runs/release_1_1.rst). The
+  router stage now routes again every held net that crosses a new cell; the run on that mend is
+  in the same record;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
   burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
   release;
@@ -124,35 +126,40 @@ changes are patches in eco/ that `make eco-source` applies to a copy, and the EC
 by its own configuration, signoff/kogel_xbr_eco1.toml, with the same limits and a `[frozen]`
 table whose start is the rebuilt 1.0 database.
 
-Release 1.1 is not signed off yet. The ECO's stages run under make (mk/eco.mk, run record
-Barrier status ECO), and the development build took them from the release 1.0 database through
-a first round and into a second round of repair and routing:
+Release 1.1 is not signed off. The ECO's stages run under make (mk/eco.mk, run record Barrier
+status ECO). The runs made to sign it off are in runs/release_1_1.rst. The second of them built
+the ECO layout from a clean clone at commit 5aec9c1, reusing the release 1.0 stages by content
+key, in 84 minutes from the start copy to the GDS:
 
-| step | result on the development build |
+| step | result in the second run (runs/release_1_1.rst) |
 |---|---|
 | endpoints whose function changed | 8 of 60,547 compared: the D pins of `u_status_registers.read_data_q[15:8]` |
 | patch | 253 cells added from the new netlist's cones, 63 start gates swept, 334 cone inputs taken from start nets, each of 443 cuts proved by z3 (1 refuted) |
 | spare cells | 1,040 in 104 groups on a 16 x 8 grid, each spare flop on a `core_clk` leaf |
-| first round | 1 repair buffer; 745 nets routed again with every other wire held, and 14 held neighbours freed over four router sessions; setup then -16.6 ps at SS on the patched read path, 24 slew violations |
-| second round | 7 buffers on 2 nets; 9 nets routed again in one router session (129 s); setup +85.8 ps at SS and hold +2.6 ps at FF by the flow's extraction, no slew or capacitance violation |
-| final layout | 2,677 fill cells gave way to new cells; the `[frozen]` table in signoff/kogel_xbr_eco1.frozen.toml is written from it |
+| first round | 1 repair buffer; 745 nets routed again with every other wire held, and 15 held neighbours freed, in two router sessions (1,431 s and 1,028 s at 31 GiB); setup then -11.9 ps at SS, 24 slew violations |
+| second round | 7 buffers on 2 nets; 9 nets routed again in one session (118 s); setup +91.1 ps at SS and hold +2.6 ps at FF by the flow's extraction, no slew or capacitance violation |
+| start cells moved | none |
+
+On that layout `signoff run signoff/kogel_xbr_eco1.toml --release` passed `lock`, `size`,
+`placement`, `structure`, `grid`, `design`, `bench` (18 of 18), `equiv`, `coverage`,
+`crossings`, `frozen` (5 of 5), `macros`, `parasitics`, `electrical`, `corners`, `slack` (63 of
+63) and `power`, and failed `lvs`:
+
+    FAIL  lvs          6 of 7 items passed, 762 s
+            fail shorts: 110 shorts: _022103_ to the inside of spare_g090_flop, _018918_ to spare_g092_low, ...
+
+The spare flop has M2 in its layout, and the spares stood under wires of the release 1.0 layout
+that the ECO's router held and did not check against cells. Since commit 5efd136 the router
+stage compares every held net with the metal of the round's new and resized cells and routes the
+nets that come closer than the layer's spacing again (144 nets on that layout, 22 of them clock
+nets, every net of the quoted shorts among them). The run on that mend is in
+runs/release_1_1.rst.
 
 ![ECO cells on the die](doc/images/eco_barrier_status_die.png)
 
 The picture shows the development build's final layout with the patch and repair cells in red
-and the spare groups in blue, drawn by `make eco-pictures` (run record Barrier status ECO).
-
-No start cell moved. On the development build's final layout, a partial sign-off with the ECO's
-configuration (`signoff run --only frozen,equiv,structure,placement,slack,electrical,constrained`)
-passed `frozen` (5 of 5, the 63 swept gates and 104 spare flops excepted), `equiv` (6 of 6,
-the final netlist against the resynthesised patched RTL), `structure`, `placement`,
-`electrical` (19 of 19), `constrained` (26 of 26, the clocked spare flops included) and `slack`
-(63 of 63): setup +85.8 ps at SS in func and capture, hold
-+0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register, +0.9 ps in release 1.0)
-and +2.6 ps in func and shift. The scan shift simulation with its capture burst check passed
-on the same layout. The full `make signoff` from a clean checkout, which signs off
-`kogel_xbr_eco1` in func, shift and capture with `frozen`, `equiv` and `rtl` judged, and the
-`--release` run have not been made (run record Barrier status ECO).
+and the spare groups in blue, drawn by `make eco-pictures` (run record Barrier status ECO). The
+placement of patch and spare cells is the same in the runs of runs/release_1_1.rst.
 
 ## Release 1.0
 
