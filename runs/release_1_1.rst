@@ -152,7 +152,33 @@ The release run gave::
     FAIL  lvs          6 of 7 items passed, 762 s
             fail shorts: 110 shorts: _022103_ to the inside of spare_g090_flop, _018918_ to spare_g092_low, _002660_ to clknet_3_7_0_g_port[2].u_input_stage.u_input_buffer.g_entry[25].entry_clock to spare_g036_low, net11720 to the inside of spare_g084_flop, _011415_ to clknet_3_2_0_g_port[5].u_input_stage.u_input_buffer.g_entry[30].entry_clock to spare_g043_low and 105 more
 
-The third run was stopped once this was known, since it signed off the same layout.
+The third run was stopped once this was known, since it signed off the same layout. The release
+run went on (at a lower priority, beside the fourth run's router) and gave further::
+
+    PASS  macros       11 of 11 items passed, 1372 s
+    PASS  parasitics   3 of 3 items passed, 1646 s
+    PASS  electrical   19 of 19 items passed, 1646 s
+    PASS  corners      14 of 14 items passed, 1664 s
+    PASS  slack        63 of 63 items passed, 1669 s
+    PASS  power        6 of 6 items passed, 2099 s
+    PASS  ir           2 of 2 items passed, 2695 s
+    FAIL  routing      4 of 10 items passed, 3589 s
+            fail rules/Corner_Spacing/M2: 63 in build/signoff/release11/routing/violations.txt: _002364_ and _090046_ at 200.766 135.747 um, ...
+            fail rules/Corner_Spacing/M3: 143 in build/signoff/release11/routing/violations.txt: _000008_ and eco1_net_176 at 122.247 118.969 um, ...
+            fail rules/Lef58EolKeepOut/M2: 48 in build/signoff/release11/routing/violations.txt: _004361_ and spare_g024_low at 154.804 47.016 um, ...
+            fail rules/Lef58SpacingEndOfLine/M2: 3 in build/signoff/release11/routing/violations.txt: clknet_3_7_0_g_port[2]...entry_clock and spare_g036_low at 84.422 64.377 um, ...
+            fail rules/Short/M2: 190 in build/signoff/release11/routing/violations.txt: _000072_ and inst:spare_g003_flop at 138.269 9.333 um, ...
+            fail shorts: 81 shorts: clknet_3_4_0_g_port[0]...entry_clock to spare_g064_low on M2 at 10.224 99.945 um, ...
+    PASS  rtl          7 of 7 items passed, 3678 s
+    PASS  gatesim      24 of 24 items passed, 3819 s
+    FAIL  drc          3 of 5 items passed, 4380 s
+            fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (172.86, 82.02) in kogel_xbr, ...; stock blocks have none
+            fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (146.33, 100.88) in kogel_xbr, ...; stock blocks have none
+    PASS  mutants      2 of 2 items passed, 4449 s
+
+The release 1.0 layout passed ``routing`` and ``drc`` (run record Release 1.0), so every marker
+here comes from the ECO. ``rtl`` (the final netlist against the patched RTL), ``gatesim``,
+``mutants`` and the timing checks passed on the ECO layout.
 
 Why LVS failed
 --------------
@@ -178,3 +204,57 @@ Fourth run
 
 Commit 5efd136, with build/eco linked from the second run: the patch and the first round's
 placement and repair were reused by key, and both rounds' routing ran again.
+
+Why routing and DRC failed
+--------------------------
+
+The routing check's list has 447 markers. Each names two nets, or a net and a cell. They are
+sorted here by three classes: markers that name a spare flop or a net that the comparison of
+commit 5efd136 names on this layout (the crossing class), markers between a net that the ECO
+routed and a held net, and markers between two nets that the ECO routed. The ECO routed 767
+nets: the first round's changed nets and freed neighbours, and the second round's nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - crossing a spare flop
+     - ECO net against held net
+     - two ECO nets
+   * - Corner spacing, M2
+     - 5
+     - 57
+     - 1
+   * - Corner spacing, M3
+     - 2
+     - 139
+     - 2
+   * - End-of-line keep-out, M2
+     - 45
+     - 3
+     - 0
+   * - Short, M2
+     - 190
+     - 0
+     - 0
+   * - Spacing end of line, M2
+     - 2
+     - 1
+     - 0
+
+All 190 shorts, and 244 markers in all, are in the crossing class, which the mend of commit
+5efd136 routes again. The other 203 are mostly corner-spacing markers between a wire that the
+ECO routed and a held wire. The scratch router session held every other net as special wires
+and reported no violation. Sign-off's routing check reads every net as a regular net, and it
+finds these markers. The likely cause is that the router does not apply its corner-spacing and
+end-of-line rules between its own wires and special wires. That conclusion comes from the
+markers and the router's report; the router's code was not read. The mend of commit 5efd136
+does not touch this class, so the fourth run's layout is expected to fail ``routing`` and
+``drc`` on it. The 44 DRC markers are of the same kind (M2.S.6 and M3.S.6, corner-to-corner
+spacing); whether each lies at one of these routing markers was not checked.
+
+What would mend it, not done here: either route the changed nets in the full database, where
+every net is regular and the router checks every rule but may move neighbours (each moved net
+would then be listed by the splice check, which already compares every kept net's wires), or
+after each splice check the routed nets' surroundings with every net regular and free the held
+nets that a marker names for the next router session.
