@@ -60,8 +60,9 @@ half period (5,000 ps).
 ## Status
 
 Release 1.0 is signed off at `kogel_xbr` (section Release 1.0). The RTL is frozen at commit
-a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending is empty. Release 1.1, the
-functional ECO `kogel_xbr_eco1`, is in progress and not signed off (section Release 1.1). The
+a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending has no row for it. Release 1.1,
+the functional ECO `kogel_xbr_eco1`, is not signed off: its first ECO layout failed `lvs`,
+`routing` and `drc` (section Release 1.1), and those items are the rows of signoff/pending. The
 figures of the table above are release 1.0's.
 
 Closed:
@@ -96,10 +97,13 @@ Open:
   the patched one (doc/verification.rst, section Release 1.1), the ECO stages and the spare
   cells are done, and CI judges both configurations. The first ECO layout that `make signoff`
   built from a clean clone passed `frozen`, `equiv`, `bench`, `coverage`, `crossings` and the
-  other early checks, and failed `lvs` on 110 shorts between wires of the release 1.0 layout and
-  the spare flops' M2, which the ECO's router had not checked (runs/release_1_1.rst). The
-  router stage now routes again every held net that crosses a new cell; the run on that mend is
-  in the same record;
+  other early checks, as well as `rtl`, `gatesim`, `slack`, `electrical`, `ir` and `mutants`. It
+  failed `lvs` on 110 shorts between wires of the release 1.0 layout and the spare flops' M2,
+  and `routing` and `drc` on those and on corner-spacing and end-of-line markers between the
+  ECO's wires and held wires (runs/release_1_1.rst). The router stage now routes again every
+  held net that crosses a new cell (commit 5efd136). The corner-spacing class is not mended: the
+  ECO's scratch router session does not check its wires against the held special wires for
+  those rules. Both are in signoff/pending;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
   burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
   release;
@@ -143,16 +147,26 @@ key, in 84 minutes from the start copy to the GDS:
 On that layout `signoff run signoff/kogel_xbr_eco1.toml --release` passed `lock`, `size`,
 `placement`, `structure`, `grid`, `design`, `bench` (18 of 18), `equiv`, `coverage`,
 `crossings`, `frozen` (5 of 5), `macros`, `parasitics`, `electrical`, `corners`, `slack` (63 of
-63) and `power`, and failed `lvs`:
+63: setup and hold met in every mode and corner), `power`, `ir`, `rtl`, `gatesim` and `mutants`,
+and failed `lvs`, `routing` and `drc`:
 
     FAIL  lvs          6 of 7 items passed, 762 s
             fail shorts: 110 shorts: _022103_ to the inside of spare_g090_flop, _018918_ to spare_g092_low, ...
+    FAIL  routing      4 of 10 items passed, 3589 s
+    FAIL  drc          3 of 5 items passed, 4380 s
+            fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The run's remaining checks had not ended when this was written (runs/release_1_1.rst).
 
 The spare flop has M2 in its layout, and the spares stood under wires of the release 1.0 layout
 that the ECO's router held and did not check against cells. Since commit 5efd136 the router
 stage compares every held net with the metal of the round's new and resized cells and routes the
 nets that come closer than the layer's spacing again (144 nets on that layout, 22 of them clock
-nets, every net of the quoted shorts among them). The run on that mend is in
+nets, every net of the quoted shorts among them); 244 of the routing check's 447 markers are at
+the spare flops. The other 203 lie between wires that the ECO routed and held wires, mostly
+corner spacing on M2 and M3: the scratch router session, which holds every other net as special
+wires, reported none of them, and they are not mended. The run on the crossing mend is in
 runs/release_1_1.rst.
 
 ![ECO cells on the die](doc/images/eco_barrier_status_die.png)
