@@ -104,8 +104,8 @@ clean, so the first round took two sessions where the development build had take
 
 The first router session ran beside a CI run (at a lower priority) and the second round's repair
 beside the own checks of the development layout, which makes both slower than on an idle machine.
-From the start copy to the GDS the ECO's stages took 5,054 s (84 min), of which the router took
-2,576 s and the three extraction and timing steps (splice, repair) 1,311 s.
+From the start copy to the GDS the ECO's stages took 5,046 s (84 min), of which the router took
+2,577 s and the three extraction and timing steps (splice, repair) 1,311 s.
 
 The flow's timing of the ECO's stages, by its own extraction::
 
@@ -202,8 +202,66 @@ net of the LVS report's five quoted shorts; with the patch cells alone it named 
 Fourth run
 ----------
 
-Commit 5efd136, with build/eco linked from the second run: the patch and the first round's
-placement and repair were reused by key, and both rounds' routing ran again.
+Commit 5efd136, with build/eco linked from the second run: synthesis, the patch and the first
+round's placement and repair were reused by key (their results are the second run's), and both
+rounds' routing ran again. The router sessions ran beside the release run and a CI run, which
+made them slower than in the second run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 13 13 44
+
+   * - stage
+     - wall time
+     - peak memory
+     - result
+   * - first round: router sessions 1 and 2
+     - 2,001 s and 1,358 s
+     - 33.2 GiB
+     - 144 held nets crossing the spare flops routed again with the 745 changed nets; 12 held
+       neighbours freed after session 1; 901 nets routed, 0 violations
+   * - first round: splice and extraction
+     - 381 s
+     - 4.15 GiB
+     - 901 nets copied, 108,808 kept nets with exactly their wires from before
+   * - second round: repair on the routed extraction
+     - 577 s
+     - 5.22 GiB
+     - 7 buffers; 9 nets to route again
+   * - second round: router session
+     - 137 s
+     - 5.35 GiB
+     - 0 held nets crossing its 7 buffers; 9 nets routed, 0 violations
+   * - second round: splice and extraction
+     - 402 s
+     - 4.03 GiB
+     - 109,707 kept nets with exactly their wires from before
+   * - finish and GDS
+     - 29 s and 18 s
+     - 1.23 GiB
+     -
+
+Counting the stages reused from the second run at their times there (synthesis 159 s, netlists
+26 s, patch 326 s, first-round placement and repair 593 s), the ECO's stages from the start copy
+to the GDS took 6,007 s (100 min), of which the router took 3,496 s.
+
+The flow's timing by its own extraction::
+
+    after eco    slow  setup WNS    -15.4 ps  TNS      -15.4 ps   hold WNS     19.7 ps  TNS        0.0 ps   (first round)
+    after eco    fast  setup WNS    365.3 ps  TNS        0.0 ps   hold WNS      2.7 ps  TNS        0.0 ps
+    after eco    slew violations 24, capacitance violations 0
+    repaired     slow  setup WNS     90.2 ps  TNS        0.0 ps   hold WNS     19.7 ps  TNS        0.0 ps   (second round)
+    after eco    slow  setup WNS     87.4 ps  TNS        0.0 ps   hold WNS     19.7 ps  TNS        0.0 ps
+    after eco    fast  setup WNS    365.3 ps  TNS        0.0 ps   hold WNS      2.7 ps  TNS        0.0 ps
+    after eco    slew violations 0, capacitance violations 0
+
+The comparison of commit 5efd136, run again on this run's final DEF with every net that the ECO
+did not route counted as held, names no held net that crosses any of the 1,294 cells of the
+first round. On the second run's first-round DEF it had named 144.
+
+The 22 clock nets among the 144 are branches of the gated clock trees of the input buffers and
+the route table. Routing them again can move their insertion a little; the spare flops could
+instead be placed clear of held M2, which would leave those nets alone. That was not tried.
 
 Why routing and DRC failed
 --------------------------
