@@ -6,8 +6,10 @@ database (run record Barrier status ECO). This record gives the runs made to sig
 order they were made, with what each one showed.
 
 Status: release 1.1 is not signed off. The first ECO layout that reached the sign-off command
-failed ``lvs`` on shorts between held wires and the spare flops. The mend and the run on it are
-in sections Fourth run and Where it stands.
+failed ``lvs`` on shorts between held wires and the spare flops, and ``routing`` and ``drc`` on
+those and on corner-spacing markers between the ECO's wires and held wires. The fourth run's
+layout, with the shorts mended, passed ``lvs``; its sign-off had not ended when this record was
+last written (section Fourth run).
 
 Commands
 --------
@@ -316,3 +318,31 @@ every net is regular and the router checks every rule but may move neighbours (e
 would then be listed by the splice check, which already compares every kept net's wires), or
 after each splice check the routed nets' surroundings with every net regular and free the held
 nets that a marker names for the next router session.
+
+Sign-off of the fourth run's layout
+-----------------------------------
+
+``make signoff`` of the fourth run, on its own layout, gave, until this record was last
+written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 85 s
+    PASS  placement    4 of 4 items passed, 97 s
+    PASS  structure    7 of 7 items passed, 108 s
+    PASS  grid         7 of 7 items passed, 145 s
+    PASS  design       14 of 14 items passed, 176 s
+    PASS  bench        18 of 18 items passed, 250 s
+    PASS  coverage     3 of 3 items passed, 275 s
+    PASS  equiv        6 of 6 items passed, 371 s
+    PASS  crossings    13 of 13 items passed, 466 s
+    PASS  frozen       5 of 5 items passed, 493 s
+            note: placement: frozen.except allows 63 changes
+            note: clock_tree: frozen.except allows 104 changes
+    PASS  lvs          7 of 7 items passed, 869 s
+    PASS  parasitics   3 of 3 items passed, 931 s
+    PASS  electrical   19 of 19 items passed, 931 s
+    PASS  slack        63 of 63 items passed, 945 s
+    PASS  corners      14 of 14 items passed, 945 s
+
+``lvs`` passes with the crossing mend. The run's other checks, its own checks and the views'
+read-back had not ended, and no ``--release`` run was made on this layout.

@@ -101,7 +101,8 @@ Open:
   failed `lvs` on 110 shorts between wires of the release 1.0 layout and the spare flops' M2,
   and `routing` and `drc` on those and on corner-spacing and end-of-line markers between the
   ECO's wires and held wires (runs/release_1_1.rst). The router stage now routes again every
-  held net that crosses a new cell (commit 5efd136). The corner-spacing class is not mended: the
+  held net that crosses a new cell (commit 5efd136), and the layout built so passed `lvs`. The
+  corner-spacing class is not mended: the
   ECO's scratch router session does not check its wires against the held special wires for
   those rules. Both are in signoff/pending;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
@@ -157,7 +158,7 @@ and failed `lvs`, `routing` and `drc`:
             fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
             fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
 
-The run's remaining checks had not ended when this was written (runs/release_1_1.rst).
+`constrained` and the audits after it had not ended when this was written.
 
 The spare flop has M2 in its layout, and the spares stood under wires of the release 1.0 layout
 that the ECO's router held and did not check against cells. Since commit 5efd136 the router
@@ -166,8 +167,10 @@ nets that come closer than the layer's spacing again (144 nets on that layout, 2
 nets, every net of the quoted shorts among them); 244 of the routing check's 447 markers are at
 the spare flops. The other 203 lie between wires that the ECO routed and held wires, mostly
 corner spacing on M2 and M3: the scratch router session, which holds every other net as special
-wires, reported none of them, and they are not mended. The run on the crossing mend is in
-runs/release_1_1.rst.
+wires, reported none of them, and they are not mended. On the fourth run's layout, built with
+the crossing mend at commit 5efd136, `make signoff` passed `lvs` (7 of 7), `frozen`, `equiv`,
+`bench`, `slack`, `electrical` and the other checks that had ended when this was written; its
+`routing`, `drc`, own checks and read-back had not ended (runs/release_1_1.rst).
 
 ![ECO cells on the die](doc/images/eco_barrier_status_die.png)
 
