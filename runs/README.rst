@@ -154,6 +154,15 @@ does not give is marked not recorded.
      - not reported (the scratch global route allows congestion)
      - 0 router violations after four sessions and one
      - 253 patch cells, 63 swept, 1,040 spare cells, 8 repair buffers; no start cell moved
+   * - `release_1_1 <release_1_1.rst>`_
+     - a80ded4 with eco/01-barrier-status-rtl.patch
+     - release 1.1 from clean clones: ECO stages under make at 5aec9c1 and at 5efd136 (crossing mend), sign-off and ``--release`` on the first layout, sign-off on the second (not ended)
+     - +91.1 and +87.4 (flow's extraction at SS, the two layouts); sign-off setup met in every mode on both (slack 63 of 63)
+     - 0
+     - +2.6 and +2.7 at FF, +19.8 and +19.7 at SS (flow's extraction); sign-off hold met on both
+     - not reported (the scratch global route allows congestion)
+     - first layout: lvs 110 shorts, routing 447 markers, DRC 44 corner-spacing markers; second layout: lvs passes, routing and DRC not ended
+     - 253 patch cells, 63 swept, 1,040 spare cells, 8 repair buffers; 901 and 9 nets routed in the second layout's two rounds; no start cell moved
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.
