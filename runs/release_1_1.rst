@@ -178,6 +178,22 @@ run went on (at a lower priority, beside the fourth run's router) and gave furth
             fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (146.33, 100.88) in kogel_xbr, ...; stock blocks have none
     PASS  mutants      2 of 2 items passed, 4449 s
 
+    PASS  exceptions   3 of 3 items passed, 7706 s
+    PASS  clocks       27 of 27 items passed, 7707 s
+    PASS  constrained  26 of 26 items passed, 7708 s
+    PASS  sdc          35 of 35 items passed, 7710 s
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kogel_xbr_eco1: run once with --record, and commit it
+    figures: ... cell_area_um2=18513 wire_length_um=9.5105e+05 power_mw=103.43 period_ns=1.25 setup_slack_ns=0.091107 hold_slack_ns=0.000847 ...
+    SIGNOFF FAIL kogel_xbr_eco1 (not signed off): 26 passed; failed: routing, drc, lvs, record; not applicable: antenna, rebuilt, levels, faults
+
+It took 7,811 s at up to 13.5 GiB. ``record`` fails because no ``--record`` run of the ECO
+configuration has ended; the one in ``make signoff`` writes that row. The frozen figures of this
+layout: 1,301 cells added (253 patch cells, 8 repair buffers and 1,040 spares), 63 removed, 0
+resized, 0 moved, and 830 nets rerouted by sign-off's count. Setup slack +91.1 ps and hold
+slack +0.8 ps (at FF in capture) are sign-off's, against the flow's +91.1 ps and +2.6 ps.
+
 The release 1.0 layout passed ``routing`` and ``drc`` (run record Release 1.0), so every marker
 here comes from the ECO. ``rtl`` (the final netlist against the patched RTL), ``gatesim``,
 ``mutants`` and the timing checks passed on the ECO layout.

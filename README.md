@@ -158,7 +158,11 @@ and failed `lvs`, `routing` and `drc`:
             fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
             fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
 
-`constrained` and the audits after it had not ended when this was written.
+It passed `exceptions`, `clocks`, `constrained`, `sdc` and `goals` as well, and ended
+
+    SIGNOFF FAIL kogel_xbr_eco1 (not signed off): 26 passed; failed: routing, drc, lvs, record; not applicable: antenna, rebuilt, levels, faults
+
+where `record` fails for want of a `--record` row of the ECO configuration in runs/signoff.csv.
 
 The spare flop has M2 in its layout, and the spares stood under wires of the release 1.0 layout
 that the ECO's router held and did not check against cells. Since commit 5efd136 the router
