@@ -89,7 +89,8 @@ Closed:
 - CI, the test command on a clean clone: 18 minutes in the closure run's session, 30 minutes
   on the release run's machine with a build beside it, and 25 minutes with both configurations
   and the mutant draw of release 1.1 at commit 2bcda76, with an ECO router and a sign-off run
-  beside it.
+  beside it, and 31 minutes at commit 80382e1 beside the ECO router and a release sign-off
+  run.
 
 Open:
 - release 1.1 is not signed off. Its specification (doc/interface.rst, section Barrier status),
