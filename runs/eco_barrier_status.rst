@@ -4,8 +4,8 @@ Barrier status ECO
 Release 1.1 changes what ``BARRIER_STATUS[15:8]`` reads (Kogel-XBR interface, section Barrier
 status) as an ECO on the release 1.0 database, with spare cells added in the same step. This
 record covers the ECO's stages as ``make signoff`` runs them (mk/eco.mk), what failed while they
-were written, and the result on the development build. The run that signed the result off is in
-run record Release 1.1.
+were written, and the result on the development build. The runs made to sign the result off,
+which have not yet given SIGNOFF PASS, are in run record Release 1.1.
 
 RTL change
 ----------
