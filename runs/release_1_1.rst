@@ -329,11 +329,21 @@ does not touch this class, so the fourth run's layout is expected to fail ``rout
 ``drc`` on it. The 44 DRC markers are of the same kind (M2.S.6 and M3.S.6, corner-to-corner
 spacing); whether each lies at one of these routing markers was not checked.
 
+One marker read in full: ``Corner Spacing/M2: _002913_ and eco1_net_215 at 129.661 136.755 um``.
+The held net ``_002913_`` has a VIA23 at (129.645, 136.773) um, whose M2 cover spans x 129.631
+to 129.659 and y 136.764 to 136.782 um. The patch net ``eco1_net_215``, routed by the ECO, has an
+M2 wire and patch from x 129.662 and y 136.728 to 136.746 um. The corners are 3 nm apart in x and
+18 nm in y, 18.2 nm in all, against the 20 nm that M2's corner-spacing rule asks. The ECO net's
+wires are the same in the scratch session's routed DEF and in the final DEF, so the splice did
+not change them, and the scratch DEF holds ``_002913_`` with that via as a special wire.
+
 What would mend it, not done here: either route the changed nets in the full database, where
 every net is regular and the router checks every rule but may move neighbours (each moved net
 would then be listed by the splice check, which already compares every kept net's wires), or
 after each splice check the routed nets' surroundings with every net regular and free the held
-nets that a marker names for the next router session.
+nets that a marker names for the next router session, or write the held wires into the scratch
+DEF a few nanometres wider than they are, so that the router's plain spacing from them also
+keeps the corner spacing. None of these was tried.
 
 Sign-off of the fourth run's layout
 -----------------------------------
