@@ -337,7 +337,7 @@ M2 wire and patch from x 129.662 and y 136.728 to 136.746 um. The corners are 3 
 wires are the same in the scratch session's routed DEF and in the final DEF, so the splice did
 not change them, and the scratch DEF holds ``_002913_`` with that via as a special wire.
 
-What would mend it, not done here: either route the changed nets in the full database, where
+What would mend it, not done here: route the changed nets in the full database, where
 every net is regular and the router checks every rule but may move neighbours (each moved net
 would then be listed by the splice check, which already compares every kept net's wires), or
 after each splice check the routed nets' surroundings with every net regular and free the held
