@@ -370,5 +370,17 @@ written::
     PASS  slack        63 of 63 items passed, 945 s
     PASS  corners      14 of 14 items passed, 945 s
 
-``lvs`` passes with the crossing mend. The run's other checks, its own checks and the views'
-read-back had not ended, and no ``--release`` run was made on this layout.
+``lvs`` passes with the crossing mend. ``macros`` passed too (11 of 11, 1,128 s). The run's
+other checks and the views' read-back had not ended, and no ``--release`` run was made on this
+layout.
+
+The own checks, which ``make signoff`` runs beside the command, ended on this layout with
+``PASS own-signoff``: clock trees in every mode (core skew 70.0 ps and latest core sink 393.5 ps
+at SS, against 63.5 ps and 386.4 ps in release 1.0; port skew 50.6 ps), SLVT share 10.50% of the
+logic cells, utilization 48.23% at the start and 52.01% final, the scan shift of all 16 chains
+with the capture burst check, scan enable reach at SS and FF, and the floorplan check (28,517
+scan flops and 104 spare flops counted apart). ``make checks`` on the patched RTL passed the
+controller simulation (12 of 12), the four-state, pointer-code and mutant proofs. The
+development layout, without the crossing mend, had a core skew of 69.9 ps, so the rise from
+release 1.0 comes from the spare flops on the core clock leaves, not from the clock nets routed
+again.
