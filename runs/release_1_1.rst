@@ -8,8 +8,8 @@ order they were made, with what each one showed.
 Status: release 1.1 is not signed off. The first ECO layout that reached the sign-off command
 failed ``lvs`` on shorts between held wires and the spare flops, and ``routing`` and ``drc`` on
 those and on corner-spacing markers between the ECO's wires and held wires. The fourth run's
-layout, with the shorts mended, passed ``lvs``; its sign-off had not ended when this record was
-last written (section Fourth run).
+layout, with the shorts mended, passed ``lvs`` and failed ``drc`` on the corner-spacing class,
+which is not mended (section Sign-off of the fourth run's layout).
 
 Commands
 --------
@@ -370,9 +370,21 @@ written::
     PASS  slack        63 of 63 items passed, 945 s
     PASS  corners      14 of 14 items passed, 945 s
 
-``lvs`` passes with the crossing mend. ``macros`` passed too (11 of 11, 1,128 s). The run's
-other checks and the views' read-back had not ended, and no ``--release`` run was made on this
-layout.
+Later in the same run::
+
+    PASS  macros       11 of 11 items passed, 1128 s
+    PASS  gatesim      24 of 24 items passed, 2320 s
+    PASS  power        6 of 6 items passed, 2467 s
+    FAIL  drc          3 of 5 items passed, 2700 s
+            fail rule/M2.S.6: 25 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (137.98, 44.69) in kogel_xbr, (161.99, 135.98) in kogel_xbr, (127.99, 124.64) in kogel_xbr and 22 more; stock blocks have none
+            fail rule/M3.S.6: 49 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (139.56, 102.12) in kogel_xbr, (162.68, 130.94) in kogel_xbr, (161.09, 130.31) in kogel_xbr and 46 more; stock blocks have none
+    PASS  mutants      2 of 2 items passed, 2741 s
+
+``lvs`` passes with the crossing mend. ``drc`` fails, as expected, on the corner-spacing class:
+more markers than on the second run's layout (25 and 49 against 11 and 33), since 144 more nets
+were routed against held wires. ``routing``, ``rtl``, the audits, ``record`` and the views'
+read-back had not ended when the session's work was landed, and no ``--release`` run was made
+on this layout. The run is therefore not a sign-off of release 1.1.
 
 The own checks, which ``make signoff`` runs beside the command, ended on this layout with
 ``PASS own-signoff``: clock trees in every mode (core skew 70.0 ps and latest core sink 393.5 ps

@@ -102,7 +102,8 @@ Open:
   failed `lvs` on 110 shorts between wires of the release 1.0 layout and the spare flops' M2,
   and `routing` and `drc` on those and on corner-spacing and end-of-line markers between the
   ECO's wires and held wires (runs/release_1_1.rst). The router stage now routes again every
-  held net that crosses a new cell (commit 5efd136), and the layout built so passed `lvs`. The
+  held net that crosses a new cell (commit 5efd136), and the layout built so passed `lvs` and
+  failed `drc` on corner spacing. The
   corner-spacing class is not mended: the
   ECO's scratch router session does not check its wires against the held special wires for
   those rules. Both are in signoff/pending;
@@ -174,8 +175,9 @@ the spare flops. The other 203 lie between wires that the ECO routed and held wi
 corner spacing on M2 and M3: the scratch router session, which holds every other net as special
 wires, reported none of them, and they are not mended. On the fourth run's layout, built with
 the crossing mend at commit 5efd136, `make signoff` passed `lvs` (7 of 7), `frozen`, `equiv`,
-`bench`, `slack`, `electrical` and the other checks that had ended when this was written; its
-`routing`, `drc`, own checks and read-back had not ended (runs/release_1_1.rst).
+`bench`, `slack`, `electrical`, `gatesim`, `mutants` and every own check, and failed `drc` on 25
+and 49 corner-spacing markers on M2 and M3; its `routing`, `rtl`, audits and read-back had not
+ended when this was written (runs/release_1_1.rst).
 
 ![ECO cells on the die](doc/images/eco_barrier_status_die.png)
 
