@@ -118,9 +118,10 @@ Open:
   0.4 ps where sign-off reads 0.9 ps. Chip integration should time the block flat from the
   netlist, SPEF and SDC views rather than from the Liberty models alone (doc/integration.rst,
   section Known limits and open items);
-- the ECO stage has made changes only on the second pass's routed database, whose result was
-  never streamed out or signed off (runs/eco_incremental.rst). In the closure and release runs
-  it found nothing to mend;
+- release 1.0's own ECO stage has made changes only on the second pass's routed database, whose
+  result was never streamed out or signed off (runs/eco_incremental.rst); in the closure and
+  release runs it found nothing to mend. It shares its scratch router with release 1.1's ECO,
+  whose layouts have the corner-spacing markers described above;
 
 ## Release 1.1
 
