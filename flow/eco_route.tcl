@@ -20,24 +20,51 @@ if {[llength $changed] == 0} {
     exit
 }
 
+proc append_names {file names} {
+    set handle [open $file a]
+    foreach name $names {
+        puts $handle $name
+    }
+    close $handle
+}
+
 # Held neighbours that an earlier attempt had to free are routed with the changed nets.
 set freed_file $build_dir/eco_freed.txt
 set freed_nets [read_names $freed_file]
 set free_arguments [expr {[llength $freed_nets] ? [list --free $freed_file] : {}}]
-# The router takes held wires and placed cells as fixed and checks neither against the other, so a
-# held net whose wires cross the metal of a cell that this round added or resized (the spare
-# flops' M2, for one) is routed again too, and listed in eco_crossing.txt.
-set cell_list $build_dir/eco_cells.txt
-if {![file exists $cell_list]} {
-    error "eco_route: $cell_list is missing"
+
+# A session that follows one with corner-spacing conflicts starts from that session's result,
+# eco_partial.def, and routes only the nets of eco_redo.txt, with every other wire held, the
+# ECO's accepted wires among them. eco_routed_nets.txt lists every net that this round has routed.
+set partial $build_dir/eco_partial.def
+set redo_file $build_dir/eco_redo.txt
+set routed_file $build_dir/eco_routed_nets.txt
+set continuing [file exists $partial]
+if {$continuing} {
+    set base $partial
+    set redo [read_names $redo_file]
+    puts "eco_route: [llength $redo] nets routed again after corner-spacing conflicts: [join $redo { }]"
+    exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $redo_file --free $redo_file \
+        $partial $build_dir/eco_scratch.def >@ stdout 2>@ stderr
+} else {
+    set base $build_dir/eco_patched.def
+    # The router takes held wires and placed cells as fixed and checks neither against the other,
+    # so a held net whose wires cross the metal of a cell that this round added or resized (the
+    # spare flops' M2, for one) is routed again too, and listed in eco_crossing.txt.
+    set cell_list $build_dir/eco_cells.txt
+    if {![file exists $cell_list]} {
+        error "eco_route: $cell_list is missing"
+    }
+    set crossing_arguments [list --cells $cell_list --crossing $build_dir/eco_crossing.txt]
+    foreach lef $cell_lefs {
+        lappend crossing_arguments --cell-lef $lef
+    }
+    exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $build_dir/eco_nets.txt {*}$free_arguments \
+        {*}$crossing_arguments \
+        $base $build_dir/eco_scratch.def >@ stdout 2>@ stderr
+    file delete $routed_file
+    append_names $routed_file [lsort -unique [concat $changed $freed_nets [read_names $build_dir/eco_crossing.txt]]]
 }
-set crossing_arguments [list --cells $cell_list --crossing $build_dir/eco_crossing.txt]
-foreach lef $cell_lefs {
-    lappend crossing_arguments --cell-lef $lef
-}
-exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $build_dir/eco_nets.txt {*}$free_arguments \
-    {*}$crossing_arguments \
-    $build_dir/eco_patched.def $build_dir/eco_scratch.def >@ stdout 2>@ stderr
 
 set_thread_count $thread_count
 read_lef $tech_lef
@@ -90,12 +117,20 @@ if {[catch {detailed_route -droute_end_iter [setting ROUTE_END_ITERATION 64] \
         set clean 1
     }
 }
-if {$clean} {
-    puts "eco_route: [llength [concat $changed $freed_nets]] nets routed, 0 violations left"
-    puts "eco_route: [llength $freed_nets] held neighbours freed and routed again: [join $freed_nets { }]"
-    set crossing_nets [read_names $build_dir/eco_crossing.txt]
-    puts "eco_route: [llength $crossing_nets] held nets crossing the ECO's cells routed again: [join $crossing_nets { }]"
-} else {
+# Nets that the ECO has routed before count as its own, not as freed neighbours.
+proc add_freed {names} {
+    set own [lmap name [read_names $::routed_file] {string map {\\ {}} $name}]
+    set new {}
+    foreach name $names {
+        if {[string map {\\ {}} $name] ni $own} {
+            lappend new $name
+        }
+    }
+    append_names $::freed_file $new
+    append_names $::routed_file $new
+}
+
+if {!$clean} {
     set names {}
     foreach net $to_free {
         if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -106,13 +141,51 @@ if {$clean} {
     if {[llength $names] == 0} {
         error "eco_route: the router left violations or stopped, and no held net of its report can be freed"
     }
-    set handle [open $freed_file a]
-    puts $handle [join $names \n]
-    close $handle
+    if {$continuing} {
+        add_freed $names
+        append_names $redo_file $names
+    } else {
+        append_names $freed_file $names
+    }
     puts "eco_route: [llength $names] held neighbours to free in the next attempt: [join $names { }]"
     exit 3
 }
 
-# Wires for the splice step
+# Corner spacing against held wires
+# The router does not check its wires' corners, nor the patches that it adds at their ends,
+# against the held wires, which it takes as fixed shapes. The two nets of each conflict, and the
+# nets bound to them by earlier conflicts of this round, are routed again in a further session,
+# from this result, with every other wire held.
 write_def $build_dir/eco_routed.def
-exec python3 scripts/eco_def.py routes $build_dir/eco_routed.def $build_dir/eco_routes.tcl >@ stdout 2>@ stderr
+set session [expr {[llength [glob -nocomplain $build_dir/eco_corners_*.txt]] + 1}]
+exec python3 scripts/eco_def.py corners --tech-lef $tech_lef --pairs $build_dir/eco_corner_pairs.txt \
+    --report $build_dir/eco_corners_$session.txt --redo $redo_file.part \
+    $base $build_dir/eco_routed.def >@ stdout 2>@ stderr
+set redo [read_names $redo_file.part]
+if {[llength $redo] > 0} {
+    exec python3 scripts/eco_def.py merge $base $build_dir/eco_routed.def $partial.part >@ stdout 2>@ stderr
+    file rename -force $partial.part $partial
+    file rename -force $redo_file.part $redo_file
+    add_freed $redo
+    puts "eco_route: corner-spacing conflicts, [llength $redo] nets to route again in the next session"
+    exit 3
+}
+file delete $redo_file.part
+
+set routed_nets [read_names $routed_file]
+set freed_nets [read_names $freed_file]
+puts "eco_route: [llength $routed_nets] nets routed, 0 violations and 0 corner-spacing conflicts left"
+puts "eco_route: [llength $freed_nets] held neighbours freed and routed again: [join $freed_nets { }]"
+set crossing_nets [read_names $build_dir/eco_crossing.txt]
+puts "eco_route: [llength $crossing_nets] held nets crossing the ECO's cells routed again: [join $crossing_nets { }]"
+
+# Wires for the splice step: every net that this round routed, from the last session's result
+# merged into the DEF that it started from
+if {$continuing} {
+    exec python3 scripts/eco_def.py merge $base $build_dir/eco_routed.def $build_dir/eco_routed_all.def \
+        >@ stdout 2>@ stderr
+    exec python3 scripts/eco_def.py routes --nets $routed_file $build_dir/eco_routed_all.def \
+        $build_dir/eco_routes.tcl >@ stdout 2>@ stderr
+} else {
+    exec python3 scripts/eco_def.py routes $build_dir/eco_routed.def $build_dir/eco_routes.tcl >@ stdout 2>@ stderr
+}

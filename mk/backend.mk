@@ -58,11 +58,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(BACKEND_SDC))
 
-# Scratch routing in up to four sessions: a session that must free held neighbours ends with
-# status 3, and the next one routes them too.
+# Scratch routing in up to sixteen sessions: a session that must free held neighbours, or that
+# left corner-spacing conflicts against held wires, ends with status 3, and the next one routes
+# those nets again.
+ECO_ROUTE_ATTEMPTS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 define eco_route_attempts
-	@rm -f $(1)/eco_freed.txt
-	@for attempt in 1 2 3 4; do \
+	@rm -f $(1)/eco_freed.txt $(1)/eco_partial.def $(1)/eco_redo.txt $(1)/eco_routed_nets.txt $(1)/eco_corner_pairs.txt \
+		$(1)/eco_corners_*.txt $(1)/eco_route_*.log $(1)/eco_route_*.time
+	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 		log=$(1)/eco_route_$$attempt.log; \
 		echo "eco_route, attempt $$attempt: $$log"; \
 		$(2) /usr/bin/time -f "wall %e s, peak %M kB" -o $(1)/eco_route_$$attempt.time \
@@ -70,7 +73,7 @@ define eco_route_attempts
 		status=$$?; \
 		cat $(1)/eco_route_$$attempt.time; \
 		if [ $$status -eq 0 ]; then cp $$log $(1)/eco_route.log; break; fi; \
-		if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 30 $$log; exit 1; fi; \
+		if [ $$status -ne 3 ] || [ $$attempt -eq $(lastword $(ECO_ROUTE_ATTEMPTS)) ]; then tail -n 30 $$log; exit 1; fi; \
 	done
 endef
 

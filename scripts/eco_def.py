@@ -369,6 +369,108 @@ def crossing_nets(lines, entries, held, cells_file, cell_lefs, tech_lef, units, 
     return len(names), crossing
 
 
+def corner_spacings(lef_path, units):
+    """Convex-corner spacing of each routing layer (LEF58_CORNERSPACING), in database units."""
+    spacings = {}
+    layer = None
+    text = None
+    with open(lef_path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) > 1:
+                layer = words[1]
+                text = None
+            elif layer and words[:1] == ["END"] and words[1:2] == [layer]:
+                layer = None
+            elif layer and "LEF58_CORNERSPACING" in line:
+                text = ""
+            if text is not None and layer:
+                text += " " + line.split("#")[0]
+                if text.count('"') >= 2:
+                    match = re.search(r"CORNERSPACING\s+CONVEXCORNER.*?WIDTH\s+[\d.]+\s+SPACING\s+([\d.]+)", text, re.S)
+                    if not match:
+                        raise DefError(f"corner spacing of {layer} not understood: {text.strip()}")
+                    spacings[layer] = round(float(match.group(1)) * units)
+                    text = None
+    return spacings
+
+
+def corner_conflicts(routed, held, spacings, bucket=1000):
+    """Places where a routed net and a held net face each other corner to corner, apart on both
+    axes, closer than the layer's corner spacing. routed and held map a net name to its
+    rectangles (layer, x1, y1, x2, y2). Rectangles are compared pairwise, and a pair is not
+    counted where the two nets' shapes that touch them also run side by side there (apart on one
+    axis only, closer than the corner spacing): that is a parallel run, which the router checks,
+    and a via's pad inside a wire has corners that the merged wire does not."""
+
+    def gaps(a, b):
+        return max(a[1] - b[3], b[1] - a[3]), max(a[2] - b[4], b[2] - a[4])
+
+    def touching(rects, seed, window):
+        """The rectangles joined to seed through touching ones, within window."""
+        local = [rect for rect in rects if rect[1] <= window[2] and window[0] <= rect[3]
+                 and rect[2] <= window[3] and window[1] <= rect[4]]
+        joined = [seed]
+        index = 0
+        while index < len(joined):
+            rect = joined[index]
+            index += 1
+            for other in local:
+                if other not in joined and other[1] <= rect[3] and rect[1] <= other[3] \
+                        and other[2] <= rect[4] and rect[2] <= other[4]:
+                    joined.append(other)
+        return joined
+
+    by_layer = {}
+    grid = {}
+    for name, rects in routed.items():
+        for rect in rects:
+            layer, x1, y1, x2, y2 = rect
+            if layer not in spacings:
+                continue
+            by_layer.setdefault((name, layer), []).append(rect)
+            margin = spacings[layer]
+            for bx in range((x1 - margin) // bucket, (x2 + margin) // bucket + 1):
+                for by in range((y1 - margin) // bucket, (y2 + margin) // bucket + 1):
+                    grid.setdefault((layer, bx, by), []).append((name, rect))
+    conflicts = {}
+    for held_name, rects in held.items():
+        held_by_layer = {}
+        for rect in rects:
+            held_by_layer.setdefault(rect[0], []).append(rect)
+        for rect in rects:
+            layer = rect[0]
+            if layer not in spacings:
+                continue
+            spacing = spacings[layer]
+            seen = set()
+            for bx in range(rect[1] // bucket, rect[3] // bucket + 1):
+                for by in range(rect[2] // bucket, rect[4] // bucket + 1):
+                    for name, other in grid.get((layer, bx, by), ()):
+                        if name == held_name or (name, other) in seen:
+                            continue
+                        seen.add((name, other))
+                        gap_x, gap_y = gaps(rect, other)
+                        if gap_x < 0 or gap_y < 0 or gap_x * gap_x + gap_y * gap_y >= spacing * spacing:
+                            continue
+                        parallel = False
+                        reach = 3 * spacing
+                        window = (min(rect[1], other[1]) - reach, min(rect[2], other[2]) - reach,
+                                  max(rect[3], other[3]) + reach, max(rect[4], other[4]) + reach)
+                        for near_held in touching(held_by_layer[layer], rect, window):
+                            for near_routed in touching(by_layer[(name, layer)], other, window):
+                                near_x, near_y = gaps(near_held, near_routed)
+                                if (near_x < 0 and near_y < spacing) or (near_y < 0 and near_x < spacing):
+                                    parallel = True
+                        if parallel:
+                            continue
+                        key = (name, held_name)
+                        if key not in conflicts:
+                            conflicts[key] = (layer, (max(rect[1], other[1]) + min(rect[3], other[3])) // 2,
+                                              (max(rect[2], other[2]) + min(rect[4], other[4])) // 2, gap_x, gap_y)
+    return conflicts
+
+
 def hold(arguments):
     with open(arguments.changed) as handle:
         changed = {line.strip().replace("\\", "") for line in handle if line.strip()}
@@ -432,10 +534,114 @@ def hold(arguments):
     print(f"eco_def: {len(special)} nets held as special wires, {len(regular)} left to route")
 
 
+def read_names(path):
+    with open(path) as handle:
+        return {line.strip().replace("\\", "") for line in handle if line.strip()}
+
+
+def def_rules(lines):
+    if any(line.startswith("NONDEFAULTRULES ") for line in lines):
+        start, end = section(lines, "NONDEFAULTRULES")
+        return rule_widths(lines[start + 1:end])
+    return {}
+
+
+def corners(arguments):
+    """Corner-spacing conflicts between the nets that a scratch session routed and the wires that
+    it held. The router takes held wires as fixed shapes and does not check its wires' corners,
+    nor the patches that it adds at their ends, against them. The nets of each conflict, routed
+    and held, are written to the redo list."""
+    base = read_lines(arguments.base_def)
+    units = int(next(line.split()[3] for line in base if line.startswith("UNITS DISTANCE MICRONS")))
+    widths = layer_widths(arguments.tech_lef, units)
+    vias = lef_vias(arguments.tech_lef, units)
+    spacings = corner_spacings(arguments.tech_lef, units)
+    rules = def_rules(base)
+    routed = {}
+    for entry in net_entries(read_lines(arguments.routed_def)):
+        net = parse_net(" ".join(entry))
+        if not net["routing"]:
+            raise DefError(f"net {net['name']} was not routed")
+        routed[net["name"]] = net_rects(net, widths, rules, vias)
+    routed_names = {name.replace("\\", "") for name in routed}
+    held = {}
+    for entry in net_entries(base):
+        net = parse_net(" ".join(entry))
+        if net["routing"] and net["name"].replace("\\", "") not in routed_names:
+            held[net["name"]] = net_rects(net, widths, rules, vias)
+    conflicts = corner_conflicts(routed, held, spacings)
+    # Routed again alone, a net took the same pin access and gave the same conflict, so the held
+    # net of each conflict is freed with it. A net routed again with its partner held could meet
+    # it once more, so the nets of every conflict of this round stay bound: when one is routed
+    # again, so is every net joined to it through earlier conflicts.
+    pairs = set()
+    try:
+        with open(arguments.pairs) as handle:
+            pairs = {tuple(line.split()) for line in handle if line.strip()}
+    except FileNotFoundError:
+        pass
+    redo = set()
+    with open(arguments.report, "w") as handle:
+        for (routed_name, held_name), (layer, x, y, gap_x, gap_y) in sorted(conflicts.items()):
+            handle.write(f"{layer} {x / units:.3f} {y / units:.3f} {routed_name} {held_name} "
+                         f"{gap_x} {gap_y}\n")
+            redo |= {routed_name, held_name}
+            pairs.add(tuple(sorted((routed_name, held_name))))
+    partners = {}
+    for first, second in pairs:
+        partners.setdefault(first, set()).add(second)
+        partners.setdefault(second, set()).add(first)
+    direct = len(redo)
+    waiting = list(redo)
+    while waiting:
+        for partner in partners.get(waiting.pop(), ()):
+            if partner not in redo:
+                redo.add(partner)
+                waiting.append(partner)
+    with open(arguments.pairs, "w") as handle:
+        handle.write("".join(f"{first} {second}\n" for first, second in sorted(pairs)))
+    with open(arguments.redo, "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(redo)))
+    print(f"eco_def: {len(routed)} routed nets checked against {len(held)} held nets, "
+          f"{len(conflicts)} corner-spacing conflicts, {len(redo)} nets to route again "
+          f"({direct} in them, {len(redo) - direct} bound to those by earlier conflicts)")
+
+
+def merge(arguments):
+    """The base DEF with the wires of every net that the routed DEF has in place of its own."""
+    routed = {}
+    for entry in net_entries(read_lines(arguments.routed_def)):
+        routed[entry[0].split()[1].replace("\\", "")] = entry
+    lines = read_lines(arguments.base_def)
+    start, end = section(lines, "NETS")
+    output = lines[:start + 1]
+    replaced = 0
+    for entry in net_entries(lines):
+        name = entry[0].split()[1].replace("\\", "")
+        if name in routed:
+            output.extend(routed[name])
+            replaced += 1
+        else:
+            output.extend(entry)
+    if replaced != len(routed):
+        raise DefError(f"{len(routed) - replaced} routed nets are not in the base DEF")
+    output.extend(lines[end:])
+    with open(arguments.merged_def, "w") as handle:
+        handle.write("\n".join(output))
+    print(f"eco_def: wires of {replaced} nets merged into the base DEF")
+
+
 def routes(arguments):
     """Write the routed nets' statements as a Tcl dict for the splice step."""
     output = []
+    selected = read_names(arguments.nets) if arguments.nets else None
+    found = set()
     for entry in net_entries(read_lines(arguments.routed_def)):
+        if selected is not None:
+            name = entry[0].split()[1].replace("\\", "")
+            if name not in selected:
+                continue
+            found.add(name)
         net = parse_net(" ".join(entry))
         if not net["routing"]:
             raise DefError(f"net {net['name']} was not routed")
@@ -444,6 +650,8 @@ def routes(arguments):
             words = " ".join("{" + " ".join(str(value) for value in item) + "}" for item in items)
             statements.append(f"{{{layer} {int(taper)} {{{words}}}}}")
         output.append(f"{{{net['name']}}} {{{{{net['rule'] or ''}}} {{{' '.join(statements)}}}}}")
+    if selected is not None and found != selected:
+        raise DefError(f"{len(selected - found)} nets to write are not in the DEF, first {sorted(selected - found)[0]}")
     with open(arguments.routes, "w") as handle:
         handle.write("set eco_routes {\n" + "\n".join(output) + "\n}\n")
     print(f"eco_def: wires of {len(output)} nets written")
@@ -462,12 +670,24 @@ def main():
     hold_parser.add_argument("patched_def")
     hold_parser.add_argument("scratch_def")
     routes_parser = commands.add_parser("routes", help="write the routed nets' wires as Tcl")
+    routes_parser.add_argument("--nets", help="file with one net a line: write only these")
     routes_parser.add_argument("routed_def")
     routes_parser.add_argument("routes")
+    corners_parser = commands.add_parser("corners", help="corner-spacing conflicts of routed against held wires")
+    corners_parser.add_argument("--tech-lef", required=True)
+    corners_parser.add_argument("--report", required=True, help="file for one conflict a line")
+    corners_parser.add_argument("--redo", required=True, help="file for the nets of the conflicts, one a line")
+    corners_parser.add_argument("--pairs", required=True, help="file of this round's conflict pairs, renewed")
+    corners_parser.add_argument("base_def", help="the DEF that the scratch session was made from")
+    corners_parser.add_argument("routed_def", help="the scratch session's routed DEF")
+    merge_parser = commands.add_parser("merge", help="put the routed nets' wires into the base DEF")
+    merge_parser.add_argument("base_def")
+    merge_parser.add_argument("routed_def")
+    merge_parser.add_argument("merged_def")
     arguments = parser.parse_args()
     if arguments.command == "hold" and arguments.cells and not (arguments.cell_lef and arguments.crossing):
         parser.error("--cells needs --cell-lef and --crossing")
-    {"hold": hold, "routes": routes}[arguments.command](arguments)
+    {"hold": hold, "routes": routes, "corners": corners, "merge": merge}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
