@@ -36,6 +36,8 @@ set free_arguments [expr {[llength $freed_nets] ? [list --free $freed_file] : {}
 # A session that follows one with corner-spacing conflicts starts from that session's result,
 # eco_partial.def, and routes only the nets of eco_redo.txt, with every other wire held, the
 # ECO's accepted wires among them. eco_routed_nets.txt lists every net that this round has routed.
+# eco_corner_guards.txt gathers the squares that the round's conflicts put on held corners.
+set guard_file $build_dir/eco_corner_guards.txt
 set partial $build_dir/eco_partial.def
 set redo_file $build_dir/eco_redo.txt
 set routed_file $build_dir/eco_routed_nets.txt
@@ -45,6 +47,7 @@ if {$continuing} {
     set redo [read_names $redo_file]
     puts "eco_route: [llength $redo] nets routed again after corner-spacing conflicts: [join $redo { }]"
     exec python3 scripts/eco_def.py hold --tech-lef $tech_lef --changed $redo_file --free $redo_file \
+        --guards $guard_file \
         $partial $build_dir/eco_scratch.def >@ stdout 2>@ stderr
 } else {
     set base $build_dir/eco_patched.def
@@ -153,12 +156,13 @@ if {!$clean} {
 
 # Corner spacing against held wires
 # The router does not check its wires' corners, nor the patches that it adds at their ends,
-# against the held wires, which it takes as fixed shapes. The two nets of each conflict, and the
-# nets bound to them by earlier conflicts of this round, are routed again in a further session,
-# from this result, with every other wire held.
+# against the held wires, which it takes as fixed shapes. The routed net of each conflict is routed
+# again in a further session, from this result, with every other wire held and a small square on
+# the held corner, from which the router keeps its plain spacing. A net that cannot keep clear of
+# a square leaves a violation that names the held net, which the next session then frees.
 write_def $build_dir/eco_routed.def
 set session [expr {[llength [glob -nocomplain $build_dir/eco_corners_*.txt]] + 1}]
-exec python3 scripts/eco_def.py corners --tech-lef $tech_lef --pairs $build_dir/eco_corner_pairs.txt \
+exec python3 scripts/eco_def.py corners --tech-lef $tech_lef --guards $guard_file \
     --report $build_dir/eco_corners_$session.txt --redo $redo_file.part \
     $base $build_dir/eco_routed.def >@ stdout 2>@ stderr
 set redo [read_names $redo_file.part]

@@ -63,7 +63,7 @@ $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
 # those nets again.
 ECO_ROUTE_ATTEMPTS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 define eco_route_attempts
-	@rm -f $(1)/eco_freed.txt $(1)/eco_partial.def $(1)/eco_redo.txt $(1)/eco_routed_nets.txt $(1)/eco_corner_pairs.txt \
+	@rm -f $(1)/eco_freed.txt $(1)/eco_partial.def $(1)/eco_redo.txt $(1)/eco_routed_nets.txt $(1)/eco_corner_guards.txt \
 		$(1)/eco_corners_*.txt $(1)/eco_route_*.log $(1)/eco_route_*.time
 	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 		log=$(1)/eco_route_$$attempt.log; \

@@ -145,9 +145,12 @@ def special_shapes(net, widths, rules):
     return wires, rects
 
 
-def special_entry(net, widths, rules):
+def special_entry(net, widths, rules, guards=()):
     lines = [f"    - {net['name']} " + " ".join(net["connections"] + net["options"])]
     statements, rects = special_shapes(net, widths, rules)
+    if statements:
+        for layer, x1, y1, x2, y2 in guards:
+            rects.append(f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
     for number, statement in enumerate(statements):
         lines.append(("      + ROUTED " if number == 0 else "      NEW ") + statement)
     lines.extend("      " + rect for rect in rects)
@@ -434,6 +437,7 @@ def corner_conflicts(routed, held, spacings, bucket=1000):
                 for by in range((y1 - margin) // bucket, (y2 + margin) // bucket + 1):
                     grid.setdefault((layer, bx, by), []).append((name, rect))
     conflicts = {}
+    spots = set()
     for held_name, rects in held.items():
         held_by_layer = {}
         for rect in rects:
@@ -468,7 +472,10 @@ def corner_conflicts(routed, held, spacings, bucket=1000):
                         if key not in conflicts:
                             conflicts[key] = (layer, (max(rect[1], other[1]) + min(rect[3], other[3])) // 2,
                                               (max(rect[2], other[2]) + min(rect[4], other[4])) // 2, gap_x, gap_y)
-    return conflicts
+                        corner_x = rect[3] if other[1] >= rect[3] else rect[1]
+                        corner_y = rect[4] if other[2] >= rect[4] else rect[2]
+                        spots.add((held_name, layer, corner_x, corner_y))
+    return conflicts, spots
 
 
 def hold(arguments):
@@ -488,6 +495,14 @@ def hold(arguments):
         rules = rule_widths(lines[start + 1:end])
 
     entries = net_entries(lines)
+    guards = {}
+    if arguments.guards:
+        with open(arguments.guards) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    guards.setdefault(words[0].replace("\\", ""), []).append(
+                        (words[1],) + tuple(int(word) for word in words[2:6]))
     if arguments.cells:
         held = {entry[0].split()[1].replace("\\", "") for entry in entries} - changed
         checked, crossing = crossing_nets(lines, entries, held, arguments.cells, arguments.cell_lef,
@@ -512,7 +527,7 @@ def hold(arguments):
             regular.append(entry)
             found.add(net["name"].replace("\\", ""))
         else:
-            special.append(special_entry(net, widths, rules))
+            special.append(special_entry(net, widths, rules, guards.get(net["name"].replace("\\", ""), ())))
     missing = changed - found
     if missing:
         raise DefError(f"{len(missing)} changed nets are not in the DEF, first {sorted(missing)[0]}")
@@ -549,8 +564,8 @@ def def_rules(lines):
 def corners(arguments):
     """Corner-spacing conflicts between the nets that a scratch session routed and the wires that
     it held. The router takes held wires as fixed shapes and does not check its wires' corners,
-    nor the patches that it adds at their ends, against them. The nets of each conflict, routed
-    and held, are written to the redo list."""
+    nor the patches that it adds at their ends, against them. The routed nets of the conflicts
+    are written to the redo list, and a square on each held corner to the guard list."""
     base = read_lines(arguments.base_def)
     units = int(next(line.split()[3] for line in base if line.startswith("UNITS DISTANCE MICRONS")))
     widths = layer_widths(arguments.tech_lef, units)
@@ -569,42 +584,25 @@ def corners(arguments):
         net = parse_net(" ".join(entry))
         if net["routing"] and net["name"].replace("\\", "") not in routed_names:
             held[net["name"]] = net_rects(net, widths, rules, vias)
-    conflicts = corner_conflicts(routed, held, spacings)
-    # Routed again alone, a net took the same pin access and gave the same conflict, so the held
-    # net of each conflict is freed with it. A net routed again with its partner held could meet
-    # it once more, so the nets of every conflict of this round stay bound: when one is routed
-    # again, so is every net joined to it through earlier conflicts.
-    pairs = set()
-    try:
-        with open(arguments.pairs) as handle:
-            pairs = {tuple(line.split()) for line in handle if line.strip()}
-    except FileNotFoundError:
-        pass
+    conflicts, spots = corner_conflicts(routed, held, spacings)
+    # Each routed net of a conflict is routed again with the held net kept, and a square of
+    # 2 * guard a side on the held wire's corner: the router keeps its plain spacing from the
+    # square, and with it the corner spacing from the corner. The squares stay for the round.
     redo = set()
     with open(arguments.report, "w") as handle:
         for (routed_name, held_name), (layer, x, y, gap_x, gap_y) in sorted(conflicts.items()):
             handle.write(f"{layer} {x / units:.3f} {y / units:.3f} {routed_name} {held_name} "
                          f"{gap_x} {gap_y}\n")
-            redo |= {routed_name, held_name}
-            pairs.add(tuple(sorted((routed_name, held_name))))
-    partners = {}
-    for first, second in pairs:
-        partners.setdefault(first, set()).add(second)
-        partners.setdefault(second, set()).add(first)
-    direct = len(redo)
-    waiting = list(redo)
-    while waiting:
-        for partner in partners.get(waiting.pop(), ()):
-            if partner not in redo:
-                redo.add(partner)
-                waiting.append(partner)
-    with open(arguments.pairs, "w") as handle:
-        handle.write("".join(f"{first} {second}\n" for first, second in sorted(pairs)))
+            redo.add(routed_name)
+    guard = arguments.guard
+    with open(arguments.guards, "a") as handle:
+        for held_name, layer, x, y in sorted(spots):
+            handle.write(f"{held_name} {layer} {x - guard} {y - guard} {x + guard} {y + guard}\n")
     with open(arguments.redo, "w") as handle:
         handle.write("".join(name + "\n" for name in sorted(redo)))
     print(f"eco_def: {len(routed)} routed nets checked against {len(held)} held nets, "
-          f"{len(conflicts)} corner-spacing conflicts, {len(redo)} nets to route again "
-          f"({direct} in them, {len(redo) - direct} bound to those by earlier conflicts)")
+          f"{len(conflicts)} corner-spacing conflicts at {len(spots)} held corners, "
+          f"{len(redo)} nets to route again")
 
 
 def merge(arguments):
@@ -667,6 +665,7 @@ def main():
     hold_parser.add_argument("--cells", help="the ECO's cell list; held nets that cross an added or resized cell are freed")
     hold_parser.add_argument("--cell-lef", action="append", default=[], help="cell LEF, once for each")
     hold_parser.add_argument("--crossing", help="file to write the held nets freed for crossing a cell to")
+    hold_parser.add_argument("--guards", help="file of squares to add to held nets' wires: net layer x1 y1 x2 y2")
     hold_parser.add_argument("patched_def")
     hold_parser.add_argument("scratch_def")
     routes_parser = commands.add_parser("routes", help="write the routed nets' wires as Tcl")
@@ -677,7 +676,8 @@ def main():
     corners_parser.add_argument("--tech-lef", required=True)
     corners_parser.add_argument("--report", required=True, help="file for one conflict a line")
     corners_parser.add_argument("--redo", required=True, help="file for the nets of the conflicts, one a line")
-    corners_parser.add_argument("--pairs", required=True, help="file of this round's conflict pairs, renewed")
+    corners_parser.add_argument("--guards", required=True, help="file to add the held corners' squares to")
+    corners_parser.add_argument("--guard", type=int, default=3, help="half side of a square, in database units")
     corners_parser.add_argument("base_def", help="the DEF that the scratch session was made from")
     corners_parser.add_argument("routed_def", help="the scratch session's routed DEF")
     merge_parser = commands.add_parser("merge", help="put the routed nets' wires into the base DEF")
