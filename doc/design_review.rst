@@ -353,3 +353,18 @@ with an output in reset, masked inputs and back-to-back releases.
        again with the changed nets, listed in the round's folder.
      - Sign-off's ``lvs`` on the ECO layout built with the comparison (run
        record Release 1.1)
+   * - E8
+     - Found by sign-off's routing check and DRC on the ECO layouts of
+       clean runs: corner-to-corner markers on M2 and M3 between wires and
+       patches that the ECO routed and held wires, which the ECO's scratch
+       router session reported clean. The router keeps plain spacing from
+       held wires but not corner spacing.
+     - Serious
+     - After each router session the ECO checks its wires against the held
+       wires for corner spacing, puts a small square on each held corner of
+       a conflict into the next session's scratch DEF, and routes the ECO's
+       nets of the conflicts again, until none is left. Open: at size the
+       first round had not ended when this was written.
+     - The check's own runs on earlier layouts against sign-off's markers,
+       and sign-off's ``routing`` and ``drc`` on the next ECO layout (run
+       record Release 1.1, section The corner-spacing mend)

@@ -669,6 +669,14 @@ routes again every held net that comes within spacing of a new cell's metal
 that rewires a spare flop must keep its new M2 and M3 clear of the flop's own
 M2 in the same way.
 
+The same router does not check its wires' corners, nor the patches that it
+adds at their ends, against held wires for corner spacing (20 nm on M2 and
+M3), though it does keep the plain spacing. A metal-only change routed that
+way must have its result checked for corner spacing against the held wires;
+the ECO's route stage does so after each router session
+(``scripts/eco_def.py corners``, run record Release 1.1, section The
+corner-spacing mend).
+
 
 Known limits and open items
 ===========================
@@ -688,8 +696,11 @@ Known limits and open items
   with changes was shown on the second full pass's routed database (run record
   ECO with a scratch router that holds every other wire), which was not
   streamed out. Release 1.1's ECO layout went through GDS and sign-off and
-  failed LVS on shorts between held wires and the spare flops; its mend and
-  the state of release 1.1 are in run record Release 1.1.
+  failed LVS on shorts between held wires and the spare flops, and DRC on
+  corner spacing between the ECO's wires and held wires. The shorts are
+  mended; the corner-spacing mend had not reached a signed layout when this
+  was written. Both, and the state of release 1.1, are in run record Release
+  1.1.
 - Sign-off's DRC ran on 90 of the die's 450 windows. It found no marker
   outside the 16 rules that stock ASAP7 blocks break too, which had 35,886
   markers and are not judged. The kit has no LVS deck, so LVS traces the

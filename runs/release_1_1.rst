@@ -8,8 +8,10 @@ order they were made, with what each one showed.
 Status: release 1.1 is not signed off. The first ECO layout that reached the sign-off command
 failed ``lvs`` on shorts between held wires and the spare flops, and ``routing`` and ``drc`` on
 those and on corner-spacing markers between the ECO's wires and held wires. The fourth run's
-layout, with the shorts mended, passed ``lvs`` and failed ``drc`` on the corner-spacing class,
-which is not mended (section Sign-off of the fourth run's layout).
+layout, with the shorts mended, passed ``lvs`` and failed ``drc`` on the corner-spacing class
+(section Sign-off of the fourth run's layout). That class has a mend (section The corner-spacing
+mend), whose run at size had not given a layout that sign-off judged when this record was last
+written (section Sixth run).
 
 Commands
 --------
@@ -344,6 +346,206 @@ after each splice check the routed nets' surroundings with every net regular and
 nets that a marker names for the next router session, or write the held wires into the scratch
 DEF a few nanometres wider than they are, so that the router's plain spacing from them also
 keeps the corner spacing. None of these was tried.
+
+The corner-spacing mend
+-----------------------
+
+What the markers are. The 74 DRC markers of the fourth run's layout were matched by place
+against the wires of its final DEF, within 2 nm of each marker (a scratch script, not committed).
+68 of them touch a patch (a DEF ``RECT``) of a net that the ECO routed; the other 6 touch an ECO
+net's via or wire. Against each stands a held via or wire end on the next track, 3 to 18 nm off
+in the run direction. M2 patches 5 nm by 18 nm stand on 84 of the ECO nets' vias, against 15 in
+the whole release 1.0 layout. So the scratch router adds patches, and places line ends, next to
+held shapes without checking corner spacing against them; it does check plain spacing, since no
+parallel-run marker is among them. The router's code was not read.
+
+What was tried and dropped. ``detailed_route`` on the fourth run's spliced database, with every
+net regular and its guides in place (a scratch script, not committed), assigned tracks to every
+net again (558,668 vertical wires) and was at 10% of its first pass after 4 minutes: it routes
+the whole block anew, as in release 1.0 (8,331 s), so it was stopped. Held wires made wider
+along their whole length were not tried: the markers stand 18 nm from the held shapes across the
+track, which is the plain spacing, so a held wire wide enough to keep the router off would also
+close the next track.
+
+The mend, first form (commit af43dfd). After each scratch session routes clean,
+``scripts/eco_def.py corners`` compares every rectangle of the nets that the session routed with
+every rectangle of the held nets on M1 to M7. A pair counts where the two are apart on both axes
+(touching allowed) and closer than the layer's convex-corner spacing of the technology LEF (20 nm
+on M2 and M3, 40 nm on M4 to M7), unless the shapes that touch them, within three spacings, also
+run side by side there (apart on one axis only, closer than the spacing), which is a parallel
+run, or a via's pad inside a wire. The nets of each conflict go to a further session that starts
+from this session's result (``eco_def.py merge``) and routes only them, with every other wire
+held, the ECO's accepted wires among them. The round ends when a session leaves no violation and
+no conflict, after at most sixteen sessions; the splice then takes the wires of every net that
+the round routed (``eco_def.py routes --nets``). In this form the held net of each conflict was
+routed again with the ECO's net, and so was every net that an earlier conflict of the round had
+bound to one of them, because a trial that routed the ECO's net alone got the same pin access and
+the same conflict (6 of 6).
+
+That form did not converge at size (fifth run, below): freed held nets, routed anew, met other
+held wires in their turn.
+
+The mend, second form (commit 7bb143d). The held net stays held. For each conflict the check
+writes a square of 6 nm a side, centred on the held rectangle's corner that faces the ECO's
+shape, into eco_corner_guards.txt, and the next session's scratch DEF carries the square as part
+of that held net's special wires. The router keeps its plain spacing (18 nm on M2 and M3) from
+the square, and so keeps the corner spacing (20 nm) from the corner: a corner within 20 nm of
+the held corner comes within 18 nm of a square that reaches 3 nm out from it. Only the ECO's net
+of each conflict is routed again. A net that cannot keep clear of a square leaves a router
+violation that names the held net, which the next session frees, as for any router violation.
+The squares stay for the round and exist only in the scratch DEF.
+
+The check was seen to fail, and measured against sign-off:
+
+- On the second run's final DEF, with that run's ECO nets as the routed set, it names 200
+  pairs. Sign-off's routing check gave 206 corner-spacing markers there; 199 of them are among
+  these pairs. Of the other 7, 4 are at spare cells (the crossing class) and 3 are between a
+  first-round net and a second-round net, which this comparison counted both as routed; the
+  second round's own check sees the first round's nets as held.
+- On the fourth run's final DEF it names 286 pairs; 73 of the 74 DRC markers lie at one of them,
+  and the 74th is again between a first-round and a second-round net.
+- On the whole release 1.0 layout, every net against every other, it names 3 places, all on M2
+  with via pads 8 nm apart in the run direction and 18 nm across, which neither sign-off's
+  routing check nor its DRC marked in the release 1.0 run. The check is thus somewhat stricter
+  than sign-off; such pairs only cost another session.
+
+Trials on the fourth run's second round (its 9 nets, from its patched DEF, with the first
+round's result held; ``THREADS=12``; scratch folders, not committed):
+
+- First form: five sessions of 169 to 254 s and at most 8.8 GB, with 6, 4, 2, 1 and 0
+  conflicts, routed the 9 nets and 13 freed neighbours (six of them first-round nets). The splice
+  step then copied the 22 nets and found the other 109,694 nets' wires equal to before.
+- A square on every convex corner of every held wire, tried in between, put 5.7 million
+  rectangles into the scratch DEF; the first session's router passes took about 90 s each and
+  stayed at 7 to 8 violations after six passes, so it was stopped.
+- Second form: the first session left 6 conflicts at 14 held corners; the second session routed
+  the 4 ECO nets of those conflicts again around the squares in 124 s (at most 4.8 GB) and left
+  none, with no neighbour freed. The splice step then copied the 9 nets and found the other
+  109,707 nets' wires equal to before.
+
+Fifth run: the first form at size
+---------------------------------
+
+Commit af43dfd, a clean clone with build/flow linked as before and build/eco linked from the
+fourth run, so that synthesis, the patch and the first round's placement were reused by key.
+The first round's router sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets routed
+     - wall time
+     - peak memory
+     - result
+   * - 1
+     - 901
+     - 1,564 s
+     - 35.1 GB
+     - 17 router violations; 12 held nets named, freed for a new start
+   * - 2
+     - 901 (745 changed, 12 freed, 144 crossing)
+     - 1,285 s
+     - 34.6 GB
+     - clean; 283 corner-spacing conflicts, 480 nets of them
+   * - 3
+     - 480
+     - 1,165 s
+     - 32.0 GB
+     - clean; 200 conflicts, 428 nets with those bound to them
+   * - 4
+     - 428
+     - 1,250 s
+     - 28.7 GB
+     - clean; 160 conflicts, 498 nets with those bound to them
+
+At about 20 minutes a session and a fall of a fifth to a third a session, the round would not
+have ended within the session's time, so the run was stopped in the fifth session.
+
+
+Sixth run: the second form at size
+----------------------------------
+
+Commit 7bb143d, a clean clone set up as for the fifth run (the run script, as for every run here,
+lives beside the build folders under /var/cache and is not committed). The first two sessions
+repeat the fifth run's, as their inputs are the same; from the third on, only the ECO's nets of
+the conflicts are routed, around squares on the held corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets routed
+     - wall time
+     - peak memory
+     - result
+   * - 1
+     - 889 (745 changed, 144 crossing)
+     - 1,565 s
+     - 34.6 GB
+     - 17 router violations; 12 held nets named, freed for a new start
+   * - 2
+     - 901
+     - 1,232 s
+     - 35.4 GB
+     - clean; 283 corner-spacing conflicts at 554 held corners, 201 ECO nets
+   * - 3
+     - 201, with 554 squares
+     - 1,537 s
+     - 36.4 GB
+     - 66 router violations left after eight passes, against squares; 24 held nets named and
+       freed
+   * - 4
+     - 225
+     - 941 s
+     - 27.6 GB
+     - 1 router violation left; 1 held net named and freed
+   * - 5
+     - 226
+     - 896 s
+     - 28.0 GB
+     - clean; 82 conflicts at 160 held corners, 67 ECO nets
+   * - 6
+     - 67, with 714 squares
+     - 1,086 s
+     - 27.9 GB
+     - 61 router violations left (46 end-of-line keep-out, 11 metal spacing, 4 shorts), against
+       squares; 19 held nets named and freed
+   * - 7
+     - 86
+     - 607 s
+     - 19.5 GB
+     - clean; 44 conflicts at 89 held corners, 28 ECO nets
+   * - 8
+     - 28
+     - 598 s
+     - 16.7 GB
+     - 26 router violations left, against squares; 11 held nets named and freed
+   * - 9
+     - 39
+     - 428 s
+     - 11.5 GB
+     - clean; 20 conflicts at 39 held corners, 14 ECO nets
+
+The conflicts fell from 283 to 82, 44 and 20 in the sessions that ended clean, but each session
+took 7 to 26 minutes, even with few nets, and a session whose nets could not keep clear of the
+squares ended with violations and only freed held nets. Most of those violations are end-of-line
+keep-out: a square reaches 3 nm out of its corner on all four sides, into the keep-out zone in
+front of line ends that stood clear of the held corner itself. What the next attempt should
+change, none of it tried:
+
+- a square only in the quadrant that faces the conflict, and 2 nm rather than 3 nm (on the 1 nm
+  grid, any corner within 20 nm of the held corner comes within 18 nm of such a square);
+- fewer router passes in the sessions after the second, since what a session leaves against a
+  square is freed, not mended, by more passes;
+- squares put ahead of the first session on the held corners near the changed nets' pins, so
+  that the first session avoids most conflicts.
+
+The tenth session, on 14 nets, had started when this record was last written, 2 h 35 min after
+the run's start and 2 h 28 min (the nine sessions' sum) after the first round's first router
+session began. The round may use sixteen sessions at most, so it can still end in failure. The
+work was landed at that point, which stops the run; the second round, the GDS and sign-off were
+not reached. The ECO's own stages thus take hours, not minutes, in this form.
 
 Sign-off of the fourth run's layout
 -----------------------------------

@@ -63,7 +63,9 @@ Release 1.0 is signed off at `kogel_xbr` (section Release 1.0). The RTL is froze
 a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending has no row for it. Release 1.1,
 the functional ECO `kogel_xbr_eco1`, is not signed off: its first ECO layout failed `lvs`,
 `routing` and `drc` (section Release 1.1), and those items are the rows of signoff/pending. The
-figures of the table above are release 1.0's.
+shorts behind `lvs` are mended; the mend of the corner-spacing markers behind `routing` and `drc`
+(commits af43dfd and 7bb143d) had not yet given a layout that sign-off could judge when this was
+written. The figures of the table above are release 1.0's.
 
 Closed:
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
@@ -103,10 +105,14 @@ Open:
   and `routing` and `drc` on those and on corner-spacing and end-of-line markers between the
   ECO's wires and held wires (runs/release_1_1.rst). The router stage now routes again every
   held net that crosses a new cell (commit 5efd136), and the layout built so passed `lvs` and
-  failed `drc` on corner spacing. The
-  corner-spacing class is not mended: the
-  ECO's scratch router session does not check its wires against the held special wires for
-  those rules. Both are in signoff/pending;
+  failed `drc` on corner spacing: the ECO's scratch router session keeps plain spacing from the
+  held wires but not corner spacing. Since commits af43dfd and 7bb143d the route stage checks
+  each session's wires for corner spacing against the held wires and routes the ECO's nets of
+  each conflict again around small squares on the held corners. On the second round's 9 nets
+  that ended in two sessions; at size the first round had used nine sessions and 2 h 28 min, with 14 nets
+  left for a tenth, when the run was stopped, which is hours, not minutes
+  (runs/release_1_1.rst, sections The corner-spacing mend and Sixth run). No layout built with
+  it had been signed off when this was written. The items stay in signoff/pending;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
   burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
   release;
@@ -174,7 +180,9 @@ nets that come closer than the layer's spacing again (144 nets on that layout, 2
 nets, every net of the quoted shorts among them); 244 of the routing check's 447 markers are at
 the spare flops. The other 203 lie between wires that the ECO routed and held wires, mostly
 corner spacing on M2 and M3: the scratch router session, which holds every other net as special
-wires, reported none of them, and they are not mended. On the fourth run's layout, built with
+wires, reported none of them. The mend of commits af43dfd and 7bb143d checks each router session's
+result for them and routes the ECO's nets of each conflict again around squares on the held
+corners (runs/release_1_1.rst, section The corner-spacing mend). On the fourth run's layout, built with
 the crossing mend at commit 5efd136, `make signoff` passed `lvs` (7 of 7), `frozen`, `equiv`,
 `bench`, `slack`, `electrical`, `gatesim`, `mutants` and every own check, and failed `drc` on 25
 and 49 corner-spacing markers on M2 and M3; its `routing`, `rtl`, audits and read-back had not
