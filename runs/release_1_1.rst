@@ -526,8 +526,18 @@ the conflicts are routed, around squares on the held corners:
      - 428 s
      - 11.5 GB
      - clean; 20 conflicts at 39 held corners, 14 ECO nets
+   * - 10
+     - 14
+     - 439 s
+     - 14.0 GB
+     - 5 router violations left, against squares; 4 held nets named and freed
+   * - 11
+     - 18
+     - 417 s
+     - 11.4 GB
+     - clean; 13 conflicts at 28 held corners, 9 ECO nets
 
-The conflicts fell from 283 to 82, 44 and 20 in the sessions that ended clean, but each session
+The conflicts fell from 283 to 82, 44, 20 and 13 in the sessions that ended clean, but each session
 took 7 to 26 minutes, even with few nets, and a session whose nets could not keep clear of the
 squares ended with violations and only freed held nets. Most of those violations are end-of-line
 keep-out: a square reaches 3 nm out of its corner on all four sides, into the keep-out zone in
@@ -541,8 +551,8 @@ change, none of it tried:
 - squares put ahead of the first session on the held corners near the changed nets' pins, so
   that the first session avoids most conflicts.
 
-The tenth session, on 14 nets, had started when this record was last written, 2 h 35 min after
-the run's start and 2 h 28 min (the nine sessions' sum) after the first round's first router
+The twelfth session, on 9 nets, had started when this record was last written, 2 h 50 min after
+the run's start and 2 h 43 min (the eleven sessions' sum) after the first round's first router
 session began. The round may use sixteen sessions at most, so it can still end in failure. The
 work was landed at that point, which stops the run; the second round, the GDS and sign-off were
 not reached. The ECO's own stages thus take hours, not minutes, in this form.
