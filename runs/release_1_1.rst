@@ -552,7 +552,7 @@ change, none of it tried:
   that the first session avoids most conflicts.
 
 The twelfth session, on 9 nets, had started when this record was last written, 2 h 50 min after
-the run's start and 2 h 43 min (the eleven sessions' sum) after the first round's first router
+the run's start and 2 h 42 min (the eleven sessions' sum) after the first round's first router
 session began. The round may use sixteen sessions at most, so it can still end in failure. The
 work was landed at that point, which stops the run; the second round, the GDS and sign-off were
 not reached. The ECO's own stages thus take hours, not minutes, in this form.
