@@ -536,6 +536,11 @@ the conflicts are routed, around squares on the held corners:
      - 417 s
      - 11.4 GB
      - clean; 13 conflicts at 28 held corners, 9 ECO nets
+   * - 12
+     - 9
+     - 433 s
+     - 13.9 GB
+     - 8 router violations left, against squares; 5 held nets named and freed
 
 The conflicts fell from 283 to 82, 44, 20 and 13 in the sessions that ended clean, but each session
 took 7 to 26 minutes, even with few nets, and a session whose nets could not keep clear of the
@@ -551,11 +556,11 @@ change, none of it tried:
 - squares put ahead of the first session on the held corners near the changed nets' pins, so
   that the first session avoids most conflicts.
 
-The twelfth session, on 9 nets, had started when this record was last written, 2 h 50 min after
-the run's start and 2 h 42 min (the eleven sessions' sum) after the first round's first router
-session began. The round may use sixteen sessions at most, so it can still end in failure. The
-work was landed at that point, which stops the run; the second round, the GDS and sign-off were
-not reached. The ECO's own stages thus take hours, not minutes, in this form.
+The run was stopped at the start of the thirteenth session (14 nets), 2 h 50 min (the twelve
+sessions' sum) after the first round's first router session began, so that CI had the machine
+before the work was landed. The round may use sixteen sessions at most, so it could still have
+ended in failure. The second round, the GDS and sign-off were not reached. The ECO's own stages
+thus take hours, not minutes, in this form.
 
 Sign-off of the fourth run's layout
 -----------------------------------

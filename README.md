@@ -109,8 +109,8 @@ Open:
   held wires but not corner spacing. Since commits af43dfd and 7bb143d the route stage checks
   each session's wires for corner spacing against the held wires and routes the ECO's nets of
   each conflict again around small squares on the held corners. On the second round's 9 nets
-  that ended in two sessions; at size the first round had used eleven sessions and 2 h 42 min, with 9 nets
-  left for a twelfth, when the run was stopped, which is hours, not minutes
+  that ended in two sessions; at size the first round had used twelve sessions and 2 h 50 min, with 14 nets
+  left for a thirteenth, when the run was stopped, which is hours, not minutes
   (runs/release_1_1.rst, sections The corner-spacing mend and Sixth run). No layout built with
   it had been signed off when this was written. The items stay in signoff/pending;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
