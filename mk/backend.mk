@@ -59,12 +59,12 @@ $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
 	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(BACKEND_SDC))
 
 # Scratch routing in up to sixteen sessions: a session that must free held neighbours, or that
-# left corner-spacing conflicts against held wires, ends with status 3, and the next one routes
-# those nets again.
+# left violations or corner-spacing conflicts on its nets, ends with status 3, and the next one
+# routes those nets again from its result.
 ECO_ROUTE_ATTEMPTS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 define eco_route_attempts
-	@rm -f $(1)/eco_freed.txt $(1)/eco_partial.def $(1)/eco_redo.txt $(1)/eco_routed_nets.txt $(1)/eco_corner_guards.txt \
-		$(1)/eco_corners_*.txt $(1)/eco_route_*.log $(1)/eco_route_*.time
+	@rm -f $(1)/eco_freed.txt $(1)/eco_partial.def $(1)/eco_redo.txt $(1)/eco_routed_nets.txt $(1)/eco_partners.txt \
+		$(1)/eco_moved.txt $(1)/eco_session_nets.txt $(1)/eco_corners_*.txt $(1)/eco_route_*.log $(1)/eco_route_*.time
 	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 		log=$(1)/eco_route_$$attempt.log; \
 		echo "eco_route, attempt $$attempt: $$log"; \

@@ -145,12 +145,9 @@ def special_shapes(net, widths, rules):
     return wires, rects
 
 
-def special_entry(net, widths, rules, guards=()):
+def special_entry(net, widths, rules):
     lines = [f"    - {net['name']} " + " ".join(net["connections"] + net["options"])]
     statements, rects = special_shapes(net, widths, rules)
-    if statements:
-        for layer, x1, y1, x2, y2 in guards:
-            rects.append(f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
     for number, statement in enumerate(statements):
         lines.append(("      + ROUTED " if number == 0 else "      NEW ") + statement)
     lines.extend("      " + rect for rect in rects)
@@ -495,14 +492,6 @@ def hold(arguments):
         rules = rule_widths(lines[start + 1:end])
 
     entries = net_entries(lines)
-    guards = {}
-    if arguments.guards:
-        with open(arguments.guards) as handle:
-            for line in handle:
-                words = line.split()
-                if words:
-                    guards.setdefault(words[0].replace("\\", ""), []).append(
-                        (words[1],) + tuple(int(word) for word in words[2:6]))
     if arguments.cells:
         held = {entry[0].split()[1].replace("\\", "") for entry in entries} - changed
         checked, crossing = crossing_nets(lines, entries, held, arguments.cells, arguments.cell_lef,
@@ -513,12 +502,20 @@ def hold(arguments):
         freed |= {name.replace("\\", "") for name in crossing}
         changed |= freed
 
+    # Held nets named in the regular list are read as routed regular nets with their wires. The
+    # router leaves such wires as they are, but checks every rule against them, corner spacing
+    # too, which it does not check against special wires.
+    kept_regular = read_names(arguments.regular) - changed if arguments.regular else set()
     regular = []
     special = []
     found = set()
+    near = 0
     for entry in entries:
         net = parse_net(" ".join(entry))
-        if net["name"].replace("\\", "") in freed:
+        if net["name"].replace("\\", "") in kept_regular and net["routing"]:
+            regular.append(entry)
+            near += 1
+        elif net["name"].replace("\\", "") in freed:
             regular.append(unrouted_entry(net))
             found.add(net["name"].replace("\\", ""))
         elif net["name"].replace("\\", "") in changed:
@@ -527,7 +524,7 @@ def hold(arguments):
             regular.append(entry)
             found.add(net["name"].replace("\\", ""))
         else:
-            special.append(special_entry(net, widths, rules, guards.get(net["name"].replace("\\", ""), ())))
+            special.append(special_entry(net, widths, rules))
     missing = changed - found
     if missing:
         raise DefError(f"{len(missing)} changed nets are not in the DEF, first {sorted(missing)[0]}")
@@ -546,7 +543,8 @@ def hold(arguments):
     output.extend(lines[end:])
     with open(arguments.scratch_def, "w") as handle:
         handle.write("\n".join(output))
-    print(f"eco_def: {len(special)} nets held as special wires, {len(regular)} left to route")
+    print(f"eco_def: {len(special)} nets held as special wires, {near} as routed regular nets, "
+          f"{len(regular) - near} left to route")
 
 
 def read_names(path):
@@ -565,44 +563,62 @@ def corners(arguments):
     """Corner-spacing conflicts between the nets that a scratch session routed and the wires that
     it held. The router takes held wires as fixed shapes and does not check its wires' corners,
     nor the patches that it adds at their ends, against them. The routed nets of the conflicts
-    are written to the redo list, and a square on each held corner to the guard list."""
+    are written to the redo list, and the held nets of the conflicts to the partner list."""
     base = read_lines(arguments.base_def)
     units = int(next(line.split()[3] for line in base if line.startswith("UNITS DISTANCE MICRONS")))
     widths = layer_widths(arguments.tech_lef, units)
     vias = lef_vias(arguments.tech_lef, units)
     spacings = corner_spacings(arguments.tech_lef, units)
     rules = def_rules(base)
+    session = read_names(arguments.session)
+    base_nets = {}
+    for entry in net_entries(base):
+        net = parse_net(" ".join(entry))
+        base_nets[net["name"].replace("\\", "")] = net
     routed = {}
+    moved = []
     for entry in net_entries(read_lines(arguments.routed_def)):
         net = parse_net(" ".join(entry))
         if not net["routing"]:
             raise DefError(f"net {net['name']} was not routed")
+        name = net["name"].replace("\\", "")
+        if name not in session:
+            # A held net read as a routed regular net counts as routed only if its wires changed
+            if name not in base_nets:
+                raise DefError(f"net {net['name']} is not in the base DEF")
+            if net["routing"] == base_nets[name]["routing"] or sorted(set(net_rects(net, widths, rules, vias))) == \
+                    sorted(set(net_rects(base_nets[name], widths, rules, vias))):
+                continue
+            moved.append(net["name"])
         routed[net["name"]] = net_rects(net, widths, rules, vias)
+    missing = session - {name.replace("\\", "") for name in routed}
+    if missing:
+        raise DefError(f"{len(missing)} nets of the session are not in the routed DEF, first {sorted(missing)[0]}")
+    with open(arguments.moved, "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(moved)))
     routed_names = {name.replace("\\", "") for name in routed}
     held = {}
-    for entry in net_entries(base):
-        net = parse_net(" ".join(entry))
-        if net["routing"] and net["name"].replace("\\", "") not in routed_names:
+    for name, net in base_nets.items():
+        if net["routing"] and name not in routed_names:
             held[net["name"]] = net_rects(net, widths, rules, vias)
     conflicts, spots = corner_conflicts(routed, held, spacings)
-    # Each routed net of a conflict is routed again with the held net kept, and a square of
-    # 2 * guard a side on the held wire's corner: the router keeps its plain spacing from the
-    # square, and with it the corner spacing from the corner. The squares stay for the round.
+    # Each routed net of a conflict is routed again, and the held net of the conflict is read as
+    # a routed regular net from then on, so that the router checks corner spacing against it.
     redo = set()
+    partners = set()
     with open(arguments.report, "w") as handle:
         for (routed_name, held_name), (layer, x, y, gap_x, gap_y) in sorted(conflicts.items()):
             handle.write(f"{layer} {x / units:.3f} {y / units:.3f} {routed_name} {held_name} "
                          f"{gap_x} {gap_y}\n")
             redo.add(routed_name)
-    guard = arguments.guard
-    with open(arguments.guards, "a") as handle:
-        for held_name, layer, x, y in sorted(spots):
-            handle.write(f"{held_name} {layer} {x - guard} {y - guard} {x + guard} {y + guard}\n")
+            partners.add(held_name)
     with open(arguments.redo, "w") as handle:
         handle.write("".join(name + "\n" for name in sorted(redo)))
-    print(f"eco_def: {len(routed)} routed nets checked against {len(held)} held nets, "
-          f"{len(conflicts)} corner-spacing conflicts at {len(spots)} held corners, "
-          f"{len(redo)} nets to route again")
+    with open(arguments.partners, "a") as handle:
+        handle.write("".join(name + "\n" for name in sorted(partners)))
+    print(f"eco_def: {len(routed)} routed nets ({len(moved)} of them held nets that the router changed) "
+          f"checked against {len(held)} held nets, {len(conflicts)} corner-spacing conflicts with "
+          f"{len(partners)} held nets, {len(redo)} nets to route again")
 
 
 def merge(arguments):
@@ -665,7 +681,7 @@ def main():
     hold_parser.add_argument("--cells", help="the ECO's cell list; held nets that cross an added or resized cell are freed")
     hold_parser.add_argument("--cell-lef", action="append", default=[], help="cell LEF, once for each")
     hold_parser.add_argument("--crossing", help="file to write the held nets freed for crossing a cell to")
-    hold_parser.add_argument("--guards", help="file of squares to add to held nets' wires: net layer x1 y1 x2 y2")
+    hold_parser.add_argument("--regular", help="file with held nets to read as routed regular nets, one a line")
     hold_parser.add_argument("patched_def")
     hold_parser.add_argument("scratch_def")
     routes_parser = commands.add_parser("routes", help="write the routed nets' wires as Tcl")
@@ -676,8 +692,10 @@ def main():
     corners_parser.add_argument("--tech-lef", required=True)
     corners_parser.add_argument("--report", required=True, help="file for one conflict a line")
     corners_parser.add_argument("--redo", required=True, help="file for the nets of the conflicts, one a line")
-    corners_parser.add_argument("--guards", required=True, help="file to add the held corners' squares to")
-    corners_parser.add_argument("--guard", type=int, default=3, help="half side of a square, in database units")
+    corners_parser.add_argument("--partners", required=True, help="file to add the conflicts' held nets to")
+    corners_parser.add_argument("--session", required=True, help="file with the nets that the session routed; "
+                                "other nets of the routed DEF count as routed only where their wires changed")
+    corners_parser.add_argument("--moved", required=True, help="file for the held nets whose wires the session changed")
     corners_parser.add_argument("base_def", help="the DEF that the scratch session was made from")
     corners_parser.add_argument("routed_def", help="the scratch session's routed DEF")
     merge_parser = commands.add_parser("merge", help="put the routed nets' wires into the base DEF")
