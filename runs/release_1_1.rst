@@ -562,6 +562,50 @@ before the work was landed. The round may use sixteen sessions at most, so it co
 ended in failure. The second round, the GDS and sign-off were not reached. The ECO's own stages
 thus take hours, not minutes, in this form.
 
+The mend, third form
+--------------------
+
+What the router checks. Probes on the fourth run's second round (its 9 nets, its patched DEF,
+``THREADS=6`` to ``12``, scratch folders and scripts, not committed):
+
+- ``drt::check_drc`` on the scratch database right after its session, with the 6 corner-spacing
+  conflicts that ``eco_def.py corners`` names there, reports no violation at all: the router's
+  checker does not judge corner spacing between a routed net and a special wire.
+- ``detailed_route -clean_patches`` left the same 6 conflicts.
+- The 6 held nets of those conflicts read as regular nets with their wires, every other held net
+  special as before: the router kept the 6 nets' wires exactly (equal rectangles), routed the 9
+  nets with no conflict, and left 7 violations between the 6 and their special neighbours, which
+  the layout had before (it holds the fourth run's first-round wires).
+- Every held net regular (the patched DEF as it is): the first router pass was at 50% after
+  26 minutes, with 1,013 violations, and was stopped.
+- Held nets regular where they have a wire within 2 um of a routed net's terminals (6,755 nets):
+  1,068 violations after the first pass (11 min), stopped. ``drt::check_drc`` on that scratch
+  database before routing gave 970 violations between held wires (679 end-of-line keep-out, 118
+  corner spacing, 100 end-of-line spacing, 71 metal spacing, 2 minimum width), which the router
+  cannot mend without moving held wires.
+- Cutting the scratch DEF down to windows of 6 um around the nets' terminals (9,424 of 114,638
+  cells, routing blockages elsewhere) left the router passes as long as before (28 s against
+  25 s for the first), so it was dropped.
+
+The mend, third form (commit 1cde1f6). The held net of each conflict is added to
+eco_partners.txt, and every later session of the round reads those nets as routed regular nets
+with their wires (``eco_def.py hold --regular``): the router keeps their wires but checks every
+rule against them, corner spacing too. Only the routed net of each conflict is routed again. The
+squares of the second form are dropped. Further:
+
+- every session after the first continues from the result of the one before (eco_partial.def):
+  a session that leaves violations on its own nets routes those nets again, and frees the held
+  nets named with them, without starting the round again;
+- a violation between held wires only (a regular partner and a special neighbour) was in the
+  layout before, is counted in the log, and is left as it is;
+- a held net read as regular whose wires the router changed counts as a freed neighbour
+  (``corners --moved``), and the router stopping still frees the nets that it names.
+
+On the same 9 nets: the first session left 6 conflicts with 6 held nets (163 s), the second
+routed the 4 nets of those conflicts with the 6 read as regular and left no conflict (208 s),
+with no neighbour freed and the 6 nets' wires unchanged; 7 violations between held wires were
+left as they were.
+
 Sign-off of the fourth run's layout
 -----------------------------------
 
