@@ -71,8 +71,17 @@ if {$continuing} {
     append_names $routed_file [lsort -unique [concat $changed $freed_nets [read_names $build_dir/eco_crossing.txt]]]
 }
 
+# The router checks corner spacing between its own wires but not against special wires. On M2
+# and M3, where the corner rule is plain (20 nm convex corner to anything, against a spacing of
+# 18 nm), the scratch session reads a copy of the technology LEF whose spacing there is a
+# parallel-run table instead: 20 nm between shapes that do not run side by side, 18 nm between
+# shapes that do. The router checks that table against held wires as well. The corner check
+# after each session reads the kit's LEF.
+set scratch_lef $build_dir/eco_scratch_tech.lef
+exec python3 scripts/eco_def.py scratch-lef --tech-lef $tech_lef --layer M2 --layer M3 $scratch_lef \
+    >@ stdout 2>@ stderr
 set_thread_count $thread_count
-read_lef $tech_lef
+read_lef $scratch_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }

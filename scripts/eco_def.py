@@ -671,6 +671,42 @@ def routes(arguments):
     print(f"eco_def: wires of {len(output)} nets written")
 
 
+def scratch_lef(arguments):
+    """A copy of the technology LEF for the scratch sessions, in which the plain spacing of each
+    layer with a plain convex-corner rule becomes a parallel-run table: the corner spacing where
+    two shapes do not run side by side (a parallel run up to 0), the plain spacing where they do
+    (from 1 nm). The router checks that table against special wires too, where it checks no
+    corner spacing, so it keeps corner to corner clear of the held wires on those layers."""
+    text = open(arguments.tech_lef).read().split("\n")
+    output = []
+    changed = []
+    layer = None
+    block = ""
+    for number, line in enumerate(text):
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+            # The layer's corner rule, read whole
+            end = next((index for index in range(number, len(text)) if text[index].split()[:2] == ["END", layer]), None)
+            if end is None:
+                raise DefError(f"layer {layer} has no END")
+            block = " ".join(text[number:end])
+        if layer in arguments.layer and len(words) == 3 and words[0] == "SPACING" and words[2] == ";":
+            rule = re.search(r"CORNERSPACING\s+CONVEXCORNER\s+WIDTH\s+0(?:\.0*)?\s+SPACING\s+([\d.]+)\s*;", block)
+            if not rule or float(rule.group(1)) <= float(words[1]):
+                raise DefError(f"layer {layer}: no plain convex-corner rule wider than its spacing")
+            output += [" SPACINGTABLE", " PARALLELRUNLENGTH 0.0 0.001",
+                       f" WIDTH 0.0 {rule.group(1)} {words[1]} ;"]
+            changed.append(layer)
+            continue
+        output.append(line)
+    if sorted(changed) != sorted(arguments.layer):
+        raise DefError(f"layers without a plain spacing line: {sorted(set(arguments.layer) - set(changed))}")
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(output))
+    print(f"eco_def: corner spacing as a parallel-run table on {' '.join(changed)} in {arguments.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -702,10 +738,15 @@ def main():
     merge_parser.add_argument("base_def")
     merge_parser.add_argument("routed_def")
     merge_parser.add_argument("merged_def")
+    lef_parser = commands.add_parser("scratch-lef", help="technology LEF with corner spacing as a parallel-run table")
+    lef_parser.add_argument("--tech-lef", required=True)
+    lef_parser.add_argument("--layer", action="append", required=True, help="layer to change, once for each")
+    lef_parser.add_argument("output")
     arguments = parser.parse_args()
     if arguments.command == "hold" and arguments.cells and not (arguments.cell_lef and arguments.crossing):
         parser.error("--cells needs --cell-lef and --crossing")
-    {"hold": hold, "routes": routes, "corners": corners, "merge": merge}[arguments.command](arguments)
+    {"hold": hold, "routes": routes, "corners": corners, "merge": merge,
+     "scratch-lef": scratch_lef}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
