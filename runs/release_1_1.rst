@@ -606,6 +606,59 @@ routed the 4 nets of those conflicts with the 6 read as regular and left no conf
 with no neighbour freed and the 6 nets' wires unchanged; 7 violations between held wires were
 left as they were.
 
+Seventh run: the third form at size
+-----------------------------------
+
+Commit 1cde1f6, a clean clone set up as for the fifth run. The first round's router sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets routed
+     - wall time
+     - peak memory
+     - result
+   * - 1
+     - 889 (745 changed, 144 crossing)
+     - 1,655 s
+     - 35.2 GB
+     - 17 router violations on its nets, 12 held nets named and freed; 279 corner-spacing
+       conflicts with 275 held nets; 221 nets to route again
+   * - 2
+     - 221, with 274 held nets read as regular
+     - 1,427 s
+     - 32.4 GB
+     - 13 of the regular held nets got new wires; 37 violations on its nets, 10 held nets freed;
+       80 conflicts with 79 held nets; 226 violations between held wires only, left; 73 nets to
+       route again
+   * - 3
+     - 73, with 342 held nets read as regular
+     - 1,260 s
+     - 31.8 GB
+     - 27 of the regular held nets got new wires; 42 violations on its nets, 14 held nets freed;
+       72 conflicts with 72 held nets; 266 violations between held wires only, left; 66 nets to
+       route again
+
+The router did not leave the regular held nets alone at size: it routed a few of them again in
+each session, and their new wires met other held wires corner to corner, as the freed nets of
+the first form had. The first two passes of each session swept the whole die (about 7 minutes
+each, at 28 to 31 GB) however few nets it routed. With the conflicts at 279, 80 and 72, the run
+was stopped in the fourth session's third pass.
+
+The mend, fourth form (commit 6f3cc44). The router does check plain spacing against special
+wires, and it reads plain spacing from a parallel-run table, in which two shapes that do not run
+side by side (a parallel run up to 0) take the first column. On M2 and M3, where the corner rule
+is plain (20 nm from a convex corner to any shape, against a spacing of 18 nm), each scratch
+session therefore reads a copy of the technology LEF, written in the build folder by
+``eco_def.py scratch-lef``, whose spacing there is the table ``PARALLELRUNLENGTH 0.0 0.001`` with
+20 nm and 18 nm: corner to corner 20 nm, side by side 18 nm. The kit's LEF is unchanged, and the
+corner check after each session reads the kit's rule. ``scratch-lef`` stops on a layer whose
+corner rule is not plain (M4 to M7 carry ``CORNERONLY``) or that has no plain spacing line, and
+was seen to fail on M4 and on M9. The third form stays for the conflicts that remain, on M4 to M7
+or elsewhere. On the fourth run's second round (9 nets, ``THREADS=12``) the first session now
+left no conflict and no violation, in 124 s, against 6 conflicts before.
+
 Sign-off of the fourth run's layout
 -----------------------------------
 
