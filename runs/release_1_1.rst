@@ -642,8 +642,8 @@ Commit 1cde1f6, a clean clone set up as for the fifth run. The first round's rou
 
 The router did not leave the regular held nets alone at size: it routed a few of them again in
 each session, and their new wires met other held wires corner to corner, as the freed nets of
-the first form had. The first two passes of each session swept the whole die (about 7 minutes
-each, at 28 to 31 GB) however few nets it routed. With the conflicts at 279, 80 and 72, the run
+the first form had. The first two passes of the second and third sessions took about 7 to 9
+minutes each, at 28 to 31 GB. With the conflicts at 279, 80 and 72, the run
 was stopped in the fourth session's third pass.
 
 The mend, fourth form (commit 6f3cc44). The router does check plain spacing against special
