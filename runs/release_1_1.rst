@@ -659,6 +659,58 @@ was seen to fail on M4 and on M9. The third form stays for the conflicts that re
 or elsewhere. On the fourth run's second round (9 nets, ``THREADS=12``) the first session now
 left no conflict and no violation, in 124 s, against 6 conflicts before.
 
+Eighth run: the fourth form at size
+-----------------------------------
+
+Commit 6f3cc44, a clean clone set up as for the fifth run (synthesis, the patch and the first
+round's placement reused by key from the fourth run's build). The router sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, session
+     - nets routed
+     - wall time
+     - peak memory
+     - result
+   * - 1, 1
+     - 889 (745 changed, 144 crossing)
+     - 1,934 s
+     - 48.9 GB
+     - 49 router violations on its nets, 29 held nets named and freed; 33 corner-spacing conflicts
+       with 33 held nets (22 on M3 at 18 by 7 nm, 10 on M2 at 8 by 18 nm, 1 on M3 at 18 by 8 nm);
+       79 nets to route again
+   * - 1, 2
+     - 79, with 22 held nets read as regular
+     - 808 s
+     - 20.6 GB
+     - 1 regular held net got new wires; 21 violations on its nets, 8 held nets freed; 9
+       conflicts with 9 held nets; 12 violations between held wires only, left; 16 nets to route
+       again
+   * - 1, 3
+     - 16, with 35 held nets read as regular
+     - 473 s
+     - 17.7 GB
+     - clean, no conflict; 17 violations between held wires only, left. The round routed 927
+       nets: 745 changed, 144 crossing the new cells, 38 held neighbours freed
+   * - 2, 1
+     - 9
+     - 135 s
+     - 5.8 GB
+     - clean, no conflict, no neighbour freed
+
+The first round ended in three sessions (3,215 s) and the second in one. The first session's
+peak of 48.9 GB lies above the machine's 47 GiB of memory: it used the swap file, in its stubborn
+passes. The splice steps found the wires of 108,782 and of 109,707 kept nets equal to before.
+
+The ECO's own stages in this run, from the start database to the GDS: the first round's route
+(3,215 s) and splice (324 s), the timing repair (440 s), the second round's route (135 s) and
+splice (309 s), fill and the final database (28 s) and the GDS (16 s), 4,467 s or 74 minutes in
+all; the synthesis (159 s), the patch (326 s) and the first round's placement (593 s) were
+reused from the fourth run by key. Timing in the flow after the first round was -17.4 ps of
+setup at SS with 10 slew misses (-15.4 ps and 24 in the fourth run); the repair left +88.8 ps of
+setup at SS, hold +19.7 ps at SS and +0.1 ps at FF, and no slew miss.
+
 Sign-off of the fourth run's layout
 -----------------------------------
 
