@@ -360,11 +360,15 @@ with an output in reset, masked inputs and back-to-back releases.
        router session reported clean. The router keeps plain spacing from
        held wires but not corner spacing.
      - Serious
-     - After each router session the ECO checks its wires against the held
-       wires for corner spacing, puts a small square on each held corner of
-       a conflict into the next session's scratch DEF, and routes the ECO's
-       nets of the conflicts again, until none is left. Open: at size the
-       first round had not ended when this was written.
+     - The router's scratch sessions read a copy of the technology LEF in
+       which M2 and M3 spacing is a parallel-run table, 20 nm corner to
+       corner and 18 nm side by side, which the router checks against held
+       wires too. After each session the ECO checks its wires against the
+       held wires for corner spacing on M1 to M7, and routes the nets of any
+       conflict again, with the conflicts' held nets read as routed regular
+       nets. At size the first round ended in three sessions and the second
+       in one.
      - The check's own runs on earlier layouts against sign-off's markers,
-       and sign-off's ``routing`` and ``drc`` on the next ECO layout (run
-       record Release 1.1, section The corner-spacing mend)
+       and sign-off's ``routing`` and ``drc`` on the eighth run's layout (run
+       record Release 1.1, sections The corner-spacing mend, The mend, fourth
+       form, and Eighth run)

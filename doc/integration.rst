@@ -672,10 +672,13 @@ M2 in the same way.
 The same router does not check its wires' corners, nor the patches that it
 adds at their ends, against held wires for corner spacing (20 nm on M2 and
 M3), though it does keep the plain spacing. A metal-only change routed that
-way must have its result checked for corner spacing against the held wires;
-the ECO's route stage does so after each router session
-(``scripts/eco_def.py corners``, run record Release 1.1, section The
-corner-spacing mend).
+way must keep the corner spacing by other means and have its result checked
+against the held wires. The ECO's route stage gives its scratch sessions a
+copy of the technology LEF whose M2 and M3 spacing is 20 nm corner to corner
+and 18 nm side by side (``scripts/eco_def.py scratch-lef``), and checks each
+session's wires for corner spacing on M1 to M7 (``scripts/eco_def.py
+corners``, run record Release 1.1, sections The corner-spacing mend and The
+mend, fourth form).
 
 
 Known limits and open items

@@ -646,7 +646,10 @@ the first form had. The first two passes of the second and third sessions took a
 minutes each, at 28 to 31 GB. With the conflicts at 279, 80 and 72, the run
 was stopped in the fourth session's third pass.
 
-The mend, fourth form (commit 6f3cc44). The router does check plain spacing against special
+The mend, fourth form
+---------------------
+
+Commit 6f3cc44. The router does check plain spacing against special
 wires, and it reads plain spacing from a parallel-run table, in which two shapes that do not run
 side by side (a parallel run up to 0) take the first column. On M2 and M3, where the corner rule
 is plain (20 nm from a convex corner to any shape, against a spacing of 18 nm), each scratch
