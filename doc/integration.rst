@@ -700,10 +700,12 @@ Known limits and open items
   ECO with a scratch router that holds every other wire), which was not
   streamed out. Release 1.1's ECO layout went through GDS and sign-off and
   failed LVS on shorts between held wires and the spare flops, and DRC on
-  corner spacing between the ECO's wires and held wires. The shorts are
-  mended; the corner-spacing mend had not reached a signed layout when this
-  was written. Both, and the state of release 1.1, are in run record Release
-  1.1.
+  corner spacing between the ECO's wires and held wires. Both are mended: the
+  layout of commit 6f3cc44 had no short and no corner-spacing marker. Its
+  routing check still found 8 markers on M2 between held wires and spare
+  cells, beyond the plain spacing within which the ECO frees held nets near
+  new cells, so release 1.1 is not signed off. The state of release 1.1 is in
+  run record Release 1.1.
 - Sign-off's DRC ran on 90 of the die's 450 windows. It found no marker
   outside the 16 rules that stock ASAP7 blocks break too, which had 35,886
   markers and are not judged. The kit has no LVS deck, so LVS traces the

@@ -714,6 +714,55 @@ reused from the fourth run by key. Timing in the flow after the first round was 
 setup at SS with 10 slew misses (-15.4 ps and 24 in the fourth run); the repair left +88.8 ps of
 setup at SS, hold +19.7 ps at SS and +0.1 ps at FF, and no slew miss.
 
+Sign-off of the eighth run's layout
+-----------------------------------
+
+``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`` of the eighth run (commit
+6f3cc44), and ``signoff run signoff/kogel_xbr_eco1.toml --release -j 6`` started on its GDS
+beside it, gave, until this record was written (times from the first)::
+
+    PASS  lock, size, placement, structure, grid, design
+    PASS  bench        18 of 18 items passed, 183 s
+    PASS  coverage     3 of 3 items passed, 270 s
+    PASS  equiv        6 of 6 items passed, 324 s
+    PASS  frozen       5 of 5 items passed, 397 s
+            note: placement: frozen.except allows 63 changes
+            note: clock_tree: frozen.except allows 104 changes
+    FAIL  lvs          7 of 8 items passed, 567 s
+            fail pending/shorts: nothing fails under the pending row kogel_xbr_eco1:lvs:shorts: remove the row
+    PASS  crossings, parasitics, electrical, corners
+    PASS  slack        63 of 63 items passed, 726 s
+    PASS  macros, power
+    PASS  gatesim      24 of 24 items passed, 1809 s
+    PASS  rtl          7 of 7 items passed, 2001 s
+    PASS  ir           2 of 2 items passed, 2231 s
+    FAIL  drc          3 of 5 items passed, 2252 s
+            fail pending/rule/M2.S.6: nothing fails under the pending row kogel_xbr_eco1:drc:rule/M2.S.6: remove the row
+            fail pending/rule/M3.S.6: nothing fails under the pending row kogel_xbr_eco1:drc:rule/M3.S.6: remove the row
+    PASS  mutants      2 of 2 items passed, 2385 s
+
+and the ``--release`` run, on the same layout::
+
+    FAIL  routing      5 of 8 items passed, 3039 s
+            fail rules/Corner_Spacing/M2: 1 ...: _011864_ and inst:spare_g060_flop at 229.240 81.135 um
+            fail rules/Lef58EolKeepOut/M2: 6 ...: inst:spare_g068_flop and net11806 at 118.585 101.358 um, ...
+            fail rules/Lef58SpacingEndOfLine/M2: 1 ...: net11856 and spare_g037_low at 99.684 64.143 um
+
+with the same verdicts as the first run for every item above that both had reached. So on this
+layout ``lvs`` and ``drc`` fail only on their pending rows, which the layouts of earlier commits
+needed: no short, and no corner-spacing marker on M2 or M3 in any of the 90 DRC windows. Those
+rows are removed at the next commit. ``routing`` keeps 8 markers, all on M2 between held wires of
+the release 1.0 layout and spare cells: nets ``_011864_``, ``net11806`` and ``net11856`` were
+neither routed nor freed by the ECO. The route stage frees a held net whose wires come within
+the layer's plain spacing of a new cell's metal (the crossing mend), but these stand farther off
+than that and within the reach of the corner-spacing and end-of-line rules. The next change to
+try is to grow the cells' metal in that comparison by the largest reach of those rules, not by
+the plain spacing alone.
+
+The two runs were stopped, with the work landed, before ``record``, the audits, the own checks
+and the views' read-back had ended. Neither is a sign-off of release 1.1. The release 1.0
+configuration was not signed off again in this run.
+
 Sign-off of the fourth run's layout
 -----------------------------------
 

@@ -61,11 +61,12 @@ half period (5,000 ps).
 
 Release 1.0 is signed off at `kogel_xbr` (section Release 1.0). The RTL is frozen at commit
 a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending has no row for it. Release 1.1,
-the functional ECO `kogel_xbr_eco1`, is not signed off: its first ECO layout failed `lvs`,
-`routing` and `drc` (section Release 1.1), and those items are the rows of signoff/pending. The
-shorts behind `lvs` are mended; the mend of the corner-spacing markers behind `routing` and `drc`
-(commits af43dfd and 7bb143d) had not yet given a layout that sign-off could judge when this was
-written. The figures of the table above are release 1.0's.
+the functional ECO `kogel_xbr_eco1`, is not signed off. On the layout that `make signoff` built
+from a clean clone at commit 6f3cc44 (the eighth run of runs/release_1_1.rst), sign-off passed
+every item that it reached except `routing`, which has 8 markers between held wires and spare
+cells; `lvs` and `drc` failed there only because their pending rows, written for earlier
+layouts, no longer matched a failure, and those rows are removed. The one row of
+signoff/pending is `routing`. The figures of the table above are release 1.0's.
 
 Closed:
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
@@ -98,21 +99,17 @@ Open:
 - release 1.1 is not signed off. Its specification (doc/interface.rst, section Barrier status),
   RTL, bench and model patches, the bench test that fails on the release 1.0 RTL and passes on
   the patched one (doc/verification.rst, section Release 1.1), the ECO stages and the spare
-  cells are done, and CI judges both configurations. The first ECO layout that `make signoff`
-  built from a clean clone passed `frozen`, `equiv`, `bench`, `coverage`, `crossings` and the
-  other early checks, as well as `rtl`, `gatesim`, `slack`, `electrical`, `ir` and `mutants`. It
-  failed `lvs` on 110 shorts between wires of the release 1.0 layout and the spare flops' M2,
-  and `routing` and `drc` on those and on corner-spacing and end-of-line markers between the
-  ECO's wires and held wires (runs/release_1_1.rst). The router stage now routes again every
-  held net that crosses a new cell (commit 5efd136), and the layout built so passed `lvs` and
-  failed `drc` on corner spacing: the ECO's scratch router session keeps plain spacing from the
-  held wires but not corner spacing. Since commits af43dfd and 7bb143d the route stage checks
-  each session's wires for corner spacing against the held wires and routes the ECO's nets of
-  each conflict again around small squares on the held corners. On the second round's 9 nets
-  that ended in two sessions; at size the first round had used twelve sessions and 2 h 50 min, with 14 nets
-  left for a thirteenth, when the run was stopped, which is hours, not minutes
-  (runs/release_1_1.rst, sections The corner-spacing mend and Sixth run). No layout built with
-  it had been signed off when this was written. The items stay in signoff/pending;
+  cells are done, and CI judges both configurations. The earlier ECO layouts failed `lvs` on
+  shorts at the spare flops (mended at commit 5efd136) and `routing` and `drc` on corner spacing
+  between the ECO's wires and held wires, which the scratch router does not check against
+  special wires. Since commit 6f3cc44 the router's scratch sessions read M2 and M3 spacing as
+  20 nm corner to corner and 18 nm side by side, and the layout so built had no short and no
+  corner-spacing marker in `lvs` and `drc`. Its `routing` failed on 8 markers between held
+  wires and spare cells' M2, beyond the plain spacing within which the route stage frees held
+  nets near new cells (runs/release_1_1.rst, section Sign-off of the eighth run's layout). The
+  runs were stopped before `record`, the audits and the views' read-back had ended, and no
+  `--release` run has passed. The ECO's own stages took 74 minutes in that run, the router
+  sessions 56 of them: more than the minutes that were the aim;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
   burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
   release;
@@ -127,7 +124,7 @@ Open:
 - release 1.0's own ECO stage has made changes only on the second pass's routed database, whose
   result was never streamed out or signed off (runs/eco_incremental.rst); in the closure and
   release runs it found nothing to mend. It shares its scratch router with release 1.1's ECO,
-  whose layouts have the corner-spacing markers described above;
+  whose layouts before commit 6f3cc44 have the corner-spacing markers described above;
 
 ## Release 1.1
 
@@ -141,7 +138,8 @@ by its own configuration, signoff/kogel_xbr_eco1.toml, with the same limits and 
 table whose start is the rebuilt 1.0 database.
 
 Release 1.1 is not signed off. The ECO's stages run under make (mk/eco.mk, run record Barrier
-status ECO). The runs made to sign it off are in runs/release_1_1.rst. The second of them built
+status ECO). The runs made to sign it off are in runs/release_1_1.rst. The latest, the eighth, at
+commit 6f3cc44, is summed up at the end of this section. The second of them built
 the ECO layout from a clean clone at commit 5aec9c1, reusing the release 1.0 stages by content
 key, in 84 minutes from the start copy to the GDS:
 
@@ -187,6 +185,19 @@ the crossing mend at commit 5efd136, `make signoff` passed `lvs` (7 of 7), `froz
 `bench`, `slack`, `electrical`, `gatesim`, `mutants` and every own check, and failed `drc` on 25
 and 49 corner-spacing markers on M2 and M3; its `routing`, `rtl`, audits and read-back had not
 ended when this was written (runs/release_1_1.rst).
+
+The eighth run, from a clean clone at commit 6f3cc44, rebuilt the ECO with the fourth form of the
+corner-spacing mend: the router's scratch sessions read a copy of the technology LEF whose M2 and
+M3 spacing is 20 nm corner to corner and 18 nm side by side, which the router checks against
+held wires too. The first round routed 927 nets (745 changed, 144 crossing the new cells, 38
+freed neighbours) in three sessions (3,215 s, peak 48.9 GB), and the second round its 9 nets in
+one (135 s); the splice steps found every other net's wires equal to before, and no start cell
+moved. `make signoff` on that layout passed `frozen` (5 of 5), `equiv`, `rtl`, `bench`,
+`coverage`, `slack` (63 of 63), `electrical`, `gatesim`, `ir`, `power`, `crossings` and
+`mutants`; `lvs` and `drc` failed only on their stale pending rows (no short, no corner-spacing
+marker), and `routing`, judged in the `--release` run beside it, on 8 markers between held wires
+and spare cells (runs/release_1_1.rst, sections Eighth run and Sign-off of the eighth run's
+layout). Both runs were stopped before their end.
 
 ![ECO cells on the die](doc/images/eco_barrier_status_die.png)
 
