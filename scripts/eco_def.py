@@ -317,10 +317,38 @@ def net_rects(net, widths, rules, vias):
     return rects
 
 
+def rule_reaches(lef_path, units):
+    """The farthest that a layer's spacing rules reach from a shape: the plain spacing, the
+    convex-corner spacing, the end-to-end spacing and the end-of-line keep-out's forward reach,
+    in database units. A held wire within that reach of a new cell's metal is routed again."""
+    reaches = lef_spacings(lef_path, units)
+    for layer, spacing in corner_spacings(lef_path, units).items():
+        reaches[layer] = max(reaches.get(layer, 0), spacing)
+    layer = None
+    text = ""
+    with open(lef_path) as lef:
+        for line in lef:
+            words = line.split("#")[0].split()
+            if len(words) == 2 and words[0] == "LAYER":
+                layer = words[1]
+                text = ""
+            elif layer and words[:2] == ["END", layer]:
+                values = [float(value) for value in re.findall(r"ENDTOEND\s+([\d.]+)", text)]
+                for keepout in re.finditer(r"EOLKEEPOUT\s+([\d.]+)\s+EXTENSION\s+[\d.]+\s+[\d.]+\s+([\d.]+)", text):
+                    values += [float(keepout.group(1)), float(keepout.group(2))]
+                for value in values:
+                    reaches[layer] = max(reaches.get(layer, 0), round(value * units))
+                layer = None
+            elif layer:
+                text += " " + " ".join(words)
+    return reaches
+
+
 def crossing_nets(lines, entries, held, cells_file, cell_lefs, tech_lef, units, widths, rules):
-    """Held nets whose wires touch, or come closer than the layer's spacing to, a metal shape of a
-    cell that the ECO added or resized. The router takes held wires and cells as fixed and checks
-    neither against the other, so these would be shorts or spacing errors in the layout."""
+    """Held nets whose wires touch, or come within the reach of the layer's spacing rules of, a
+    metal shape of a cell that the ECO added or resized. The router takes held wires and cells as
+    fixed and checks neither against the other, so these would be shorts or spacing errors in the
+    layout."""
     names = []
     with open(cells_file) as handle:
         for line in handle:
@@ -328,7 +356,10 @@ def crossing_nets(lines, entries, held, cells_file, cell_lefs, tech_lef, units, 
             if words and words[0] in ("added", "resized"):
                 names.append(words[1].strip("{}").replace("\\", ""))
     macros = macro_shapes(cell_lefs, units)
-    spacings = lef_spacings(tech_lef, units)
+    # M1 holds the cells' pins, where held vias land by the router's own pin access: there the
+    # plain spacing serves. Above it, the reach of every spacing rule.
+    spacings = rule_reaches(tech_lef, units)
+    spacings["M1"] = lef_spacings(tech_lef, units)["M1"]
     vias = lef_vias(tech_lef, units)
     places = component_places(lines)
     bucket = 2 * units
