@@ -755,9 +755,12 @@ rows are removed at the next commit. ``routing`` keeps 8 markers, all on M2 betw
 the release 1.0 layout and spare cells: nets ``_011864_``, ``net11806`` and ``net11856`` were
 neither routed nor freed by the ECO. The route stage frees a held net whose wires come within
 the layer's plain spacing of a new cell's metal (the crossing mend), but these stand farther off
-than that and within the reach of the corner-spacing and end-of-line rules. The next change to
-try is to grow the cells' metal in that comparison by the largest reach of those rules, not by
-the plain spacing alone.
+than that and within the reach of the corner-spacing and end-of-line rules. Commit 88f8215 grows the
+cells' metal in that comparison, above M1, by the farthest reach of the layer's rules in the
+technology LEF (plain, convex-corner and end-to-end spacing, and the end-of-line keep-out's
+forward reach: 31 nm on M2 and M3, 48 to 50 nm on M4 to M7), not by the plain spacing alone. On
+the eighth run's first-round patched DEF it frees 207 held nets (144 before), the three nets of
+the markers among them. No layout has been built with it yet.
 
 The two runs were stopped, with the work landed, before ``record``, the audits, the own checks
 and the views' read-back had ended. Neither is a sign-off of release 1.1. The release 1.0

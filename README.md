@@ -105,8 +105,9 @@ Open:
   special wires. Since commit 6f3cc44 the router's scratch sessions read M2 and M3 spacing as
   20 nm corner to corner and 18 nm side by side, and the layout so built had no short and no
   corner-spacing marker in `lvs` and `drc`. Its `routing` failed on 8 markers between held
-  wires and spare cells' M2, beyond the plain spacing within which the route stage frees held
-  nets near new cells (runs/release_1_1.rst, section Sign-off of the eighth run's layout). The
+  wires and spare cells' M2, beyond the plain spacing within which the route stage freed held
+  nets near new cells (runs/release_1_1.rst, section Sign-off of the eighth run's layout). Commit
+  88f8215 frees them within the reach of every spacing rule; no layout has been built with it yet. The
   runs were stopped before `record`, the audits and the views' read-back had ended, and no
   `--release` run has passed. The ECO's own stages took 74 minutes in that run, the router
   sessions 56 of them: more than the minutes that were the aim;
