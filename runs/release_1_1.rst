@@ -740,8 +740,10 @@ beside it, gave, until this record was written (times from the first)::
             fail pending/rule/M2.S.6: nothing fails under the pending row kogel_xbr_eco1:drc:rule/M2.S.6: remove the row
             fail pending/rule/M3.S.6: nothing fails under the pending row kogel_xbr_eco1:drc:rule/M3.S.6: remove the row
     PASS  mutants      2 of 2 items passed, 2385 s
+    OPEN  routing      5 of 8 items passed, 2755 s
 
-and the ``--release`` run, on the same layout::
+where ``OPEN`` is a failure that the pending row of ``routing`` names, and the ``--release`` run,
+on the same layout, in which a pending row does not count::
 
     FAIL  routing      5 of 8 items passed, 3039 s
             fail rules/Corner_Spacing/M2: 1 ...: _011864_ and inst:spare_g060_flop at 229.240 81.135 um
