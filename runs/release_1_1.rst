@@ -764,9 +764,17 @@ forward reach: 31 nm on M2 and M3, 48 to 50 nm on M4 to M7), not by the plain sp
 the eighth run's first-round patched DEF it frees 207 held nets (144 before), the three nets of
 the markers among them. No layout has been built with it yet.
 
-The two runs were stopped, with the work landed, before ``record``, the audits, the own checks
-and the views' read-back had ended. Neither is a sign-off of release 1.1. The release 1.0
-configuration was not signed off again in this run.
+``make signoff`` ended after 9,049 s with exit status 2 and::
+
+    SIGNOFF FAIL kogel_xbr_eco1 (not signed off): 26 passed; failed: drc, lvs; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote 18 figures to the run's runs/signoff.csv (setup slack +85.9 ps, hold slack
++0.8 ps, 103.4 mW, 951,125 um of wire), which are not committed, since the run failed. The own
+checks passed (``PASS own-signoff``: core skew 69.8 ps and latest core sink 393.4 ps at SS, port
+skew 50.6 ps, SLVT 10.50%, utilization 52.01% final, scan with 104 spare flops counted apart),
+and the views' read-back passed 59 of 59. The ``--release`` run was stopped, with the work landed,
+after ``mutants``. Neither run is a sign-off of release 1.1. The release 1.0 configuration was
+not signed off again in this run.
 
 Sign-off of the fourth run's layout
 -----------------------------------

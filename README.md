@@ -108,8 +108,7 @@ Open:
   wires and spare cells' M2, beyond the plain spacing within which the route stage freed held
   nets near new cells (runs/release_1_1.rst, section Sign-off of the eighth run's layout). Commit
   88f8215 frees them within the reach of every spacing rule; no layout has been built with it yet. The
-  runs were stopped before `record`, the audits and the views' read-back had ended, and no
-  `--release` run has passed. The ECO's own stages took 74 minutes in that run, the router
+  run's own checks and view read-back passed; no `--release` run has passed. The ECO's own stages took 74 minutes in that run, the router
   sessions 56 of them: more than the minutes that were the aim;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
   burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
@@ -196,9 +195,11 @@ one (135 s); the splice steps found every other net's wires equal to before, and
 moved. `make signoff` on that layout passed `frozen` (5 of 5), `equiv`, `rtl`, `bench`,
 `coverage`, `slack` (63 of 63), `electrical`, `gatesim`, `ir`, `power`, `crossings` and
 `mutants`; `lvs` and `drc` failed only on their stale pending rows (no short, no corner-spacing
-marker), and `routing`, judged in the `--release` run beside it, on 8 markers between held wires
-and spare cells (runs/release_1_1.rst, sections Eighth run and Sign-off of the eighth run's
-layout). Both runs were stopped before their end.
+marker), and `routing` on 8 markers between held wires and spare cells, open under its pending
+row. It ended `SIGNOFF FAIL kogel_xbr_eco1 (not signed off): 26 passed; failed: drc, lvs; open:
+routing`, with every own check and 59 of 59 view read-back checks passing (runs/release_1_1.rst,
+sections Eighth run and Sign-off of the eighth run's layout). The `--release` run beside it
+failed `routing` too and was stopped before its end.
 
 ![ECO cells on the die](doc/images/eco_barrier_status_die.png)
 
