@@ -776,6 +776,77 @@ and the views' read-back passed 59 of 59. The ``--release`` run was stopped, wit
 after ``mutants``. Neither run is a sign-off of release 1.1. The release 1.0 configuration was
 not signed off again in this run.
 
+Ninth run: the wider crossing comparison at size
+------------------------------------------------
+
+Commit fd6d5c7, with the crossing comparison of commit 88f8215, in a clean clone set up as for
+the eighth run (synthesis, the patch and the first round's placement reused by key from the
+fourth run's build; the route and every later stage run again, since the route stage's key
+changed). The first round's comparison found 207 held nets within the reach of the rules of
+1,294 added or resized cells' metal, and routed them again with the 745 changed nets. The router
+sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, session
+     - nets routed
+     - wall time
+     - peak memory
+     - result
+   * - 1, 1
+     - 952 (745 changed, 207 crossing)
+     - 1,169 s
+     - 48.8 GB
+     - 52 router violations on its nets, 36 held nets named and freed; 44 corner-spacing conflicts
+       with 44 held nets (25 on M3 at 18 by 7 nm, 2 on M3 at 18 by 8 nm, 16 on M2 at 8 by 18 nm,
+       1 on M4 at 11 by 24 nm); 91 nets to route again
+   * - 1, 2
+     - 91, with 26 held nets read as regular
+     - 630 s
+     - 28.2 GB
+     - 1 regular held net got new wires; 10 violations on its nets, 5 held nets freed; 5
+       conflicts with 5 held nets; 15 violations between held wires only, left; 11 nets to route
+       again
+   * - 1, 3
+     - 11, with 42 held nets read as regular
+     - 340 s
+     - 18.3 GB
+     - clean, no conflict; 15 violations between held wires only, left. The round routed 994
+       nets: 745 changed, 207 crossing the new cells, 42 held neighbours freed
+   * - 2, 1
+     - 9
+     - 95 s
+     - 5.5 GB
+     - clean, no conflict, no neighbour freed
+
+The first round ended in three sessions (2,139 s), and its first session again used the swap
+file (48.8 GB). The splice steps found the wires of 108,715 and of 109,707 kept nets equal to
+before, and no start cell moved. The second round's timing repair added 7 buffers
+(BUFx4f_ASAP7_75t_L) and routed 9 nets.
+
+The ECO's own stages in this run, from the start database to the GDS: the first round's route
+(2,139 s) and splice (236 s), the timing repair (341 s), the second round's route (95 s) and
+splice (218 s), fill and the final database (18 s) and the GDS (12 s), 3,059 s or 51 minutes;
+with the synthesis (159 s), the netlist dumps (26 s), the patch (326 s) and the first round's
+placement (593 s), which were reused from the fourth run by key, 4,163 s or 69 minutes. Timing
+in the flow after the first round was -15.5 ps of setup at SS with 24 slew misses; the repair
+left +89.2 ps of setup at SS, hold +19.7 ps at SS and +0.1 ps at FF, and no slew miss, and after
+the second round's route +85.3 ps at SS and +2.7 ps of hold at FF.
+
+``signoff run signoff/kogel_xbr_eco1.toml --only routing -j 2`` on this layout, started on its
+GDS, gave::
+
+    FAIL  routing      6 of 7 items passed, 982 s
+            fail pending/*: nothing fails under the pending row kogel_xbr_eco1:routing:*: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+so the layout has no router-rule marker, and the pending row was removed (commit 48c882d, which
+leaves signoff/pending empty). The ``make signoff`` and ``--release`` runs of commit fd6d5c7 on
+this layout were stopped, since the stale row would fail ``routing`` in both, and the sign-off
+was run again from a clean clone of commit 48c882d, with every stage reused by key from this
+run's build (section Sign-off of release 1.1).
+
 Sign-off of the fourth run's layout
 -----------------------------------
 
