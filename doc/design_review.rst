@@ -349,10 +349,14 @@ with an output in reset, masked inputs and back-to-back releases.
      - Serious
      - Before each router session the ECO compares every held net's wires
        and vias with the metal of the round's added and resized cells,
-       grown by the layer's spacing, and routes the nets that come closer
-       again with the changed nets, listed in the round's folder.
-     - Sign-off's ``lvs`` on the ECO layout built with the comparison (run
-       record Release 1.1)
+       grown above M1 by the farthest reach of the layer's spacing rules
+       (plain, corner, end-to-end and end-of-line keep-out), and routes the
+       nets that come closer again with the changed nets, listed in the
+       round's folder.
+     - Sign-off's ``lvs`` on the ECO layout built with the comparison, and
+       ``routing`` on the ninth run's layout, with the comparison widened to
+       the rules' reach: no short and no marker at the spare cells (run
+       record Release 1.1, sections Ninth run and Sign-off of release 1.1)
    * - E8
      - Found by sign-off's routing check and DRC on the ECO layouts of
        clean runs: corner-to-corner markers on M2 and M3 between wires and
@@ -369,6 +373,7 @@ with an output in reset, masked inputs and back-to-back releases.
        nets. At size the first round ended in three sessions and the second
        in one.
      - The check's own runs on earlier layouts against sign-off's markers,
-       and sign-off's ``routing`` and ``drc`` on the eighth run's layout (run
-       record Release 1.1, sections The corner-spacing mend, The mend, fourth
-       form, and Eighth run)
+       and sign-off's ``routing`` and ``drc`` on the eighth and ninth runs'
+       layouts; the ninth run's passed both, in ``make signoff`` and with
+       ``--release`` (run record Release 1.1, sections The corner-spacing
+       mend, The mend, fourth form, Eighth run and Sign-off of release 1.1)

@@ -663,9 +663,11 @@ spares it uses and take their inputs off the group's tie net.
 The spare flop (SDFHx1) has pins and obstructions on M2 across most of its
 width, unlike the other spare kinds, which use M1 alone. The spares were placed
 in sites that fill had held, under wires of the release 1.0 layout. The ECO's
-router holds such wires and does not check them against cells, so the ECO now
-routes again every held net that comes within spacing of a new cell's metal
-(run record Release 1.1, section Why LVS failed). A later metal-only change
+router holds such wires and does not check them against cells, so the ECO
+routes again every held net whose wires come within the reach of the layer's
+spacing rules (plain, corner, end-to-end and end-of-line keep-out: 31 nm on M2
+and M3) of a new cell's metal (run record Release 1.1, sections Why LVS failed
+and Ninth run). A later metal-only change
 that rewires a spare flop must keep its new M2 and M3 clear of the flop's own
 M2 in the same way.
 
@@ -685,7 +687,7 @@ Known limits and open items
 ===========================
 
 - Hold at FF is met in the block with only 0.9 to 2.7 ps to spare in the
-  closure run. Timed flat at the top, with the chip's own drivers, loads and
+  closure run, and 0.8 to 2.7 ps on the release 1.1 layout. Timed flat at the top, with the chip's own drivers, loads and
   clock arrivals at the block's pins, hold inside the block can come out a few
   ps worse than the block timed alone, which would use up these margins. No
   such flat run has been made here. The chip should time the block flat, from
@@ -698,17 +700,16 @@ Known limits and open items
 - The ECO stage ran inside the closure run and found nothing to mend. An ECO
   with changes was shown on the second full pass's routed database (run record
   ECO with a scratch router that holds every other wire), which was not
-  streamed out. Release 1.1's ECO layout went through GDS and sign-off and
-  failed LVS on shorts between held wires and the spare flops, and DRC on
-  corner spacing between the ECO's wires and held wires. Both are mended: the
-  layout of commit 6f3cc44 had no short and no corner-spacing marker. Its
-  routing check still found 8 markers on M2 between held wires and spare
-  cells, beyond the plain spacing within which the ECO frees held nets near
-  new cells, so release 1.1 is not signed off. The state of release 1.1 is in
-  run record Release 1.1.
+  streamed out. Release 1.1's first ECO layouts failed LVS on shorts between
+  held wires and the spare flops, and routing and DRC on corner spacing
+  between the ECO's wires and held wires. Both are mended, and the layout of
+  commit 48c882d is signed off (run record Release 1.1, section Sign-off of
+  release 1.1). Its ECO routed 29 clock nets of release 1.0 again near spare
+  flops, and its first router session peaked at 48.8 GB, which used swap on a
+  machine of 47 GiB.
 - Sign-off's DRC ran on 90 of the die's 450 windows. It found no marker
   outside the 16 rules that stock ASAP7 blocks break too, which had 35,886
-  markers and are not judged. The kit has no LVS deck, so LVS traces the
+  markers (36,385 on the release 1.1 layout) and are not judged. The kit has no LVS deck, so LVS traces the
   GDS's metal and vias to the cells' pins and extracts no device. The kit
   states no antenna rules, so the antenna check does not apply.
 - Figures that rest on the SRAM models are estimates (section Estimates from

@@ -4,8 +4,11 @@ Barrier status ECO
 Release 1.1 changes what ``BARRIER_STATUS[15:8]`` reads (Kogel-XBR interface, section Barrier
 status) as an ECO on the release 1.0 database, with spare cells added in the same step. This
 record covers the ECO's stages as ``make signoff`` runs them (mk/eco.mk), what failed while they
-were written, and the result on the development build. The runs made to sign the result off,
-which have not yet given SIGNOFF PASS, are in run record Release 1.1.
+were written, and the result on the development build. The runs made to sign the result off
+are in run record Release 1.1; the layout of commit 48c882d gave SIGNOFF PASS there, in
+``make signoff`` and with ``--release`` (section Sign-off of release 1.1). The route stage has
+changed since the development build (the crossing comparison and the scratch sessions' spacing
+table), so that build's routing figures below are not those of the signed layout.
 
 RTL change
 ----------

@@ -16,34 +16,39 @@ south edge, one per port slice, and the two route tables above the crossbar band
 
 ## Targets and results
 
-Figures come from the closure run (runs/closure_run.rst): `make signoff` from a clean clone, with
-the RTL of commit a80ded4 and every layout stage as at commit 263af70, routed with no router
-violation and met before the ECO stage, which found nothing to mend. Sign-off figures are those
-of its `signoff run`, recorded in runs/signoff.csv. The release run (runs/release_1_0.rst) rebuilt
-the same layout from a clean clone at commit 5650e1a: its router, flow timing, own checks and
-all 18 sign-off figures equal the closure run's, so every figure below holds for release 1.0.
+Release 1.1 figures come from the sign-off of release 1.1 (runs/release_1_1.rst, section
+Sign-off of release 1.1): `make signoff` from a clean clone at commit 48c882d, on the ECO layout
+built from that commit's files in the ninth run of the same record, and recorded in
+runs/signoff.csv under `kogel_xbr_eco1`. Release 1.0 figures come from the closure run
+(runs/closure_run.rst): `make signoff` from a clean clone, with the RTL of commit a80ded4 and
+every layout stage as at commit 263af70, recorded in runs/signoff.csv under `kogel_xbr`. The
+release 1.0 run (runs/release_1_0.rst) rebuilt the same layout from a clean clone at commit
+5650e1a, and its router, flow timing, own checks and all 18 sign-off figures equal the closure
+run's.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
-| hold | met at SS, TT and FF | met in every mode; worst +0.9 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
-| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit | sign-off `electrical` |
-| skew, core and port | at most 80 ps, every mode | core 63.5 ps, port 50.4 ps at SS in every mode | `make check-clock-tree` |
-| insertion, core and port | at most 420 ps, every mode | core 386.4 ps (func, capture) and 408.8 ps (shift); port 301.2 ps and 345.0 ps, at SS | as above |
-| SLVT share | at most 28% of cells | 10.62% of logic cells | `make check-slvt` |
-| static IR drop | at most 3% | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | sign-off `ir` |
-| power | none set | 103.2 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | sign-off `power` |
-| throughput | 100% of offered flits, fixed permutation | 100.000% | bench `test=workload` |
-| header latency | at most 20 port cycles | 19 port cycles (worst over 272 bundles) | bench `test=latency` |
-| trace bus latency | exactly 2 core cycles | 2 | bench `test=latency` |
-| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 101,025 standard cells synthesized at FIFO_DEPTH 6 (sign-off's count; the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
-| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | sign-off `routing`, `drc`, `lvs` |
+| target | specification | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +85.3 ps at SS (func and capture, AHB address register to the `BARRIER_STATUS` read-data register) | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
+| hold | met at SS, TT and FF | met in every mode; worst +0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift | met in every mode; worst +0.9 ps at FF in capture (same path) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
+| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit | no pin over either limit | sign-off `electrical` |
+| skew, core and port | at most 80 ps, every mode | core 69.8 ps, port 50.5 ps at SS in every mode | core 63.5 ps, port 50.4 ps | `make check-clock-tree` |
+| insertion, core and port | at most 420 ps, every mode | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS | core 386.4 ps and 408.8 ps; port 301.2 ps and 345.0 ps | as above |
+| SLVT share | at most 28% of cells | 10.50% of logic cells | 10.62% | `make check-slvt` |
+| static IR drop | at most 3% | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | 2.07% (14.5 mV) | sign-off `ir` |
+| power | none set | 103.4 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | 103.2 mW | sign-off `power` |
+| throughput | 100% of offered flits, fixed permutation | 100% | 100.000% | bench `test=workload` |
+| header latency | at most 20 port cycles | 19 port cycles | 19 (worst over 272 bundles) | bench `test=latency` |
+| trace bus latency | exactly 2 core cycles | 2 | 2 | bench `test=latency` |
+| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 100,593 synthesized from the patched RTL (sign-off's count); 109,156 placed: 1,301 added (253 patch, 1,040 spare, 8 repair buffers), 63 removed | 101,025 synthesized at FIFO_DEPTH 6 (the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
+| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | the same outline; 52.01% final | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
+| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | the same | sign-off `routing`, `drc`, `lvs` |
+| ECO | no start cell moves; the ECO's own stages in minutes | 0 start cells moved (sign-off `goals`, `frozen`); 994 nets routed in the first round and 9 in the second, every other net's wires kept; the ECO's own stages took 69 minutes, 36 of them in the first round's router | not applicable | runs/release_1_1.rst |
 
 The clock controller simulation (`make check-controller`, part of `make signoff`) drives both
 controllers through the scan-to-capture switch-over and back, ten captures a run, with both
 burst lengths and three random phase offsets each, at the core period (1,250 ps) and the port
-period (1,280 ps). All 12 runs pass in the release run (runs/release_1_0.rst). The table gives,
+period (1,280 ps). All 12 runs pass in the release run (runs/release_1_0.rst), and again on
+the patched RTL in the sign-off of release 1.1 (runs/release_1_1.rst). The table gives,
 for each controller and burst, the pulses per capture and the shortest clock phase over the
 three offsets; a phase across a switch-over is judged against the functional limit.
 
@@ -60,15 +65,18 @@ half period (5,000 ps).
 ## Status
 
 Release 1.0 is signed off at `kogel_xbr` (section Release 1.0). The RTL is frozen at commit
-a80ded4 (doc/plan.rst, section RTL freeze), and signoff/pending has no row for it. Release 1.1,
-the functional ECO `kogel_xbr_eco1`, is not signed off. On the layout that `make signoff` built
-from a clean clone at commit 6f3cc44 (the eighth run of runs/release_1_1.rst), sign-off passed
-every item that it reached except `routing`, which has 8 markers between held wires and spare
-cells; `lvs` and `drc` failed there only because their pending rows, written for earlier
-layouts, no longer matched a failure, and those rows are removed. The one row of
-signoff/pending is `routing`. The figures of the table above are release 1.0's.
+a80ded4 (doc/plan.rst, section RTL freeze). Release 1.1, the functional ECO `kogel_xbr_eco1`,
+is signed off at commit 48c882d (section Release 1.1): `make signoff` from a clean clone of that
+commit ended `SIGNOFF PASS kogel_xbr_eco1: 29 passed` with every own check and the views'
+read-back passing, and `--release` on the same layout ended `SIGNOFF PASS kogel_xbr_eco1: 30
+passed`. signoff/pending is empty. The figures in this README come from the runs that each
+section names; the later commits change only the record, the documents and runs/signoff.csv.
 
 Closed:
+- release 1.1: the `BARRIER_STATUS[15:8]` rule in the specification (doc/interface.rst,
+  section Barrier status), RTL, bench and model patches, the bench test that fails on the release
+  1.0 RTL and passes on the patched one (doc/verification.rst, section Release 1.1), the ECO
+  stages under make, 1,040 spare cells, and its sign-off (section Release 1.1);
 - full-size RTL of every unit, with FIFO_DEPTH set to 6 (runs/synthesis_sweep.rst says why);
 - specification (doc/plan.rst, doc/interface.rst), review table (doc/design_review.rst),
   verification summary (doc/verification.rst) and integration notes (doc/integration.rst);
@@ -96,20 +104,16 @@ Closed:
   run.
 
 Open:
-- release 1.1 is not signed off. Its specification (doc/interface.rst, section Barrier status),
-  RTL, bench and model patches, the bench test that fails on the release 1.0 RTL and passes on
-  the patched one (doc/verification.rst, section Release 1.1), the ECO stages and the spare
-  cells are done, and CI judges both configurations. The earlier ECO layouts failed `lvs` on
-  shorts at the spare flops (mended at commit 5efd136) and `routing` and `drc` on corner spacing
-  between the ECO's wires and held wires, which the scratch router does not check against
-  special wires. Since commit 6f3cc44 the router's scratch sessions read M2 and M3 spacing as
-  20 nm corner to corner and 18 nm side by side, and the layout so built had no short and no
-  corner-spacing marker in `lvs` and `drc`. Its `routing` failed on 8 markers between held
-  wires and spare cells' M2, beyond the plain spacing within which the route stage freed held
-  nets near new cells (runs/release_1_1.rst, section Sign-off of the eighth run's layout). Commit
-  88f8215 frees them within the reach of every spacing rule; no layout has been built with it yet. The
-  run's own checks and view read-back passed; no `--release` run has passed. The ECO's own stages took 74 minutes in that run, the router
-  sessions 56 of them: more than the minutes that were the aim;
+- the ECO's own stages took 69 minutes, not the minutes that were the aim: the first round's
+  router sessions took 36 of them, and its first session peaked at 48.8 GB, above the 47 GiB of
+  this machine, so it used the swap file (runs/release_1_1.rst, section Ninth run). The cause is
+  the scratch session's size: every one of about 109,000 held nets is read as special wires;
+- the ECO routed 29 clock nets of release 1.0 again, 27 of them because new cells stand within
+  the reach of their wires' spacing rules and 2 as freed neighbours: 26 branches of the gated
+  trees of the input buffers, the route table, the crossbar outputs and the status counters,
+  and 3 leaves of the port 0 queue's clock (runs/release_1_1.rst, section Ninth run). Clock
+  skew and insertion stay within their limits (table above). Placing the spare flops clear of
+  held M2 would have left those nets alone; that was not tried;
 - mutant 15 can't be caught by the main bench, because the RTL has no scan chains to load the
   burst length register (doc/verification.rst, section Release 1.1). It stays a survivor at a
   release;
@@ -137,75 +141,47 @@ changes are patches in eco/ that `make eco-source` applies to a copy, and the EC
 by its own configuration, signoff/kogel_xbr_eco1.toml, with the same limits and a `[frozen]`
 table whose start is the rebuilt 1.0 database.
 
-Release 1.1 is not signed off. The ECO's stages run under make (mk/eco.mk, run record Barrier
-status ECO). The runs made to sign it off are in runs/release_1_1.rst. The latest, the eighth, at
-commit 6f3cc44, is summed up at the end of this section. The second of them built
-the ECO layout from a clean clone at commit 5aec9c1, reusing the release 1.0 stages by content
-key, in 84 minutes from the start copy to the GDS:
+Release 1.1 is signed off. The ECO's stages run under make (mk/eco.mk, run record Barrier status
+ECO), and the runs made to sign it off are in runs/release_1_1.rst. In a clean clone at commit
+48c882d, whose build folder held hard links to the ninth run's build of the same files,
+`make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` reused every stage by key,
+wrote the views again and exited 0 after 64 minutes. Its sign-off run ended with
 
-| step | result in the second run (runs/release_1_1.rst) |
+    SIGNOFF PASS kogel_xbr_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with `frozen` (5 of 5), `equiv` (6 of 6) and `rtl` (7 of 7) judged, followed by PASS for every
+own check on the ECO layout (`make checks`, `eco-own-signoff`) and `views-check: 59 of 59 checks
+pass`. On the same layout, `signoff run signoff/kogel_xbr_eco1.toml --release` ended with
+
+    SIGNOFF PASS kogel_xbr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release 1.0 configuration was not signed off again in these runs. The ECO, as the ninth run
+built it from commit fd6d5c7 (whose build files equal those of 48c882d):
+
+| step | result (runs/release_1_1.rst, sections Ninth run and Sign-off of release 1.1) |
 |---|---|
 | endpoints whose function changed | 8 of 60,547 compared: the D pins of `u_status_registers.read_data_q[15:8]` |
-| patch | 253 cells added from the new netlist's cones, 63 start gates swept, 334 cone inputs taken from start nets, each of 443 cuts proved by z3 (1 refuted) |
-| spare cells | 1,040 in 104 groups on a 16 x 8 grid, each spare flop on a `core_clk` leaf |
-| first round | 1 repair buffer; 745 nets routed again with every other wire held, and 15 held neighbours freed, in two router sessions (1,431 s and 1,028 s at 31 GiB); setup then -11.9 ps at SS, 24 slew violations |
-| second round | 7 buffers on 2 nets; 9 nets routed again in one session (118 s); setup +91.1 ps at SS and hold +2.6 ps at FF by the flow's extraction, no slew or capacitance violation |
-| start cells moved | none |
+| patch | 253 cells added from the new netlist's cones, 63 start gates swept, 334 cone inputs taken from start nets, each of 443 cuts proved by z3 (1 refuted); none resized |
+| spare cells | 1,040 in 104 groups on a 16 x 8 grid: 104 each of SDFHx1, AO22x1, AOI21x1, OAI21x1, NAND2x1, NOR2x1, BUFx2 and TIELO, and 208 INVx1; each spare flop on a `core_clk` leaf |
+| first round | 1 repair buffer; 994 nets routed again with every other wire held (745 changed, 207 within the reach of the spacing rules of new cells' metal, 42 held neighbours freed) in three router sessions (1,169 s at 48.8 GB, 630 s and 340 s); setup then -15.5 ps at SS, 24 slew violations |
+| second round | 7 buffers; 9 nets routed again in one session (95 s); setup +85.3 ps at SS and hold +2.7 ps at FF by the flow's extraction, no slew or capacitance violation |
+| start cells moved | none; every kept net's wires equal to before |
+| ECO wall time | 69 minutes from the start database to the GDS, 51 of them in the stages after the first round's placement |
 
-On that layout `signoff run signoff/kogel_xbr_eco1.toml --release` passed `lock`, `size`,
-`placement`, `structure`, `grid`, `design`, `bench` (18 of 18), `equiv`, `coverage`,
-`crossings`, `frozen` (5 of 5), `macros`, `parasitics`, `electrical`, `corners`, `slack` (63 of
-63: setup and hold met in every mode and corner), `power`, `ir`, `rtl`, `gatesim` and `mutants`,
-and failed `lvs`, `routing` and `drc`:
+The ECO's first layouts failed `lvs` on shorts between held wires of release 1.0 and the spare
+flops' M2, and `routing` and `drc` on corner spacing between the ECO's wires and held wires,
+which the scratch router does not check against special wires. The route stage now routes again
+every held net within the reach of a new cell's metal, and its scratch sessions read a copy of
+the technology LEF in which M2 and M3 spacing is 20 nm corner to corner and 18 nm side by side,
+so that the router keeps corner spacing from held wires (runs/release_1_1.rst, sections Why LVS
+failed, Why routing and DRC failed, The mend, fourth form, and Ninth run).
 
-    FAIL  lvs          6 of 7 items passed, 762 s
-            fail shorts: 110 shorts: _022103_ to the inside of spare_g090_flop, _018918_ to spare_g092_low, ...
-    FAIL  routing      4 of 10 items passed, 3589 s
-    FAIL  drc          3 of 5 items passed, 4380 s
-            fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
-            fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+![ECO cells on the signed die](doc/images/eco1_signed_die.png)
 
-It passed `exceptions`, `clocks`, `constrained`, `sdc` and `goals` as well, and ended
-
-    SIGNOFF FAIL kogel_xbr_eco1 (not signed off): 26 passed; failed: routing, drc, lvs, record; not applicable: antenna, rebuilt, levels, faults
-
-where `record` fails for want of a `--record` row of the ECO configuration in runs/signoff.csv.
-
-The spare flop has M2 in its layout, and the spares stood under wires of the release 1.0 layout
-that the ECO's router held and did not check against cells. Since commit 5efd136 the router
-stage compares every held net with the metal of the round's new and resized cells and routes the
-nets that come closer than the layer's spacing again (144 nets on that layout, 22 of them clock
-nets, every net of the quoted shorts among them); 244 of the routing check's 447 markers are at
-the spare flops. The other 203 lie between wires that the ECO routed and held wires, mostly
-corner spacing on M2 and M3: the scratch router session, which holds every other net as special
-wires, reported none of them. The mend of commits af43dfd and 7bb143d checks each router session's
-result for them and routes the ECO's nets of each conflict again around squares on the held
-corners (runs/release_1_1.rst, section The corner-spacing mend). On the fourth run's layout, built with
-the crossing mend at commit 5efd136, `make signoff` passed `lvs` (7 of 7), `frozen`, `equiv`,
-`bench`, `slack`, `electrical`, `gatesim`, `mutants` and every own check, and failed `drc` on 25
-and 49 corner-spacing markers on M2 and M3; its `routing`, `rtl`, audits and read-back had not
-ended when this was written (runs/release_1_1.rst).
-
-The eighth run, from a clean clone at commit 6f3cc44, rebuilt the ECO with the fourth form of the
-corner-spacing mend: the router's scratch sessions read a copy of the technology LEF whose M2 and
-M3 spacing is 20 nm corner to corner and 18 nm side by side, which the router checks against
-held wires too. The first round routed 927 nets (745 changed, 144 crossing the new cells, 38
-freed neighbours) in three sessions (3,215 s, peak 48.9 GB), and the second round its 9 nets in
-one (135 s); the splice steps found every other net's wires equal to before, and no start cell
-moved. `make signoff` on that layout passed `frozen` (5 of 5), `equiv`, `rtl`, `bench`,
-`coverage`, `slack` (63 of 63), `electrical`, `gatesim`, `ir`, `power`, `crossings` and
-`mutants`; `lvs` and `drc` failed only on their stale pending rows (no short, no corner-spacing
-marker), and `routing` on 8 markers between held wires and spare cells, open under its pending
-row. It ended `SIGNOFF FAIL kogel_xbr_eco1 (not signed off): 26 passed; failed: drc, lvs; open:
-routing`, with every own check and 59 of 59 view read-back checks passing (runs/release_1_1.rst,
-sections Eighth run and Sign-off of the eighth run's layout). The `--release` run beside it
-failed `routing` too and was stopped before its end.
-
-![ECO cells on the die](doc/images/eco_barrier_status_die.png)
-
-The picture shows the development build's final layout with the patch and repair cells in red
-and the spare groups in blue, drawn by `make eco-pictures` (run record Barrier status ECO). The
-placement of patch and spare cells is the same in the runs of runs/release_1_1.rst.
+The picture shows the signed layout with the patch and repair cells in red and the spare groups
+in blue, drawn by `make eco-pictures` in the clone of commit 48c882d (runs/release_1_1.rst,
+section Sign-off of release 1.1). The integration notes (doc/integration.rst, section Spare
+cells) say what a metal-only change can and cannot reach with the spares.
 
 ## Release 1.0
 
@@ -256,8 +232,12 @@ clean clone at commit 2bcda76, on a loaded machine). Other targets: `make bench`
 `make signoff` builds the release 1.0 stages where their inputs changed, applies the ECO in
 build/eco (`make eco-finish` stops at its GDS), builds the ECO layout's views, and signs it off
 with signoff/kogel_xbr_eco1.toml into build/signoff/eco1, with the own checks on the ECO layout
-beside it and the views' read-back after it. `make signoff-release-1.0` is the release 1.0
-sign-off as described next.
+beside it and the views' read-back after it. The ECO layout's views are in
+build/eco/flow/views, as listed below for release 1.0. From an empty build folder the run takes
+the release 1.0 stages' time (below), about 70 minutes of ECO stages and about an hour of
+sign-off; with the stages reused by key it took 64 minutes (runs/release_1_1.rst, section
+Sign-off of release 1.1). `make signoff-release-1.0` is the release 1.0 sign-off as described
+next.
 
 `make signoff-release-1.0` rebuilds the level from a clean checkout to GDS and the hand-off views in
 build/flow/views (GDS, LEF, Liberty for each mode at SS and FF, SPEF, netlists, scan chains and
