@@ -69,7 +69,9 @@ a80ded4 (doc/plan.rst, section RTL freeze). Release 1.1, the functional ECO `kog
 is signed off at commit 48c882d (section Release 1.1): `make signoff` from a clean clone of that
 commit ended `SIGNOFF PASS kogel_xbr_eco1: 29 passed` with every own check and the views'
 read-back passing, and `--release` on the same layout ended `SIGNOFF PASS kogel_xbr_eco1: 30
-passed`. signoff/pending is empty. The figures in this README come from the runs that each
+passed`. The same two runs, from a clean clone of commit 51f661b, which adds only the record,
+the documents and the `--record` rows, passed again with the same verdicts
+(runs/release_1_1.rst, section Sign-off at commit 51f661b). signoff/pending is empty. The figures in this README come from the runs that each
 section names; the later commits change only the record, the documents and runs/signoff.csv.
 
 Closed:
