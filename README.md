@@ -71,8 +71,8 @@ commit ended `SIGNOFF PASS kogel_xbr_eco1: 29 passed` with every own check and t
 read-back passing, and `--release` on the same layout ended `SIGNOFF PASS kogel_xbr_eco1: 30
 passed`. The same two runs, from a clean clone of commit 51f661b, which adds only the record,
 the documents and the `--record` rows, passed again with the same verdicts
-(runs/release_1_1.rst, section Sign-off at commit 51f661b). signoff/pending is empty. The figures in this README come from the runs that each
-section names; the later commits change only the record, the documents and runs/signoff.csv.
+(runs/release_1_1.rst, section Sign-off at commit 51f661b). signoff/pending is empty.
+The figures in this README come from the runs that each section names; the later commits change only the record, the documents and runs/signoff.csv.
 
 Closed:
 - release 1.1: the `BARRIER_STATUS[15:8]` rule in the specification (doc/interface.rst,
@@ -102,8 +102,8 @@ Closed:
 - CI, the test command on a clean clone: 18 minutes in the closure run's session, 30 minutes
   on the release run's machine with a build beside it, and 25 minutes with both configurations
   and the mutant draw of release 1.1 at commit 2bcda76, with an ECO router and a sign-off run
-  beside it, and 31 minutes at commit 80382e1 beside the ECO router and a release sign-off
-  run.
+  beside it, 31 minutes at commit 80382e1 beside the ECO router and a release sign-off
+  run, and 20 minutes at commit 51f661b beside a sign-off run.
 
 Open:
 - the ECO's own stages took 69 minutes, not the minutes that were the aim: the first round's
