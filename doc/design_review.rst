@@ -377,3 +377,104 @@ with an output in reset, masked inputs and back-to-back releases.
        layouts; the ninth run's passed both, in ``make signoff`` and with
        ``--release`` (run record Release 1.1, sections The corner-spacing
        mend, The mend, fourth form, Eighth run and Sign-off of release 1.1)
+
+
+Release 1.2
+===========
+
+The plan for release 1.2 (Kogel-XBR plan, section Release 1.2) was reviewed
+in the same way, from the statement of work, that plan, the change as drafted
+and the released project. The function held. At word 3 the register read value
+of release 1.1 is 0, because the counter offset wraps past the counter range,
+and a table access has address bit 9 set, so ORing bits 1 and 8 ahead of the
+load mux gives exactly the new value. The spare kinds build the decode and the
+OR without a flop. The ``[frozen]`` base_layers item judges cells, places and
+fill but not connections, and the spare flops are on the clock tree in the
+start already, so neither item needs an ``except``. Equivalence already passed
+in release 1.1 with the spares present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C2
+     - Releases 1.0 and 1.1 differ in what ``BARRIER_STATUS[15:8]`` reads
+       after a reset and read the same at every other address. A driver written
+       for release 1.1 that polls the field for zero right after a reset
+       can wait on a release 1.0 part for a barrier that was never
+       released, and it has no way to tell the parts apart.
+     - Moderate
+     - The change of release 1.2. A read-only ``REVISION`` register at
+       0x00C reads 0x0000_0102, from a decode of word address 3 ORed into
+       read-data bits 1 and 8 in spare cells, with no cell added, removed,
+       resized or moved. Releases 1.0 and 1.1 read 0 there.
+     - ``revision``, which reads ``REVISION`` after core and fabric resets,
+       back to back with other registers, during traffic and after a write.
+       It must fail on the 1.1 RTL and pass on the 1.2 RTL and both 1.2
+       netlists. The ECO sign-off's equivalence of the final netlist with
+       the 1.2 RTL.
+   * - E9
+     - The decode taps and the OR on bit 8 sit on the block's worst setup
+       path, ``address_q[0]`` to ``read_data_q[14]`` at +85.3 ps at SS. In
+       release 1.1 one added branch on a decode NAND2 of that path took
+       setup to -16.6 ps and its slew to 427 ps against 320 ps, and only
+       seven new buffers mended it. Release 1.2 taps the same decoder with
+       x1 spares 7 to 34 um away and can add neither buffers nor sizes.
+     - Serious
+     - The change is timed before the spares are chosen, with the new
+       branches estimated from their places. A decoder net is tapped only
+       where it keeps the flow's setup and slew margins, and a decode from
+       the address register's outputs in spares is the fallback.
+     - The read path before and after, with the flow's figures beside
+       sign-off's (run record Release 1.2, section Timing of the change).
+       Sign-off's setup and electrical checks on the 1.2 layout.
+   * - E10
+     - Release 1.1's spare stage set dont_touch on the ``spare_*`` tie nets
+       as well as on the cells. OpenDB refuses to disconnect a pin from a
+       dont_touch net, so taking the first spare input off its tie net
+       aborts the ECO stage.
+     - Moderate
+     - dont_touch comes off each used spare and its group's tie net before
+       the rewiring, and goes back on the tie net after.
+     - The ECO stage's log (run record Release 1.2, section The metal-only
+       ECO)
+   * - E11
+     - Held nets become special wires in the ECO's DEF script, which release
+       1.0's ECO stage and both release 1.1 route stages hash. Writing the
+       router window there reruns those stages with new code, so release
+       1.1's router result would no longer be its record's, and an edit of
+       the flow setup would rerun every 1.0 stage (3 h 16 min) and take the
+       final run to about 6 h 45 min.
+     - Serious
+     - The window is written in new files that only the 1.2 stages read. No
+       file that a 1.0 or 1.1 stage key hashes is edited, and the 1.2
+       patches stand in eco/release_1_2/, apart from the 1.1 patches.
+     - ``make -n`` before the final run, showing the 1.0 and 1.1 stages
+       reused (run record Release 1.2, section Release run)
+   * - E12
+     - Spare pins stand under release 1.0 wires, and release 1.1's ECO freed
+       neighbouring nets, clock leaves among them. Shift insertion is
+       416.5 ps against 420 ps and hold at FF has 0.8 ps, while the plan's
+       hold argument covered only the new gates, so a freed clock or data
+       net routed again can break insertion or hold.
+     - Serious
+     - Clock nets are never freed, and another spare group is used where a
+       pin can be reached only by freeing one. Every freed net is timed for
+       setup, hold and slew.
+     - ``make check-clock-tree`` on the 1.2 layout in every mode, sign-off's
+       setup and hold on the 1.2 layout, and the freed-net list (run record
+       Release 1.2, section The metal-only ECO)
+   * - E13
+     - CI took 20 minutes with two configurations judged one after the
+       other. A third adds about 5 minutes, and the draft judged lock,
+       design and bench only, which dropped coverage and the mutant draw.
+     - Moderate
+     - Lock is judged on all three configurations, and design, bench,
+       coverage and the mutant draw on release 1.2 alone, because the older
+       releases' sources are frozen.
+     - The CI time in the README at the final commit

@@ -628,6 +628,20 @@ exceptions as the block's. The LEF has no antenna data, since the abstract
 writer gives none, and there is no view at TT.
 
 
+Release identification
+======================
+
+A driver should read ``REVISION`` (0x00C) first, before it relies on
+``BARRIER_STATUS[15:8]``. A value of 0 means release 1.0 or 1.1, and the
+driver must then assume the release 1.0 behaviour of the field. There the
+field can show outputs as owing a barrier after a core reset, and for a few
+cycles after a port reset ends, although no barrier was released, so the
+driver must not poll it for zero right after a reset. A value of 0x0000_0102
+means release 1.2, in which the field behaves as in release 1.1 and reads 0
+from a core reset until the first release. Kogel-XBR interface, sections
+Registers and Resets, gives the register and both behaviours.
+
+
 Spare cells
 ===========
 

@@ -375,6 +375,12 @@ a handshake bridge.
        released barrier still waits to leave, bit ``p`` for output ``p``
        (section Barrier status). [31:16] barriers released since reset,
        wrapping.
+   * - 0x00C
+     - ``REVISION``
+     - RO
+     - 0x0000_0102
+     - [15:8] major release. [7:0] minor release. Bits 31:16 read 0. The
+       value is fixed in the layout and no reset changes it.
    * - 0x100 + 4p
      - ``RX_FLITS[p]``
      - RO
@@ -421,6 +427,14 @@ a handshake bridge.
 Counters are 32 bits, count up, wrap at 2^32 and are cleared only by the
 core reset. ``CTRL``, ``BARRIER_MASK`` and ``BARRIER_STATUS`` are also reset by
 the core reset and not by the fabric reset.
+
+``REVISION`` gives the release of the layout, with the major release in bits
+15:8 and the minor release in bits 7:0. Release 1.2 reads 0x0000_0102, and
+each later release reads its own number in the same fields with bits 31:16 at
+0 (a release 1.3 would read 0x0000_0103). Releases 1.0 and 1.1 have no
+register at 0x00C and read 0 there, as at any unmapped address. Software that
+reads 0 must therefore assume the release 1.0 behaviour of
+``BARRIER_STATUS[15:8]`` that section Resets describes.
 
 Barrier status
 --------------

@@ -885,8 +885,9 @@ wire is held.
 
 The same ECO adds spare cells, about 1% of the standard cells, in groups on a
 regular grid over the core. Each group holds NAND2, NOR2, INV, BUF, AOI21,
-OAI21, MUX2 and flop cells with their inputs tied and outputs open, so that a
-later change can be made in metal alone.
+OAI21, AO22 and flop cells with their inputs tied and outputs open, so that a
+later change can be made in metal alone. The kit has no MUX2, so a 2:1 mux is
+an AO22 with one of the group's inverters on its select.
 
 The ECO has its own sign-off configuration (``signoff/kogel_xbr_eco1.toml``)
 with the block's limits and a ``[frozen]`` table that compares the final
@@ -894,3 +895,94 @@ layout with its start. No start cell may move, the pins and outline stay, and
 the final netlist must be equivalent to the patched RTL synthesized again.
 Its ``except`` entries name only the removed cells, fill that gives way to
 new cells and the added spare flops, each with its reason.
+
+
+Release 1.2
+===========
+
+Release 1.1 changed what ``BARRIER_STATUS[15:8]`` reads after a reset, and
+nothing that software can read tells it which of the two behaviours a part
+has. Release 1.2 adds a read-only ``REVISION`` register at byte address 0x00C
+(word 3) that reads 0x0000_0102, with the major release in bits 15:8 and the
+minor release in bits 7:0 (Kogel-XBR interface, section Registers). A write to
+it is ignored with OKAY, an access takes the wait states of any register
+access, and every other address behaves as in release 1.1 (0x010, for example,
+still reads 0). Releases 1.0 and 1.1 read 0 at 0x00C, and a driver that reads
+0 there assumes the release 1.0 behaviour of ``BARRIER_STATUS[15:8]``.
+
+At word 3 the register read value of release 1.1 is 0, because no register
+decodes that address and the counter offset (the word address less 0x040)
+wraps past the counter range. A table access has address bit 9 set and never
+matches. The function is therefore a decode of word address 3 ORed into bits 1
+and 8 of the register read value, ahead of the read-data register's load mux.
+It needs no flop.
+
+The change is made in metal alone, as ``kogel_xbr_eco2``, on the signed
+release 1.1 layout. Its configuration, ``signoff/kogel_xbr_eco2.toml``, has
+its own limits file, equal to the block's, and a ``[frozen]`` table that keeps
+base_layers, pins, outline and clock_tree with no ``except``. Its goals hold
+cells_added, cells_removed, cells_resized and cells_moved at 0. No cell is
+added, removed, resized or moved, fill stays and the clock tree is untouched.
+The rewiring passes base_layers, which judges cells, places and fill rather
+than connections, and clock_tree, because the spare flops were already on the
+tree in the start. The gates are spare AO22, NAND2, NOR2 and INV cells from
+the groups nearest the read-data register (Kogel-XBR integration notes,
+section Spare cells), and their inputs are taken off each group's tie net.
+Release 1.1 set dont_touch on the tie nets as well as on the spares, and
+OpenDB refuses to disconnect a pin from a dont_touch net. Each used spare and
+its tie net therefore lose it before the rewiring, and the tie net gets it
+back after. Sign-off proves the final netlist equal to the 1.2 RTL synthesized
+again (``equiv``) and to the 1.2 RTL itself (``rtl``).
+
+The read path from the bridge's address register to the read-data register is
+the block's worst setup path, +85.3 ps at SS in release 1.1 (``address_q[0]``
+to ``read_data_q[14]``). In release 1.1 one added branch on a decode NAND2 of
+that path took setup to -16.6 ps and the gate's slew to 427 ps against the
+320 ps limit, and only new buffers mended it. A metal-only change has neither
+buffers nor sizing, and the nearest spares are x1 cells 7 to 34 um from the
+decoder. We therefore time the change before the spares are chosen, with the
+new branches estimated from their places, and tap a decoder net only where the
+flow's setup and slew margins still hold with the added load. Where no tap
+keeps them, the decode is built in spares from the address register's outputs
+instead. The decode runs beside the counter mux, so the change adds one OR
+level and the wires to the spares at the end of the path, and setup and slew
+are met by the choice of taps, spare groups and routing layers.
+
+Only the nets whose pins change are routed again, and every other wire is
+held. Spare pins stand under release 1.0 wires, and the neighbours that the
+router has to free are listed in the run record. Clock nets are never freed.
+Where a pin can be reached only by freeing one, another group is used. Every
+freed net is timed for setup, hold and slew, and ``make check-clock-tree``
+runs on the 1.2 layout in every mode, because shift insertion is 3.5 ps from
+its limit and hold at FF has 0.8 ps to spare. The router reads a window around
+the changed and freed nets, recomputed in each session, instead of all held
+nets as special wires, which is what took release 1.1's first router session
+to 48.8 GB.
+
+Releases 1.0 and 1.1 stay buildable as released. The key of every 1.0 and 1.1
+stage hashes only that release's own files, and release 1.2 edits none of
+them. Make therefore reuses those stages and their layouts. The router window
+is written in new files that only the 1.2 stages read. The 1.2 RTL, bench and
+model changes are patches in eco/release_1_2/, which make applies on top of
+release 1.1's patches to a second copy of the sources. The 1.2 stages
+(mk/eco2.mk) start from the release 1.1 database that the 1.1 stages rebuild,
+with 1.1's router result and sign-off figures. One checkout signs off all
+three releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Signs off
+   * - ``make signoff``
+     - Release 1.2, ``signoff/kogel_xbr_eco2.toml``
+   * - ``make signoff-release-1.1``
+     - Release 1.1, ``signoff/kogel_xbr_eco1.toml``
+   * - ``make signoff-release-1.0``
+     - Release 1.0, ``signoff/kogel_xbr.toml``
+
+CI judges lock on all three configurations, and design, bench, coverage and
+the mutant draw on release 1.2 alone. The older releases' sources are frozen,
+and a third configuration judged in full would add about 5 minutes to a CI run
+that already takes 20 minutes.

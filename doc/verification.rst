@@ -173,6 +173,46 @@ each of more than 100 core resets tried. Release 1.0's fault shows after a port 
 would not be caught, because no barrier waits longer than about 20 ns while a
 read takes about 35 ns.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``REVISION`` at 0x00C (Kogel-XBR interface, section
+Registers). Its bench and model changes are a patch in eco/release_1_2 on top
+of release 1.1's. The model reads every register word without state through
+one function, which gives 0x0000_0102 at 0x00C and 0 at unmapped words, and a
+write changes neither. The ``table`` test, which used to demand 0 at 0x00C,
+now takes the model's value there.
+
+The new test ``revision`` runs after ``barrier_status`` in the last run
+(``+test=mixed,barrier_status,revision +seed=3``), because sign-off allows
+twelve runs. Every read must answer OKAY with the model's value. It reads
+``REVISION``:
+
+* as the first access after three core resets at different phases, the last
+  one with traffic running, with the other registers read after it at their
+  reset values;
+* as the first access after eight fabric resets swept across a ``REVISION``
+  read in flight, with traffic running;
+* in pipelined pairs, in both orders, with ``CTRL``, ``BARRIER_MASK``,
+  ``BARRIER_STATUS``, a counter, 0x010 and itself, and alone, where it must
+  take the wait states of a ``CTRL`` read within one cycle of clock-phase
+  drift;
+* during full-rate traffic on all eight ports with three barrier rounds, in
+  pairs with the counters, whose reads must never fall or pass the flits
+  sent;
+* after writes of 0xFFFF_FFFF, 0, 0x201 and 0x5A5A_A5A5, which must answer
+  OKAY and change neither ``REVISION`` nor ``CTRL``, ``BARRIER_MASK`` and
+  0x010.
+
+On the release 1.1 RTL the test fails, alone and in the last run
+(``BENCH FAIL revision: 133 errors, first: quiet: REVISION reads 00000000,
+expected 00000102``), and on the release 1.2 RTL it passes, as do the other
+tests. It also failed on two broken copies of the 1.2 RTL, one in which a
+write to ``REVISION`` changed ``CTRL`` and one that decoded ``REVISION`` at
+0x010 as well. Sign-off runs the same twelve runs on the 1.2 RTL, on the
+resynthesized 1.2 netlist and on the metal-only layout's netlist (run record
+Release 1.2).
+
 Surviving mutants
 -----------------
 
@@ -318,6 +358,16 @@ Known weaknesses
 * Flits lost at a full receive FIFO are not counted when their bundle's
   header was lost as well, so the bench can't see that loss.
 * The pointer-code proof drives both sides of the FIFO from one clock.
+* ``make bench`` splits each run entry at its commas into plusargs, so it
+  can't run several tests in one simulation. An entry such as
+  ``test=mixed,test=barrier_status`` runs only the first test and still
+  prints PASS. Sign-off reads its runs from the design file, which passes
+  each plusarg as written, so the release 1.1 and 1.2 runs that combine
+  tests are judged only there.
+* The ``revision`` test counted 4 wait states for some register reads after
+  an idle cycle, where Kogel-XBR interface, section Responses, gives 5 to 6.
+  The bench fails only a read with no wait state, so either the figure or the
+  bench's count is off, and it has not been settled which.
 * The main testbench runs functional mode, apart from a stretch of capture
   mode for the fabric clock mux. The capture bench runs the whole test
   procedure, but with the burst length forced rather than shifted in, so it

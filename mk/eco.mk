@@ -189,8 +189,8 @@ eco-views-check: eco-views
 # One run rebuilds the release 1.0 stages where their inputs changed, applies the ECO and signs
 # off the ECO layout. The own checks run beside the command, the read-back after it, all of them
 # whatever the verdict, and any failure fails the target.
-.PHONY: signoff
-signoff: eco-views eco-frozen
+.PHONY: signoff-release-1.1
+signoff-release-1.1: eco-views eco-frozen
 	status=0; \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN_JSON) > $(ECO_DIR)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory eco-own-signoff > $(ECO_DIR)/own_signoff.log 2>&1 & own=$$!; \

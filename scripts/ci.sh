@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Every landing: sign-off of lock, design, bench and coverage of both releases and mutants of release 1.1, own checks, flow to global placement
-# with the floorplan check, and early sign-off of the power-grid database with its taps
+# Every landing: sign-off of the lock of every release, design, bench, coverage and mutants of release 1.2, own checks, flow to global
+# placement with the floorplan check, and early sign-off of the power-grid database with its taps
 set -uo pipefail
 threads="${THREADS:-8}"
 config=signoff/kogel_xbr.toml
-eco_config=signoff/kogel_xbr_eco1.toml
+eco1_config=signoff/kogel_xbr_eco1.toml
+eco2_config=signoff/kogel_xbr_eco2.toml
 failures=()
 mkdir -p build
 
@@ -23,15 +24,17 @@ step() {
 
 # Function checks beside the flow
 # The bench, coverage and mutant runs take four threads while synthesis and the floorplan run.
-# Release 1.0's RTL and bench are frozen, so its mutant draw stands from its release, and the
-# draw runs on the patched copy of release 1.1.
+# The sources of releases 1.0 and 1.1 are frozen, so their bench, coverage and mutant results
+# stand from their sign-off, and only their lock is judged here. Release 1.2 is judged in full on
+# its patched copy.
 (
   status=0
-  step signoff-function signoff run "$config" --only lock,design,bench,coverage --out build/signoff/ci -j 4 || status=1
-  step eco-source make eco-source || exit 1
-  step signoff-function-eco1 signoff run "$eco_config" --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j 4 || status=1
+  step signoff-lock signoff run "$config" --only lock --out build/signoff/ci -j 4 || status=1
+  step signoff-lock-eco1 signoff run "$eco1_config" --only lock --out build/signoff/ci_eco1 -j 4 || status=1
+  step eco2-source make eco2-source || exit 1
+  step signoff-function-eco2 signoff run "$eco2_config" --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2 -j 4 || status=1
   step own-checks make checks || status=1
-  step four-state-eco1 make check-four-state DESIGN_JSON=eco/design.json || status=1
+  step four-state-eco2 make check-four-state DESIGN_JSON=eco/release_1_2/design.json || status=1
   exit $status
 ) > build/ci_function.log 2>&1 &
 function_job=$!

@@ -72,6 +72,10 @@ read-back passing, and `--release` on the same layout ended `SIGNOFF PASS kogel_
 passed`. The same two runs, from a clean clone of commit 51f661b, which adds only the record,
 the documents and the `--record` rows, passed again with the same verdicts
 (runs/release_1_1.rst, section Sign-off at commit 51f661b). signoff/pending is empty.
+Release 1.2, the metal-only ECO `kogel_xbr_eco2` that adds the `REVISION` register from release
+1.1's spare cells (doc/plan.rst, section Release 1.2), is being signed off, and its figures are
+not in this README yet. `make signoff` now builds and signs off release 1.2, and
+`make signoff-release-1.1` and `make signoff-release-1.0` the two older releases.
 The figures in this README come from the runs that each section names; the later commits change only the record, the documents and runs/signoff.csv.
 
 Closed:
