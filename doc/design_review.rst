@@ -431,8 +431,8 @@ in release 1.1 with the spares present.
        where it keeps the flow's setup and slew margins, and a decode from
        the address register's outputs in spares is the fallback.
      - The read path before and after, with the flow's figures beside
-       sign-off's (run record Release 1.2, section Timing of the change).
-       Sign-off's setup and electrical checks on the 1.2 layout.
+       sign-off's (run record Revision register ECO, section Timing of the
+       change). Sign-off's setup and electrical checks on the 1.2 layout.
    * - E10
      - Release 1.1's spare stage set dont_touch on the ``spare_*`` tie nets
        as well as on the cells. OpenDB refuses to disconnect a pin from a
@@ -441,8 +441,10 @@ in release 1.1 with the spares present.
      - Moderate
      - dont_touch comes off each used spare and its group's tie net before
        the rewiring, and goes back on the tie net after.
-     - The ECO stage's log (run record Release 1.2, section The metal-only
-       ECO)
+     - The rewiring stage, which could not have taken an input off a tie
+       net otherwise, and the final database, in which the used spares are
+       free of dont_touch and their tie nets keep it (run record Revision
+       register ECO, sections Stages and Spares and taps)
    * - E11
      - Held nets become special wires in the ECO's DEF script, which release
        1.0's ECO stage and both release 1.1 route stages hash. Writing the
@@ -454,8 +456,9 @@ in release 1.1 with the spares present.
      - The window is written in new files that only the 1.2 stages read. No
        file that a 1.0 or 1.1 stage key hashes is edited, and the 1.2
        patches stand in eco/release_1_2/, apart from the 1.1 patches.
-     - ``make -n`` before the final run, showing the 1.0 and 1.1 stages
-       reused (run record Release 1.2, section Release run)
+     - ``make stage-plan``, which runs the key commands of ``make -n``,
+       before the release run: the 20 release 1.0 and 1.1 stages reused
+       (run record Release 1.2, section Release run)
    * - E12
      - Spare pins stand under release 1.0 wires, and release 1.1's ECO freed
        neighbouring nets, clock leaves among them. Shift insertion is
@@ -467,8 +470,8 @@ in release 1.1 with the spares present.
        pin can be reached only by freeing one. Every freed net is timed for
        setup, hold and slew.
      - ``make check-clock-tree`` on the 1.2 layout in every mode, sign-off's
-       setup and hold on the 1.2 layout, and the freed-net list (run record
-       Release 1.2, section The metal-only ECO)
+       setup and hold on the 1.2 layout, and the freed-net list, which is
+       empty (run record Revision register ECO, section Spares and taps)
    * - E13
      - CI took 20 minutes with two configurations judged one after the
        other. A third adds about 5 minutes, and the draft judged lock,

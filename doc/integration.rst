@@ -696,6 +696,14 @@ session's wires for corner spacing on M1 to M7 (``scripts/eco_def.py
 corners``, run record Release 1.1, sections The corner-spacing mend and The
 mend, fourth form).
 
+Release 1.2 uses five of the spares for ``REVISION``: the AO22, NAND2 and both
+inverters of ``spare_g080`` and the AO22 of ``spare_g081``, both groups in the
+row below the status registers. The other 1,035 stay free, among them 102
+AO22, 103 NAND2 and 206 INV cells. The used cells are no longer dont_touch,
+and their tie nets are again. A change that needs an AO22 near the status
+registers must take it from a group farther out (run record Revision
+register ECO).
+
 
 Known limits and open items
 ===========================

@@ -208,3 +208,10 @@ signoff: eco2-views
 	$(MAKE) eco2-views-check || status=1; \
 	$(MAKE) --no-print-directory eco2-times || status=1; \
 	exit $$status
+
+# Stages that make would reuse, from the key commands of a dry run up to the release 1.2 GDS.
+# The sign-off target is not dry-run, because make runs its recipe lines that call make even
+# with -n.
+.PHONY: stage-plan
+stage-plan:
+	$(MAKE) --no-print-directory -n eco2-finish | python3 scripts/stage_plan.py

@@ -163,6 +163,24 @@ does not give is marked not recorded.
      - not reported (the scratch global route allows congestion)
      - first layout: lvs 110 shorts, routing 447 markers, DRC 44 corner-spacing markers; second layout: lvs passes, routing and DRC not ended
      - 253 patch cells, 63 swept, 1,040 spare cells, 8 repair buffers; 901 and 9 nets routed in the second layout's two rounds; no start cell moved
+   * - `eco_revision <eco_revision.rst>`_
+     - a80ded4 with eco/01 to eco/03 and eco/release_1_2 patches
+     - release 1.2 metal-only ECO on the release 1.1 database, development builds of commit e14f5d6: decode, rewiring, windowed routing, GDS, sign-off
+     - +70.3 (sign-off and flow's extraction at SS; +85.3 in release 1.1)
+     - 0
+     - +0.8 at FF in capture, +2.7 in func and shift (sign-off)
+     - not reported (the scratch global route allows congestion)
+     - 0 router violations in one session; sign-off failed only on record (no rows yet)
+     - 5 spares used, cells added, removed, resized and moved 0; 12 nets routed, none freed
+   * - `release_1_2 <release_1_2.rst>`_
+     - as above
+     - release 1.1 rebuilt from commit dbf5aea with an empty ECO folder; release 1.2 from a clean clone at e14f5d6, ``make signoff`` and ``--release``
+     - RELEASE_ROW_SETUP
+     - 0
+     - RELEASE_ROW_HOLD
+     - not reported (the scratch global route allows congestion)
+     - RELEASE_ROW_DRC
+     - RELEASE_ROW_AREA
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.

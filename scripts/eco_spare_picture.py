@@ -1,5 +1,5 @@
-# Picture of a metal-only change: the spares it used and the free spares around them, with the
-# wires of the changed nets (klayout -zz -r scripts/eco_spare_picture.py)
+# Picture of a metal-only change: the spares it used and the free spares around them
+# (klayout -zz -r scripts/eco_spare_picture.py)
 import os
 import re
 import sys
@@ -69,9 +69,10 @@ layout = view.cellview(index).layout()
 top = layout.top_cell()
 
 # Markers, enlarged on the whole die so that single cells show
-colours = {"used": 0xd62728, "free": 0x1f77b4}
+# The used cells' layer comes last, so that it is drawn over the free cells beside them.
+colours = {"free": 0x1f77b4, "used": 0xd62728}
 layers = {kind: layout.layer(900 + number, 0) for number, kind in enumerate(colours)}
-grow = 0.1
+grow = 0.3
 for name, (master, x, y) in places.items():
     cell_width, cell_height = sizes[master]
     box = db.DBox(x, y, x + cell_width, y + cell_height)
