@@ -7,7 +7,9 @@ routing on M1 to M7. These notes give what the chip needs to place, connect,
 constrain and test it. Ports, formats and registers are specified in
 Kogel-XBR interface, and the design and its derivations are in Kogel-XBR plan.
 
-Layout figures come from the closure run, which built
+Release 1.2 changes only metal and vias of the release 1.1 layout, so its
+outline and pins are those below and its cells and clock tree those of release
+1.1. Layout figures come from the closure run, which built
 the RTL of commit a80ded4 with the flow of commit 263af70 from a clean clone.
 Its second sign-off run, made after signoff/pending was emptied at commit
 e3020a4, gave SIGNOFF PASS, and every own check passed. Figures of the views
@@ -543,8 +545,9 @@ Hand-off views
 ==============
 
 ``make views`` builds the views from the final layout into
-``build/flow/views``, and for the ECO layout of release 1.1 ``make signoff``
-builds the same set into ``build/eco/flow/views``. None of them is committed. ``make views-check`` reads
+``build/flow/views``. For the ECO layouts the same set is built into
+``build/eco/flow/views`` (release 1.1, ``make signoff-release-1.1``) and
+``build/eco2/flow/views`` (release 1.2, ``make signoff``). None of them is committed. ``make views-check`` reads
 each one back with the tool that consumes it and compares it with the layout
 and with a full sign-off run on the same layout (``build/signoff/full`` by
 default), and fails if any view differs. ``make signoff`` builds the views

@@ -175,12 +175,12 @@ does not give is marked not recorded.
    * - `release_1_2 <release_1_2.rst>`_
      - as above
      - release 1.1 rebuilt from commit dbf5aea with an empty ECO folder; release 1.2 from a clean clone at e14f5d6, ``make signoff`` and ``--release``
-     - RELEASE_ROW_SETUP
+     - +70.3 (sign-off at SS, every mode met); flow +70.3 after the splice
      - 0
-     - RELEASE_ROW_HOLD
+     - +0.8 at FF in capture, +2.7 in func and shift (sign-off)
      - not reported (the scratch global route allows congestion)
-     - RELEASE_ROW_DRC
-     - RELEASE_ROW_AREA
+     - 0 router violations, 0 DRC beyond the stock classes, LVS clean; SIGNOFF PASS (29 passed)
+     - 109,156 placed cells, none added, removed, resized or moved; 12 nets routed, none freed
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.

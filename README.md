@@ -6,7 +6,9 @@ the bundle through an 8x8 crossbar into a deadline queue at its output, and send
 deadline class first. Barrier flits close each emulated cycle. The block is one flat level,
 `kogel_xbr`, in ASAP7 with ten SRAM macros, a 800 MHz core clock, a 781.25 MHz port clock, a
 200 MHz AHB-Lite fabric clock and a 100 MHz scan clock. Release 1.1 is a functional ECO on the
-release 1.0 layout: it changes what `BARRIER_STATUS[15:8]` reads and adds spare cells.
+release 1.0 layout: it changes what `BARRIER_STATUS[15:8]` reads and adds spare cells. Release
+1.2 is a metal-only ECO on the release 1.1 layout: a read-only `REVISION` register at 0x00C,
+built from five of those spare cells.
 
 ![Routed kogel_xbr](doc/images/kogel_xbr_routed.png)
 
@@ -15,6 +17,12 @@ The picture is the routed layout of the closure run (runs/closure_run.rst), draw
 south edge, one per port slice, and the two route tables above the crossbar band.
 
 ## Targets and results
+
+Release 1.2 figures come from the release run of release 1.2 (runs/release_1_2.rst, section
+Release run): `make signoff` from a clean clone at commit e14f5d6, which built the metal-only ECO
+from the release 1.1 database and signed it off, recorded in runs/signoff.csv under
+`kogel_xbr_eco2`. Figures that the change could not alter (those of cells, die, power and the
+bench) equal release 1.1's, as the table says where they do.
 
 Release 1.1 figures come from the sign-off of release 1.1 (runs/release_1_1.rst, section
 Sign-off of release 1.1): `make signoff` from a clean clone at commit 48c882d, on the ECO layout
@@ -26,23 +34,23 @@ release 1.0 run (runs/release_1_0.rst) rebuilt the same layout from a clean clon
 5650e1a, and its router, flow timing, own checks and all 18 sign-off figures equal the closure
 run's.
 
-| target | specification | release 1.1 | release 1.0 | run |
-|---|---|---|---|---|
-| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +85.3 ps at SS (func and capture, AHB address register to the `BARRIER_STATUS` read-data register) | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
-| hold | met at SS, TT and FF | met in every mode; worst +0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift | met in every mode; worst +0.9 ps at FF in capture (same path) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
-| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit | no pin over either limit | sign-off `electrical` |
-| skew, core and port | at most 80 ps, every mode | core 69.8 ps, port 50.5 ps at SS in every mode | core 63.5 ps, port 50.4 ps | `make check-clock-tree` |
-| insertion, core and port | at most 420 ps, every mode | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS | core 386.4 ps and 408.8 ps; port 301.2 ps and 345.0 ps | as above |
-| SLVT share | at most 28% of cells | 10.50% of logic cells | 10.62% | `make check-slvt` |
-| static IR drop | at most 3% | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | 2.07% (14.5 mV) | sign-off `ir` |
-| power | none set | 103.4 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | 103.2 mW | sign-off `power` |
-| throughput | 100% of offered flits, fixed permutation | 100% | 100.000% | bench `test=workload` |
-| header latency | at most 20 port cycles | 19 port cycles | 19 (worst over 272 bundles) | bench `test=latency` |
-| trace bus latency | exactly 2 core cycles | 2 | 2 | bench `test=latency` |
-| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 100,593 synthesized from the patched RTL (sign-off's count); 109,156 placed: 1,301 added (253 patch, 1,040 spare, 8 repair buffers), 63 removed | 101,025 synthesized at FIFO_DEPTH 6 (the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | the same outline; 52.01% final | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
-| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | the same | sign-off `routing`, `drc`, `lvs` |
-| ECO | no start cell moves; the ECO's own stages in minutes | 0 start cells moved (sign-off `goals`, `frozen`); 994 nets routed in the first round and 9 in the second, every other net's wires kept; the ECO's own stages took 69 minutes, 36 of them in the first round's router | not applicable | runs/release_1_1.rst |
+| target | specification | release 1.2 | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|---|
+| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +70.3 ps at SS (func and capture, AHB address register to bit 8 of the status read-data register, through the new AO22) | setup met in every mode at every corner, worst +85.3 ps at SS (func and capture, AHB address register to the `BARRIER_STATUS` read-data register) | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
+| hold | met at SS, TT and FF | met in every mode; worst +0.8 ps at FF in capture and +2.7 ps in func and shift, on the same paths as in release 1.1 | met in every mode; worst +0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift | met in every mode; worst +0.9 ps at FF in capture (same path) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
+| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit | no pin over either limit | no pin over either limit | sign-off `electrical` |
+| skew, core and port | at most 80 ps, every mode | core 69.8 ps, port 50.5 ps at SS in every mode, as in release 1.1 | core 69.8 ps, port 50.5 ps at SS in every mode | core 63.5 ps, port 50.4 ps | `make check-clock-tree` |
+| insertion, core and port | at most 420 ps, every mode | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS, as in release 1.1 | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS | core 386.4 ps and 408.8 ps; port 301.2 ps and 345.0 ps | as above |
+| SLVT share | at most 28% of cells | 10.50% of logic cells | 10.50% of logic cells | 10.62% | `make check-slvt` |
+| static IR drop | at most 3% | 2.07% (14.5 mV), an estimate as in release 1.1 | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | 2.07% (14.5 mV) | sign-off `ir` |
+| power | none set | 103.4 mW, as in release 1.1 (estimate) | 103.4 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | 103.2 mW | sign-off `power` |
+| throughput | 100% of offered flits, fixed permutation | 100% | 100% | 100.000% | bench `test=workload` |
+| header latency | at most 20 port cycles | 19 port cycles | 19 port cycles | 19 (worst over 272 bundles) | bench `test=latency` |
+| trace bus latency | exactly 2 core cycles | 2 | 2 | 2 | bench `test=latency` |
+| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 100,092 synthesized from the release 1.2 RTL (sign-off's count); 109,156 placed, none added, removed, resized or moved | 100,593 synthesized from the patched RTL (sign-off's count); 109,156 placed: 1,301 added (253 patch, 1,040 spare, 8 repair buffers), 63 removed | 101,025 synthesized at FIFO_DEPTH 6 (the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
+| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | the same outline; 52.01% final | the same outline; 52.01% final | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
+| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | the same | sign-off `routing`, `drc`, `lvs` |
+| ECO | no start cell moves; the ECO's own stages in minutes | 0 cells added, removed, resized or moved, fill and clock tree unchanged (sign-off `goals`, `frozen`); 12 nets routed in one router session of 183 s at 2.7 GB, no neighbour freed; the ECO's stages took 41 minutes, 22 of them in the decode and rewiring stages | 0 start cells moved (sign-off `goals`, `frozen`); 994 nets routed in the first round and 9 in the second, every other net's wires kept; the ECO's own stages took 69 minutes, 36 of them in the first round's router | not applicable | runs/eco_revision.rst, runs/release_1_1.rst |
 
 The clock controller simulation (`make check-controller`, part of `make signoff`) drives both
 controllers through the scan-to-capture switch-over and back, ten captures a run, with both
@@ -73,12 +81,22 @@ passed`. The same two runs, from a clean clone of commit 51f661b, which adds onl
 the documents and the `--record` rows, passed again with the same verdicts
 (runs/release_1_1.rst, section Sign-off at commit 51f661b). signoff/pending is empty.
 Release 1.2, the metal-only ECO `kogel_xbr_eco2` that adds the `REVISION` register from release
-1.1's spare cells (doc/plan.rst, section Release 1.2), is being signed off, and its figures are
-not in this README yet. `make signoff` now builds and signs off release 1.2, and
-`make signoff-release-1.1` and `make signoff-release-1.0` the two older releases.
-The figures in this README come from the runs that each section names; the later commits change only the record, the documents and runs/signoff.csv.
+1.1's spare cells, is signed off at commit e14f5d6: `make signoff` from a clean clone ended
+`SIGNOFF PASS kogel_xbr_eco2: 29 passed` with every own check and the views' read-back passing,
+and `--release` on the same layout `SIGNOFF PASS kogel_xbr_eco2: 30 passed` (section Release
+1.2). `make signoff` now builds and signs off release 1.2, and `make signoff-release-1.1` and
+`make signoff-release-1.0` the two older releases. The figures in this README come from the
+runs that each section names. The commits after e14f5d6 change only the records, the
+documents, the picture script, `make stage-plan` and runs/signoff.csv, none of which a stage
+key hashes.
 
 Closed:
+- release 1.2: the `REVISION` register in the specification (doc/interface.rst, section
+  Registers, and doc/plan.rst, section Release 1.2), RTL, bench and model patches in
+  eco/release_1_2, the bench test that fails on the release 1.1 RTL and passes on the 1.2 RTL
+  and both netlists (doc/verification.rst, section Release 1.2), the metal-only ECO stages under
+  make (mk/eco2.mk), the release 1.1 start rebuilt from committed files with its record's router
+  result and sign-off figures (runs/release_1_2.rst), and its sign-off (section Release 1.2);
 - release 1.1: the `BARRIER_STATUS[15:8]` rule in the specification (doc/interface.rst,
   section Barrier status), RTL, bench and model patches, the bench test that fails on the release
   1.0 RTL and passes on the patched one (doc/verification.rst, section Release 1.1), the ECO
@@ -107,9 +125,24 @@ Closed:
   on the release run's machine with a build beside it, and 25 minutes with both configurations
   and the mutant draw of release 1.1 at commit 2bcda76, with an ECO router and a sign-off run
   beside it, 31 minutes at commit 80382e1 beside the ECO router and a release sign-off
-  run, and 20 minutes at commit 51f661b beside a sign-off run.
+  run, 20 minutes at commit 51f661b beside a sign-off run, and 26 minutes at commit e14f5d6,
+  with lock on all three configurations and release 1.2 judged in full, beside the release
+  run's ECO stages.
 
 Open:
+- the release 1.2 ECO's stages took 41 minutes (runs/release_1_2.rst, section Release run). The
+  router session that held release 1.1 at 48.8 GB now reads a window and took 3 minutes at
+  2.7 GB, but the rewiring stage (13 minutes) estimates the whole design again for each of its
+  seven tap trials, and the decode stage (8 minutes) and its proof (5 minutes) simulate both
+  full netlists in Python. Estimating only the tapped nets and simulating only the cones near
+  the change would cut both; neither was tried;
+- the release 1.2 change costs the block 15 ps of its worst setup slack (+70.3 ps, against
+  +85.3 ps in release 1.1), on bit 8 of the read-data register, whose old input now drives both
+  A pins of an AO22 17 um away. The rewiring stage's placement estimate of that input was 51 ps
+  too high (runs/eco_revision.rst, section Timing of the change);
+- `make bench` can't run several tests in one simulation, and the bench counted 4 wait states
+  for some register reads where the specification gives 5 to 6 (doc/verification.rst, section
+  Known weaknesses);
 - the ECO's own stages took 69 minutes, not the minutes that were the aim: the first round's
   router sessions took 36 of them, and its first session peaked at 48.8 GB, above the 47 GiB of
   this machine, so it used the swap file (runs/release_1_1.rst, section Ninth run). The cause is
@@ -136,6 +169,63 @@ Open:
   release runs it found nothing to mend. It shares its scratch router with release 1.1's ECO,
   whose layouts before commit 6f3cc44 have the corner-spacing markers described above;
 
+## Release 1.2
+
+Release 1.2 is a metal-only ECO on the release 1.1 database. `REVISION` at byte address 0x00C
+reads 0x0000_0102, the major release in bits 15:8 and the minor in bits 7:0, and software that
+reads 0 there has release 1.0 or 1.1 (doc/interface.rst, section Registers, and
+doc/integration.rst, section Release identification). The RTL, bench and model changes are
+patches in eco/release_1_2 that `make eco2-source` applies after release 1.1's to a second
+copy. No file that a release 1.0 or 1.1 stage key hashes was edited, so both releases still
+build and sign off as released: `make signoff-release-1.1` and `make signoff-release-1.0`.
+`make stage-plan` lists the stages that a run would reuse; before the release run, on the
+start build described next, it listed the 20 release 1.0 and 1.1 stages as reused and the 6
+release 1.2 stages as to build. The ECO is signed off by signoff/kogel_xbr_eco2.toml, with the
+block's limits, a `[frozen]` table that keeps base_layers, pins, outline and clock_tree with no
+exception, and goals of 0 for cells added, removed, resized and moved.
+
+The start was built first: release 1.1 from a clean clone at commit dbf5aea with its own
+command and an empty ECO folder. Its router result equals release 1.1's record, its final
+database is byte for byte the signed one, and its sign-off figures equal the signed run's (runs/release_1_2.rst,
+section Start build).
+
+In a clean clone at commit e14f5d6, with the release 1.0 and 1.1 stages hard-linked from the start
+build and the release 1.2 folder empty, `make signoff THREADS=8 ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record` built the change from the start database to the GDS in 41 minutes,
+wrote its views, and exited 0 after 2 h 13 min with CI and a second sign-off beside it. Its
+sign-off run ended with
+
+    SIGNOFF PASS kogel_xbr_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with `frozen` (4 of 4: base_layers, pins, outline and clock_tree, no change each), `equiv` (6 of
+6, against the resynthesized 1.2 RTL) and `rtl` (7 of 7) judged, the goals of 0 cells added,
+removed, resized and moved met, PASS for every own check on the 1.2 layout (`make checks`,
+`eco2-own-signoff`, with `make check-clock-tree` in func, shift and capture) and
+`views-check: 59 of 59 checks pass`. Its `--record` rows are the `kogel_xbr_eco2` rows of
+runs/signoff.csv. On the same layout, `signoff run signoff/kogel_xbr_eco2.toml --release` ended
+with
+
+    SIGNOFF PASS kogel_xbr_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Releases 1.0 and 1.1 were not signed off again in that run.
+
+| step | result (runs/eco_revision.rst and runs/release_1_2.rst) |
+|---|---|
+| endpoints whose function changed | 2 of 60,547 compared: the D pins of `u_status_registers.read_data_q[1]` and `[8]`, each its old value ORed with one condition |
+| decode | the condition as the AND of three decoder nets of the start, each found by its function on patterns drawn around a z3 witness and proved by z3 |
+| taps | `_090875_`, `_032320_` and `net16115`, each timed before it was taken; the NAND2 output on the worst path would have cost 28 ps, so its buffered copy was tapped |
+| spares used | 5: the AO22, NAND2 and both INV of `spare_g080` and the AO22 of `spare_g081`; 1,035 stay free |
+| routing | 12 nets whose pins changed, routed in one session in a 2,008 square-micron window (183 s, 2.7 GB); no neighbour freed, every other net's wires kept |
+| cells | 0 added, removed, resized or moved; fill and the clock tree unchanged |
+| timing | setup +70.3 ps at SS on bit 8 (was +144.4 ps), bit 1 +171.2 ps (was +237.2 ps); hold at the two inputs better by 25 ps |
+| ECO wall time | 41 minutes from the start database to the GDS, peak 5.2 GB (the rewiring stage) |
+
+![Spares of the change](doc/images/eco2_change.png)
+
+The picture shows the spare groups around the status registers, with the five used spares in
+red (in `spare_g080`, left, and `spare_g081`, right) and the free ones in blue, drawn with `make eco2-picture`'s script on the release run's
+layout.
+
 ## Release 1.1
 
 Release 1.1 is a functional ECO on the release 1.0 database. `BARRIER_STATUS[15:8]` now reads 1
@@ -147,8 +237,9 @@ changes are patches in eco/ that `make eco-source` applies to a copy, and the EC
 by its own configuration, signoff/kogel_xbr_eco1.toml, with the same limits and a `[frozen]`
 table whose start is the rebuilt 1.0 database.
 
-Release 1.1 is signed off. The ECO's stages run under make (mk/eco.mk, run record Barrier status
-ECO), and the runs made to sign it off are in runs/release_1_1.rst. In a clean clone at commit
+Release 1.1 is signed off. Its sign-off is now `make signoff-release-1.1`. The ECO's stages run
+under make (mk/eco.mk, run record Barrier status ECO), and the runs made to sign it off are in
+runs/release_1_1.rst. In a clean clone at commit
 48c882d, whose build folder held hard links to the ninth run's build of the same files,
 `make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` reused every stage by key,
 wrote the views again and exited 0 after 64 minutes. Its sign-off run ended with
@@ -226,23 +317,32 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` on both configurations,
-signoff/kogel_xbr.toml (release 1.0) and signoff/kogel_xbr_eco1.toml (release 1.1, on the
-patched copy that `make eco-source` writes), the mutant draw on release 1.1, the own checks with
-the four-state check on both, the flow through global placement, the floorplan and scan check on the globally placed
-database, and `signoff run --early` on the power-grid database (25 minutes at 8 threads on a
-clean clone at commit 2bcda76, on a loaded machine). Other targets: `make bench`, `make checks`,
+It runs `signoff run --only lock` on signoff/kogel_xbr.toml (release 1.0) and
+signoff/kogel_xbr_eco1.toml (release 1.1), `signoff run --only lock,design,bench,coverage,mutants`
+on signoff/kogel_xbr_eco2.toml (release 1.2, on the patched copy that `make eco2-source`
+writes), the own checks with the four-state check on release 1.2, the flow through global
+placement, the floorplan and scan check on the globally placed database, and `signoff run
+--early` on the power-grid database. The older releases' sources are frozen, so their bench,
+coverage and mutant results stand from their sign-off. It passed in 26 minutes at 8 threads on
+a clean clone at commit e14f5d6 with an empty HOME, beside the release run's ECO stages (25
+minutes at commit 2bcda76 and 20 at commit 51f661b with two configurations judged in full). Other targets: `make bench`, `make checks`,
 `make synth`, `make place`, `make place-timing`, `make model` (outside CI), and
 `make own-signoff` on a layout.
 
-`make signoff` builds the release 1.0 stages where their inputs changed, applies the ECO in
+`make signoff` builds the release 1.0 and 1.1 stages where their inputs changed, makes the
+release 1.2 change in build/eco2 (`make eco2-finish` stops at its GDS), builds its views, signs
+it off with signoff/kogel_xbr_eco2.toml into build/signoff/eco2 with the own checks beside it and
+the views' read-back after it, and prints each ECO stage's wall time and peak memory
+(`make eco2-times`). `make signoff-release-1.1` does the same for release 1.1: it builds the
+release 1.0 stages where their inputs changed, applies the ECO in
 build/eco (`make eco-finish` stops at its GDS), builds the ECO layout's views, and signs it off
 with signoff/kogel_xbr_eco1.toml into build/signoff/eco1, with the own checks on the ECO layout
 beside it and the views' read-back after it. The ECO layout's views are in
-build/eco/flow/views, as listed below for release 1.0. From an empty build folder the run takes
-the release 1.0 stages' time (below), about 70 minutes of ECO stages and about an hour of
-sign-off; with the stages reused by key it took 64 minutes (runs/release_1_1.rst, section
-Sign-off of release 1.1). `make signoff-release-1.0` is the release 1.0 sign-off as described
+build/eco/flow/views, as listed below for release 1.0, and release 1.2's in build/eco2/flow/views.
+From an empty build folder `make signoff` takes the release 1.0 stages' time (below), about 70
+minutes of release 1.1 ECO stages, about 40 minutes of release 1.2 ECO stages and about an hour
+of sign-off; the release 1.1 sign-off with its stages reused by key took 64 minutes
+(runs/release_1_1.rst, section Sign-off of release 1.1). `make signoff-release-1.0` is the release 1.0 sign-off as described
 next.
 
 `make signoff-release-1.0` rebuilds the level from a clean checkout to GDS and the hand-off views in
