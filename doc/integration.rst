@@ -644,6 +644,11 @@ means release 1.2, in which the field behaves as in release 1.1 and reads 0
 from a core reset until the first release. Kogel-XBR interface, sections
 Registers and Resets, gives the register and both behaviours.
 
+Release 2.0 is a new implementation of the release 1.2 function and reads
+0x0000_0200. Its registers, fields and reset behaviour are those of release
+1.2, so a driver that tests for exactly 0x0000_0102 must also accept
+0x0000_0200.
+
 
 Spare cells
 ===========

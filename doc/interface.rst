@@ -378,7 +378,8 @@ a handshake bridge.
    * - 0x00C
      - ``REVISION``
      - RO
-     - 0x0000_0102
+     - 0x0000_0102 (1.2),
+       0x0000_0200 (2.0)
      - [15:8] major release. [7:0] minor release. Bits 31:16 read 0. The
        value is fixed in the layout and no reset changes it.
    * - 0x100 + 4p
@@ -429,12 +430,13 @@ core reset. ``CTRL``, ``BARRIER_MASK`` and ``BARRIER_STATUS`` are also reset by
 the core reset and not by the fabric reset.
 
 ``REVISION`` gives the release of the layout, with the major release in bits
-15:8 and the minor release in bits 7:0. Release 1.2 reads 0x0000_0102, and
-each later release reads its own number in the same fields with bits 31:16 at
-0 (a release 1.3 would read 0x0000_0103). Releases 1.0 and 1.1 have no
-register at 0x00C and read 0 there, as at any unmapped address. Software that
-reads 0 must therefore assume the release 1.0 behaviour of
-``BARRIER_STATUS[15:8]`` that section Resets describes.
+15:8 and the minor release in bits 7:0. Release 1.2 reads 0x0000_0102 and
+release 2.0 reads 0x0000_0200. A new implementation of the block starts a new
+major release, and the minor release counts the ECOs made on it, so an ECO on
+release 2.0 would read 0x0000_0201. Releases 1.0 and 1.1 have no register at
+0x00C and read 0 there, as at any unmapped address. Software that reads 0 must
+therefore assume the release 1.0 behaviour of ``BARRIER_STATUS[15:8]`` that
+section Resets describes.
 
 Barrier status
 --------------
@@ -491,8 +493,8 @@ and writes to an unmapped address or a read-only register are ignored with
 OKAY.
 
 Every transfer inserts wait states (``ahb_hreadyout`` low) until the core side
-has served it. The count depends on the phase between the fabric and core
-clocks and, for the table, on free cycles of the table copy.
+has served it. The table gives the count at every phase of the core clock
+against the fabric clock, for a fabric period from 4.6 ns to 5.0 ns.
 
 .. list-table:: Wait states of an OKAY transfer
    :header-rows: 1
@@ -502,16 +504,21 @@ clocks and, for the table, on free cycles of the table copy.
      - After an idle cycle
      - Back to back
    * - Register or counter, read or write
-     - 5 to 6
-     - 6 to 7
+     - 5
+     - 6
    * - ``ROUTE_ENTRY`` read or write, no traffic on the copy
-     - 6 to 7
-     - 7 to 8
+     - 6
+     - 7
 
-A transfer that follows another directly waits one cycle more, for the
-previous handshake to return to idle. The lower figures were measured in a
-zero-delay simulation of the RTL, and the upper ones allow for a late sample
-in a synchronizer. A table access also waits for free cycles of its copy,
+A transfer that follows another directly waits one cycle more, because its
+request is raised only after the previous acknowledge has fallen through the
+fabric domain's synchronizer. The fabric clock is asynchronous to the core
+clock, and its period can be longer than four core periods. With a period
+above 5.0 ns, up to 6.25 ns, the acknowledge reaches the fabric domain one
+edge earlier at some phases, so a transfer may take one wait state fewer than
+the table gives, and never more. For example, a fabric period of 5.014 ns
+gives 4 wait states to some register transfers after an idle cycle. A table
+access also waits for free cycles of its copy,
 which are cycles in which no header of the copy's four inputs waits for a
 lookup. At full load a copy is busy in about 98% of its cycles (Kogel-XBR
 plan, section Throughput), so a table access can take much longer while

@@ -131,6 +131,18 @@ extended ``reset_port`` included. The bench figures that it wrote to
 runs/signoff.csv (throughput 100%, header latency 19 port cycles, trace bus
 latency 2 core cycles) are those of the table.
 
+``make bench`` runs the bench as sign-off does. It takes the runs from the
+design file (``DESIGN_JSON``, design.json by default) and passes each entry's
+plusargs as written, with ``+period_ns`` of the first clock last, so the run
+``+test=mixed,barrier_status,revision +seed=3`` runs all three tests. The
+design files of releases 1.1, 1.2 and 2.0 name the source copies that ``make
+eco-source``, ``make eco2-source`` and ``make r2-source`` build, and those
+paths follow ``ECO_DIR``, ``ECO2_DIR`` and ``R2_DIR``. ``BENCH_RUNS`` can replace the runs with entries
+of plusargs without their plus signs, joined by commas (``test=mixed,seed=3``).
+An entry that sets a plusarg twice or holds a bare word is refused before
+anything is built, because the bench would run only the first test of
+``test=mixed,test=barrier_status`` and still pass.
+
 Release 1.1
 -----------
 
@@ -342,6 +354,116 @@ netlist, and the floorplan check on the legalized placement
 (run record Closure run). Kogel-XBR integration notes, section Clocks, gives
 the clock-tree figures of that run.
 
+Register wait states
+--------------------
+
+The wait states in Kogel-XBR interface, section Responses, were derived from
+the release 1.2 RTL and then checked by a sweep. We count fabric edges from
+F0, the edge that takes the address phase, and call c1 the first core edge
+after F1. With the fabric period exactly four core periods, c1 lies somewhere
+in the 1.25 ns after F1. A register read after an idle cycle goes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Step
+   * - F0
+     - ``ahb_slave`` takes the transfer and lowers ``ahb_hreadyout``.
+   * - F1
+     - The previous acknowledge is already low, so ``request_q`` rises.
+   * - c1, c1 + 1.25 ns
+     - The request passes the two-flop synchronizer of ``ahb_bridge``.
+   * - c1 + 2.5 ns
+     - The bridge starts the access (``busy_q``).
+   * - c1 + 3.75 ns
+     - ``status_registers`` serves the read and sets ``done_q``.
+   * - c1 + 5.0 ns
+     - The bridge raises the acknowledge, between F2 and F2 + 1.25 ns.
+   * - F3, F4
+     - The acknowledge passes the two-flop synchronizer of ``ahb_slave``.
+   * - F5
+     - The slave loads ``ahb_hrdata`` and raises ``ahb_hreadyout``.
+
+F3 is the first fabric edge after the acknowledge at every phase, so
+``ahb_hreadyout`` is low at F1 to F5, which is 5 wait states. A write takes
+the same steps. A ``ROUTE_ENTRY`` read adds four core cycles in
+``route_lookup`` (issue, SRAM read, ``table_ack``, ``done_q``), exactly one
+fabric period, and a write adds six for the read-modify-write of the 64-bit
+word, which still ends before F4, so both take 6. A transfer that follows
+another directly has its address phase taken at the edge that ends the
+previous one. The previous acknowledge is seen low in ``STATE_LAUNCH`` only at
+the second edge after that, so the request rises at F2 instead of F1 and the
+transfer takes one more wait state.
+
+The same steps give the other fabric periods. If the fabric period is 5 ns
+plus d, a register acknowledge rises before F2 when c1 falls within d after
+F1, and the transfer ends one edge early. A table read has a window of 2d at
+F3, and a table write keeps clear of F3 and F4 for any period up to 6.25 ns.
+A shorter period leaves every count as it is down to 4.6 ns, below which a
+table write's acknowledge can miss F4. These limits are the ones that the
+interface gives.
+
+In silicon, each handshake flop adds its clock-to-output delay. The request
+is sampled near a core edge only when c1 is about one clock-to-output delay
+after F1, and the acknowledge then rises about two of them after F2, clear of
+that edge. So the two synchronizers of one transfer are never both near an
+edge, and a sample that resolves either way gives the count of a neighbouring
+phase, which is the same. Skew between the handshake flops of one domain narrows
+this margin. It would take skew of more than two clock-to-output and setup
+times, added over both domains, to make a transfer one wait state shorter.
+
+``make check-wait-states`` confirms the derivation on the release 1.2 RTL
+from ``make eco2-source``. Its harness (``tests/wait_states``) instantiates
+the whole top with the kit cell stand-ins and drives no traffic. At each
+clock phase it makes every register and table read and write after one idle
+cycle, and every pair of them back to back, and counts the cycles in which
+``ahb_hreadyout`` is low. Between phases, one high phase of ``core_clk`` is
+stretched by 1 ps while the bus is idle, and 1,250 steps cover a core period.
+The core clock starts half a step off the fabric clock, because at an exact
+tie a zero-delay simulation orders the two domains arbitrarily. The sweep
+runs at 5.000 ns, at the testbench's 5.014 ns and at 4.986 ns. The check reads
+the table from the interface and requires exactly its figures at 5.000 ns
+and 4.986 ns, and at 5.014 ns no count above the table and none more than one
+below it. With the change that added it, the check passed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fabric period
+     - Register, after idle
+     - Register, back to back
+     - ``ROUTE_ENTRY``, after idle
+     - ``ROUTE_ENTRY``, back to back
+   * - 4.986 ns
+     - 5
+     - 6
+     - 6
+     - 7
+   * - 5.000 ns
+     - 5
+     - 6
+     - 6
+     - 7
+   * - 5.014 ns
+     - 4 to 5 (255 of 12,500 at 4)
+     - 5 to 6 (111 of 10,000 at 5)
+     - 5 to 6 (64 of 12,504 at 5)
+     - 6 to 7 (167 of 10,000 at 6)
+
+Against the interface's earlier table (5 to 6 after an idle cycle, 6 to 7
+back to back, one more for the table) the same sweep failed 8 of its 12
+comparisons, because no transfer at 4.986 ns or 5.000 ns took the upper
+figure.
+
+This is why the ``revision`` test counted 4. The testbench runs
+``fabric_clk`` at 5.014 ns, 14 ps over four core periods, so a register read
+whose request met a core edge less than 14 ps after the fabric edge ended one
+edge early. The testbench fails only a read with no wait state, so it passed.
+On the release 1.2 RTL its last run printed ``revision: single reads took 5
+to 5 wait states, other registers 4 to 5, 17 compared``.
+
 Known weaknesses
 ================
 
@@ -358,16 +480,12 @@ Known weaknesses
 * Flits lost at a full receive FIFO are not counted when their bundle's
   header was lost as well, so the bench can't see that loss.
 * The pointer-code proof drives both sides of the FIFO from one clock.
-* ``make bench`` splits each run entry at its commas into plusargs, so it
-  can't run several tests in one simulation. An entry such as
-  ``test=mixed,test=barrier_status`` runs only the first test and still
-  prints PASS. Sign-off reads its runs from the design file, which passes
-  each plusarg as written, so the release 1.1 and 1.2 runs that combine
-  tests are judged only there.
-* The ``revision`` test counted 4 wait states for some register reads after
-  an idle cycle, where Kogel-XBR interface, section Responses, gives 5 to 6.
-  The bench fails only a read with no wait state, so either the figure or the
-  bench's count is off, and it has not been settled which.
+* The testbench fails only a transfer with no wait state, and it is locked,
+  so only ``make check-wait-states`` holds the RTL to the wait-state table.
+  That check runs the RTL at zero delay. The margin that keeps both
+  synchronizers of one transfer from sampling near an edge in silicon
+  (section Register wait states) is derived and has not been measured on a
+  layout.
 * The main testbench runs functional mode, apart from a stretch of capture
   mode for the fabric clock mux. The capture bench runs the whole test
   procedure, but with the burst length forced rather than shifted in, so it

@@ -101,4 +101,45 @@ check-mutant-proofs: checks-tools
 	echo "check-mutant-proofs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-checks: check-controller check-four-state check-pointer-code check-mutant-proofs
+checks: check-controller check-four-state check-pointer-code check-mutant-proofs check-wait-states
+
+# Register wait states
+# The harness sweeps the core clock against the fabric clock in 1 ps steps over one core period,
+# on the release 1.2 RTL. It runs at the specified fabric period, at the testbench's 5.014 ns and
+# at 4.986 ns, as much faster. The counts are compared with the wait-state table of the
+# interface. Each sweep is split into jobs of consecutive phases.
+WAIT_STATES_DIR := $(CHECKS_DIR)/wait_states
+WAIT_STATES_DESIGN_JSON ?= eco/release_1_2/design.json
+WAIT_STATES_SPEC ?= doc/interface.rst
+WAIT_STATES_JOBS ?= 4
+WAIT_STATES_PHASES := 1250
+WAIT_STATES_SPECIFIED_PS := 5000
+WAIT_STATES_PERIODS_PS := 4986 5000 5014
+
+WAIT_STATES_VERILATOR_FLAGS := --binary --timing --timescale 1ps/100fs -j $(WAIT_STATES_JOBS) \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0"
+
+.PHONY: check-wait-states
+
+check-wait-states: checks-tools eco2-source
+	@command -v verilator > /dev/null || { echo "check-wait-states: verilator is not installed"; exit 1; }
+	@rm -rf $(WAIT_STATES_DIR)
+	@mkdir -p $(WAIT_STATES_DIR)
+	@rtl=$$(python3 -c "$$design_script" files $(WAIT_STATES_DESIGN_JSON) $(DESIGN_PATH_MAP)) || exit 1; \
+	verilator $(WAIT_STATES_VERILATOR_FLAGS) --top-module wait_states_tb --Mdir $(WAIT_STATES_DIR)/obj -o wait_states_tb \
+	  $$rtl tb/kit_cells.sv $(wildcard model/sram/*.sv) tests/wait_states/wait_states_tb.sv \
+	  > $(WAIT_STATES_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(WAIT_STATES_DIR)/build.log; echo "FAIL compile of wait_states_tb (see $(WAIT_STATES_DIR)/build.log)"; exit 1; }
+	@for period in $(WAIT_STATES_PERIODS_PS); do \
+	  for job in $$(seq 0 $$(($(WAIT_STATES_JOBS) - 1))); do \
+	    first=$$((job * $(WAIT_STATES_PHASES) / $(WAIT_STATES_JOBS))); \
+	    next=$$(((job + 1) * $(WAIT_STATES_PHASES) / $(WAIT_STATES_JOBS))); \
+	    echo "$$period $$first $$((next - first))"; \
+	  done; \
+	done > $(WAIT_STATES_DIR)/jobs.txt
+	@xargs -P $(WAIT_STATES_JOBS) -L 1 bash -c 'timeout $(CHECKS_TIMEOUT) $(WAIT_STATES_DIR)/obj/wait_states_tb \
+	  +fabric_period_ps=$$0 +first_phase=$$1 +phases=$$2 > $(WAIT_STATES_DIR)/sweep.$$0.$$1.log 2>&1 \
+	  || echo "FAIL sweep at $$0 ps from phase $$1 (see $(WAIT_STATES_DIR)/sweep.$$0.$$1.log)"' < $(WAIT_STATES_DIR)/jobs.txt
+	@python3 tests/wait_states/compare_bounds.py $(WAIT_STATES_SPEC) --specified-ps $(WAIT_STATES_SPECIFIED_PS) \
+	  $$(awk '{ print "$(WAIT_STATES_DIR)/sweep." $$1 "." $$2 ".log" }' $(WAIT_STATES_DIR)/jobs.txt)

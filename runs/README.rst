@@ -181,6 +181,15 @@ does not give is marked not recorded.
      - not reported (the scratch global route allows congestion)
      - 0 router violations, 0 DRC beyond the stock classes, LVS clean; SIGNOFF PASS (29 passed)
      - 109,156 placed cells, none added, removed, resized or moved; 12 nets routed, none freed
+   * - `power_breakdown <power_breakdown.rst>`_
+     - as release 1.2
+     - analysis of the release 1.2 layout and sign-off: power by group, unit, cell class and clock gate, leakage at SS
+     - not a new layout
+     - not a new layout
+     - not a new layout
+     - not a new layout
+     - not a new layout
+     - 103.437 mW at TT on the workload, 46.606 mW of it logic; leakage 4,682.5 uW at SS
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.
