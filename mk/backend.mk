@@ -22,11 +22,17 @@ $(FLOW_BUILD)/3_stitch.odb: $(FLOW_BUILD)/stitch.key
 	@grep -E '^(chain|domain) ' $(FLOW_BUILD)/scan_stitch.log
 
 # Clock trees and timing repair
+# A later release may name a script of its own, the scripts it sources and its settings, all of
+# which enter the key. Release 1.0 names none.
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_SOURCED ?=
+CTS_SETTINGS ?=
+
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/3_stitch.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION),$< flow/setup.tcl flow/cts.tcl flow/hold_margins.tcl $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)),$< flow/setup.tcl $(CTS_SCRIPT) flow/hold_margins.tcl $(CTS_SOURCED) $(BACKEND_SDC))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.key
-	$(call run_stage,cts,openroad -exit -no_init flow/cts.tcl)
+	$(call run_stage,cts,env $(CTS_SETTINGS) openroad -exit -no_init $(CTS_SCRIPT))
 	@cat $(FLOW_BUILD)/cts_clocks.txt
 	@grep -E '^after (tree|repair)' $(FLOW_BUILD)/cts.log
 

@@ -195,8 +195,8 @@ eco2-views-check: eco2-views
 # One run rebuilds the release 1.0 and 1.1 stages where their inputs changed, makes the metal
 # change and signs off its layout. The own checks run beside the command, the read-back after
 # it, all of them whatever the verdict, and any failure fails the target.
-.PHONY: signoff
-signoff: eco2-views
+.PHONY: signoff-release-1.2
+signoff-release-1.2: eco2-views
 	status=0; \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO2_DESIGN_JSON) > $(ECO2_DIR)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory eco2-own-signoff > $(ECO2_DIR)/own_signoff.log 2>&1 & own=$$!; \
@@ -209,9 +209,10 @@ signoff: eco2-views
 	$(MAKE) --no-print-directory eco2-times || status=1; \
 	exit $$status
 
-# Stages that make would reuse, from the key commands of a dry run up to the release 1.2 GDS.
-# The sign-off target is not dry-run, because make runs its recipe lines that call make even
-# with -n.
+# Stages that make would reuse, from the key commands of a dry run up to the release 1.2 and
+# 2.0 GDS. The sign-off targets are not dry-run, because make runs their recipe lines that call
+# make even with -n.
 .PHONY: stage-plan
 stage-plan:
 	$(MAKE) --no-print-directory -n eco2-finish | python3 scripts/stage_plan.py
+	$(MAKE) --no-print-directory -n r2-finish | python3 scripts/stage_plan.py

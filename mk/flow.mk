@@ -31,11 +31,14 @@ global-place: $(FLOW_BUILD)/3_gpl.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # Synthesis and scan flops
+# A later release may name a synthesis script of its own.
+SYNTH_SCRIPT ?= flow/synth.tcl
+
 $(FLOW_BUILD)/synth.key: flow-inputs
-	$(call stage_key,$(FIFO_DEPTH) $(RTL_FILES) $(shell yosys -V),$(RTL_FILES) flow/setup.tcl flow/synth.tcl)
+	$(call stage_key,$(FIFO_DEPTH) $(RTL_FILES) $(shell yosys -V),$(RTL_FILES) flow/setup.tcl $(SYNTH_SCRIPT))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.key
-	$(call run_stage,synth,yosys -c flow/synth.tcl)
+	$(call run_stage,synth,yosys -c $(SYNTH_SCRIPT))
 	@cat $(FLOW_BUILD)/synth_counts.txt
 
 $(FLOW_BUILD)/scan.key: $(FLOW_BUILD)/1_synth.v flow-inputs

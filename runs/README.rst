@@ -190,6 +190,15 @@ does not give is marked not recorded.
      - not a new layout
      - not a new layout
      - 103.437 mW at TT on the workload, 46.606 mW of it logic; leakage 4,682.5 uW at SS
+   * - `r2_clock_tree_trials <r2_clock_tree_trials.rst>`_
+     - as release 1.0 (e14f5d6 build)
+     - clock tree and repair, ten tree settings
+     - +53.8 to +95.1 at SS after repair (core)
+     - 0
+     - +22.9 to +25.3 slow, +10.0 fast (the flow's margins)
+     - not routed
+     - not routed
+     - 91 to 243 core leaves; chosen: clusters of 20 within 60 um, core skew 66.8 ps as before
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.

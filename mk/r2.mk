@@ -1,0 +1,60 @@
+# Release 2.0: the whole flow again, on the release 2.0 sources and in a folder of its own
+# The stage rules are release 1.0's, run by a second make with the folder, the design file and
+# the 2.0 scripts and settings. Release 1.0 names none of these, so its stage keys stay as they
+# were.
+
+R2_DIR ?= build/r2
+R2_FLOW := $(R2_DIR)/flow
+R2_DESIGN_JSON := release_2_0/design.json
+R2_SIGNOFF_CONFIG := signoff/kogel_xbr_r2.toml
+
+# Clock tree leaves
+# Clusters of up to 20 sinks within 60 um halve the leaves of the ungated core and port trees.
+# The trials behind the choice are in the run record of the release 2.0 clock tree.
+R2_CTS_SETTINGS := CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=60
+
+R2_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_FLOW) DESIGN_JSON=$(R2_DESIGN_JSON) \
+	CTS_SCRIPT=flow/r2/cts.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)"
+
+R2_STAGES := synth floorplan global-place place scan-stitch cts route eco finish views pictures mode-timing
+.PHONY: $(addprefix r2-,$(R2_STAGES)) r2-check-floorplan r2-own-signoff r2-views-check r2-times
+
+$(addprefix r2-,$(R2_STAGES)): r2-%: r2-source
+	+$(R2_SUBMAKE) $*
+
+r2-check-floorplan: r2-source
+	+$(R2_SUBMAKE) check-floorplan
+
+r2-own-signoff: r2-views
+	$(R2_SUBMAKE) OWN_BUILD=$(R2_DIR)/own own-signoff
+
+r2-views-check: r2-views
+	$(R2_SUBMAKE) SIGNOFF_RUN=build/signoff/r2 views-check
+
+# Wall time and peak memory of each stage
+R2_TIMED_STAGES := synth scan floorplan pdn global_place place scan_stitch cts global_route detailed_route eco finish gds
+
+r2-times:
+	@for stage in $(R2_TIMED_STAGES); do \
+		file=$(R2_FLOW)/$$stage.time; \
+		test -f $$file || { echo "r2-times: $$file is missing"; exit 1; }; \
+		printf '%-16s %s\n' "$$stage" "$$(cat $$file)"; \
+	done
+
+# Sign-off of release 2.0
+# One run builds release 2.0 from its sources and signs off its layout. The own checks run beside
+# the command, the read-back after it, all of them whatever the verdict, and any failure fails
+# the target.
+.PHONY: signoff
+signoff: r2-views
+	status=0; \
+	$(MAKE) --no-print-directory checks DESIGN_JSON=$(R2_DESIGN_JSON) > $(R2_DIR)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory r2-own-signoff > $(R2_DIR)/own_signoff.log 2>&1 & own=$$!; \
+	signoff run $(R2_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(R2_DIR)/checks.log; \
+	wait $$own || status=1; \
+	cat $(R2_DIR)/own_signoff.log; \
+	$(MAKE) r2-views-check || status=1; \
+	$(MAKE) --no-print-directory r2-times || status=1; \
+	exit $$status
