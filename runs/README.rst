@@ -199,6 +199,15 @@ does not give is marked not recorded.
      - not routed
      - not routed
      - 91 to 243 core leaves; chosen: clusters of 20 within 60 um, core skew 66.8 ps as before
+   * - `power_patches <power_patches.rst>`_
+     - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11
+     - RTL: bench, coverage and mutant draw after each patch; scratch synthesis of one input stage and of the status registers
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - input stage 7,783 to 5,273 cells (read cone 4,217 to 1,478); status registers 7,402 to 7,306 cells with 36 more clock gates
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.
