@@ -225,6 +225,91 @@ write to ``REVISION`` changed ``CTRL`` and one that decoded ``REVISION`` at
 resynthesized 1.2 netlist and on the metal-only layout's netlist (run record
 Release 1.2).
 
+Release 2.0
+-----------
+
+Release 2.0 runs the release 1.2 bench with one patch that sets the model's
+``REVISION`` to 0x0000_0200, on the sources that ``make r2-source`` builds.
+Every power patch in release_2_0/power must leave the locked bench passing,
+and the mutant draw is run after each one, before any layout. The draws below
+ran on scratch copies of the sources (run record Release 2.0 power patches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught
+     - After patch 10
+     - After patch 11
+   * - all modules, both testbenches
+     - 29 of 30
+     - 28 of 30
+   * - all modules, main testbench alone
+     - 28 of 30
+     - 27 of 30
+   * - control logic
+     - 19 of 20
+     - 20 of 20
+
+After patch 10 the survivors are release 1.2's, described in section Surviving
+mutants: 26 (numbered 25 in that draw), 108, and for the main bench alone 15.
+Patch 11 adds new expressions, so the draw moves. Mutant 26 and, for the main
+bench alone, 15 still survive. Mutant 108 is not drawn, so the control figure
+of 20 of 20 does not mean that it is caught. One new mutant, in the counter
+carry gate, survives::
+
+   survivor 4 (all): status_registers.sv:105: u_status_registers.counter_event_q[34] stuck at 1
+   in 'counter_event_q[index] & (&count_low)', in the logic of
+   u_status_registers.g_counter[34].u_carry_gate.enable
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Mutant
+     - What it changes
+     - Now
+   * - ``counter_event_q[34]`` stuck at 1 in the enable of
+       ``g_counter[34].u_carry_gate``
+     - Counter 34 counts headers dropped for an invalid entry in table copy
+       0. Its upper 28 bits step on every cycle in which its low four bits
+       are all ones, with or without an event.
+     - Survives the locked bench, which never makes 15 such events, so the
+       low bits never reach all ones. Caught by ``make check-counters``.
+
+The bench is locked and can't take a new test, so the own check ``make
+check-counters`` (``tests/counters``) holds the carry gates. Its harness runs
+``status_registers`` from the release 2.0 sources under Icarus, with the kit
+cell stand-ins for the clock gates. It drives all 36 event inputs with random
+gaps in three phases, separated by core resets of 1 to 4 cycles in
+mid-traffic. In every phase each counter counts at least 64 events and spends
+at least 24 cycles with its low four bits all ones and no event in flight,
+which is the state in which the carry enable needs its event term. Every
+counter is read through the register access port while the counters count,
+in a random order and also in the first cycle after each reset, and each read
+must equal the harness's own count of events up to the previous cycle
+(Kogel-XBR interface, section Where requests meet). The check runs three
+seeds. With the change that added it, it passed on the release 2.0 sources
+(``check-counters: 3 passed, 0 failed``, 901 to 1,009 reads per seed, up to
+555 events on one counter in one phase), and failed on four broken copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Carry enable of the broken copy
+     - Result
+   * - the survivor above, event term tied to 1 for counter 34 alone
+     - Fails every seed (22, 26 and 23 errors), and every error printed
+       names counter 34, first ``counter 34 reads 00000222, expected
+       00000012``.
+   * - event term left out for every counter
+     - Fails every seed (848, 924 and 824 errors).
+   * - low bits compared with 14 instead of 15
+     - Fails every seed (273, 305 and 274 errors).
+   * - reset left out
+     - Fails every seed on the first reads after the first core reset
+       (604, 681 and 587 errors).
+
 Surviving mutants
 -----------------
 
@@ -492,3 +577,7 @@ Known weaknesses
   runs on the RTL only. On the netlist the scan shift simulation loads the
   burst length through the chains, but it reads back only flops whose next
   state follows from the pins and their own state, and it watches no pin.
+* No bench run makes 15 invalid entry events on table copy 0, so only
+  ``make check-counters`` holds the carry enable of counter 34 in release
+  2.0. The harness counts at most a few hundred events per counter between
+  resets, so counter bits above bit 9 never step in it.

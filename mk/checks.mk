@@ -101,7 +101,8 @@ check-mutant-proofs: checks-tools
 	echo "check-mutant-proofs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-checks: check-controller check-four-state check-pointer-code check-mutant-proofs check-wait-states
+checks: check-controller check-four-state check-pointer-code check-mutant-proofs check-wait-states \
+        check-counters
 
 # Register wait states
 # The harness sweeps the core clock against the fabric clock in 1 ps steps over one core period,
@@ -143,3 +144,29 @@ check-wait-states: checks-tools eco2-source
 	  || echo "FAIL sweep at $$0 ps from phase $$1 (see $(WAIT_STATES_DIR)/sweep.$$0.$$1.log)"' < $(WAIT_STATES_DIR)/jobs.txt
 	@python3 tests/wait_states/compare_bounds.py $(WAIT_STATES_SPEC) --specified-ps $(WAIT_STATES_SPECIFIED_PS) \
 	  $$(awk '{ print "$(WAIT_STATES_DIR)/sweep." $$1 "." $$2 ".log" }' $(WAIT_STATES_DIR)/jobs.txt)
+
+# Event counters
+# The harness counts events into every counter of the release 2.0 status registers and reads each
+# one back against its own count, with core resets in mid-traffic. It holds counters idle with
+# their low four bits all ones, the one state in which the carry gate's enable needs its event
+# term, and which no run of the locked testbench reaches on the invalid entry counters.
+COUNTERS_SEEDS := 1 2 3
+COUNTERS_SOURCES = $(R2_SRC)/rtl/clock_gate.sv $(R2_SRC)/rtl/status_registers.sv \
+  $(R2_SRC)/tb/kit_cells.sv tests/counters/counters_tb.sv
+
+.PHONY: check-counters
+
+check-counters: checks-tools r2-source
+	@$(call checks_compile,$(CHECKS_DIR)/counters.vvp,counters_tb,$(COUNTERS_SOURCES))
+	@passed=0; failed=0; \
+	for seed in $(COUNTERS_SEEDS); do \
+	  log=$(CHECKS_DIR)/counters.$$seed.log; \
+	  timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/counters.vvp +seed=$$seed > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^COUNTERS PASS$$' $$log && ! grep -q '^ERROR' $$log; then \
+	    passed=$$((passed + 1)); result=PASS; else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "$$result seed $$seed: $$(grep -m 1 'reads compared' $$log)"; \
+	  grep -E '^(phase|[0-9]+-cycle core reset)' $$log | sed 's/^/    /'; \
+	  if [ $$result = FAIL ]; then grep -m 5 -E '^ERROR|COUNTERS FAIL' $$log | sed 's/^/    /'; echo "    see $$log"; fi; \
+	done; \
+	echo "check-counters: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

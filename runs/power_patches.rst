@@ -206,6 +206,13 @@ makes 15 such events, so the low bits never get there. The bench is locked and n
 added, so the survivor stays listed here. Survivor 26 is 25 of the first draw. Survivor 108 was
 not drawn this time, so the full control score of the second draw does not mean that it is caught.
 
+The own check ``make check-counters`` catches it. Its harness runs ``status_registers`` alone,
+drives every counter with random gaps, holds each one idle with its low bits all ones, and reads
+every counter back against its own count across core resets (Kogel-XBR verification, section
+Release 2.0). It passed on the release 2.0 sources with three seeds, and on a copy with this
+mutant applied by hand every seed failed, with every printed error on counter 34, the first with
+seed 1 being ``counter 34 reads 00000222, expected 00000012``.
+
 Predicted savings
 -----------------
 
