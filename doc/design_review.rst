@@ -481,3 +481,97 @@ in release 1.1 with the spares present.
        coverage and the mutant draw on release 1.2 alone, because the older
        releases' sources are frozen.
      - The CI time in the README at the final commit
+
+Release 2.0
+===========
+
+The plan for release 2.0 (Kogel-XBR plan, subsection Release 2.0) was reviewed
+against the locked limits and bench and the released project. The table also
+keeps the two items that release 1.2 left open and that release 2.0 settled
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The goal is read at TT over the workload window, where flits move in
+       about 98% of core cycles. Holding data still while idle saves about
+       2%, and TT leakage is well under 1 mW, so idle holds and a flavour
+       swap save well under 1 mW of the 4.6 mW needed.
+     - Serious
+     - Every measure acts at full load: the input buffer's read select, the
+       counters' clock and the tree's leaves. Each saving was predicted at
+       TT in the window before it was tried. A flavour swap would be judged
+       on leakage at SS and is not counted toward the goal.
+     - The measures table of run record Release 1.2 power breakdown, with
+       the savings measured on the 2.0 databases
+   * - P2
+     - Shift insertion is 416.5 ps against 420 ps. A swap of flavours by
+       slack picks the tree buffers, clock gates and controller cells, which
+       have large data slack, and adds 40 ps or more.
+     - Serious
+     - No clock cell changes flavour. The tree's leaves change only in
+       cluster size, with insertion and skew read after the tree stage in
+       every trial.
+     - ``make check-clock-tree`` in func, shift and capture on the 2.0
+       layout, and run record Release 2.0 clock tree trials
+   * - P3
+     - The tree margins and the macro inputs' 50 ps Liberty hold were set
+       from measured gaps to sign-off, FF hold has 0.8 ps to spare, and
+       larger leaf clusters raise skew, so removing hold buffers brings back
+       FF hold misses.
+     - Serious
+     - The margins and the macro-input hold buffers stay as in release 1.2.
+       A tree setting is kept only if core skew stays at release 1.2's at
+       every corner; the larger leaves on gated nets that raised it by
+       10 ps were left out.
+     - Sign-off hold at FF in every mode on the 2.0 layout, the hold buffer
+       count by class, and run record Release 2.0 clock tree trials
+   * - P4
+     - The breakdown needs a 1.2 layout, and rebuilding one runs release
+       1.1's router near 49 GB on a 47 GiB machine. A rebuild of three
+       releases and a 2.0 run don't fit in one session, and two routers near
+       46 GB can't run side by side.
+     - Serious
+     - The breakdown read the 1.2 build in the cache. A swap file is in
+       place before any router session, one router runs at a time, and the
+       first full 2.0 run gets a session of its own.
+     - Run record Release 1.2 power breakdown (source build), and the
+       router's peak memory in the record of the first full 2.0 run
+   * - P5
+     - A mutant that drops an idle hold on ``tx_data``, ``trace_out_data``
+       or ``ahb_hrdata`` changes only idle cycles, which the locked bench
+       never reads, and no test can be added to the locked bench.
+     - Moderate
+     - Power enables are clock-gate enables only, and no register that
+       drives a port got a new enable. The mutant draw ran after each power
+       patch before any layout run. The one new survivor, in a counter's
+       carry gate, is caught by an own check.
+     - Run record Release 2.0 power patches, ``make check-counters``
+   * - P6
+     - ``make bench`` ran only the first test of an entry such as
+       ``test=mixed,test=barrier_status`` and still printed PASS, and could
+       not express the sign-off's entry with a comma list.
+     - Moderate
+     - ``make bench`` takes the runs from the design file and passes each
+       entry as sign-off does, and refuses an entry that repeats a plusarg
+       or holds a bare word.
+     - ``make bench BENCH_RUNS=test=mixed,test=barrier_status``, which
+       fails, and ``make bench`` on the design files of releases 1.0, 1.2
+       and 2.0
+   * - P7
+     - The interface gave 5 to 6 register wait states after an idle cycle,
+       and the bench counted 4.
+     - Moderate
+     - The bounds were derived from the handshake and synchronizer depths:
+       5 after an idle cycle and 6 back to back at every clock phase, with
+       one fewer at some phases when the fabric period is above four core
+       periods, as in the bench (5.014 ns).
+     - ``make check-wait-states``, which sweeps 1,250 phases and fails on
+       the old table
