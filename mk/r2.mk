@@ -13,7 +13,7 @@ R2_SIGNOFF_CONFIG := signoff/kogel_xbr_r2.toml
 # The trials behind the choice are in the run record of the release 2.0 clock tree.
 R2_CTS_SETTINGS := CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=60
 
-R2_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_FLOW) DESIGN_JSON=$(R2_DESIGN_JSON) \
+R2_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_FLOW) DESIGN_JSON=$(R2_DESIGN_JSON) UTILIZATION_BOUND=ceiling \
 	CTS_SCRIPT=flow/r2/cts.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)"
 
 R2_STAGES := synth floorplan global-place place scan-stitch cts route eco finish views pictures mode-timing
@@ -22,6 +22,8 @@ R2_STAGES := synth floorplan global-place place scan-stitch cts route eco finish
 $(addprefix r2-,$(R2_STAGES)): r2-%: r2-source
 	+$(R2_SUBMAKE) $*
 
+# The outline is release 1.0's, a goal of the limits, and the 2.0 netlist is smaller, so the
+# floorplan check holds the starting utilization to the plan's as a ceiling.
 r2-check-floorplan: r2-source
 	+$(R2_SUBMAKE) check-floorplan
 

@@ -45,9 +45,20 @@ foreach inst [$floorplan getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set start [expr {$used / [box_area [$floorplan getCoreArea]]}]
-verdict utilization [expr {abs($start - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% at the floorplan (plan %.0f%% +- %.0f)" [expr {100 * $start}] \
-        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+# A later release on the same outline with fewer cells starts below the plan, so it asks only
+# that the plan's utilization is not exceeded.
+set bound [setting UTILIZATION_BOUND band]
+if {$bound eq "band"} {
+    verdict utilization [expr {abs($start - $target_utilization) <= $utilization_tolerance}] \
+        [format "%.2f%% at the floorplan (plan %.0f%% +- %.0f)" [expr {100 * $start}] \
+            [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+} elseif {$bound eq "ceiling"} {
+    verdict utilization [expr {$start <= $target_utilization + $utilization_tolerance}] \
+        [format "%.2f%% at the floorplan (plan at most %.0f%% + %.0f)" [expr {100 * $start}] \
+            [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+} else {
+    error "UTILIZATION_BOUND must be band or ceiling, not $bound"
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
