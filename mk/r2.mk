@@ -9,9 +9,10 @@ R2_DESIGN_JSON := release_2_0/design.json
 R2_SIGNOFF_CONFIG := signoff/kogel_xbr_r2.toml
 
 # Clock tree leaves
-# Clusters of up to 20 sinks within 60 um halve the leaves of the ungated core and port trees.
-# The trials behind the choice are in the run record of the release 2.0 clock tree.
-R2_CTS_SETTINGS := CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=60
+# The builder chooses its clusters, as in release 1.0. Clusters of 20 sinks within 60 um halved
+# the core leaves in the trials, but on the 2.0 netlist they raised core skew by 7 ps at both
+# corners (run record Release 2.0 clock tree trials), so they are not set.
+R2_CTS_SETTINGS :=
 
 R2_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_FLOW) DESIGN_JSON=$(R2_DESIGN_JSON) UTILIZATION_BOUND=ceiling \
 	CTS_SCRIPT=flow/r2/cts.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)"

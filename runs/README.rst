@@ -198,7 +198,16 @@ does not give is marked not recorded.
      - +22.9 to +25.3 slow, +10.0 fast (the flow's margins)
      - not routed
      - not routed
-     - 91 to 243 core leaves; chosen: clusters of 20 within 60 um, core skew 66.8 ps as before
+     - 91 to 243 core leaves; clusters of 20 within 60 um saved 1.35 mW on the 2.0 netlist but raised core skew by 7 ps, so the builder chooses
+   * - `r2_global_route <r2_global_route.rst>`_
+     - a80ded4 with the release 1.1, 1.2 and 2.0 patches and both power patches
+     - global route
+     - +76.9 / not recorded / not recorded (whole design, slow)
+     - 0
+     - +21.8 slow, +8.1 fast after repair
+     - 0
+     - not routed
+     - 76,586 cells synthesized, 18,924 um2 placed (45%); logic power 38.8 mW at TT by the flow's report
    * - `power_patches <power_patches.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11
      - RTL: bench, coverage and mutant draw after each patch; scratch synthesis of one input stage and of the status registers
@@ -208,6 +217,15 @@ does not give is marked not recorded.
      - not routed
      - not routed
      - input stage 7,783 to 5,273 cells (read cone 4,217 to 1,478); status registers 7,402 to 7,306 cells with 36 more clock gates
+   * - `flow_power_correlation <flow_power_correlation.rst>`_
+     - as release 1.2
+     - analysis of the release 1.2 layout: the flow's own workload power at TT, with the placement estimate and with the routed SPEF, against sign-off
+     - not a new layout
+     - not a new layout
+     - not a new layout
+     - not a new layout
+     - not a new layout
+     - logic power 46.829 mW (placement estimate) and 46.492 mW (routed SPEF) against sign-off's 46.606 mW; 9 min 35 s at 4 threads
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.

@@ -1100,17 +1100,18 @@ Measures for release 2.0
 
 The goal asks for 4.6 mW less logic power at full load, where flits move in about 98% of core
 cycles, so the measures below act on what switches every cycle. Each saving was predicted from
-the tables above before the measure was tried, at TT in the workload window. The measured
-savings come from the flow's own power report on the release 2.0 databases and from sign-off, in
-the run records that tried them.
+the tables above before the measure was tried, at TT in the workload window. The measured savings
+are the flow's own power report on the release 2.0 databases against release 1.0's at the same
+stage (run records Release 2.0 to global route and Release 2.0 clock tree trials).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 12 18
+   :widths: 22 44 10 10 14
 
    * - measure
      - what it acts on (this record)
      - predicted (mW)
+     - measured (mW)
      - where
    * - one-hot read select of the input buffer, entries stored inverted
      - the read address's select distribution (819 buffers and inverters, 3.3 mW) and the first
@@ -1118,31 +1119,33 @@ the run records that tried them.
        pins a port and toggles on every read, where a one-hot select moves two lines; 256 more
        flops on every cycle cost about 0.3 mW
      - 4.0
+     - 7.3 at global route
      - RTL, release_2_0/power/10-input-buffer-one-hot-select.patch
    * - carry gate for the event counters' upper bits
      - 416 counter flops clocked on 97.5% of cycles whose outputs toggle less than 0.02 times a
        cycle (0.40 mW); bits 31:4 are then clocked once in 16 counts
      - 0.35
+     - 0.38 at global route
      - RTL, release_2_0/power/11-counter-carry-gate.patch
    * - tree clusters of 20 sinks within 60 um
      - 876 leaf buffers on every-cycle trees, 7.0 mW; the ungated core tree's leaves halve
-       (run record Release 2.0 clock tree trials)
      - 1.3
-     - flow, mk/r2.mk and flow/r2/cts.tcl
-   * - total
+     - 1.35 at the tree stage, not taken: core skew rose by 7 ps
+     - flow, tried by CTS_SETTINGS in flow/r2/cts.tcl
+   * - total taken
      - against 4.6 mW needed
-     - 5.65
+     - 4.35
+     - 7.8 (46.6 to 38.8)
      -
 
-Other items in the tables were weighed and left out of the first run. Hold buffers on scan paths
-draw 0.028 mW, so their removal saves area and not power. Leakage is 1.76 mW at TT, and a flavour
-swap is judged on leakage at SS and not counted toward the goal. The input buffer's flops draw
-4.9 mW while their gates are off 97% of the time, because each of their D pins follows the write
-bus while the clock is parked low and the master latch is open. A gate that parks the clock high
-would remove most of that, but it needs the write enable half a cycle early, and the enable path
-to the entry clock gates takes about 890 ps of the 1,250 ps cycle at SS in release 1.2. A larger
-leaf on the small gated nets halves their buffers but raised core skew above release 1.2's in
-the trials.
+Other items in the tables were weighed and left out. Hold buffers on scan paths draw 0.028 mW, so
+their removal saves area and not power. Leakage is 1.76 mW at TT, and a flavour swap is judged on
+leakage at SS and not counted toward the goal. The input buffer's flops draw 4.9 mW while their
+gates are off 97% of the time, because each of their D pins follows the write bus while the
+clock is parked low and the master latch is open. A gate that parks the clock high would remove
+most of that, but it needs the write enable half a cycle early, and the enable path to the entry
+clock gates takes about 890 ps of the 1,250 ps cycle at SS in release 1.2. A larger leaf on the
+small gated nets halves their buffers but raised core skew above release 1.2's in the trials.
 
 What was not read or left out
 -----------------------------

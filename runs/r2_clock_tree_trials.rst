@@ -142,7 +142,7 @@ keep its skew at release 1.0's 66.8 ps at SS, with the same earliest and latest 
 tree's skew rises from 43.3 ps to 68.6 ps, under the 80 ps limit. In release 1.2, sign-off read
 the port skew 7 ps above the flow's figure, which would leave about 4 ps. The quick figure falls
 by 0.74 mW, about 1.3 mW at the scale of sign-off's clock power, and 149 fewer hold buffers
-come with it. Release 2.0 takes these clusters (R2_CTS_SETTINGS in mk/r2.mk).
+come with it. The first release 2.0 run took these clusters.
 
 A larger leaf limit on the small gated nets saves more: with 20 sinks a leaf the SLVT buffers
 fall by a third and the hold buffers by 830. The gated branches then lose a level, their sinks
@@ -151,10 +151,48 @@ sign-off, which the plan does not allow. Stronger leaf buffers made it worse. Th
 left out of release 2.0 and kept as the next step if the goal is missed, with the early branches
 delayed to the others' arrival.
 
+On the release 2.0 netlist
+--------------------------
+
+The release 2.0 tree stage then ran on the 2.0 netlist (build/r2/flow/3_stitch.odb, from the
+sources with both power patches) twice, once with the clusters of 20 within 60 um and once with
+the builder's choice. The power is the flow's own report (``make flow-power``) on each tree
+database, with the workload's activity on every pin and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - core skew slow / fast (ps)
+     - port skew slow / fast (ps)
+     - setup after repair, slow (ps)
+     - hold buffers
+     - clock group (mW)
+     - logic power (mW)
+   * - 20, 60
+     - 63.1 / 53.7
+     - 68.9 / 53.1
+     - +51.8
+     - 3,254
+     - 10.96
+     - 37.43
+   * - builder's choice
+     - 56.5 / 46.6
+     - 63.6 / 43.0
+     - +102.0
+     - 3,298
+     - 12.33
+     - 38.78
+
+The larger clusters save 1.35 mW, as predicted, but on this netlist they raise core skew by
+6.6 ps at SS and 7.1 ps at FF. Release 1.2's flow read 50.6 ps at FF where its sign-off read
+59.1 ps, so 53.7 ps would most likely land above release 1.2's figure, which the plan does not
+allow, and FF hold has under 3 ps to spare. They also halve the setup slack after repair.
+Release 2.0 therefore leaves the clusters to the builder (R2_CTS_SETTINGS is empty in
+mk/r2.mk), and its logic power of 38.8 mW at the tree stage still lies 3.2 mW under the goal.
+
 Not checked
 -----------
 
-The trials ran on the release 1.0 netlist, whose input buffer is read through a binary address.
-The release 2.0 netlist has the same clock gates and registers, so the tree should behave
-alike, but only its own tree stage shows it. No trial was routed, and the skews are the flow's
-estimates before extraction.
+No trial was routed, and the skews are the flow's estimates before extraction. The larger leaf
+limits were tried on the release 1.0 netlist only.

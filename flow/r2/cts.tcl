@@ -120,7 +120,8 @@ foreach inst [$block getInsts] {
 # Left to choose, the builder took clusters of 10 sinks within 50 um, so that release 1.2 had 876
 # leaf buffers on the ungated core and port trees for about 6,400 sinks, 7 a leaf. Those buffers
 # drew 7.0 mW of the 12.4 mW clock power, most of it their own internal power. Larger clusters
-# need fewer leaves for the same sinks.
+# need fewer leaves for the same sinks, but cost skew, so the size is a setting of the stage and
+# the builder chooses where none is given.
 set clock_buffer [cell_name BUFx12f SLVT]
 set cluster_args {}
 if {[setting CTS_CLUSTER_SIZE ""] ne ""} {
