@@ -8,7 +8,9 @@ deadline class first. Barrier flits close each emulated cycle. The block is one 
 200 MHz AHB-Lite fabric clock and a 100 MHz scan clock. Release 1.1 is a functional ECO on the
 release 1.0 layout: it changes what `BARRIER_STATUS[15:8]` reads and adds spare cells. Release
 1.2 is a metal-only ECO on the release 1.1 layout: a read-only `REVISION` register at 0x00C,
-built from five of those spare cells.
+built from five of those spare cells. Release 2.0, in progress, implements the release 1.2
+function again with logic power as a goal (at most 42.0 mW on the bench's workload at TT,
+against 46.6 mW in release 1.2), and reads `REVISION` 0x0000_0200.
 
 ![Routed kogel_xbr](doc/images/kogel_xbr_routed.png)
 
@@ -84,13 +86,29 @@ Release 1.2, the metal-only ECO `kogel_xbr_eco2` that adds the `REVISION` regist
 1.1's spare cells, is signed off at commit e14f5d6: `make signoff` from a clean clone ended
 `SIGNOFF PASS kogel_xbr_eco2: 29 passed` with every own check and the views' read-back passing,
 and `--release` on the same layout `SIGNOFF PASS kogel_xbr_eco2: 30 passed` (section Release
-1.2). `make signoff` now builds and signs off release 1.2, and `make signoff-release-1.1` and
-`make signoff-release-1.0` the two older releases. The figures in this README come from the
-runs that each section names. The commits after e14f5d6 change only the records, the
-documents, the picture script, `make stage-plan` and runs/signoff.csv, none of which a stage
-key hashes.
+1.2). The figures in this README come from the runs that each section names. The commits
+after e14f5d6 change no file that a release 1.0, 1.1 or 1.2 stage key hashes, and `make
+stage-plan` shows all 26 of their stages reused on the release 1.2 build.
+
+Release 2.0, configuration `kogel_xbr_r2`, is open (section Release 2.0). Its function, bench,
+power patches and flow are in place and judged up to global routing, and no 2.0 layout has
+been routed or signed off yet. `make signoff` now builds and signs off release 2.0, and `make
+signoff-release-1.2`, `make signoff-release-1.1` and `make signoff-release-1.0` the older
+releases.
 
 Closed:
+- release 2.0, so far: the locked limits with the logic power goal; `REVISION` 0x0000_0200 by one
+  RTL and one model patch (release_2_0), with bench, coverage and the mutant draw passing on the
+  2.0 RTL; the release 1.2 power breakdown (runs/power_breakdown.rst); two RTL power patches
+  from it (release_2_0/power, runs/power_patches.rst), each followed by the mutant draw; the 2.0
+  flow in its own folder with the tree trials behind its leaf setting
+  (runs/r2_clock_tree_trials.rst); and `make check-counters`, which catches the mutant that the
+  locked bench can't;
+- `make bench` runs every test that a design file's entry names, as sign-off does, and refuses an
+  entry it can't express (doc/verification.rst);
+- register wait states settled from the RTL: 5 after an idle cycle and 6 back to back at every
+  clock phase, 6 and 7 for `ROUTE_ENTRY`, checked by `make check-wait-states` over 1,250 phases
+  (doc/interface.rst, section Responses, and doc/verification.rst, section Register wait states);
 - release 1.2: the `REVISION` register in the specification (doc/interface.rst, section
   Registers, and doc/plan.rst, section Release 1.2), RTL, bench and model patches in
   eco/release_1_2, the bench test that fails on the release 1.1 RTL and passes on the 1.2 RTL
@@ -140,9 +158,12 @@ Open:
   +85.3 ps in release 1.1), on bit 8 of the read-data register, whose old input now drives both
   A pins of an AO22 17 um away. The rewiring stage's placement estimate of that input was 51 ps
   too high (runs/eco_revision.rst, section Timing of the change);
-- `make bench` can't run several tests in one simulation, and the bench counted 4 wait states
-  for some register reads where the specification gives 5 to 6 (doc/verification.rst, section
-  Known weaknesses);
+- release 2.0 has no routed layout yet: detailed routing, the ECO stage, the views and
+  sign-off of `kogel_xbr_r2` (with the logic power goal) are left for the first full 2.0 run,
+  which gets a session of its own;
+- the 2.0 power patches leave one mutant survivor in the sign-off draw (counter 34's carry
+  enable), because no run of the locked bench makes 15 invalid-entry events; `make
+  check-counters` catches it (doc/verification.rst, section Release 2.0);
 - the ECO's own stages took 69 minutes, not the minutes that were the aim: the first round's
   router sessions took 36 of them, and its first session peaked at 48.8 GB, above the 47 GiB of
   this machine, so it used the swap file (runs/release_1_1.rst, section Ninth run). The cause is
@@ -168,6 +189,56 @@ Open:
   result was never streamed out or signed off (runs/eco_incremental.rst); in the closure and
   release runs it found nothing to mend. It shares its scratch router with release 1.1's ECO,
   whose layouts before commit 6f3cc44 have the corner-spacing markers described above;
+
+## Release 2.0
+
+Release 2.0 implements the release 1.2 function again, with logic power (sign-off's
+`power_mw` less `macro_power_mw`) at most 42.0 mW on the bench's workload at TT, on the same
+outline, pins and macros, and `REVISION` reading 0x0000_0200 (doc/interface.rst, section
+Registers). Its sources are rtl/, tb/ and model/ with the patches of releases 1.1 and 1.2, the
+two release 2.0 patches in release_2_0 (RTL and model `REVISION` only) and the power patches in
+release_2_0/power, written by `make r2-source` into build/r2/src. Its flow runs release 1.0's
+stage rules in build/r2/flow with the 2.0 design file, a tree stage of its own that also places
+release 1.1's spare groups (flow/r2/cts.tcl), and the floorplan check's utilization as a ceiling.
+No file that a release 1.0, 1.1 or 1.2 stage key hashes was edited. It is signed off by
+signoff/kogel_xbr_r2.toml, which holds the locked limits and goal.
+
+The measures came from a breakdown of release 1.2's sign-off power on its layout
+(runs/power_breakdown.rst): 12.4 mW clock, 16.0 mW sequential and 18.2 mW combinational, with
+8.1 mW in the input buffer's read select and the mux level behind it. Each was predicted before
+it was tried, and measured with the flow's own power report on the workload's activity
+(`make flow-power`), which read release 1.2's layout 0.48% above sign-off with placement
+parasitics and 0.25% below it with the routed SPEF (runs/flow_power_correlation.rst).
+
+| measure | predicted | measured (runs/r2_global_route.rst) |
+|---|---|---|
+| input buffer read through a one-hot select, entries stored inverted (RTL patch 10) | 4.0 mW | 7.3 mW at global route |
+| carry gate on the event counters' upper bits (RTL patch 11) | 0.35 mW | 0.38 mW |
+| tree clusters of 20 sinks within 60 um | 1.3 mW | 1.35 mW at the tree stage; not taken, because core skew rose by 7 ps |
+
+| power at TT on the workload (mW) | release 1.2, sign-off | release 2.0, flow at global route |
+|---|---|---|
+| clock | 12.44 | 12.33 |
+| sequential | 15.96 | 15.94 |
+| combinational | 18.21 | 10.54 |
+| logic | 46.61 | 38.80 |
+| macros | 56.83 | 56.63 (the flow's Liberty read; sign-off reads 56.83) |
+
+| cell class at global route | release 1.0 stage (mW) | release 2.0 (mW) |
+|---|---|---|
+| clock buffers | 12.14 | 11.91 |
+| flops | 15.92 | 15.86 |
+| repair buffers | 8.13 | 4.27 |
+| logic | 7.76 | 4.00 |
+| inverters | 1.04 | 1.22 |
+| hold buffers (count) | 0.52 (3,202) | 0.36 (3,445) |
+| spares | none | 0.08 (820 cells) |
+
+Release 1.2's 3,202 hold buffers are 871 at SRAM inputs, 1,393 on scan paths, 861 at functional
+flop inputs and 77 others (runs/power_breakdown.rst); the 2.0 database's were not classed yet.
+Leakage at SS 100 C was 4.68 mW for release 1.2 by our own script. Detailed routing, the ECO
+stage, the views, the router's peak memory, the 2.0 layout picture and both sign-off verdicts
+come with the first full 2.0 run.
 
 ## Release 1.2
 
@@ -317,29 +388,34 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock` on signoff/kogel_xbr.toml (release 1.0) and
-signoff/kogel_xbr_eco1.toml (release 1.1), `signoff run --only lock,design,bench,coverage,mutants`
-on signoff/kogel_xbr_eco2.toml (release 1.2, on the patched copy that `make eco2-source`
-writes), the own checks with the four-state check on release 1.2, the flow through global
-placement, the floorplan and scan check on the globally placed database, and `signoff run
---early` on the power-grid database. The older releases' sources are frozen, so their bench,
-coverage and mutant results stand from their sign-off. It passed in 26 minutes at 8 threads on
-a clean clone at commit e14f5d6 with an empty HOME, beside the release run's ECO stages (25
-minutes at commit 2bcda76 and 20 at commit 51f661b with two configurations judged in full). Other targets: `make bench`, `make checks`,
-`make synth`, `make place`, `make place-timing`, `make model` (outside CI), and
+It writes the release 2.0 sources (`make r2-source`), runs `signoff run --only lock` on the
+configurations of releases 1.0, 1.1 and 1.2 (signoff/kogel_xbr.toml, kogel_xbr_eco1.toml and
+kogel_xbr_eco2.toml), `signoff run --only lock,design,bench,coverage,mutants` on
+signoff/kogel_xbr_r2.toml (release 2.0), the own checks with the four-state check on release
+2.0, the release 2.0 flow through global placement, the floorplan and scan check on the globally
+placed database, and `signoff run --early` on its power-grid database. The older releases'
+sources are frozen, so their bench, coverage and mutant results stand from their sign-off. It
+passed in 26 minutes at 8 threads on a clean clone at commit e14f5d6 with an empty HOME, with
+release 1.2 then judged in full. Other targets: `make bench`, `make checks`, `make synth`,
+`make place`, `make place-timing`, `make model` (outside CI), `make power-breakdown`, and
 `make own-signoff` on a layout.
 
-`make signoff` builds the release 1.0 and 1.1 stages where their inputs changed, makes the
-release 1.2 change in build/eco2 (`make eco2-finish` stops at its GDS), builds its views, signs
-it off with signoff/kogel_xbr_eco2.toml into build/signoff/eco2 with the own checks beside it and
-the views' read-back after it, and prints each ECO stage's wall time and peak memory
-(`make eco2-times`). `make signoff-release-1.1` does the same for release 1.1: it builds the
+`make signoff` builds release 2.0 in build/r2 from its sources (`make r2-source`, then
+`make r2-synth` to `make r2-finish`, which run release 1.0's stage rules in build/r2/flow with
+the 2.0 design file and tree stage), builds its views, signs it off with
+signoff/kogel_xbr_r2.toml into build/signoff/r2 with the own checks beside it and the views'
+read-back after it, and prints each stage's wall time and peak memory (`make r2-times`). It has
+not yet run to its end. `make signoff-release-1.2` builds the release 1.0 and 1.1 stages where
+their inputs changed, makes the release 1.2 change in build/eco2 (`make eco2-finish` stops at
+its GDS), builds its views, signs it off with signoff/kogel_xbr_eco2.toml into
+build/signoff/eco2 with the own checks beside it and the views' read-back after it, and prints
+each ECO stage's wall time and peak memory (`make eco2-times`). `make signoff-release-1.1` does the same for release 1.1: it builds the
 release 1.0 stages where their inputs changed, applies the ECO in
 build/eco (`make eco-finish` stops at its GDS), builds the ECO layout's views, and signs it off
 with signoff/kogel_xbr_eco1.toml into build/signoff/eco1, with the own checks on the ECO layout
 beside it and the views' read-back after it. The ECO layout's views are in
 build/eco/flow/views, as listed below for release 1.0, and release 1.2's in build/eco2/flow/views.
-From an empty build folder `make signoff` takes the release 1.0 stages' time (below), about 70
+From an empty build folder `make signoff-release-1.2` takes the release 1.0 stages' time (below), about 70
 minutes of release 1.1 ECO stages, about 40 minutes of release 1.2 ECO stages and about an hour
 of sign-off; the release 1.1 sign-off with its stages reused by key took 64 minutes
 (runs/release_1_1.rst, section Sign-off of release 1.1). `make signoff-release-1.0` is the release 1.0 sign-off as described
