@@ -225,7 +225,7 @@ does not give is marked not recorded.
      - not a new layout
      - not a new layout
      - not a new layout
-     - logic power 46.829 mW (placement estimate) and 46.492 mW (routed SPEF) against sign-off's 46.606 mW; 9 min 35 s at 4 threads
+     - logic power 46.829 mW (placement estimate) and 46.492 mW (routed SPEF) against sign-off's 46.606 mW; 9 min 55 s at 4 threads
 
 Each record names its make targets. ``make place`` rebuilds the placed database from a clean
 checkout, and ``make place-timing`` writes the timing reports quoted in the records.
