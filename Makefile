@@ -14,10 +14,14 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make ci             lock, design and bench sign-off, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench          testbench runs on the RTL"
-	@echo "make checks         own checks (controller, four-state, pointer code)"
+	@echo "make checks         own checks (controller, four-state, pointer code, mutant proofs, wait states, counters)"
 	@echo "make model          Murphi models of the barrier protocol"
 	@echo "make synth | floorplan | place | scan-stitch | cts | route | finish | views"
-	@echo "make signoff        the whole run to GDS, sign-off and the own checks (hours, outside CI)"
+	@echo "make r2-synth | r2-place | r2-cts | r2-route | r2-finish | r2-views   the release 2.0 flow in build/r2"
+	@echo "make flow-power     the flow's power of a database on the workload (FLOW_POWER_DATABASE=...)"
+	@echo "make power-breakdown  power of the release 1.2 layout by group, unit, cell class and clock gate"
+	@echo "make signoff        release 2.0 to GDS, sign-off and the own checks (hours, outside CI)"
+	@echo "make signoff-release-1.2 | signoff-release-1.1 | signoff-release-1.0   the older releases"
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

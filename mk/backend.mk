@@ -61,8 +61,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 # ECO on the routed database
 # The ECO script decides from the routed timing whether anything is left to mend, and passes the
 # database on unchanged when nothing is.
+# A later release may end the stage with a script of its own on the ECO's database, which then
+# enters the key. Release 1.0 names none.
+ECO_AFTER ?=
+
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(ECO_AFTER) $(BACKEND_SDC))
 
 # Scratch routing in up to sixteen sessions: a session that must free held neighbours, or that
 # left violations or corner-spacing conflicts on its nets, ends with status 3, and the next one
@@ -89,6 +93,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
 	$(call eco_route_attempts,$(FLOW_BUILD),$(FLOW_ENV) env $(ROUTE_ENV))
 	$(call run_stage,eco_splice,env $(ROUTE_ENV) ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
 	@grep -hE '^(routed|repaired|after eco|eco)' $(FLOW_BUILD)/eco.log $(FLOW_BUILD)/eco_route.log $(FLOW_BUILD)/eco_splice.log
+	$(if $(ECO_AFTER),$(call run_stage,eco_after,openroad -exit -no_init $(ECO_AFTER)))
 
 eco: $(FLOW_BUILD)/5_eco.odb
 

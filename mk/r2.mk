@@ -14,8 +14,9 @@ R2_SIGNOFF_CONFIG := signoff/kogel_xbr_r2.toml
 # corners (run record Release 2.0 clock tree trials), so they are not set.
 R2_CTS_SETTINGS :=
 
+# The flavour swap ends the ECO stage, on the routed database before fill.
 R2_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_FLOW) DESIGN_JSON=$(R2_DESIGN_JSON) UTILIZATION_BOUND=ceiling \
-	CTS_SCRIPT=flow/r2/cts.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)"
+	CTS_SCRIPT=flow/r2/cts.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)" ECO_AFTER=flow/r2/swap.tcl
 
 R2_STAGES := synth floorplan global-place place scan-stitch cts route eco finish views pictures mode-timing
 .PHONY: $(addprefix r2-,$(R2_STAGES)) r2-check-floorplan r2-own-signoff r2-views-check r2-times
@@ -35,7 +36,8 @@ r2-views-check: r2-views
 	$(R2_SUBMAKE) SIGNOFF_RUN=build/signoff/r2 views-check
 
 # Wall time and peak memory of each stage
-R2_TIMED_STAGES := synth scan floorplan pdn global_place place scan_stitch cts global_route detailed_route eco finish gds
+R2_TIMED_STAGES := synth scan floorplan pdn global_place place scan_stitch cts global_route detailed_route eco eco_splice \
+	eco_after finish gds
 
 r2-times:
 	@for stage in $(R2_TIMED_STAGES); do \

@@ -208,6 +208,15 @@ does not give is marked not recorded.
      - 0
      - not routed
      - 76,586 cells synthesized, 18,924 um2 placed (45%); logic power 38.8 mW at TT by the flow's report
+   * - `r2_flavour_swap <r2_flavour_swap.rst>`_
+     - as release 1.2 (e14f5d6 build)
+     - flavour swap on the routed release 1.2 database (trial of the 2.0 stage)
+     - +63.6 at SS after the swap (+70.3 before)
+     - 0
+     - +3.9 at FF (+2.7 before)
+     - routed
+     - not run
+     - 34,814 cells to RVT; leakage at SS 4,775 to 3,939 uW by the tool's report
    * - `power_patches <power_patches.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11
      - RTL: bench, coverage and mutant draw after each patch; scratch synthesis of one input stage and of the status registers

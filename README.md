@@ -236,7 +236,10 @@ parasitics and 0.25% below it with the routed SPEF (runs/flow_power_correlation.
 
 Release 1.2's 3,202 hold buffers are 871 at SRAM inputs, 1,393 on scan paths, 861 at functional
 flop inputs and 77 others (runs/power_breakdown.rst); the 2.0 database's were not classed yet.
-Leakage at SS 100 C was 4.68 mW for release 1.2 by our own script. Detailed routing, the ECO
+Leakage at SS 100 C was 4.68 mW for release 1.2 by our own script. The 2.0 ECO stage ends with a
+flavour swap of data cells to RVT by slack (flow/r2/swap.tcl), judged on leakage at SS and not
+counted toward the goal; tried on release 1.2's routed database it took 34,814 cells to RVT and
+cut leakage at SS by 17.5% with setup still +63.6 ps and FF hold +3.9 ps (runs/r2_flavour_swap.rst). Detailed routing, the ECO
 stage, the views, the router's peak memory, the 2.0 layout picture and both sign-off verdicts
 come with the first full 2.0 run.
 
