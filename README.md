@@ -398,8 +398,8 @@ signoff/kogel_xbr_r2.toml (release 2.0), the own checks with the four-state chec
 2.0, the release 2.0 flow through global placement, the floorplan and scan check on the globally
 placed database, and `signoff run --early` on its power-grid database. The older releases'
 sources are frozen, so their bench, coverage and mutant results stand from their sign-off. It
-passed in 26 minutes at 8 threads on a clean clone at commit e14f5d6 with an empty HOME, with
-release 1.2 then judged in full. Other targets: `make bench`, `make checks`, `make synth`,
+passed in 23 minutes at 8 threads on a clean clone at commit 3216f7f with an empty HOME (26
+minutes at commit e14f5d6, with release 1.2 then judged in full). Other targets: `make bench`, `make checks`, `make synth`,
 `make place`, `make place-timing`, `make model` (outside CI), `make power-breakdown`, and
 `make own-signoff` on a layout.
 
