@@ -6,11 +6,11 @@ BENCH_JOBS ?= 3
 BENCH_BINARY := $(BENCH_DIR)/obj/kogel_xbr_tb
 
 # Design file reading
-# The design files of releases 1.1, 1.2 and 2.0 name their source copies in build/eco, build/eco2
-# and build/r2. Those paths are moved to ECO_DIR, ECO2_DIR and R2_DIR, so that a copy built
+# The design files of releases 1.1, 1.2, 1.3 and 2.0 name their source copies in build/eco, build/eco2,
+# build/eco3 and build/r2. Those paths are moved to ECO_DIR, ECO2_DIR, ECO3_DIR and R2_DIR, so that a copy built
 # elsewhere can be run.
 DESIGN_PATH_MAP = build/eco/=$(or $(ECO_DIR),build/eco)/ build/eco2/=$(or $(ECO2_DIR),build/eco2)/ \
-                  build/r2/=$(or $(R2_DIR),build/r2)/
+                  build/r2/=$(or $(R2_DIR),build/r2)/ build/eco3/=$(or $(ECO3_DIR),build/eco3)/
 
 define design_script
 import json, sys
