@@ -575,3 +575,129 @@ first.
        periods, as in the bench (5.014 ns).
      - ``make check-wait-states``, which sweeps 1,250 phases and fails on
        the old table
+
+Release 1.3
+===========
+
+The plan's changes for release 1.3 (the port reset flush, the bridge's reset
+synchronizers, the trace pipe's second-stage gate and the corrected core reset
+minimum) were reviewed from the statement of work, the plan and the interface
+alone. The trace pipe and the bridge held in every case worked through, apart
+from the items below. Three findings were about behaviour that the RTL already
+had but the plan did not state, and the plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - ``ABORT_DROPS`` at a port reset was defined from the pin in one
+       section and from what the input holds in another, so a bundle whose
+       last payload left the buffer just after the pin fell, or whose header
+       was read just after it, counted under one text and not the other.
+     - Minor
+     - One definition, from what the input holds when it sees the reset,
+       with the window at the pins (5.0 ns to 8.9 ns after the fall) in which
+       a bundle may or may not count, and the note that the count can come
+       late behind a held barrier.
+     - ``port_reset_drop`` (cut case), which checks each bundle's count
+       against how much of it ``RX_FLITS`` shows the core read
+   * - Q2
+     - After ``core_rst_n`` rises, the first AHB transfer served with OKAY
+       was given as the 5th fabric edge. With the core reset synchronizer's
+       release and the slave's synchronizer both sampling late, the core
+       reset shows in the fabric domain only at fabric edge 5, so the
+       transfer there gets ERROR.
+     - Serious
+     - The interface gives the 6th fabric edge.
+     - ``make check-reset-overlap``, which reads ``CTRL`` on the exit edge
+       with late samples: 799 refusals at the 5th edge, none at the 6th
+   * - Q3
+     - A full buffer has no entry for the reset's marker, and the plan said
+       the flush runs until the marker is decoded.
+     - Minor
+     - The RTL starts the flush on the cycle after the input sees the reset
+       and writes the marker at the first free entry, with no FIFO read
+       before it. The plan now says so.
+     - ``port_reset_drop`` (barrier case, input 3 full at the reset)
+   * - Q4
+     - The marker of a port reset has the same tag as the abort marker of an
+       idle cycle, and a second port reset can come while the first one's
+       marker still waits behind a held barrier, so a flush that ended at the
+       first marker would send the bundles between them.
+     - Minor
+     - The RTL keeps the buffer position of the latest reset's marker and
+       flushes until its decode passes it. The plan now says so.
+     - No bench run holds a flush behind a barrier through a second port
+       reset. The case is open for a test.
+   * - Q5
+     - A header decoded into the prefetch register before the flush,
+       behind a barrier that waits at the head, is not a header that the
+       flush decodes.
+     - Minor
+     - The RTL ends every bundle open at the flush wherever its header is.
+       The plan now says so.
+     - ``port_reset_drop`` (barrier case, two bundles behind each barrier)
+   * - Q6
+     - A barrier that waits in the receive FIFO while the input's buffer is
+       full is lost when a port reset empties the FIFO, however long it
+       waited, so the release that needs it never comes unless the board
+       sends it again.
+     - Serious
+     - No change in release 1.3, whose change is limited to its three
+       defects. Every release behaves this way. The interface now says that
+       barriers are kept once the core has read them from the FIFO, and that
+       one still in the FIFO is lost with the other flits there.
+     - Not tested. Open for a later release.
+   * - Q7
+     - The input might write its marker one cycle before the FIFO's last
+       read, so that the last flit lands behind the marker and survives.
+     - None
+     - No fault. The FIFO stops reading in the cycle in which its
+       synchronizer shows the reset flag, and the input writes the marker
+       from the next cycle.
+     - Reading of the receive FIFO and input stage RTL
+   * - Q8
+     - ``TX_FLITS`` did not say whether the abort that ends a bundle counts.
+     - Minor
+     - The register table says that it does not, and that a bundle's flits
+       switched before the abort count, so the rise across a port reset
+       depends on the phase.
+     - ``port_reset_drop`` (burst case, ``TX_FLITS[0]`` bounded)
+   * - Q9
+     - Bundles dropped behind a barrier that waits at the head keep their
+       entries until that barrier leaves, so headers sent after the reset can
+       find fewer than 5 free entries and be dropped as overruns.
+     - Minor
+     - Documented in section Where requests meet, An input buffer overrun.
+     - ``port_reset_drop`` (barrier case, input 3's bundle after the exit)
+   * - Q10
+     - "Every transfer gets ERROR and has no effect" disagreed with "a table
+       write may leave the entry old or new".
+     - Minor
+     - The rule stands for a transfer that starts while the core is seen in
+       reset. For one already waiting, a register write has no lasting
+       effect because the reset clears the registers, and a table write may
+       leave the entry old or new.
+     - ``reset_overlap`` (route entry writes)
+   * - Q11
+     - The core reset budget counted the crossing into the fabric domain
+       twice and assumed a pin length of whole core cycles.
+     - Minor
+     - Recounted by edges. The figures hold: 18.75 ns at a 5.0 ns fabric
+       period and 23.75 ns at 6.25 ns.
+     - ``make check-reset-overlap`` part 3, which fails with 15 ns at 5.0 ns
+       and with 20 ns at 6.25 ns and passes at the stated minimums
+   * - Q12
+     - The plan described the receive FIFO's reset flag as a pulse at the
+       start of the reset, which would leave the core's exit handshake
+       waiting for ever after a long port reset.
+     - Minor
+     - The RTL holds the flag from the first reset cycle until one cycle
+       after the port domain's reset ends. The plan now says so.
+     - ``reset_port`` and ``port_reset_drop`` (port resets of up to 250 ns)

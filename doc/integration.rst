@@ -234,7 +234,8 @@ supported.
      - Low for at least
    * - ``core_rst_n``
      - core
-     - 20 ns (16 core cycles)
+     - 20 ns (16 core cycles) with a fabric period up to 5.0 ns, 25 ns (20
+       core cycles) above it
    * - ``port_rst_n``
      - port
      - 7.68 ns (6 port cycles)
@@ -644,9 +645,16 @@ means release 1.2, in which the field behaves as in release 1.1 and reads 0
 from a core reset until the first release. Kogel-XBR interface, sections
 Registers and Resets, gives the register and both behaviours.
 
-Release 2.0 is a new implementation of the release 1.2 function and reads
-0x0000_0200. Its registers, fields and reset behaviour are those of release
-1.2, so a driver that tests for exactly 0x0000_0102 must also accept
+Release 1.3 reads 0x0000_0103. Its registers and fields are those of release
+1.2, and its resets behave as Kogel-XBR interface, section Resets, specifies.
+Release 1.2 differs from it in three reset cases. After a port reset it could
+still send a bundle that an input held when the reset began. A write answered
+with ERROR just after a fabric reset, while the core was in reset, could still
+be carried out once the core reset ended. A core reset could leave on
+``trace_out_data`` a word that was never valid. Release 2.0 is a new
+implementation of the release 1.2 function and reads 0x0000_0200. Its
+registers, fields and reset behaviour are those of release 1.2, so a driver
+that tests for exactly 0x0000_0102 must also accept 0x0000_0103 and
 0x0000_0200.
 
 

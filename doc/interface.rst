@@ -203,7 +203,8 @@ unchanged.
    * - 63:62
      - type
      - 2'b00 bundle header, 2'b01 barrier. The reserved codes 2'b10 and 2'b11
-       are treated as a bundle header and pass through unchanged.
+       are treated as a bundle header, looked up and rewritten like one, and
+       their type bits pass through unchanged.
    * - 61:53
      - net group
      - Net-group ID, the index into the route table
@@ -256,14 +257,15 @@ part or whole. ``ABORT_DROPS[p]`` counts it in these cases:
 * an idle cycle in place of payload flit 1, 2 or 3;
 * a payload flit lost because the receive FIFO was full, after the bundle's
   header went into it;
-* ``port_rst_n`` asserted after the core has read the bundle's header and
-  before it has read the third payload flit.
+* ``port_rst_n`` asserted while the input holds the bundle, as section Where
+  requests meet, An abort, defines.
 
 While the port domain or the core domain is in reset, and after it until the
 receive port has seen one idle cycle, every receive port discards flits. A
 board that is in the middle of a bundle when the reset ends therefore loses
-the rest of that bundle, and framing starts again at the next header. Such
-discarded flits are not counted. Section Resets gives how long this lasts.
+every flit up to its next idle cycle, and framing starts again at the first
+header after it. Such discarded flits are not counted. Section Resets gives
+how long this lasts.
 
 
 Ordering
@@ -272,9 +274,14 @@ Ordering
 Bundles from one input to one output in one class leave in the order in
 which they arrived. Between classes, a transmit port always starts the most
 urgent class that holds a complete bundle of the current epoch, and finishes
-a bundle once started, so a class-0 bundle that becomes ready during a class-3
-bundle waits at most until that bundle ends. Bundles of different inputs in
-the same class leave in the order in which the output granted them.
+a bundle once started. A class-0 header that meets one bundle of a less urgent
+class in progress at its output, and no other contention, leaves ``tx_data``
+at most 26 port cycles after the edge that sampled it on ``rx_data``, counted
+edge to edge. That is the 20 cycles of section Performance plus the rest of
+the other bundle, which goes first at the crossbar for up to three core
+cycles (3.75 ns, so at most three port cycles) and at the transmit port for
+up to three port cycles. Bundles of different inputs in the same class leave
+in the order in which the output granted them.
 
 An epoch is the traffic between two barriers. When a barrier is released, every
 output sends, in order, all bundles of the current epoch that it already
@@ -379,6 +386,7 @@ a handshake bridge.
      - ``REVISION``
      - RO
      - 0x0000_0102 (1.2),
+       0x0000_0103 (1.3),
        0x0000_0200 (2.0)
      - [15:8] major release. [7:0] minor release. Bits 31:16 read 0. The
        value is fixed in the layout and no reset changes it.
@@ -392,10 +400,12 @@ a handshake bridge.
      - ``TX_FLITS[p]``
      - RO
      - 0x0
-     - Flits that the crossbar switched to output ``p``. Flits of a bundle
-       that is aborted after its header was switched count, and so do flits
-       that a queue discards while its port domain is in reset. The barrier
-       flits that the output sends do not.
+     - Flits that the crossbar switched to output ``p``, including flits
+       that a queue discards while its port domain is in reset. Flits of a
+       bundle aborted after its header was switched count, also when a port
+       reset ends it, so the rise across a port reset depends on the phase.
+       The abort request that ends a bundle and the barrier flits that the
+       output sends do not count.
    * - 0x140 + 4p
      - ``OVERRUN_DROPS[p]``
      - RO
@@ -406,8 +416,8 @@ a handshake bridge.
      - ``ABORT_DROPS[p]``
      - RO
      - 0x0
-     - Bundles of input ``p`` cut short, by an idle cycle, a reset of the
-       port domain or a flit lost at a full receive FIFO
+     - Bundles of input ``p`` cut short, or dropped at the input by a port
+       reset (section Bundle timing)
    * - 0x180 + 4c
      - ``PARITY_ERRORS[c]``
      - RO
@@ -430,13 +440,14 @@ core reset. ``CTRL``, ``BARRIER_MASK`` and ``BARRIER_STATUS`` are also reset by
 the core reset and not by the fabric reset.
 
 ``REVISION`` gives the release of the layout, with the major release in bits
-15:8 and the minor release in bits 7:0. Release 1.2 reads 0x0000_0102 and
-release 2.0 reads 0x0000_0200. A new implementation of the block starts a new
-major release, and the minor release counts the ECOs made on it, so an ECO on
-release 2.0 would read 0x0000_0201. Releases 1.0 and 1.1 have no register at
-0x00C and read 0 there, as at any unmapped address. Software that reads 0 must
-therefore assume the release 1.0 behaviour of ``BARRIER_STATUS[15:8]`` that
-section Resets describes.
+15:8 and the minor release in bits 7:0. Release 1.2 reads 0x0000_0102,
+release 1.3 reads 0x0000_0103 and release 2.0 reads 0x0000_0200. A new
+implementation of the block starts a new major release, and the minor release
+counts the changes made on it, so an ECO on release 2.0 would read
+0x0000_0201. Releases 1.0 and 1.1 have no register at 0x00C and read 0 there,
+as at any unmapped address. Software that reads 0 must therefore assume the
+release 1.0 behaviour of ``BARRIER_STATUS[15:8]`` that section Resets
+describes.
 
 Barrier status
 --------------
@@ -492,8 +503,8 @@ response and has no effect. Reads of an unmapped address return 0 with OKAY,
 and writes to an unmapped address or a read-only register are ignored with
 OKAY.
 
-Every transfer inserts wait states (``ahb_hreadyout`` low) until the core side
-has served it. The table gives the count at every phase of the core clock
+An OKAY transfer inserts wait states (``ahb_hreadyout`` low) until the core
+side has served it. The table gives the count at every phase of the core clock
 against the fabric clock, for a fabric period from 4.6 ns to 5.0 ns.
 
 .. list-table:: Wait states of an OKAY transfer
@@ -503,17 +514,18 @@ against the fabric clock, for a fabric period from 4.6 ns to 5.0 ns.
    * - Access
      - After an idle cycle
      - Back to back
-   * - Register or counter, read or write
+   * - Register, counter or unmapped address, read or write
      - 5
      - 6
    * - ``ROUTE_ENTRY`` read or write, no traffic on the copy
      - 6
      - 7
 
-A transfer that follows another directly waits one cycle more, because its
-request is raised only after the previous acknowledge has fallen through the
-fabric domain's synchronizer. The fabric clock is asynchronous to the core
-clock, and its period can be longer than four core periods. With a period
+Back to back means directly after an OKAY transfer of this slave. Such a
+transfer waits one cycle more, because its request is raised only after the
+previous acknowledge has fallen through the fabric domain's synchronizer. The
+fabric clock is asynchronous to the core clock, and its period can be longer
+than four core periods. With a period
 above 5.0 ns, up to 6.25 ns, the acknowledge reaches the fabric domain one
 edge earlier at some phases, so a transfer may take one wait state fewer than
 the table gives, and never more. For example, a fabric period of 5.014 ns
@@ -526,14 +538,20 @@ traffic runs, but it never delays a lookup. A write completes when both copies
 are written.
 
 While the core domain is in reset, as seen by the fabric domain, every
-transfer gets the two-cycle ERROR response and has no effect. A transfer that
-was already waiting when the core reset began also gets ERROR, unless its
-answer had already arrived, and if it was a table write the entry may be old
-or new afterwards. While the fabric domain itself is in reset,
-``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and
-transfers are ignored. A fabric reset during a transfer abandons it on the
-bus, but a transfer that had already reached the core domain is still carried
-out there (a write takes effect, a read is discarded).
+transfer gets the two-cycle ERROR response and has no effect. Such a transfer
+gets the response without wait states, as does a size or alignment error. A
+transfer that was already waiting when the fabric domain saw the core reset
+also gets ERROR, after the wait states it had taken, unless its answer reaches
+the fabric domain in that same cycle, in which case it ends with OKAY. Its
+access may have been carried out before the core reset. A register write among
+these transfers has no lasting effect, because the core reset returns the
+registers to their reset values, but a table write may leave the entry old or
+new. While the fabric domain itself is in reset, ``ahb_hreadyout`` is 1,
+``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. A fabric
+reset during a transfer abandons it on the bus, but a transfer that had
+already reached the core domain is still carried out there (a write takes
+effect, a read is discarded). The next transfer waits until that access has
+finished.
 
 
 Where requests meet
@@ -597,24 +615,52 @@ An input buffer overrun
   buffer entries. With traffic that breaks the bundle timing rule, a header is
   also dropped this way when 8 headers already wait in the buffer or two
   earlier headers of the input still wait for their lookup. Only whole bundles
-  are dropped, and a barrier is never dropped. An input absorbs a stall of its
-  head of about 21 core cycles without any drop, which covers one bundle
-  waiting behind five others at the same output. This is an estimate
-  (Kogel-XBR plan, section Stall tolerance of the input). Flits that the
-  receive port loses because its FIFO is full are not counted, and this can
-  happen only while a barrier or marker waits for room in a full buffer.
+  are dropped, and the overrun never drops a barrier. An input absorbs one
+  bundle waiting behind five others at the same output without any drop (a
+  stall of its head of about 21 core cycles, an estimate from Kogel-XBR plan,
+  section Stall tolerance of the input). A barrier that finds the buffer full
+  waits in the receive FIFO until an entry frees, which can take as long as
+  the input's head waits. A flit that arrives while the receive FIFO is full
+  is lost, a barrier included. Such flits are not counted, and this can
+  happen only while a barrier or marker waits for room in a full buffer. A
+  port reset keeps the barriers that the core has read from the receive FIFO,
+  but a barrier still in the FIFO when the reset acts is lost with the other
+  flits there. Entries held behind a waiting barrier when the port reset acts
+  can stay until that barrier leaves, so until then a header that arrives
+  after the reset can find fewer than 5 free entries and be dropped as an
+  overrun.
 
 An abort
   A bundle cut short after its header won an output is ended at that output,
   which becomes free for the next bundle. Its partial flits are discarded in
-  the queue and never sent. A bundle cut short before its header won an
-  output is discarded at the input. Both count once in ``ABORT_DROPS[p]``.
-  A bundle whose header was dropped for parity or an invalid entry is not
+  the queue and never sent. A bundle cut short before its header won an output
+  is discarded at the input. Either counts once in ``ABORT_DROPS[p]``, and a
+  bundle whose header was dropped for parity or an invalid entry is not
   counted again when it is cut short.
+
+  A port reset drops every bundle that the input holds when it sees the
+  reset, which is every bundle whose header it has read from the receive FIFO
+  and whose third payload flit it has not yet passed on from its buffer. Each
+  counts once in ``ABORT_DROPS[p]``, whether it is removed in the buffer, at
+  the head or ended at its output. A bundle already ended by an abort marker,
+  or dropped for parity, an invalid entry or an overrun, is not counted again.
+  The input sees the port reset 5.0 ns to 8.9 ns after ``port_rst_n`` falls,
+  and flushes its buffer from the next cycle. The 8.9 ns are three port
+  cycles to the third port edge, on which the receive FIFO raises its reset
+  flag, and four core cycles for the core's synchronizer with a late sample
+  and the input's own register. A bundle whose header arrives inside that
+  window may or may not be counted, and so may one that arrived shortly
+  before the fall, because whether the input has read its header or passed on
+  its third payload flit by then depends on the phase. The count can also
+  come late, because a barrier that waits at the input's head can hold up the
+  flush until its release. The bundles behind it are counted when they are
+  dropped.
 
 A full queue class
   A header whose class has no free slot at its output waits at the head of
-  its input, and the input's later flits wait behind it.
+  its input, and the input's later flits wait behind it. While more urgent
+  traffic oversubscribes the output, the header can wait without bound, and
+  so can a barrier behind it and the release that needs it.
 
 
 Resets
@@ -633,9 +679,10 @@ can overlap.
      - Low for at least
      - Reason
    * - ``core_rst_n``
-     - 20 ns (16 core cycles)
-     - The fabric side must see the reset and withdraw a waiting request,
-       and the core must see the withdrawal
+     - 20 ns (16 core cycles) with a fabric period up to 5.0 ns, 25 ns (20
+       core cycles) above it
+     - The fabric side must see the reset and withdraw a waiting request
+       before the core samples the request again
    * - ``port_rst_n``
      - 7.68 ns (6 port cycles)
      - The core must see the reset and the transmit ports must see it
@@ -645,7 +692,8 @@ can overlap.
      - The core side of the bridge must see it
 
 A reset acts on its domain from the third edge of the domain clock after the
-pin falls, and ends on the fourth or fifth edge after the pin rises.
+pin falls, and ends on the fourth or fifth edge after the pin rises, so the
+domain runs again from the fifth or sixth edge.
 
 .. list-table:: Seen at the pins while a reset is asserted
    :header-rows: 1
@@ -657,14 +705,17 @@ pin falls, and ends on the fourth or fifth edge after the pin rises.
      - AHB-Lite
    * - ``core_rst_n``
      - Flits discarded, bundles held in the core lost
-     - A started bundle finishes, then ``tx_valid`` stays low. Queued bundles
-       and a pending barrier are lost.
+     - A started bundle finishes, then ``tx_valid`` stays low. No bundle or
+       barrier starts on ``tx_data`` later than 8.9 ns after the pin falls.
+       Queued bundles and a pending barrier are lost.
      - ERROR for every transfer. Registers, counters and the mask return to
        their reset values. The table keeps its contents, and a table write
        cut by the reset leaves the entry either old or new.
    * - ``port_rst_n``
-     - Flits discarded. Bundles already in the core are switched and then
-       discarded at the queues, and an open one is aborted.
+     - Flits discarded, and so are flits still in the receive FIFO, a
+       barrier included. Bundles that the core has read are lost, and none
+       is sent after the reset. Barriers that the core has read from the
+       receive FIFO are kept and count for the next release.
      - ``tx_valid`` and ``tx_data`` are 0 from the first port cycle of the
        reset, so a started bundle is cut. Queued bundles are lost, and a
        pending barrier counts as sent for the release of the next one.
@@ -694,7 +745,7 @@ phases, and are not a guarantee.
      - 12th port edge (8th)
    * - ``core_rst_n``
      - AHB transfer served with OKAY
-     - 5th fabric edge (4th)
+     - 6th fabric edge (4th)
    * - ``port_rst_n``
      - Header on ``rx_data``, after an idle cycle
      - 18th port edge (12th to 13th)

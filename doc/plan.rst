@@ -227,14 +227,15 @@ pointer until the other side has stopped treating it as in reset.
 
 In the receive FIFO the core side always follows the port side. In a port
 reset the write pointer returns to zero from the second reset cycle on. A
-reset flag crosses with the pointer, rises one cycle before the jump and stays
-up two cycles past it. Whenever the core side is in reset, or sees that flag,
-it stops reading and copies the synchronized write pointer, which empties the
-FIFO. It raises a copy flag of its own while it copies, and keeps it up two
-cycles past the last copy. The port side writes nothing while it sees the copy
-flag, and after its own reset it waits until it has seen the copy flag rise
-and fall before it writes again. The jump to zero can therefore be caught in
-the middle only while the core side is copying, and never while it reads.
+reset flag crosses with the pointer. It is set from the first reset cycle, one
+cycle before the jump, until one cycle after the port domain's reset ends.
+Whenever the core side is in reset, or sees that flag, it stops reading and
+copies the synchronized write pointer, which empties the FIFO. It raises a
+copy flag of its own while it copies, and keeps it up two cycles past the last
+copy. The port side writes nothing while it sees the copy flag, and after its
+own reset it waits until it has seen the copy flag rise and fall before it
+writes again. The jump to zero can therefore be caught in the middle only
+while the core side is copying, and never while it reads.
 
 In each deadline queue the transmit port always follows the core side. In a
 core reset the write pointers return to zero from the second reset cycle on,
@@ -256,9 +257,15 @@ The transmit port, after its own reset, starts nothing until its reset,
 as seen by the core and synchronized back, has ended.
 
 The register bridge is a four-phase request and acknowledge handshake. The
-fabric side answers ERROR when it sees the core in reset. The core side drops
-a request that has not started when it sees the fabric in reset, and discards
-the answer of one that has, because a table access can't be withdrawn.
+fabric side answers ERROR when it sees the core in reset. A fabric reset
+withdraws a request that the core side has not taken yet, and the core side
+discards the answer of one that it has, because a table access can't be
+withdrawn. Like every other synchronizer that carries a reset across domains,
+the fabric side's copy of the core reset and the core side's copy of the
+fabric reset keep running through their own domain's reset. Cleared with their
+own reset, they would show the other domain as out of reset for two cycles
+after it, and a write answered with ERROR could then still be carried out once
+the core reset ends.
 
 .. list-table:: What a reset of one domain does
    :header-rows: 1
@@ -280,13 +287,15 @@ the answer of one that has, because a table access can't be withdrawn.
      - Receive ports and the port sides of the FIFOs and queues are
        cleared. Transmit ports drive ``tx_valid`` low at once, which cuts
        a started bundle.
-     - Each input drains what its buffer holds and aborts a bundle left open.
-       Each queue is emptied and discards what the crossbar writes into it,
-       its credits return, and its output counts as having sent its barrier.
+     - Each input drops the bundles that its buffer holds and aborts a bundle
+       left open, and passes its barriers on to the next release. Each queue
+       is emptied and discards what the crossbar writes into it, its credits
+       return, and its output counts as having sent its barrier.
    * - Fabric
      - The AHB slave returns to idle with ``ahb_hreadyout`` high.
-     - The bridge drops a request that has not started and discards the
-       answer of one that has. Registers and counters are kept.
+     - A request that the core side has not taken is withdrawn, and the
+       answer of one that it has is discarded. Registers and counters are
+       kept.
 
 Minimum reset lengths
 ---------------------
@@ -297,12 +306,24 @@ three cycles of its receiving clock, which covers the phase between the
 clocks and one late sample.
 
 For the core reset the longest chain runs through the register bridge. The
-fabric side must see the reset (three fabric cycles) and withdraw a request
-that it had raised (one more fabric edge, which falls inside the three), and
-the withdrawal must cross into the core (three core cycles) before the bridge
-leaves reset. Otherwise a transfer that the fabric answered with ERROR would
-still be carried out after the reset. That asks for 15 ns + 3.75 ns = 18.75 ns
-of ``core_rst``. The queues need only 7 core cycles (8.75 ns) of it, and the
+fabric side must see the reset and withdraw a request that it had raised
+before the bridge's request synchronizer samples again, on the fifth core edge
+after the pin rises. Otherwise a transfer that the fabric answered with ERROR
+would still be carried out after the reset. ``core_rst`` rises on the second
+core edge on which the synchronizer finds the pin low. If it finds the pin low
+on N edges, that sample comes at least N + 3 core cycles after ``core_rst``
+rises. For a pin held low for L, N is at least L / 1.25 ns less one, because
+an edge that comes too close to the fall can miss it, so the sample comes at
+least L + 2.5 ns after ``core_rst`` rises. In between, the fabric side's
+synchronizer shows ``core_rst`` by the third fabric edge after it rises, the
+slave drops the request on the fourth, and the fall must come at least one
+core cycle (1.25 ns) before the sample, because the edge just after it can
+still take the request as high. With a fabric period P the pin therefore needs
+4P + 1.25 ns - 2.5 ns, which is 18.75 ns at 5.0 ns and 23.75 ns at 6.25 ns,
+the longest fabric period that Kogel-XBR interface, section Responses, covers.
+The figure stays under 20 ns up to a fabric period of about 5.3 ns, so a
+fabric clock that drifts slightly above 5.0 ns is still covered by the shorter
+length. The queues need only 7 core cycles (8.75 ns) of ``core_rst``, and the
 receive FIFOs about 9 ns, for the port side to stop writing and its last write
 to reach the core.
 
@@ -312,13 +333,14 @@ echoed back (three port cycles) before the port side leaves reset, which asks
 for 3.75 ns + 3.84 ns = 7.6 ns of ``port_rst``.
 
 The fabric reset must reach the core side of the bridge (three core cycles,
-3.75 ns). ``fabric_rst`` always lasts at least one fabric cycle (5 ns), so
+3.75 ns). ``fabric_rst`` always lasts at least two fabric cycles (10 ns), so
 any pin pulse that clears the synchronizer is long enough.
 
-The domain reset lasts at least one cycle longer than the pin, so the pins
-need 17.5 ns, 6.3 ns and no particular length. We round these up to whole
-cycles of each pin's own clock. Kogel-XBR interface, section Resets, gives the
-resulting minimum lengths, with every clock running, and the times at which
+The domain reset lasts at least one cycle longer than the pin, so the port
+and fabric pins need 6.3 ns and no particular length. We round the pin figures
+up to whole cycles of each pin's own clock, with a cycle to spare for the core
+and port pins. Kogel-XBR interface, section Resets, gives the resulting
+minimum lengths, with every clock running, and the times at which
 traffic and register access resume after each reset.
 
 
@@ -410,7 +432,24 @@ last set, the arbiter grants it and unlocks, and the queue throws away the
 partial bundle and frees its slot. If the header still waits at the head, it
 is removed instead. A port reset leaves no marker in the FIFO, since the FIFO
 is emptied, so the input stage writes one into its buffer behind everything
-that it had read when it first sees the port reset.
+that it had read when it first sees the port reset. The flush starts on the
+next cycle, whether or not the buffer has room for the marker. The marker then
+waits for the first free entry, and no FIFO read happens until it is written,
+while the receive FIFO is emptied by its own reset. The input keeps the buffer
+position of the marker of the latest port reset and flushes until its decode
+passes that position, so neither an abort marker from an idle cycle nor the
+marker of an earlier port reset ends the flush. Every header that it decodes
+meanwhile is dropped with its payloads and counted in ``ABORT_DROPS`` (one
+whose entry failed counts only as a parity error or invalid entry). A bundle
+already open when the flush starts is ended wherever its header is. A header
+at the head is removed, one in the prefetch register is removed once it
+reaches the head, and a bundle already switched is ended at its output with an
+abort request. Barriers pass as usual and count for the next release. Dropped
+flits need no room in the prefetch register, so a barrier that waits at the
+head stops the flush only once that register is taken, by the next barrier or
+by a header decoded before the flush. Without the flush, a bundle held at the
+head by arbitration or a full class could wait out the queues' discard window
+and be sent after the reset.
 
 Lookup and its wait bound
 -------------------------
@@ -523,13 +562,16 @@ the transmit port's acknowledge of it has come back. After a core reset the
 request is zeroed before the transmit port follows. Kogel-XBR interface,
 section Barrier status, gives the timing at the pins.
 
-Inputs outside the mask keep sending throughout. We do not wait for the
-crossbar to drain, because traffic from those inputs could keep it busy for
-ever. Their bundles fall on either side of the barrier, and a class whose
-read pointer has already passed the boundary (a bundle published after the
-record but started before the boundary arrived) counts as drained. A barrier
-at an input outside the mask, and an empty mask, are handled as Kogel-XBR
-interface, section Where requests meet, gives.
+Inputs outside the mask keep sending throughout. The release does not wait
+for the crossbar to drain, because traffic from those inputs could keep it
+busy for ever. Their bundles fall on either side of the barrier, and a class
+whose read pointer has already passed the boundary (a bundle published after
+the record but started before the boundary arrived) counts as drained. That
+traffic can still hold a release, though. While it oversubscribes an output
+with a more urgent class, a masked input's header of a less urgent class for
+that output can wait at its head without bound, and so can the barrier behind
+it. Kogel-XBR interface, section Where requests meet, gives this case, a
+barrier at an input outside the mask and an empty mask.
 
 Protocol models
 ---------------
@@ -562,8 +604,11 @@ Trace pipe
 The neighbor's trace bus is registered once at the west edge and once at the
 east edge, and leaves on ``trace_out_*`` exactly two core cycles later. The
 valid bits are reset by the core reset. The data registers have no reset and
-are clock-gated by the valid bit of their stage, so ``trace_out_data`` holds
-the last valid word while ``trace_out_valid`` is low.
+each loads only with a valid word, so ``trace_out_data`` holds the last valid
+word while ``trace_out_valid`` is low. The second stage's clock gate is also
+shut during the core reset. Its enable is the first stage's valid bit, which
+the reset clears only on the edge on which the gate would take the word, so
+that word would reach ``trace_out_data`` without ever being valid.
 
 
 Floorplan and clocking
