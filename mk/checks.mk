@@ -11,9 +11,12 @@ CONTROLLER_SOURCES := rtl/clock_controller.sv rtl/sync_2ff.sv tb/kit_cells.sv te
 POINTER_TASKS := prove_depth5 prove_depth6 prove_depth7 prove_depth8 \
                  cover_depth5 cover_depth6 cover_depth7 cover_depth8
 
-# Mutant proofs: a prove task must pass, a reach task must fail on the assertion named after it
-MUTANT_PROVE_TASKS := prove_bundle_output prove_item_class
-MUTANT_REACH_TASKS := reach_bundle_output:output_used reach_item_class:class_used
+# Mutant proofs: a prove task must pass, a reach task must fail on the assertion named after it.
+# Tasks ending in _1_3 read release 1.3's input stage, the others release 1.0's.
+MUTANT_PROVE_TASKS := prove_bundle_output prove_item_class prove_bundle_output_1_3
+MUTANT_REACH_TASKS := reach_bundle_output:output_used reach_item_class:class_used \
+                      reach_bundle_output_1_3:output_used
+MUTANT_JOBS ?= 3
 
 # Icarus reports every constant bit select in an always_comb as a sensitivity "sorry". That
 # message is about simulation speed only, so it is the one line dropped from the compile log.
@@ -76,18 +79,25 @@ check-pointer-code: checks-tools
 	echo "check-pointer-code: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-check-mutant-proofs: checks-tools
+# The formal script finds the release 1.3 copy through RELEASE_1_3_SOURCE. Every task leaves its
+# exit code beside its log, and a task without one fails.
+check-mutant-proofs: checks-tools eco3-source
+	@rm -rf $(CHECKS_DIR)/mutants
 	@mkdir -p $(CHECKS_DIR)/mutants
+	@export RELEASE_1_3_SOURCE=$(abspath $(ECO3_SRC)); \
+	for entry in $(MUTANT_PROVE_TASKS) $(MUTANT_REACH_TASKS); do echo $${entry%%:*}; done \
+	  | xargs -P $(MUTANT_JOBS) -I TASK sh -c 'cd formal && timeout $(CHECKS_TIMEOUT) sby -f input_stage_mutants.sby \
+	      -d $(CURDIR)/$(CHECKS_DIR)/mutants/TASK TASK > $(CURDIR)/$(CHECKS_DIR)/mutants/TASK.log 2>&1; \
+	      echo $$? > $(CURDIR)/$(CHECKS_DIR)/mutants/TASK.code'
 	@passed=0; failed=0; \
 	for entry in $(MUTANT_PROVE_TASKS) $(MUTANT_REACH_TASKS); do \
 	  task=$${entry%%:*}; assertion=$${entry#*:}; \
-	  log=$(CURDIR)/$(CHECKS_DIR)/mutants/$$task.log; \
-	  (cd formal && timeout $(CHECKS_TIMEOUT) sby -f input_stage_mutants.sby -d $(CURDIR)/$(CHECKS_DIR)/mutants/$$task $$task) > $$log 2>&1; \
-	  code=$$?; \
+	  log=$(CHECKS_DIR)/mutants/$$task.log; \
+	  code=$$(cat $(CHECKS_DIR)/mutants/$$task.code 2> /dev/null); \
 	  if [ $$task = $$assertion ]; then \
-	    [ $$code -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; \
+	    [ "$$code" = 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; \
 	  else \
-	    [ $$code -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $$log \
+	    [ "$$code" = 2 ] && grep -q 'DONE (FAIL, rc=2)' $$log \
 	      && grep -q "failed assertion input_stage_mutant_check\.$$assertion " $$log; \
 	  fi; \
 	  if [ $$? -eq 0 ]; then \
@@ -95,22 +105,23 @@ check-mutant-proofs: checks-tools
 	    if [ $$task = $$assertion ]; then echo "PASS $$task: proved"; \
 	    else echo "PASS $$task: fails as it must, $$(grep -m 1 -o 'failed assertion .* step [0-9]*' $$log)"; fi; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$task: $$(grep -m 1 -E 'failed assertion|ERROR|Error|Traceback|DONE' $$log) (see $$log)"; \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$task: exit $${code:-none}, $$(grep -m 1 -E 'failed assertion|ERROR|Error|Traceback|DONE' $$log) (see $$log)"; \
 	  fi; \
 	done; \
 	echo "check-mutant-proofs: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 checks: check-controller check-four-state check-pointer-code check-mutant-proofs check-wait-states \
-        check-counters
+        check-counters check-reset-overlap
 
 # Register wait states
 # The harness sweeps the core clock against the fabric clock in 1 ps steps over one core period,
-# on the release 1.2 RTL. It runs at the specified fabric period, at the testbench's 5.014 ns and
+# on the release 1.3 RTL. It runs at the specified fabric period, at the testbench's 5.014 ns and
 # at 4.986 ns, as much faster. The counts are compared with the wait-state table of the
 # interface. Each sweep is split into jobs of consecutive phases.
 WAIT_STATES_DIR := $(CHECKS_DIR)/wait_states
-WAIT_STATES_DESIGN_JSON ?= eco/release_1_2/design.json
+WAIT_STATES_DESIGN_JSON ?= eco/release_1_3/design.json
 WAIT_STATES_SPEC ?= doc/interface.rst
 WAIT_STATES_JOBS ?= 4
 WAIT_STATES_PHASES := 1250
@@ -123,7 +134,7 @@ WAIT_STATES_VERILATOR_FLAGS := --binary --timing --timescale 1ps/100fs -j $(WAIT
 
 .PHONY: check-wait-states
 
-check-wait-states: checks-tools eco2-source
+check-wait-states: checks-tools eco3-source
 	@command -v verilator > /dev/null || { echo "check-wait-states: verilator is not installed"; exit 1; }
 	@rm -rf $(WAIT_STATES_DIR)
 	@mkdir -p $(WAIT_STATES_DIR)
@@ -170,3 +181,35 @@ check-counters: checks-tools r2-source
 	done; \
 	echo "check-counters: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Overlapping resets
+# The harness runs release 1.3 through core and fabric resets that overlap a write to CTRL, and
+# through a core reset alone, at its minimum length, while a write waits. It sweeps the core clock
+# against the fabric clock and makes chosen first-stage samples of the bridge and reset
+# synchronizers late. A write must end with ERROR and leave CTRL alone, or with OKAY and be
+# carried out. CTRL is read back on the exit edge, and a refused read there is an exit miss.
+# The exit edges and the minimum core reset for each fabric period are those of the Kogel-XBR
+# interface, section Resets. Exit misses are judged at the specified fabric period only.
+RESET_OVERLAP_DIR := $(CHECKS_DIR)/reset_overlap
+RESET_OVERLAP_DESIGN_JSON ?= eco/release_1_3/design.json
+RESET_OVERLAP_JOBS ?= 4
+RESET_OVERLAP_CORE_EXIT_EDGE := 6
+RESET_OVERLAP_FABRIC_EXIT_EDGE := 6
+RESET_OVERLAP_SPECIFIED_PS := 5000
+RESET_OVERLAP_CORE_RESETS := 4600:20000 5000:20000 5300:25000 6000:25000 6250:25000
+
+.PHONY: check-reset-overlap
+
+check-reset-overlap: checks-tools eco3-source
+	@command -v verilator > /dev/null || { echo "check-reset-overlap: verilator is not installed"; exit 1; }
+	@rm -rf $(RESET_OVERLAP_DIR)
+	@mkdir -p $(RESET_OVERLAP_DIR)
+	@rtl=$$(python3 -c "$$design_script" files $(RESET_OVERLAP_DESIGN_JSON) $(DESIGN_PATH_MAP)) || exit 1; \
+	verilator $(WAIT_STATES_VERILATOR_FLAGS) --top-module reset_overlap_tb --Mdir $(RESET_OVERLAP_DIR)/obj -o reset_overlap_tb \
+	  $$rtl tb/kit_cells.sv $(wildcard model/sram/*.sv) tests/reset_overlap/reset_overlap_tb.sv \
+	  > $(RESET_OVERLAP_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(RESET_OVERLAP_DIR)/build.log; echo "FAIL compile of reset_overlap_tb (see $(RESET_OVERLAP_DIR)/build.log)"; exit 1; }
+	@python3 tests/reset_overlap/sweep.py --binary $(RESET_OVERLAP_DIR)/obj/reset_overlap_tb --logs $(RESET_OVERLAP_DIR) \
+	  --jobs $(RESET_OVERLAP_JOBS) --timeout $(CHECKS_TIMEOUT) --core-exit-edge $(RESET_OVERLAP_CORE_EXIT_EDGE) \
+	  --fabric-exit-edge $(RESET_OVERLAP_FABRIC_EXIT_EDGE) --specified-ps $(RESET_OVERLAP_SPECIFIED_PS) \
+	  --core-resets $(RESET_OVERLAP_CORE_RESETS)
