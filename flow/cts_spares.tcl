@@ -1,4 +1,4 @@
-# Release 2.0 clock trees, port budgets on the built tree, timing repair and spare cells
+# Clock trees, port budgets on the built tree, timing repair and spare cells
 source flow/setup.tcl
 open_stage $build_dir/3_stitch.odb
 read_sdc constraints/flow.sdc
@@ -131,6 +131,27 @@ if {[setting CTS_CLUSTER_SIZE ""] ne ""} {
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list [cell_name BUFx4f SLVT] [cell_name BUFx8 SLVT] $clock_buffer] \
     -sink_clustering_enable {*}$cluster_args -dont_use_dummy_load -repair_clock_nets
 detailed_placement
+
+# Scan clock into the core controller
+# The builder roots scan_clk's small tree at the centroid of the three controllers' scan inputs,
+# just west of the core controller, and gives the core controller a branch buffer shared with the
+# port controller far to the south. In release 1.3's first run that detour put the core's shift
+# insertion 29.5 ps above its functional one, against about 21 ps in earlier runs, and over the
+# limit once the spare flops were on. The core controller's scan gate takes the root buffer's net.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_root_net ""
+foreach iterm [$scan_port_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$scan_root_net eq "" || $scan_root_net eq "NULL"} {
+    error "scan_clk drives no root buffer"
+}
+set core_scan_input [[$block findInst u_core_clock_controller.u_scan_gate] findITerm A]
+$core_scan_input disconnect
+$core_scan_input connect $scan_root_net
+puts "core controller scan input moved to [$scan_root_net getName]"
 
 # SRAM clock pins on the register tree
 # Each pin gets a leaf buffer of its own at the pin, a sibling of the nearest leaf buffer of its
@@ -425,8 +446,107 @@ timing_summary "after repair"
 # with slack to spare.
 source flow/eco_spares.tcl
 global_connect
-check_placement -verbose
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Spare flop clocks by arrival
+# eco_spares.tcl hangs each spare flop on the nearest ungated core leaf with slack to spare. At the
+# die's west and east edges the nearest such leaf can be 100 um away, and in release 1.3's first
+# runs that wire made spare flops the core's latest sinks in shift, up to 13 ps after any register,
+# and delayed the leaf's own sinks too. Every spare flop is hung again on the core leaf, gated or
+# not, with slack to spare that gives the earliest estimated arrival: the leaf's latest arrival
+# plus 0.3 ps for each micron from its buffer to the flop, about what the first runs showed.
+proc shift_arrival {iterm} {
+    set found [clock_arrivals $iterm]
+    if {![dict exists $found scan_clk slow]} {
+        error "no slow scan_clk arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [dict get $found scan_clk slow]
+}
+
+proc core_leaf_nets {root} {
+    set leaves {}
+    set pending [list [[[$::block findInst $root] findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match ICG* [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+                incr flops
+            }
+        }
+        if {$flops && [string match clknet_leaf_* [$net getName]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        lappend spare_flops $inst
+        unset_dont_touch [get_cells [$inst getName]]
+        [$inst findITerm CLK] disconnect
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set candidates {}
+foreach net [core_leaf_nets [dict get $domain_roots core]] {
+    set slacks [leaf_slacks $net]
+    if {[llength $slacks] == 0} continue
+    lassign $slacks hold setup
+    if {$hold < 10 || $setup < 20} continue
+    set arrival 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set arrival [expr {max($arrival, [shift_arrival $iterm])}]
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    lappend candidates [list $net $x $y $arrival]
+}
+set latest_estimate 0.0
+foreach flop $spare_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set best -1
+    set index 0
+    foreach candidate $candidates {
+        lassign $candidate net x y arrival
+        set estimate [expr {$arrival + 0.3 * (abs($x - $flop_x) + abs($y - $flop_y)) / $dbu}]
+        if {$best < 0 || $estimate < $best_estimate} {
+            set best $index
+            set best_estimate $estimate
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "spares: no core clock leaf left for [$flop getName]"
+    }
+    [$flop findITerm CLK] connect [lindex $candidates $best 0]
+    set_dont_touch [get_cells [$flop getName]]
+    set candidates [lreplace $candidates $best $best]
+    set latest_estimate [expr {max($latest_estimate, $best_estimate)}]
+}
+estimate_parasitics -placement
+puts [format "spares: %d spare flops hung again by arrival, latest estimate %.1f ps in shift at SS" \
+    [llength $spare_flops] $latest_estimate]
+
+check_placement -verbose
 timing_summary "after spares"
 report_design_area
 

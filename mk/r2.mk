@@ -16,7 +16,7 @@ R2_CTS_SETTINGS :=
 
 # The flavour swap ends the ECO stage, on the routed database before fill.
 R2_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_FLOW) DESIGN_JSON=$(R2_DESIGN_JSON) UTILIZATION_BOUND=ceiling \
-	CTS_SCRIPT=flow/r2/cts.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)" ECO_AFTER=flow/r2/swap.tcl
+	CTS_SCRIPT=flow/cts_spares.tcl CTS_SOURCED=flow/eco_spares.tcl CTS_SETTINGS="$(R2_CTS_SETTINGS)" ECO_AFTER=flow/r2/swap.tcl
 
 R2_STAGES := synth floorplan global-place place scan-stitch cts route eco finish views pictures mode-timing
 .PHONY: $(addprefix r2-,$(R2_STAGES)) r2-check-floorplan r2-own-signoff r2-views-check r2-times
@@ -50,8 +50,8 @@ r2-times:
 # One run builds release 2.0 from its sources and signs off its layout. The own checks run beside
 # the command, the read-back after it, all of them whatever the verdict, and any failure fails
 # the target.
-.PHONY: signoff
-signoff: r2-views
+.PHONY: signoff-r2
+signoff-r2: r2-views
 	status=0; \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=$(R2_DESIGN_JSON) > $(R2_DIR)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory r2-own-signoff > $(R2_DIR)/own_signoff.log 2>&1 & own=$$!; \
