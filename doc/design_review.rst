@@ -633,8 +633,8 @@ had but the plan did not state, and the plan now states it.
      - Minor
      - The RTL keeps the buffer position of the latest reset's marker and
        flushes until its decode passes it. The plan now says so.
-     - No bench run holds a flush behind a barrier through a second port
-       reset. The case is open for a test.
+     - ``port_reset_drop`` (two port resets while a barrier holds the flush,
+       which fails on a copy whose flush ends at the first marker)
    * - Q5
      - A header decoded into the prefetch register before the flush,
        behind a barrier that waits at the head, is not a header that the

@@ -225,6 +225,141 @@ write to ``REVISION`` changed ``CTRL`` and one that decoded ``REVISION`` at
 resynthesized 1.2 netlist and on the metal-only layout's netlist (run record
 Release 1.2).
 
+Release 1.3
+-----------
+
+Release 1.3 mends three reset defects of release 1.2 (Kogel-XBR interface,
+sections Resets, Responses and Ports). Its bench and model changes are one
+patch in eco/release_1_3 on top of release 1.2's, which ``make eco3-source``
+applies to a copy in build/eco3/src. The model reads 0x0000_0103 at
+``REVISION`` and knows the new port reset rule. When the new tests lower
+``port_rst_n``, every bundle already sent is marked lost, and none of them may
+start to leave after the pin fell. Each such bundle counts at most once, in
+``ABORT_DROPS``, ``OVERRUN_DROPS``, ``PARITY_ERRORS`` or ``INVALID_ENTRIES``,
+or in none, and the counter check bounds those counters with it. The older
+runs still open a loss window at a port reset instead, so they check what they
+checked before.
+
+Sign-off allows twelve runs and the bench has them, so each new test runs
+after the reset test of its domain in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it adds
+   * - ``port_reset_drop``, after ``reset_port``
+     - Inputs 0 to 5 send three bundles each to output 0 from one port edge
+       on, and a port reset of 7.68 ns to 250 ns comes 22 to 72 port cycles
+       later. No bundle of the burst may leave after the pin falls, and
+       bundles sent from port edge 18 after it rises must all arrive.
+       ``RX_FLITS`` must be exact. ``ABORT_DROPS``, summed over the inputs,
+       must lie between the bundles not wholly switched by ``TX_FLITS[0]`` and
+       those that neither left nor were cut. Barriers held at seven inputs
+       through a port reset must take part in the next release, and every
+       bundle behind them counts once in ``ABORT_DROPS`` or ``OVERRUN_DROPS``.
+       In two more cases one input of a two-input mask holds a barrier with two
+       bundles behind it, and the other input sends its barrier last. Two port
+       resets come before the release, and one or three bundles reach the
+       held input between them. Every one of these bundles counts once in
+       ``ABORT_DROPS`` and none may leave, the barrier must count for the
+       release, and the bundles sent after the second exit must leave.
+       Ten port resets fall inside one bundle on each input, four of them with
+       an entry that fails its lookup, and each bundle must count once, or not
+       at all if ``RX_FLITS`` shows that the core never read its header.
+   * - ``reset_overlap``, after ``reset_all``
+     - 360 fabric resets at their minimum length, each with a 20 ns core reset
+       and a word write on the fifth or sixth fabric edge after the fabric pin
+       rises. In the first 240 the core pin falls 0 to 10 ns after the fabric
+       pin and every eighth write goes to a route entry, the others to
+       ``CTRL``. In the last 120 it falls 30 to 62 ns after, near the end of
+       the write, and every other write goes to the route entry. A write
+       answered with OKAY before the core pin rose was served ahead of the
+       core reset, so ``CTRL`` must then read its reset value and the entry
+       the written one. Any other OKAY write must have started after the core
+       pin rose and must leave the written value. After a write answered with
+       ERROR or ignored, ``CTRL`` must read its reset value and the entry its
+       old one, or either if the address phase came before the core pin fell.
+       At least a quarter of the last 120 writes must answer OKAY, with at
+       least one entry written.
+   * - ``trace_reset``, after ``reset_core``
+     - Counted trace words, valid in every cycle and later at random, through
+       twelve core resets at phases 0.1 ns apart. At every core edge
+       ``trace_out_data`` must be the word of two cycles before while
+       ``trace_out_valid`` is high, and hold the last valid word while it is
+       low.
+
+``reset_port`` used to fail an input whose ``ABORT_DROPS`` rose by more than
+one per port reset. A port reset now drops whole bundles that wait at the
+input as well, so the bound is the bundles that the input lost in the sweep.
+With the old bound the run failed on the release 1.3 RTL (``ABORT_DROPS[0]
+rose by 40 in 24 port resets``).
+
+On the release 1.2 RTL each new test fails, alone and in its run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - First error on release 1.2
+   * - ``port_reset_drop``
+     - ``output 0 sent bundle 1.2 at 2824.170 ns, which was in the core when
+       the port reset pin fell at 2794.730 ns`` (65 errors, 10 of them in the
+       two-reset cases, where ``ABORT_DROPS`` of the held input rises by 0)
+   * - ``reset_overlap``
+     - ``write of 00000001 to 000 on fabric edge 5, core pin 8.50 ns after
+       the fabric pin, answered ERROR, then reads 00000001, expected
+       00000000`` (76 of the first 240 writes)
+   * - ``trace_reset``
+     - ``trace_out_data changed from 119 to 120 with trace_out_valid low,
+       4.325 ns after the core reset pin fell`` (10 of 12 resets)
+
+The last 120 writes of ``reset_overlap`` pass on release 1.2. Its defect
+needs a fabric reset that clears the slave's view of a core reset still in
+force, and in those trials the core reset starts after the fabric reset has
+ended.
+
+The two-reset cases were also run on two broken copies of the 1.3 RTL in
+which the flush of ``input_stage`` ends at the first marker. One keeps
+``marker_address`` at the first marker and the other ends the flush at any
+abort entry that it decodes. ``port_reset_drop`` fails on both with 6 errors,
+all in those cases (``output 4 sent bundle 2.47 at 17476.330 ns, which was in
+the core when the port reset pin fell at 17342.473 ns``), while the older
+cases of the test pass. The OKAY checks of ``reset_overlap`` fail on a copy
+whose AHB slave keeps waiting through a core reset instead of answering ERROR
+(``write to 000 on fabric edge 5, core pin 30.00 ns after the fabric pin,
+answered OKAY although it waited through the core reset``, 57 errors).
+
+On the release 1.3 RTL all twelve runs and the capture run pass. The new
+tests raise the simulated time of the twelve runs from 234 µs to 329 µs.
+Together the twelve runs took 16.9 s of wall time, against 16.7 s on the same
+machine before the two-reset cases and the later core resets were added.
+In the last 120 writes of ``reset_overlap`` 65 answered OKAY, all served
+before the core reset, and 30 of them wrote the entry. Of the table writes
+answered with ERROR, 8 left the entry new.
+
+With the core pin 10 to 40 ns after the fabric pin, every one of 120 writes
+answered ERROR on release 1.3. The fabric side sees a core reset about 10 ns
+after the pin falls, and a write is answered 25 to 30 ns after its address
+phase, so OKAY answers begin only at about 44 ns. For this reason the later
+trials cover 30 to 62 ns. None of them can show a ``CTRL`` write that was
+done, because the core reset clears it, so only the route entry shows that
+an OKAY write took effect.
+
+Some counts depend on internal timing and are bounded rather than exact.
+After a burst, how the lost bundles split between the inputs and output 0's
+queue is not seen at the pins, so only the sum of ``ABORT_DROPS`` is bounded,
+and each input only from above. Input 3's bundle sent after the exit of the
+barrier case was dropped as an overrun. Its buffer was full at the reset, and
+the bundles dropped behind its held barrier still held their entries when the
+new header came. The interface allows this (section Where requests meet, An
+input buffer overrun), because such entries can stay taken until the barrier
+leaves. The test allows the drop on input 3 alone. In the two-reset cases the
+buffer stays far from full, so every bundle sent after the second exit must
+leave.
+
 Release 2.0
 -----------
 
@@ -314,7 +449,8 @@ Surviving mutants
 -----------------
 
 The draw on a80ded4 left four survivors. Two are now caught by the testbench,
-and two change no output where it is used, which a proof shows.
+and two change no output where it is used, which a proof shows. The draw on
+release 1.3 left one, mutant 26 again, at line 409 of the patched input stage.
 
 .. list-table::
    :header-rows: 1
@@ -339,13 +475,16 @@ and two change no output where it is used, which a proof shows.
    * - 26, bit 2 of the reset value of ``bundle_output`` inverted, input 3
      - ``request_output`` of input 3 reads 4 instead of 0 from a core reset
        until the first header is decoded, while ``request_valid`` is low.
-     - Survives. Proved to change no output where it is used.
+     - Survives on releases 1.0 and 1.3. Proved on both to change no output
+       where it is used.
    * - 108, ``bundle_open`` read as 0 in the decode of ``item_class``,
        input 0
      - When a header reaches the decoder inside an open bundle, the abort
        that closes the bundle carries the header's class instead of the
        bundle's.
-     - Survives. Proved to change no output where it is used.
+     - Survives on release 1.0. Proved to change no output where it is
+       used. The release 1.3 draw does not contain it (its mutant 108 is
+       another change, and is caught).
 
 The proofs (``formal/input_stage_mutants.sby``, run by ``make checks``) take
 two input stages, one as written and one with the mutation that Yosys's
@@ -356,13 +495,23 @@ equal while ``request_valid`` is set and ``request_class`` while
 ``request_first`` is set. No consumer reads them otherwise. An output arbiter
 compares ``request_output`` only with ``request_valid`` and reads
 ``request_class`` only with ``request_first``, and a deadline queue takes a
-bundle's class from its first flit. Both proofs pass on abc pdr after a
-signal-correspondence pass, in about 10 s each. Without the two qualifications
+bundle's class from its first flit. The proofs pass on abc pdr after a
+signal-correspondence pass, in 20 to 30 s each. Without the two qualifications
 the same proofs fail, on ``request_output`` at step 3 and on ``request_class``
 at step 5, which shows that each mutation is in place and reaches the
 register it changes. Note that mutant 108 needs no rule on what reaches the
 decoder. The abort markers keep a header out of an open bundle, but even when
 one gets there, only the class of the abort flit changes, and nothing reads it.
+
+Both proofs read release 1.0's input stage, in rtl, which releases 1.1 and 1.2
+leave as it is. Mutant 26 is also proved on release 1.3's, in the copy that
+``make eco3-source`` writes (tasks ``prove_bundle_output_1_3`` and
+``reach_bundle_output_1_3``, with the same results). The flush after a port
+reset that release 1.3 adds does not touch ``bundle_output``. Mutant 108 is not
+in the release 1.3 draw, so its proof stays on release 1.0. With the installed
+Yosys, the cell of mutant 26 is ``$procmux$68`` in both files, and a select
+before each mutation stops the proof if its cell name no longer picks the drawn
+cell.
 
 Models and proofs
 =================

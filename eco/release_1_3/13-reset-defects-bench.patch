@@ -115,7 +115,7 @@ index 5d2e528..bdc8e42 100644
            if (bundle.routes[0].kind == ROUTE_PARITY_ERROR) begin
              tally.parity_errors[copy_of(bundle.input_port)]++;
 diff --git a/tb/kogel_xbr_tb.sv b/tb/kogel_xbr_tb.sv
-index d441e84..cf519d8 100644
+index d441e84..2870411 100644
 --- a/tb/kogel_xbr_tb.sv
 +++ b/tb/kogel_xbr_tb.sv
 @@ -553,6 +553,16 @@ module kogel_xbr_tb;
@@ -135,7 +135,7 @@ index d441e84..cf519d8 100644
    always @(negedge core_clk) begin
      int slot;
      int past;
-@@ -581,13 +591,56 @@ module kogel_xbr_tb;
+@@ -581,13 +591,58 @@ module kogel_xbr_tb;
      if (monitor_on && !core_rst_n && $realtime - core_reset_fall > 4 * core_period && trace_out_valid) begin
        fail("trace_out_valid high during a core reset");
      end
@@ -177,6 +177,7 @@ index d441e84..cf519d8 100644
 +  // Fabric edges since the fabric reset pin rose, and the one that took the last address phase
 +  int fabric_edges_since_rise;
 +  int address_phase_edge;
++  realtime address_phase_time;
 +
 +  always @(posedge fabric_rst_n) begin
 +    fabric_edges_since_rise = 0;
@@ -188,13 +189,14 @@ index d441e84..cf519d8 100644
 +    end
 +    if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
 +      address_phase_edge = fabric_edges_since_rise;
++      address_phase_time = $realtime;
 +    end
 +  end
 +
    // Register access
    task automatic register_read(input logic [11:0] address, output logic [31:0] value);
      bit error;
-@@ -744,6 +797,7 @@ module kogel_xbr_tb;
+@@ -744,6 +799,7 @@ module kogel_xbr_tb;
      longint overruns;
      longint aborts;
      longint least;
@@ -202,7 +204,7 @@ index d441e84..cf519d8 100644
      model.settle();
      collect_model_errors();
      read_counters(now);
-@@ -754,17 +808,22 @@ module kogel_xbr_tb;
+@@ -754,17 +810,22 @@ module kogel_xbr_tb;
        end
        delta = longint'(now.tx_flits[port] - baseline.tx_flits[port]);
        least = 4 * model.tally.delivered_at[port];
@@ -233,7 +235,7 @@ index d441e84..cf519d8 100644
        end
      end
      for (int copy = 0; copy < COPIES; copy++) begin
-@@ -1918,7 +1977,9 @@ module kogel_xbr_tb;
+@@ -1918,7 +1979,9 @@ module kogel_xbr_tb;
      end
  
      // The sweep must have cut bundles at the outputs. Nothing overran and no
@@ -244,7 +246,7 @@ index d441e84..cf519d8 100644
      $display("reset_port: %0d bundles cut at the outputs in %0d port resets", output_cuts, SWEEP);
      if (output_cuts == 0) begin
        fail("no port reset met a bundle leaving an output, so the cut was never checked");
-@@ -1931,9 +1992,10 @@ module kogel_xbr_tb;
+@@ -1931,9 +1994,10 @@ module kogel_xbr_tb;
        if (now.overrun_drops[port] != baseline.overrun_drops[port]) begin
          fail($sformatf("OVERRUN_DROPS[%0d] rose during port resets with no contention", port));
        end
@@ -258,7 +260,7 @@ index d441e84..cf519d8 100644
        end
      end
      for (int copy = 0; copy < COPIES; copy++) begin
-@@ -2984,6 +3046,509 @@ module kogel_xbr_tb;
+@@ -2984,6 +3048,648 @@ module kogel_xbr_tb;
      clean_round("revision");
    endtask
  
@@ -410,8 +412,8 @@ index d441e84..cf519d8 100644
 +
 +    // The barriers are still held. Bundles sent now on inputs 0 to 6 wait behind them,
 +    // and input 7's first one leaves ahead of its barrier. Input 3's buffer was full at
-+    // the reset, and the interface does not say when the bundles dropped behind a held
-+    // barrier give their entries back, so its new bundle may be dropped as an overrun.
++    // the reset, and the entries of the bundles dropped behind its held barrier may stay
++    // taken until the barrier leaves, so its new bundle may be dropped as an overrun.
 +    wait_port_exit();
 +    for (int port = 0; port < 7; port++) begin
 +      if (port == 3) begin
@@ -456,6 +458,88 @@ index d441e84..cf519d8 100644
 +    $display("port_reset_drop: barriers of inputs 0 to 6 kept through a port reset and released with input 7's, input 3 lost %0d bundles as overruns and %0d at the reset, and its bundle sent after the exit %s",
 +             now.overrun_drops[3] - opening.overrun_drops[3], now.abort_drops[3] - opening.abort_drops[3],
 +             full_input.state == BUNDLE_DELIVERED ? "left" : "was dropped as an overrun");
++  endtask
++
++  // The mask holds two inputs. One keeps a barrier at its head with bundles behind it, and the
++  // other sends its barrier only at the end. A first port reset, bundles on the held input after
++  // its exit, then a second port reset before the release. The flush must run on to the second
++  // reset's marker, because the bundles that came between the resets were in the core when it
++  // acted. Bundles sent after the second exit wait behind the barrier and must leave.
++  task automatic reset_twice_behind_barrier(input int held, input int missing, input int between,
++                                            input realtime first_length, input realtime second_length);
++    counters_t opening;
++    counters_t now;
++    bundle_record lost [$];
++    bundle_record later [$];
++    logic [7:0] mask;
++    longint aborts;
++    longint overruns;
++    realtime first_fall;
++    int left;
++    mask = 8'(1 << held) | 8'(1 << missing);
++    write_mask(mask);
++    opening = baseline;
++
++    // Barrier at the head, two bundles behind it
++    void'(push_bundle(held, (held + 1) % PORTS, random_below(CLASSES)));
++    push_barrier(held);
++    for (int count = 0; count < 2; count++) begin
++      lost.push_back(push_bundle(held, (held + 3 + count) % PORTS, random_below(CLASSES)));
++    end
++    wait_rx_idle();
++    wait_port_cycles(40);
++    expect_register(ADDRESS_BARRIER_STATUS, {16'(releases_expected), 8'h00, 8'(1 << held)},
++                    "barrier held before two port resets");
++    #(0.29);
++    first_fall = $realtime;
++    pulse_port_reset(first_length);
++
++    // Bundles between the resets, all read by the core before the second one
++    wait_port_exit();
++    for (int count = 0; count < between; count++) begin
++      lost.push_back(push_bundle(held, (held + 2 + count) % PORTS, random_below(CLASSES)));
++    end
++    wait_rx_idle();
++    wait_port_cycles(20);
++    expect_register(ADDRESS_BARRIER_STATUS, {16'(releases_expected), 8'h00, 8'(1 << held)},
++                    "barrier held between two port resets");
++    pulse_port_reset(second_length);
++
++    wait_port_exit();
++    for (int count = 0; count < 2; count++) begin
++      later.push_back(push_bundle(held, (held + 4 + count) % PORTS, random_below(CLASSES)));
++    end
++    later.push_back(push_bundle(missing, held, random_below(CLASSES)));
++    wait_rx_idle();
++    wait_port_cycles(20);
++    expect_register(ADDRESS_BARRIER_STATUS, {16'(releases_expected), 8'h00, 8'(1 << held)},
++                    "barrier held through two port resets");
++
++    // Release
++    push_barrier(missing);
++    for (int port = 0; port < PORTS; port++) begin
++      wait_barrier_return(port, 1, 400.0);
++    end
++    releases_expected++;
++    wait_quiet();
++    model.check_barrier_totals();
++    check_counters("barrier held through two port resets");
++    now = baseline;
++
++    // Every bundle that the held input lost counts once, and nothing overran
++    aborts = longint'(now.abort_drops[held] - opening.abort_drops[held]);
++    overruns = longint'(now.overrun_drops[held] - opening.overrun_drops[held]);
++    if (aborts != lost.size() || overruns != 0) begin
++      fail($sformatf("barrier held through two port resets: input %0d lost %0d bundles, %0d of them between the resets, but ABORT_DROPS rose by %0d and OVERRUN_DROPS by %0d",
++                     held, lost.size(), between, aborts, overruns));
++    end
++    left = 0;
++    foreach (later[index]) begin
++      left += later[index].state == BUNDLE_DELIVERED;
++    end
++    $display("port_reset_drop: input %0d held its barrier through port resets %0.2f ns apart and lost %0d bundles (%0d between the resets), ABORT_DROPS +%0d, %0d of %0d bundles sent after the second exit left",
++             held, port_reset_fall - first_fall, lost.size(), between, aborts, left, later.size());
++    write_mask(8'hFF);
 +  endtask
 +
 +  // One bundle on every input, with the port reset pin falling inside it at a swept point
@@ -561,6 +645,8 @@ index d441e84..cf519d8 100644
 +    end
 +
 +    reset_behind_barriers();
++    reset_twice_behind_barrier(2, 6, 1, PORT_RESET_NS, PORT_RESET_NS);
++    reset_twice_behind_barrier(5, 0, 3, 30.0, PORT_RESET_NS);
 +
 +    // Entries that fail their lookup, on groups no other traffic uses
 +    for (int group = 3; group < ENTRIES && spare.size() < 2; group += 31) begin
@@ -590,14 +676,21 @@ index d441e84..cf519d8 100644
 +  endtask
 +
 +  // Run: reset_overlap
-+  // Fabric reset at its minimum length, a core reset that falls 0 to 10 ns after the fabric
-+  // pin, and a word write on the fifth or sixth fabric edge after the fabric pin rises, the
-+  // first that the slave may take. The write may be ignored by a slave still in reset, get
-+  // ERROR, or be served with OKAY, and only the last may change anything. Every eighth write
-+  // goes to a route entry, which no reset clears.
++  // Fabric reset at its minimum length, a core reset that falls after the fabric pin, and a
++  // word write on the fifth or sixth fabric edge after the fabric pin rises, the first that the
++  // slave may take. In the first 240 trials the core pin falls 0 to 10 ns after the fabric pin,
++  // so the write comes after the core reset has acted, and every eighth write goes to a route
++  // entry. In the last 120 it falls 30 to 62 ns after, around the end of the write, and half
++  // the writes go to the route entry. No reset clears the entry, so it shows whether the write
++  // was done.
 +  task automatic test_reset_overlap();
-+    localparam int TRIALS = 240;
-+    int outcomes [2][3];
++    localparam int EARLY_TRIALS = 240;
++    localparam int LATE_TRIALS = 120;
++    int outcomes [2][2][3];
++    int served_before;
++    int served_after;
++    int entries_written;
++    int entries_refused_new;
 +    int witness;
 +    entry_t old_entry;
 +    entry_t new_entry;
@@ -610,12 +703,19 @@ index d441e84..cf519d8 100644
 +    bit abandoned;
 +    int planned_edge;
 +    real core_offset;
++    realtime answered_at;
++    bit late;
 +    bit table_case;
++    bit old_or_new;
 +    int kind;
 +    string answer;
-+    time_limit += 40000.0;
++    time_limit += 60000.0;
 +    start_traffic_checks();
-+    outcomes = '{'{0, 0, 0}, '{0, 0, 0}};
++    outcomes = '{'{'{0, 0, 0}, '{0, 0, 0}}, '{'{0, 0, 0}, '{0, 0, 0}}};
++    served_before = 0;
++    served_after = 0;
++    entries_written = 0;
++    entries_refused_new = 0;
 +    witness = 5;
 +    while (is_standard_group(witness)) begin
 +      witness = witness + 7;
@@ -623,10 +723,16 @@ index d441e84..cf519d8 100644
 +    old_entry = make_entry(2, 77, 4, 1, 0, 0);
 +    table_write(witness, old_entry);
 +
-+    for (int trial = 0; trial < TRIALS; trial++) begin
++    for (int trial = 0; trial < EARLY_TRIALS + LATE_TRIALS; trial++) begin
++      late = trial >= EARLY_TRIALS;
 +      planned_edge = 5 + trial % 2;
-+      core_offset = 0.25 * ((trial * 17) % 41);
-+      table_case = trial % 8 == 3;
++      if (late) begin
++        core_offset = 30.0 + 0.25 * (((trial - EARLY_TRIALS) * 37) % 129);
++        table_case = trial % 4 >= 2;
++      end else begin
++        core_offset = 0.25 * ((trial * 17) % 41);
++        table_case = trial % 8 == 3;
++      end
 +      new_entry = make_entry(trial % PORTS, trial % ENTRIES, 1, 1, trial, 0);
 +      address = table_case ? ADDRESS_ROUTE_ENTRY + 12'(4 * witness) : ADDRESS_CTRL;
 +      written = table_case ? new_entry : 32'h1;
@@ -651,11 +757,35 @@ index d441e84..cf519d8 100644
 +          #(FABRIC_RESET_NS + 0.001);
 +          wait (fabric_edges_since_rise == planned_edge - 1);
 +          u_ahb.transfer(address, 1, 3'b010, written, 1, value, error, waits, abandoned);
++          answered_at = $realtime;
 +        end
 +      join
 +      if (address_phase_edge != planned_edge) begin
 +        fail($sformatf("write after overlapping resets took its address phase on fabric edge %0d, planned %0d",
 +                       address_phase_edge, planned_edge));
++      end
++
++      // A write answered OKAY before the core pin rose was served ahead of the core reset,
++      // which then returns a register to its reset value but leaves a route entry written.
++      // One answered OKAY must otherwise have started after the pin rose. A write refused
++      // with ERROR or ignored changes nothing, except that a route entry may be old or new
++      // when its address phase came before the core pin fell.
++      kind = error ? 1 : (waits == 0 ? 0 : 2);
++      answer = error ? "ERROR" : (waits == 0 ? "OKAY with no wait state" : "OKAY");
++      old_or_new = 0;
++      if (kind == 2 && answered_at < core_reset_rise) begin
++        expected = table_case ? written : 32'h0;
++        served_before += late;
++      end else if (kind == 2 && address_phase_time > core_reset_rise) begin
++        expected = written;
++        served_after += late;
++      end else if (kind == 2) begin
++        fail($sformatf("write to %h on fabric edge %0d, core pin %0.2f ns after the fabric pin, answered OKAY although it waited through the core reset",
++                       address, planned_edge, core_offset));
++        expected = written;
++      end else begin
++        expected = table_case ? old_entry : 32'h0;
++        old_or_new = table_case && kind == 1 && address_phase_time < core_reset_fall;
 +      end
 +
 +      // Read back once the core is out of reset and anything the write left is done
@@ -664,24 +794,35 @@ index d441e84..cf519d8 100644
 +      end
 +      after_core_reset();
 +      register_read(address, value);
-+      kind = error ? 1 : (waits == 0 ? 0 : 2);
-+      answer = error ? "ERROR" : (waits == 0 ? "OKAY with no wait state" : "OKAY");
-+      expected = kind == 2 ? written : (table_case ? old_entry : 32'h0);
 +      if (abandoned) begin
 +        fail("write after overlapping resets was abandoned");
-+      end else if (value !== expected) begin
++      end else if (value !== expected && !(old_or_new && value === written)) begin
 +        fail($sformatf("write of %h to %h on fabric edge %0d, core pin %0.2f ns after the fabric pin, answered %s, then reads %h, expected %h",
 +                       written, address, planned_edge, core_offset, answer, value, expected));
 +      end
-+      outcomes[trial % 2][kind]++;
++      outcomes[late][trial % 2][kind]++;
 +      if (table_case && value != old_entry) begin
++        entries_written += late && kind == 2;
++        entries_refused_new += kind == 1;
 +        table_write(witness, old_entry);
 +      end
 +    end
-+    $display("reset_overlap: %0d writes after overlapping resets, on fabric edge 5: %0d ignored, %0d ERROR, %0d OKAY; on edge 6: %0d ignored, %0d ERROR, %0d OKAY",
-+             TRIALS, outcomes[0][0], outcomes[0][1], outcomes[0][2], outcomes[1][0], outcomes[1][1], outcomes[1][2]);
-+    if (outcomes[0][1] == 0 || outcomes[1][1] == 0) begin
++    for (int window = 0; window < 2; window++) begin
++      $display("reset_overlap: %0d writes with the core pin %s after the fabric pin, on fabric edge 5: %0d ignored, %0d ERROR, %0d OKAY; on edge 6: %0d ignored, %0d ERROR, %0d OKAY",
++               window ? LATE_TRIALS : EARLY_TRIALS, window ? "30 to 62 ns" : "0 to 10 ns",
++               outcomes[window][0][0], outcomes[window][0][1], outcomes[window][0][2],
++               outcomes[window][1][0], outcomes[window][1][1], outcomes[window][1][2]);
++    end
++    $display("reset_overlap: of the later core resets, %0d OKAY writes served before the reset and %0d after it, %0d route entries written with OKAY and %0d with ERROR",
++             served_before, served_after, entries_written, entries_refused_new);
++    if (outcomes[0][0][1] == 0 || outcomes[0][1][1] == 0) begin
 +      fail("a write on fabric edge 5 or 6 after overlapping resets never got ERROR, so the case was not reached");
++    end
++    if (4 * (outcomes[1][0][2] + outcomes[1][1][2]) < LATE_TRIALS || entries_written == 0
++        || outcomes[1][0][1] + outcomes[1][1][1] == 0) begin
++      fail($sformatf("with the core pin 30 to 62 ns after the fabric pin, %0d of %0d writes answered OKAY, %0d ERROR, and %0d route entries were written, too few to check both outcomes",
++                     outcomes[1][0][2] + outcomes[1][1][2], LATE_TRIALS, outcomes[1][0][1] + outcomes[1][1][1],
++                     entries_written));
 +    end
 +    register_write(ADDRESS_CTRL, 32'h0);
 +    settle_after_reset("overlapping resets", 1);
@@ -768,7 +909,7 @@ index d441e84..cf519d8 100644
    // Main
    initial begin
      string remaining;
-@@ -3031,6 +3596,15 @@ module kogel_xbr_tb;
+@@ -3031,6 +3737,16 @@ module kogel_xbr_tb;
      trace_consistent = '1;
      trace_samples = 0;
      trace_valid_samples = 0;
@@ -781,10 +922,11 @@ index d441e84..cf519d8 100644
 +    trace_hold_edges = 0;
 +    fabric_edges_since_rise = 1000;
 +    address_phase_edge = 0;
++    address_phase_time = 0.0;
      for (int port = 0; port < PORTS; port++) begin
        next_serial[port] = 0;
        flits_at_core_reset[port] = 0;
-@@ -3101,6 +3675,9 @@ module kogel_xbr_tb;
+@@ -3101,6 +3817,9 @@ module kogel_xbr_tb;
          "mixed": test_mixed();
          "barrier_status": test_barrier_status();
          "revision": test_revision();
