@@ -217,6 +217,15 @@ does not give is marked not recorded.
      - routed
      - not run
      - 34,814 cells to RVT; leakage at SS 4,775 to 3,939 uW by the tool's report
+   * - `release_1_3 <release_1_3.rst>`_
+     - a80ded4 with the release 1.1, 1.2 and 1.3 patches
+     - detailed route, stopped in its third pass (3,878 violations after the second)
+     - +15.5 / not recorded / not recorded (whole design, slow, global route)
+     - 0
+     - +17.9 slow, +5.5 fast after repair
+     - 0
+     - not routed to the end
+     - 102,096 cells synthesized; core shift insertion 410.1 ps at the tree stage (441.3 ps before the tree stage's change)
    * - `power_patches <power_patches.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11
      - RTL: bench, coverage and mutant draw after each patch; scratch synthesis of one input stage and of the status registers

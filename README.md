@@ -8,7 +8,9 @@ deadline class first. Barrier flits close each emulated cycle. The block is one 
 200 MHz AHB-Lite fabric clock and a 100 MHz scan clock. Release 1.1 is a functional ECO on the
 release 1.0 layout: it changes what `BARRIER_STATUS[15:8]` reads and adds spare cells. Release
 1.2 is a metal-only ECO on the release 1.1 layout: a read-only `REVISION` register at 0x00C,
-built from five of those spare cells. Release 2.0, in progress, implements the release 1.2
+built from five of those spare cells. Release 1.3 mends three reset defects of release 1.2 and
+is laid out again by the release 1.0 flow, with release 1.1's spare groups placed before
+routing; it reads `REVISION` 0x0000_0103. Release 2.0, not released, implements the release 1.2
 function again with logic power as a goal (at most 42.0 mW on the bench's workload at TT,
 against 46.6 mW in release 1.2), and reads `REVISION` 0x0000_0200.
 
@@ -86,17 +88,26 @@ Release 1.2, the metal-only ECO `kogel_xbr_eco2` that adds the `REVISION` regist
 1.1's spare cells, is signed off at commit e14f5d6: `make signoff` from a clean clone ended
 `SIGNOFF PASS kogel_xbr_eco2: 29 passed` with every own check and the views' read-back passing,
 and `--release` on the same layout `SIGNOFF PASS kogel_xbr_eco2: 30 passed` (section Release
-1.2). The figures in this README come from the runs that each section names. The commits
-after e14f5d6 change no file that a release 1.0, 1.1 or 1.2 stage key hashes, and `make
-stage-plan` shows all 26 of their stages reused on the release 1.2 build.
+1.2). The figures in this README come from the runs that each section names.
 
-Release 2.0, configuration `kogel_xbr_r2`, is open (section Release 2.0). Its function, bench,
-power patches and flow are in place and judged up to global routing, and no 2.0 layout has
-been routed or signed off yet. `make signoff` now builds and signs off release 2.0, and `make
-signoff-release-1.2`, `make signoff-release-1.1` and `make signoff-release-1.0` the older
-releases.
+Release 1.3, configuration `kogel_xbr_eco3`, is open (section Release 1.3). Its RTL, bench,
+own checks and documents are in place, function sign-off passes on its sources, and its layout
+reached global routing with no overflow. Detailed routing was stopped in its third pass, so no
+1.3 layout has been signed off, and the table above has no release 1.3 column yet. `make
+signoff` builds and signs off release 1.3, and signoff/pending is empty.
+
+Release 2.0, configuration `kogel_xbr_r2`, is not released (section Release 2.0). Its function,
+bench, power patches and flow are in place and were judged up to global routing. No 2.0 layout
+has been routed or signed off, and it does not have release 1.3's reset mends.
 
 Closed:
+- release 1.3, so far: the three reset defects mended at their causes (eco/release_1_3), three
+  bench runs that fail on the release 1.2 RTL and pass on 1.3, `make check-reset-overlap`, the
+  mutant proof of survivor 26 on the 1.3 input stage, the interface's corrections (the core
+  reset minimum, fourteen places settled where a reader had to guess, the first OKAY after a
+  core reset at the 6th fabric edge), the review of the 1.3 plan changes
+  (doc/design_review.rst, section Release 1.3), function sign-off on the 1.3 sources, and the
+  1.3 layout's tree stage (runs/release_1_3.rst);
 - release 2.0, so far: the locked limits with the logic power goal; `REVISION` 0x0000_0200 by one
   RTL and one model patch (release_2_0), with bench, coverage and the mutant draw passing on the
   2.0 RTL; the release 1.2 power breakdown (runs/power_breakdown.rst); two RTL power patches
@@ -145,9 +156,18 @@ Closed:
   beside it, 31 minutes at commit 80382e1 beside the ECO router and a release sign-off
   run, 20 minutes at commit 51f661b beside a sign-off run, and 26 minutes at commit e14f5d6,
   with lock on all three configurations and release 1.2 judged in full, beside the release
-  run's ECO stages.
+  run's ECO stages; at commit 38b9500, with release 1.3 judged in full, the steps passed in
+  28 and 6 minutes in two clones (section Use).
 
 Open:
+- release 1.3's layout: detailed routing (stopped in its third pass after 3 h 35 min, 3,878
+  violations left after the second; release 1.0's router took 2 h 19 min in all), the ECO
+  stage, the GDS and views, `make signoff` with the bench on both netlists, `--release`, and the
+  own checks on the layout (runs/release_1_3.rst, section Detailed route);
+- a barrier that waits in a receive FIFO while its input's buffer is full is lost when a port
+  reset empties the FIFO, and the release that needs it then never comes unless the board sends
+  it again. Every release behaves so; release 1.3 leaves it as it is and the interface states it
+  (doc/design_review.rst, row Q6);
 - the release 1.2 ECO's stages took 41 minutes (runs/release_1_2.rst, section Release run). The
   router session that held release 1.1 at 48.8 GB now reads a window and took 3 minutes at
   2.7 GB, but the rewiring stage (13 minutes) estimates the whole design again for each of its
@@ -158,9 +178,8 @@ Open:
   +85.3 ps in release 1.1), on bit 8 of the read-data register, whose old input now drives both
   A pins of an AO22 17 um away. The rewiring stage's placement estimate of that input was 51 ps
   too high (runs/eco_revision.rst, section Timing of the change);
-- release 2.0 has no routed layout yet: detailed routing, the ECO stage, the views and
-  sign-off of `kogel_xbr_r2` (with the logic power goal) are left for the first full 2.0 run,
-  which gets a session of its own;
+- release 2.0 has no routed layout: detailed routing, the ECO stage, the views and sign-off
+  of `kogel_xbr_r2` (with the logic power goal) were not run;
 - the 2.0 power patches leave one mutant survivor in the sign-off draw (counter 34's carry
   enable), because no run of the locked bench makes 15 invalid-entry events; `make
   check-counters` catches it (doc/verification.rst, section Release 2.0);
@@ -190,6 +209,39 @@ Open:
   release runs it found nothing to mend. It shares its scratch router with release 1.1's ECO,
   whose layouts before commit 6f3cc44 have the corner-spacing markers described above;
 
+## Release 1.3
+
+Release 1.3 mends three reset defects of release 1.2, each at its cause
+(runs/release_1_3.rst, section The change). A port reset now drops every bundle that an input
+holds when it sees the reset, whatever the contention at its output and however long the reset
+lasts, and keeps the barriers that the core has read. A register write that overlapping fabric
+and core resets answer with ERROR no longer takes effect, because the bridge's reset
+synchronizers keep running through their own domain's reset. At a core reset
+`trace_out_data` keeps the last valid word. `REVISION` reads 0x0000_0103. The interface gives
+the behaviour (doc/interface.rst, sections Resets, Responses and Where requests meet), with the
+core reset minimum corrected to 20 ns for a fabric period up to 5.0 ns and 25 ns above it.
+
+The RTL and bench changes are patches in eco/release_1_3 that `make eco3-source` applies after
+releases 1.1's and 1.2's to a copy in build/eco3/src. The bench patch adds `port_reset_drop`,
+`reset_overlap` and `trace_reset`, each failing on the release 1.2 RTL and passing on 1.3
+(doc/verification.rst, section Release 1.3), and `make check-reset-overlap` sweeps the clock
+phases with late synchronizer samples. Release 1.3 is a new layout, not an ECO: release 1.0's
+stage rules run in build/eco3/flow with the 1.3 design file and a tree stage that places release
+1.1's spare groups before routing (flow/cts_spares.tcl), and signoff/kogel_xbr_eco3.toml signs
+it off with the block's locked limits and no `[frozen]` table. The tree stage keeps the core's
+shift insertion under the limit by feeding the core controller's scan input from the scan
+clock's root buffer and by hanging each spare flop on the leaf of earliest arrival; without
+either the first run read 441.3 ps (runs/release_1_3.rst, section Clock tree: shift
+insertion).
+
+The first full run of this flow on the 1.3 sources reached global routing with no overflow and
+setup +15.5 ps at SS by the flow's global-route estimate (release 1.0's sign-off read 36 ps
+above its flow at that stage), then detailed routing, which was stopped in its third pass
+(runs/release_1_3.rst). On the 1.3 sources, `signoff run signoff/kogel_xbr_eco3.toml --only
+lock,design,bench,coverage,mutants` passed: bench 18 of 18, coverage 99.6% of lines and 99.3% of
+branches, mutants 28 of 30 and the control draw 20 of 20 by the main bench alone (at commit
+b5bd6c8's bench, and again at 38b9500 with its two added cases).
+
 ## Release 2.0
 
 Release 2.0 implements the release 1.2 function again, with logic power (sign-off's
@@ -197,9 +249,11 @@ Release 2.0 implements the release 1.2 function again, with logic power (sign-of
 outline, pins and macros, and `REVISION` reading 0x0000_0200 (doc/interface.rst, section
 Registers). Its sources are rtl/, tb/ and model/ with the patches of releases 1.1 and 1.2, the
 two release 2.0 patches in release_2_0 (RTL and model `REVISION` only) and the power patches in
-release_2_0/power, written by `make r2-source` into build/r2/src. Its flow runs release 1.0's
-stage rules in build/r2/flow with the 2.0 design file, a tree stage of its own that also places
-release 1.1's spare groups (flow/r2/cts.tcl), and the floorplan check's utilization as a ceiling.
+release_2_0/power, written by `make r2-source` into build/r2/src. It does not have release
+1.3's reset mends. Its flow runs release 1.0's stage rules in build/r2/flow with the 2.0 design
+file, the tree stage that also places release 1.1's spare groups (flow/cts_spares.tcl, shared
+with release 1.3), and the floorplan check's utilization as a ceiling. `make signoff-r2` builds
+and signs it off.
 No file that a release 1.0, 1.1 or 1.2 stage key hashes was edited. It is signed off by
 signoff/kogel_xbr_r2.toml, which holds the locked limits and goal.
 
@@ -391,24 +445,33 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It writes the release 2.0 sources (`make r2-source`), runs `signoff run --only lock` on the
-configurations of releases 1.0, 1.1 and 1.2 (signoff/kogel_xbr.toml, kogel_xbr_eco1.toml and
-kogel_xbr_eco2.toml), `signoff run --only lock,design,bench,coverage,mutants` on
-signoff/kogel_xbr_r2.toml (release 2.0), the own checks with the four-state check on release
-2.0, the release 2.0 flow through global placement, the floorplan and scan check on the globally
-placed database, and `signoff run --early` on its power-grid database. The older releases'
-sources are frozen, so their bench, coverage and mutant results stand from their sign-off. It
-passed in 23 minutes at 8 threads on a clean clone at commit 3216f7f with an empty HOME (26
-minutes at commit e14f5d6, with release 1.2 then judged in full). Other targets: `make bench`, `make checks`, `make synth`,
+It writes the release 1.3 sources (`make eco3-source`), runs `signoff run --only lock` on the
+configurations of releases 1.0, 1.1, 1.2 and 2.0 (signoff/kogel_xbr.toml, kogel_xbr_eco1.toml,
+kogel_xbr_eco2.toml and kogel_xbr_r2.toml), `signoff run --only
+lock,design,bench,coverage,mutants` on signoff/kogel_xbr_eco3.toml (release 1.3), the own checks
+with the four-state check on release 1.3, the release 1.3 flow through global placement, the
+floorplan and scan check on the globally placed database, and `signoff run --early` on its
+power-grid database. The released sources of 1.0 to 1.2 are frozen, so their bench, coverage and
+mutant results stand from their sign-off. At commit 38b9500, clean clones with an empty HOME
+passed every step: the flow, early sign-off and own checks in 28 min 28 s at 8 threads, and the
+lock and release 1.3 function steps in 6 min 13 s in a second clone, since the first clone's
+sign-off steps met a folder that an aborted earlier run had written into. Other targets: `make bench`, `make checks`, `make synth`,
 `make place`, `make place-timing`, `make model` (outside CI), `make power-breakdown`, and
 `make own-signoff` on a layout.
 
-`make signoff` builds release 2.0 in build/r2 from its sources (`make r2-source`, then
-`make r2-synth` to `make r2-finish`, which run release 1.0's stage rules in build/r2/flow with
-the 2.0 design file and tree stage), builds its views, signs it off with
-signoff/kogel_xbr_r2.toml into build/signoff/r2 with the own checks beside it and the views'
-read-back after it, and prints each stage's wall time and peak memory (`make r2-times`). It has
-not yet run to its end. `make signoff-release-1.2` builds the release 1.0 and 1.1 stages where
+`make signoff` builds release 1.3 in build/eco3 from its sources (`make eco3-source`, then
+`make eco3-synth` to `make eco3-finish`, which run release 1.0's stage rules in build/eco3/flow
+with the 1.3 design file and the tree stage that places the spare groups), builds its views,
+signs it off with signoff/kogel_xbr_eco3.toml into build/signoff/eco3 with the own checks beside
+it and the views' read-back after it, and prints each stage's wall time and peak memory (`make
+eco3-times`). `make signoff-r2` does the same for release 2.0 in build/r2 and has not yet run to
+its end. The older releases were signed off at commits 5650e1a (1.0), 48c882d (1.1) and e14f5d6
+(1.2), and their targets stay in the tree outside `make signoff` and CI. Release 1.3's layout
+needs none of the ECO stages of releases 1.1 and 1.2. Since commit 67a16aa, at which `make
+stage-plan` showed all 26 stages of releases 1.0 to 1.2 reused on the release 1.2 build, only
+the release 2.0 tree stage (renamed flow/cts_spares.tcl) and scripts/ci.sh changed among the
+flow, constraint and script files, and no release 1.0 to 1.2 stage key hashes either.
+`make signoff-release-1.2` builds the release 1.0 and 1.1 stages where
 their inputs changed, makes the release 1.2 change in build/eco2 (`make eco2-finish` stops at
 its GDS), builds its views, signs it off with signoff/kogel_xbr_eco2.toml into
 build/signoff/eco2 with the own checks beside it and the views' read-back after it, and prints
