@@ -219,12 +219,12 @@ does not give is marked not recorded.
      - 34,814 cells to RVT; leakage at SS 4,775 to 3,939 uW by the tool's report
    * - `release_1_3 <release_1_3.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 1.3 patches
-     - detailed route, stopped in its third pass (3,878 violations after the second)
-     - +15.5 / not recorded / not recorded (whole design, slow, global route)
+     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage not recorded
+     - +51.3 / not recorded / not recorded (whole design, slow, flow's routed figure)
      - 0
-     - +17.9 slow, +5.5 fast after repair
+     - -8.8 slow, -5.3 fast (flow's targets, routed; one endpoint each)
      - 0
-     - not routed to the end
+     - router 0 violations; sign-off DRC not run
      - 102,096 cells synthesized; core shift insertion 410.1 ps at the tree stage (441.3 ps before the tree stage's change)
    * - `power_patches <power_patches.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11

@@ -123,24 +123,95 @@ With placement parasitics the worst core path is +50.7 ps, into the clock-gate e
 port 0's input buffer entries. Release 1.0's flow read +62.5 ps after repair at this stage and
 its sign-off +98.8 ps.
 
-Detailed route (stopped)
-------------------------
+Detailed route
+--------------
 
-The router started from the global route database at 12 threads, with the swap file in place
-and, for most of its first two passes, bench, check and formal runs of up to 8 threads beside
-it. It was stopped in its third pass, to land the work, without a routed database::
+First run, stopped
+~~~~~~~~~~~~~~~~~~
 
-    [INFO DRT-0199]   Number of violations = 32995.
-    [INFO DRT-0267] cpu time = 16:59:30, elapsed time = 01:31:27, memory = 40132.60 (MB), peak = 43011.32 (MB)
-    [INFO DRT-0199]   Number of violations = 3878.
-    [INFO DRT-0267] cpu time = 23:42:57, elapsed time = 02:03:14, memory = 42115.84 (MB), peak = 45503.87 (MB)
+The first router started from the global route database at 12 threads, with bench, check and
+formal runs of up to 8 threads beside it for most of its first two passes. It was stopped in its
+third pass, without a routed database, after 32,995 and 3,878 violations (passes of 1 h 31 min
+and 2 h 03 min).
 
-Release 1.0's router went 32,389 and 3,469 violations after the same passes and finished all
-seven in 2 h 19 min at 46.7 GB. This router's second pass alone took 2 h 03 min; the cause was
-not found, and the load beside it was not measured. Its peak so far, 45.5 GB (42.4 GiB), is
-below the machine's 47 GiB and above the 40 GB that leaves headroom.
+Second run, to the end
+~~~~~~~~~~~~~~~~~~~~~~
 
-Not run: detailed routing to the end, the ECO stage, the GDS, the views, sign-off of
+``make eco3-route THREADS=8 ROUTE_THREADS=12`` from the same global route database (its key
+matched, so no earlier stage ran), started at 03:52 and alone on the machine until it ended. It
+finished with no violation after six passes, in 19,043 s of wall time (5 h 17 min) at a peak of
+48,118,132 kB by /usr/bin/time (45.9 GiB of the machine's 47.2 GiB). The swap file was in
+place, and ``free`` read 0 MB of swap in use after the run. The passes, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - pass
+     - violations after it
+     - minutes
+     - release 1.0, violations
+     - release 1.0, minutes
+     - router's peak (MB)
+   * - 0
+     - 32,995
+     - 78.2
+     - 32,389
+     - 35.9
+     - 41,954
+   * - 1
+     - 3,878
+     - 124.1
+     - 3,469
+     - 49.1
+     - 46,990
+   * - 2
+     - 1,884
+     - 66.2
+     - 1,934
+     - 25.7
+     - 46,990
+   * - 3
+     - 40
+     - 35.7
+     - 38
+     - 11.8
+     - 46,990
+   * - 4
+     - 2
+     - 4.9
+     - 2
+     - 3.4
+     - 46,990
+   * - 5
+     - 0
+     - 0.5
+     - 0 (passes 5 and 6)
+     - 2.3
+     - 46,990
+
+The violation counts follow release 1.0's, and the first run's first two passes gave the same
+counts as this one, so the router repeats at a fixed thread count. Each pass took 1.4 to 3.0
+times release 1.0's, alone on the machine; the first run, with load beside it, was only 17%
+slower in its first pass. The cause was not found: the flow's scripts from the global route on
+are release 1.0's, the wire length at global route is 1% longer and the violations after each
+pass are within 12% of release 1.0's. Differences that were not measured on their own: the
+1,040 spare cells in 104 groups placed at the tree stage, 440 hold buffers at global route
+against 142, and the machine, which was replaced between the two runs.
+
+The flow's timing on the routed wires, with its own margins::
+
+    detailed route slow  setup WNS     51.3 ps  TNS        0.0 ps   hold WNS     -8.8 ps  TNS       -8.8 ps
+    detailed route fast  setup WNS    357.4 ps  TNS        0.0 ps   hold WNS     -5.3 ps  TNS       -5.3 ps
+
+One endpoint at each corner misses the flow's hold target, so the ECO stage has work to do.
+
+Not run yet
+-----------
+
+The ECO stage (``make eco3-eco``) was started on the routed database as this record was
+written; its result is not recorded here. Not run: the GDS, the views, sign-off of
 ``kogel_xbr_eco3`` on the layout (the bench on its netlists, timing, electrical, IR, DRC and LVS
-among them), ``--release``, and the own checks on the layout. The global route database and the
-stages before it are in the build cache; a run from a clean checkout rebuilds them by key.
+among them), ``--release``, and the own checks on the layout. The routed database and the stages
+before it are in the build cache; a run from a clean checkout rebuilds them by key, which at this
+router's pace takes about 7 hours to the routed database.

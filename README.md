@@ -92,9 +92,10 @@ and `--release` on the same layout `SIGNOFF PASS kogel_xbr_eco2: 30 passed` (sec
 
 Release 1.3, configuration `kogel_xbr_eco3`, is open (section Release 1.3). Its RTL, bench,
 own checks and documents are in place, function sign-off passes on its sources, and its layout
-reached global routing with no overflow. Detailed routing was stopped in its third pass, so no
-1.3 layout has been signed off, and the table above has no release 1.3 column yet. `make
-signoff` builds and signs off release 1.3, and signoff/pending is empty.
+is routed with no router violation (5 h 17 min at 12 threads). The ECO stage, the GDS, the
+views and sign-off on the layout have not run to the end, so no 1.3 layout has been signed off,
+and the table above has no release 1.3 column yet. `make signoff` builds and signs off release
+1.3, and signoff/pending is empty.
 
 Release 2.0, configuration `kogel_xbr_r2`, is not released (section Release 2.0). Its function,
 bench, power patches and flow are in place and were judged up to global routing. No 2.0 layout
@@ -107,7 +108,7 @@ Closed:
   reset minimum, fourteen places settled where a reader had to guess, the first OKAY after a
   core reset at the 6th fabric edge), the review of the 1.3 plan changes
   (doc/design_review.rst, section Release 1.3), function sign-off on the 1.3 sources, and the
-  1.3 layout's tree stage (runs/release_1_3.rst);
+  1.3 layout's tree stage and its detailed routing with no violation (runs/release_1_3.rst);
 - release 2.0, so far: the locked limits with the logic power goal; `REVISION` 0x0000_0200 by one
   RTL and one model patch (release_2_0), with bench, coverage and the mutant draw passing on the
   2.0 RTL; the release 1.2 power breakdown (runs/power_breakdown.rst); two RTL power patches
@@ -160,10 +161,14 @@ Closed:
   28 and 6 minutes in two clones (section Use).
 
 Open:
-- release 1.3's layout: detailed routing (stopped in its third pass after 3 h 35 min, 3,878
-  violations left after the second; release 1.0's router took 2 h 19 min in all), the ECO
-  stage, the GDS and views, `make signoff` with the bench on both netlists, `--release`, and the
-  own checks on the layout (runs/release_1_3.rst, section Detailed route);
+- release 1.3's layout: the ECO stage on the routed database (the flow reads one hold miss at
+  each corner, -8.8 ps at SS and -5.3 ps at FF, against its own targets), the GDS and views,
+  `make signoff` with the bench on both netlists, `--release`, and the own checks on the layout
+  (runs/release_1_3.rst, sections Detailed route and Not run yet);
+- release 1.3's detailed routing takes 1.4 to 3 times release 1.0's in each pass (5 h 17 min in
+  all against 2 h 19 min, at the same thread count and nearly the same violations after each
+  pass), so a build from a clean checkout needs about 7 hours to the routed database; the cause
+  was not found (runs/release_1_3.rst, section Second run, to the end);
 - a barrier that waits in a receive FIFO while its input's buffer is full is lost when a port
   reset empties the FIFO, and the release that needs it then never comes unless the board sends
   it again. Every release behaves so; release 1.3 leaves it as it is and the interface states it
@@ -236,8 +241,10 @@ insertion).
 
 The first full run of this flow on the 1.3 sources reached global routing with no overflow and
 setup +15.5 ps at SS by the flow's global-route estimate (release 1.0's sign-off read 36 ps
-above its flow at that stage), then detailed routing, which was stopped in its third pass
-(runs/release_1_3.rst). On the 1.3 sources, `signoff run signoff/kogel_xbr_eco3.toml --only
+above its flow at that stage), then detailed routing. A first router was stopped in its third pass; the second, alone on
+the machine, ended with no violation after six passes in 5 h 17 min, with the flow reading
+setup +51.3 ps at SS and one hold miss at each corner (-8.8 ps at SS, -5.3 ps at FF) for the
+ECO stage (runs/release_1_3.rst, section Detailed route). On the 1.3 sources, `signoff run signoff/kogel_xbr_eco3.toml --only
 lock,design,bench,coverage,mutants` passed: bench 18 of 18, coverage 99.6% of lines and 99.3% of
 branches, mutants 28 of 30 and the control draw 20 of 20 by the main bench alone (at commit
 b5bd6c8's bench, and again at 38b9500 with its two added cases).
