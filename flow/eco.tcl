@@ -171,6 +171,27 @@ if {$step eq "repair"} {
     global_connect
     puts "eco: [dict size $touched] nets to route again"
 
+    # The cells that the repair added, resized or removed, in the form that the patch step of a
+    # functional ECO writes, for the route step's check of held wires that cross new metal
+    set present {}
+    set handle [open $build_dir/eco_cells.txt.part w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $old_masters $name]} {
+            puts $handle [list added $name [[$inst getMaster] getName] {*}[$inst getLocation]]
+        } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+            puts $handle [list resized $name [dict get $old_masters $name] [[$inst getMaster] getName]]
+        }
+    }
+    dict for {name master} $old_masters {
+        if {![dict exists $present $name]} {
+            puts $handle [list removed $name $master]
+        }
+    }
+    close $handle
+    file rename -force $build_dir/eco_cells.txt.part $build_dir/eco_cells.txt
+
     # The scratch session reads the DEF, and the splice step opens the database.
     save_stage eco_patched
     write_def $build_dir/eco_patched.def

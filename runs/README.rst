@@ -219,7 +219,7 @@ does not give is marked not recorded.
      - 34,814 cells to RVT; leakage at SS 4,775 to 3,939 uW by the tool's report
    * - `release_1_3 <release_1_3.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 1.3 patches
-     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage not recorded
+     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage stopped in its route step (cell list), not yet run again to its end
      - +51.3 / not recorded / not recorded (whole design, slow, flow's routed figure)
      - 0
      - -8.8 slow, -5.3 fast (flow's targets, routed; one endpoint each)

@@ -206,12 +206,31 @@ The flow's timing on the routed wires, with its own margins::
 
 One endpoint at each corner misses the flow's hold target, so the ECO stage has work to do.
 
+ECO stage
+---------
+
+``make eco3-eco THREADS=8 ROUTE_THREADS=12`` read the routed database with its extracted
+parasitics, found no setup, slew or capacitance miss and three hold endpoints (worst -8.796 ps,
+at the scan input of ``g_port[6].u_input_stage.u_input_buffer.g_entry[6].entry_data[48]``),
+inserted three hold buffers and left 6 nets to route again::
+
+    routed       slow  setup WNS     51.3 ps  TNS        0.0 ps   hold WNS     -8.8 ps  TNS       -8.8 ps
+    routed       fast  setup WNS    357.4 ps  TNS        0.0 ps   hold WNS     -5.3 ps  TNS       -5.3 ps
+    repaired     slow  setup WNS     51.3 ps  TNS        0.0 ps   hold WNS     22.3 ps  TNS        0.0 ps
+    repaired     fast  setup WNS    357.4 ps  TNS        0.0 ps   hold WNS      4.5 ps  TNS        0.0 ps
+
+The route step then stopped with ``eco_route: build/eco3/flow/eco_cells.txt is missing``. Its
+check of held wires that cross new cells reads the cell list that the patch step of a functional
+ECO writes, and the repair step, whose path with changes had not run in ``make`` since that
+check was added (release 1.0's routed database needed no repair), wrote none. The repair step now
+writes the list of added, resized and removed cells in the same form. The stage was started
+again with that change as this record was written, and its result is not recorded here.
+
 Not run yet
 -----------
 
-The ECO stage (``make eco3-eco``) was started on the routed database as this record was
-written; its result is not recorded here. Not run: the GDS, the views, sign-off of
-``kogel_xbr_eco3`` on the layout (the bench on its netlists, timing, electrical, IR, DRC and LVS
-among them), ``--release``, and the own checks on the layout. The routed database and the stages
-before it are in the build cache; a run from a clean checkout rebuilds them by key, which at this
-router's pace takes about 7 hours to the routed database.
+Not run: the ECO stage to its end, the GDS, the views, sign-off of ``kogel_xbr_eco3`` on the
+layout (the bench on its netlists, timing, electrical, IR, DRC and LVS among them),
+``--release``, and the own checks on the layout. The routed database and the stages before it
+are in the build cache; a run from a clean checkout rebuilds them by key, which at this router's
+pace takes about 7 hours to the routed database.

@@ -161,8 +161,10 @@ Closed:
   28 and 6 minutes in two clones (section Use).
 
 Open:
-- release 1.3's layout: the ECO stage on the routed database (the flow reads one hold miss at
-  each corner, -8.8 ps at SS and -5.3 ps at FF, against its own targets), the GDS and views,
+- release 1.3's layout: the ECO stage on the routed database (it found three hold endpoints,
+  worst -8.8 ps, and inserted three buffers; its route step stopped on a cell list that the
+  repair step did not write, which it now writes, and the stage has not yet run again to its
+  end), the GDS and views,
   `make signoff` with the bench on both netlists, `--release`, and the own checks on the layout
   (runs/release_1_3.rst, sections Detailed route and Not run yet);
 - release 1.3's detailed routing takes 1.4 to 3 times release 1.0's in each pass (5 h 17 min in
