@@ -636,7 +636,7 @@ An abort
   the queue and never sent. A bundle cut short before its header won an output
   is discarded at the input. Either counts once in ``ABORT_DROPS[p]``, and a
   bundle whose header was dropped for parity or an invalid entry is not
-  counted again when it is cut short.
+  counted again when it is cut short, nor is a bundle dropped as an overrun.
 
   A port reset drops every bundle that the input holds when it sees the
   reset, which is every bundle whose header it has read from the receive FIFO
