@@ -407,7 +407,9 @@ capture edge:
 * the two burst length registers.
 
 It passes when each domain shows exactly the loaded number of edges and each
-burst length register keeps its value.
+burst length register keeps its value. The model of those flops follows the
+RTL of the release it checks: in release 1.3 the trace pipe's second stage
+takes no word on an edge while the core reset's second retiming stage is high.
 
 
 Supplies

@@ -21,7 +21,7 @@ eco3-check-floorplan: eco3-source
 	+$(ECO3_SUBMAKE) check-floorplan
 
 eco3-own-signoff: eco3-views
-	$(ECO3_SUBMAKE) OWN_BUILD=$(ECO3_DIR)/own own-signoff
+	$(ECO3_SUBMAKE) OWN_BUILD=$(ECO3_DIR)/own SCAN_TRACE_ENABLE=stage1_valid_and_not_reset own-signoff
 
 eco3-views-check: eco3-views
 	$(ECO3_SUBMAKE) SIGNOFF_RUN=build/signoff/eco3 views-check

@@ -15,6 +15,8 @@ UTILIZATION_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/2_floorplan.odb
 SCAN_DESIGN ?= $(FLOW_BUILD)/6_final.odb
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+# The trace pipe's stage 2 enable in the capture burst model; release 1.3 sets its own
+SCAN_TRACE_ENABLE ?= stage1_valid
 SCAN_ENABLE_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 SCAN_ENABLE_CORNERS ?= slow fast
 
@@ -62,7 +64,8 @@ check-utilization:
 	[ $$status -eq 0 ] && grep -q '^PASS utilization' $(OWN_BUILD)/utilization.log || { echo "FAIL check-utilization"; exit 1; }
 
 check-scan-shift:
-	@env SCAN_BUILD=$(OWN_BUILD)/scan THREADS=$(THREADS) scripts/scan_shift_sim $(SCAN_DESIGN) $(SCAN_CHAINS)
+	@env SCAN_BUILD=$(OWN_BUILD)/scan THREADS=$(THREADS) SCAN_TRACE_ENABLE=$(SCAN_TRACE_ENABLE) \
+		scripts/scan_shift_sim $(SCAN_DESIGN) $(SCAN_CHAINS)
 
 # Each corner runs in a session of its own, on that corner's SPEF, and passes only with its own PASS line.
 check-scan-enable:

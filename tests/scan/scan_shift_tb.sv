@@ -292,7 +292,8 @@ module scan_shift_tb;
   // Capture edges by domain
   // The model follows the RTL of reset_sync, trace_pipe and rx_port in test mode, with each
   // cell's Q (the complement of QN) as the register's value. The synchronous resets act on the
-  // edge after the retiming stage rises.
+  // edge after the retiming stage rises. TRACE_STAGE2_ENABLE_WITH_RESET, which the runner
+  // defines for release 1.3, selects that release's stage 2 enable.
   function automatic followed_t core_edge(followed_t state);
     followed_t next;
     next = state;
@@ -303,7 +304,12 @@ module scan_shift_tb;
     if (trace_in_valid) begin
       next[TRACE_DATA1 +: 256] = trace_in_data;
     end
+`ifdef TRACE_STAGE2_ENABLE_WITH_RESET
+    // Release 1.3: stage 2's clock gate is enabled by stage1_valid and not reset.
+    if (state[TRACE_VALID1] && !state[CORE_RETIME2]) begin
+`else
     if (state[TRACE_VALID1]) begin
+`endif
       next[TRACE_DATA2 +: 256] = state[TRACE_DATA1 +: 256];
     end
     return next;
