@@ -219,12 +219,12 @@ does not give is marked not recorded.
      - 34,814 cells to RVT; leakage at SS 4,775 to 3,939 uW by the tool's report
    * - `release_1_3 <release_1_3.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 1.3 patches
-     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage stopped in its route step (cell list), not yet run again to its end
-     - +51.3 / not recorded / not recorded (whole design, slow, flow's routed figure)
+     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage (3 hold buffers); sign-off and ``--release`` from a clean clone at 96a452e
+     - +51.3 (sign-off at SS, every mode met)
      - 0
-     - -8.8 slow, -5.3 fast (flow's targets, routed; one endpoint each)
+     - +4.6 (sign-off); flow +22.3 slow, +4.6 fast after the ECO
      - 0
-     - router 0 violations; sign-off DRC not run
+     - router 0 violations, DRC and LVS pass; SIGNOFF FAIL on clocks alone (3 spare flop clock pins over 60 ps at TT)
      - 102,096 cells synthesized; core shift insertion 410.1 ps at the tree stage (441.3 ps before the tree stage's change)
    * - `power_patches <power_patches.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11

@@ -223,14 +223,96 @@ The route step then stopped with ``eco_route: build/eco3/flow/eco_cells.txt is m
 check of held wires that cross new cells reads the cell list that the patch step of a functional
 ECO writes, and the repair step, whose path with changes had not run in ``make`` since that
 check was added (release 1.0's routed database needed no repair), wrote none. The repair step now
-writes the list of added, resized and removed cells in the same form. The stage was started
-again with that change as this record was written, and its result is not recorded here.
+writes the list of added, resized and removed cells in the same form (commit 56037f5).
 
-Not run yet
------------
+The second try, ``make eco3-eco THREADS=8 ROUTE_THREADS=12`` at commit 2078620 from the same
+routed database, found the same three endpoints, inserted the same three buffers and ran to its
+end. The route step read 110,943 nets as held special wires, routed the 6 changed nets in one
+router session with no violation and no corner-spacing conflict, freed no neighbour and found no
+held net crossing the three new cells. The splice found all 110,945 kept nets with exactly their
+wires from before the stage::
 
-Not run: the ECO stage to its end, the GDS, the views, sign-off of ``kogel_xbr_eco3`` on the
-layout (the bench on its netlists, timing, electrical, IR, DRC and LVS among them),
-``--release``, and the own checks on the layout. The routed database and the stages before it
-are in the build cache; a run from a clean checkout rebuilds them by key, which at this router's
-pace takes about 7 hours to the routed database.
+    after eco    slow  setup WNS     51.3 ps  TNS        0.0 ps   hold WNS     22.3 ps  TNS        0.0 ps
+    after eco    fast  setup WNS    357.4 ps  TNS        0.0 ps   hold WNS      4.6 ps  TNS        0.0 ps
+    after eco    slew violations 0, capacitance violations 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - wall (s)
+     - peak (kB)
+   * - repair
+     - 509
+     - 4,905,292
+   * - route (one router session)
+     - 244
+     - 4,893,856
+   * - splice and extraction
+     - 459
+     - 4,210,240
+
+The stage took 20 minutes in all.
+
+Sign-off
+--------
+
+First try, in a clean clone at commit 2078620 with build/eco3 hard-linked from the development
+build: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` wrote the GDS (45 s) and the views, and
+the own checks failed in ``check-scan-shift``: every chain shifted, flushed and loaded, but the
+capture burst check found no edge count that explained the two core bursts of two (130 and 129
+wrong flops, the first ``u_trace_pipe.stage2_data[0]``). Its model of the trace pipe was release
+1.2's, whose stage 2 takes a word on every edge with ``stage1_valid`` high, while release 1.3's
+takes none while the reset is high, and the load starts a reset that has just ended. Commit
+96a452e gives the model release 1.3's enable when the runner is given
+``SCAN_TRACE_ENABLE=stage1_valid_and_not_reset``, which release 1.3's own sign-off sets, and the
+runner fails without the setting. On the 1.3 layout the check then passed all 8 bursts; on the
+same netlist with the reset input of the stage 2 enable's NOR tied to 0 (release 1.2's enable) it
+failed 2 of 8. That run was stopped before its end.
+
+Second try, in a clean clone at commit 96a452e with the same hard links: the views were written
+again (their make rules compare file dates, and the clone's files are newer), then sign-off,
+with ``--release`` started in the same clone 9 minutes after sign-off began. Both ended FAIL on
+one check::
+
+    FAIL  clocks       24 of 27 items passed, 7958 s
+            fail slew/func/TT: 75.983 ps (at most 60), spare_g002_flop/CLK; 3 of 28685 pins over
+            fail slew/shift/TT: 75.983 ps (at most 60), spare_g002_flop/CLK; 3 of 28675 pins over
+            fail slew/capture/TT: 75.983 ps (at most 60), spare_g002_flop/CLK; 3 of 28685 pins over
+    SIGNOFF FAIL kogel_xbr_eco3 (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    SIGNOFF FAIL kogel_xbr_eco3 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+Every other check passed, among them bench, gatesim (24 of 24), equiv, rtl, coverage, mutants,
+slack (63 of 63), electrical, ir, power, drc, lvs, routing and goals. ``--record`` wrote setup
++51.3 ps and hold +4.6 ps at sign-off, 103.96 mW, 1.0209e+05 synthesized cells and 9.5423e+05 um
+of wire; those rows are not committed, since the run failed. The own checks all passed (core skew
+67.7 ps and insertion 390.9 ps at SS in func, 391.4 ps in shift; port 51.0 ps and 327.2 ps, 369.1 ps
+in shift; SLVT 10.09%; utilization 48.41% at the start and 52.23% final; scan shift and capture
+burst; scan enable reach with at least 2,843.5 ps to spare), and ``views-check: 59 of 59 checks
+pass``. Stage times by ``make eco3-times``: global place 1,324 s, tree 1,160 s, global route
+976 s, detailed route 19,043 s (peak 48.1 GB), ECO 509 s and splice 459 s.
+
+The clock slew limit is sign-off's ``clock_slew_ps`` for this kit, 60 ps at a register's clock
+pin at TT; no SDC of the block sets a clock-path slew, so neither the flow nor
+``check-clock-tree`` (which reports 76.0 ps at TT at the same pin, with no limit) judged it. A
+timer session on the final database with the slow SPEF at TT (a scratch script, not committed)
+listed the pins at TT over 50 ps; every one is a spare flop hung on a gated leaf of the trace
+pipe's clocks::
+
+    75.98 ps  spare_g002_flop/CLK  clknet_leaf_25_u_trace_pipe.stage1_clock  (11 pins, BUFx8)
+    63.64 ps  spare_g010_flop/CLK  clknet_leaf_21_u_trace_pipe.stage1_clock  (5 pins)
+    62.40 ps  spare_g020_flop/CLK  clknet_leaf_23_u_trace_pipe.stage1_clock  (7 pins)
+    56.07 ps  spare_g024_flop/CLK  clknet_leaf_3_u_trace_pipe.stage2_clock   (10 pins)
+    54.72 ps  spare_g007_flop/CLK  clknet_leaf_22_u_trace_pipe.stage2_clock  (5 pins)
+    50.15 ps  spare_g068_flop/CLK  clknet_leaf_18_u_trace_pipe.stage1_clock  (7 pins)
+
+The tree stage hangs each spare flop on the leaf of earliest arrival, and for these that is a
+leaf of the trace pipe's gated trees far enough from the spare group for the wire to slow the
+edge. The worst pin of the logic itself reads 44.9 ps. Not done yet: an ECO step on the routed
+database that moves each of those spare flops to a leaf near it, or drives it through a clock
+buffer beside it, followed by sign-off and ``--release`` again.
+
+The picture doc/images/eco3_routed.png is this layout's final database, drawn with the flow's
+picture step (``FINISH_STEP=pictures``) and scaled to 700 x 350 pixels with ImageMagick.

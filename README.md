@@ -90,12 +90,14 @@ Release 1.2, the metal-only ECO `kogel_xbr_eco2` that adds the `REVISION` regist
 and `--release` on the same layout `SIGNOFF PASS kogel_xbr_eco2: 30 passed` (section Release
 1.2). The figures in this README come from the runs that each section names.
 
-Release 1.3, configuration `kogel_xbr_eco3`, is open (section Release 1.3). Its RTL, bench,
-own checks and documents are in place, function sign-off passes on its sources, and its layout
-is routed with no router violation (5 h 17 min at 12 threads). The ECO stage, the GDS, the
-views and sign-off on the layout have not run to the end, so no 1.3 layout has been signed off,
-and the table above has no release 1.3 column yet. `make signoff` builds and signs off release
-1.3, and signoff/pending is empty.
+Release 1.3, configuration `kogel_xbr_eco3`, is open and not signed off (section Release 1.3).
+Its layout is built to the GDS and views: the ECO stage mended the routed database's three hold
+misses, and `make signoff` from a clean clone at commit 96a452e ended `SIGNOFF FAIL
+kogel_xbr_eco3 (not signed off): 27 passed; failed: clocks`, as did `--release` beside it (28
+passed). The one failure is the clock slew at TT at three spare flops' clock pins (76.0, 63.6
+and 62.4 ps against 60 ps); every own check and the views' read-back (59 of 59) passed
+(runs/release_1_3.rst, section Sign-off). The table above has no release 1.3 column, since no
+1.3 layout is signed off. signoff/pending is empty.
 
 Release 2.0, configuration `kogel_xbr_r2`, is not released (section Release 2.0). Its function,
 bench, power patches and flow are in place and were judged up to global routing. No 2.0 layout
@@ -108,7 +110,10 @@ Closed:
   reset minimum, fourteen places settled where a reader had to guess, the first OKAY after a
   core reset at the 6th fabric edge), the review of the 1.3 plan changes
   (doc/design_review.rst, section Release 1.3), function sign-off on the 1.3 sources, and the
-  1.3 layout's tree stage and its detailed routing with no violation (runs/release_1_3.rst);
+  1.3 layout's tree stage, its detailed routing with no violation, the ECO stage's hold repair
+  (three buffers, every kept net's wires unchanged), the GDS, the views and their read-back, and
+  the own checks on the 1.3 layout, with the capture burst model of release 1.3's trace pipe
+  (runs/release_1_3.rst);
 - release 2.0, so far: the locked limits with the logic power goal; `REVISION` 0x0000_0200 by one
   RTL and one model patch (release_2_0), with bench, coverage and the mutant draw passing on the
   2.0 RTL; the release 1.2 power breakdown (runs/power_breakdown.rst); two RTL power patches
@@ -161,12 +166,13 @@ Closed:
   28 and 6 minutes in two clones (section Use).
 
 Open:
-- release 1.3's layout: the ECO stage on the routed database (it found three hold endpoints,
-  worst -8.8 ps, and inserted three buffers; its route step stopped on a cell list that the
-  repair step did not write, which it now writes, and the stage has not yet run again to its
-  end), the GDS and views,
-  `make signoff` with the bench on both netlists, `--release`, and the own checks on the layout
-  (runs/release_1_3.rst, sections Detailed route and Not run yet);
+- release 1.3's sign-off: three spare flops that the tree stage hung on gated leaves of the
+  trace pipe's clocks see 76.0, 63.6 and 62.4 ps of clock slew at TT, over sign-off's 60 ps, so
+  `make signoff` and `--release` fail on `clocks` alone. An ECO step on the routed database that
+  gives those flops a nearer leaf or a clock buffer beside them, and sign-off again, have not
+  been done (runs/release_1_3.rst, section Sign-off);
+- the views' make rules compare file dates, so a new checkout of an unchanged layout writes the
+  views again (about 25 minutes), where the other stages compare content;
 - release 1.3's detailed routing takes 1.4 to 3 times release 1.0's in each pass (5 h 17 min in
   all against 2 h 19 min, at the same thread count and nearly the same violations after each
   pass), so a build from a clean checkout needs about 7 hours to the routed database; the cause
@@ -250,6 +256,18 @@ ECO stage (runs/release_1_3.rst, section Detailed route). On the 1.3 sources, `s
 lock,design,bench,coverage,mutants` passed: bench 18 of 18, coverage 99.6% of lines and 99.3% of
 branches, mutants 28 of 30 and the control draw 20 of 20 by the main bench alone (at commit
 b5bd6c8's bench, and again at 38b9500 with its two added cases).
+
+The ECO stage then inserted three hold buffers (hold +22.3 ps at SS and +4.6 ps at FF by the
+flow after the splice, every kept net's wires unchanged) in 20 minutes. In a clean clone at
+commit 96a452e, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the GDS and views and
+ended `SIGNOFF FAIL kogel_xbr_eco3 (not signed off): 27 passed; failed: clocks`, and `--release`
+beside it `28 passed; failed: clocks`: sign-off read setup +51.3 ps and hold +4.6 ps, and three
+spare flops' clock pins over the 60 ps clock slew at TT (runs/release_1_3.rst, section Sign-off).
+
+![Release 1.3 layout, not signed off](doc/images/eco3_routed.png)
+
+The picture is release 1.3's final database from that run, drawn by the flow's picture step and
+scaled to 700 x 350 pixels with ImageMagick.
 
 ## Release 2.0
 
