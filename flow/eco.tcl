@@ -99,12 +99,17 @@ if {$step eq "repair"} {
     # A trial run may also pass the routed database on as it is (ECO_REPAIR=0).
     set slew_misses [sta::max_slew_violation_count]
     set capacitance_misses [sta::max_capacitance_violation_count]
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+    # A release may also edit the routed database by a script of its own (ECO_EDIT), which runs after
+    # the repair and names in eco_edit_nets the nets whose wires it removed. With an edit there is
+    # always something to route.
+    set edit_script [setting ECO_EDIT ""]
+    if {$edit_script eq "" && $setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
         puts "eco: no violation, database passed on"
         pass_on
         exit
     }
-    if {![setting ECO_REPAIR 1]} {
+    set repair [setting ECO_REPAIR 1]
+    if {$edit_script eq "" && !$repair} {
         puts "eco: repair skipped for a trial run, database passed on with its violations"
         pass_on
         exit
@@ -140,13 +145,19 @@ if {$step eq "repair"} {
     # thousand nets. Slew goes first, because the long routed nets over the limit are the ones
     # whose buffers change the hold paths behind them.
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 5
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 3
-    detailed_placement
+    if {$repair} {
+        repair_design
+        repair_timing -setup -setup_margin 5
+        unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+        repair_timing -hold -hold_margin 3
+        detailed_placement
+    }
     foreach inst $old_cells {
         $inst setPlacementStatus PLACED
+    }
+    set eco_edit_nets {}
+    if {$edit_script ne ""} {
+        source $edit_script
     }
 
     # Wires of every net on a new or resized cell are removed, so the router connects them afresh.
@@ -160,6 +171,13 @@ if {$step eq "repair"} {
                 dict set touched [$net getName] $net
             }
         }
+    }
+    foreach name $eco_edit_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of the edit is not in the database"
+        }
+        dict set touched $name $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]

@@ -61,12 +61,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.key
 # ECO on the routed database
 # The ECO script decides from the routed timing whether anything is left to mend, and passes the
 # database on unchanged when nothing is.
-# A later release may end the stage with a script of its own on the ECO's database, which then
-# enters the key. Release 1.0 names none.
+# A later release may end the stage with a script of its own on the ECO's database, or edit the
+# database in the repair step by one (flow/eco.tcl, ECO_EDIT); either then enters the key. Release
+# 1.0 names neither.
 ECO_AFTER ?=
+ECO_EDIT ?=
 
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/5_route.odb flow-inputs
-	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(ECO_AFTER) $(BACKEND_SDC))
+	$(call stage_key,$(OPENROAD_VERSION) $(ROUTE_END_ITERATION) $(ECO_REPAIR),$< flow/setup.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_def.py $(ECO_AFTER) $(ECO_EDIT) $(BACKEND_SDC))
 
 # Scratch routing in up to sixteen sessions: a session that must free held neighbours, or that
 # left violations or corner-spacing conflicts on its nets, ends with status 3, and the next one
@@ -89,7 +91,7 @@ endef
 
 # Repair, routing of the changed nets alone in a scratch session, and their wires spliced back
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.key
-	$(call run_stage,eco,env $(ROUTE_ENV) ECO_STEP=repair openroad -exit -no_init flow/eco.tcl)
+	$(call run_stage,eco,env $(ROUTE_ENV) ECO_STEP=repair ECO_EDIT=$(ECO_EDIT) openroad -exit -no_init flow/eco.tcl)
 	$(call eco_route_attempts,$(FLOW_BUILD),$(FLOW_ENV) env $(ROUTE_ENV))
 	$(call run_stage,eco_splice,env $(ROUTE_ENV) ECO_STEP=splice openroad -exit -no_init flow/eco.tcl)
 	@grep -hE '^(routed|repaired|after eco|eco)' $(FLOW_BUILD)/eco.log $(FLOW_BUILD)/eco_route.log $(FLOW_BUILD)/eco_splice.log

@@ -1,7 +1,8 @@
 # Release 1.3: the release 1.0 flow again, on the release 1.3 sources and in a folder of its own
 # The stage rules are release 1.0's, run by a second make with the folder, the design file and a
 # tree stage that also places the spare cell groups, so that the layout keeps release 1.2's
-# spares for the next metal-only change.
+# spares for the next metal-only change. The ECO stage also hangs spare flops far from their leaf
+# buffer on a nearer leaf (flow/eco_spare_clocks.tcl).
 
 ECO3_DIR ?= build/eco3
 ECO3_FLOW := $(ECO3_DIR)/flow
@@ -9,7 +10,7 @@ ECO3_DESIGN_JSON := eco/release_1_3/design.json
 ECO3_SIGNOFF_CONFIG := signoff/kogel_xbr_eco3.toml
 
 ECO3_SUBMAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO3_FLOW) DESIGN_JSON=$(ECO3_DESIGN_JSON) \
-	CTS_SCRIPT=flow/cts_spares.tcl CTS_SOURCED=flow/eco_spares.tcl
+	CTS_SCRIPT=flow/cts_spares.tcl CTS_SOURCED=flow/eco_spares.tcl ECO_EDIT=flow/eco_spare_clocks.tcl
 
 ECO3_STAGES := synth floorplan global-place place scan-stitch cts route eco finish views pictures mode-timing
 .PHONY: $(addprefix eco3-,$(ECO3_STAGES)) eco3-check-floorplan eco3-own-signoff eco3-views-check eco3-times
