@@ -679,6 +679,15 @@ leaf), because sign-off wants every register clocked. Its D, SE and SI pins
 are tied low, it is on no scan chain, it has only an inverted output and no
 asynchronous reset.
 
+In release 1.3 the tree stage hangs each spare flop on the ``core_clk`` leaf,
+gated or not, of earliest arrival, and the ECO stage then moves every spare
+flop more than 60 um (Manhattan, between cell origins) from its leaf buffer to
+the nearest leaf of the same clocks with no spare flop. In the signed-off
+layout every spare flop is within 60 um of its leaf buffer, and many still
+hang on gated leaves of the trace pipe's clocks: such a flop takes an edge
+only while that gate is enabled, so a change that brings it into use moves its
+clock pin to a free ``core_clk`` leaf first.
+
 A metal-only change can reach, from any point of the standard-cell area, a
 group about 7 um away on average and 14 um away for 95% of points (34 um at
 worst, under the corner queue macros). One group serves one register bit of

@@ -219,13 +219,13 @@ does not give is marked not recorded.
      - 34,814 cells to RVT; leakage at SS 4,775 to 3,939 uW by the tool's report
    * - `release_1_3 <release_1_3.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 1.3 patches
-     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage (3 hold buffers); sign-off and ``--release`` from a clean clone at 96a452e
-     - +51.3 (sign-off at SS, every mode met)
+     - detailed route, 0 violations after six passes (5 h 17 min); ECO stage (3 hold buffers, then also 27 spare flops hung on nearer clock leaves); sign-off and ``--release`` from clean clones at 96a452e (FAIL) and 3913c04 (PASS)
+     - +51.3 at 96a452e, +51.4 at 3913c04 (sign-off at SS, every mode met)
      - 0
-     - +4.6 (sign-off); flow +22.3 slow, +4.6 fast after the ECO
+     - +4.6 (sign-off, both); flow +22.2 slow, +4.6 fast after the 3913c04 ECO
      - 0
-     - router 0 violations, DRC and LVS pass; SIGNOFF FAIL on clocks alone (3 spare flop clock pins over 60 ps at TT)
-     - 102,096 cells synthesized; core shift insertion 410.1 ps at the tree stage (441.3 ps before the tree stage's change)
+     - router 0 violations, DRC and LVS pass; at 96a452e SIGNOFF FAIL on clocks alone (3 spare flop clock pins over 60 ps at TT), at 3913c04 SIGNOFF PASS (28 checks, 29 with ``--release``), worst clock pin 41.2 ps at TT
+     - 102,086 cells synthesized (sign-off's count); core shift insertion 410.1 ps at the tree stage (441.3 ps before the tree stage's change), 391.6 ps at SS in the signed-off layout
    * - `power_patches <power_patches.rst>`_
      - a80ded4 with the release 1.1, 1.2 and 2.0 patches and release_2_0/power 10 and 11
      - RTL: bench, coverage and mutant draw after each patch; scratch synthesis of one input stage and of the status registers

@@ -255,6 +255,62 @@ wires from before the stage::
 
 The stage took 20 minutes in all.
 
+Spare flop clocks
+~~~~~~~~~~~~~~~~~
+
+Sign-off then failed on the clock slew at three spare flops (section Sign-off, second try). The
+ECO stage of release 1.3 now also runs an edit after the repair, flow/eco_spare_clocks.tcl, which
+flow/eco.tcl's repair step sources when ``ECO_EDIT`` names it (mk/eco3.mk does; the script enters
+the stage's key). Each spare flop more than 60 um (Manhattan, between cell origins) from its leaf
+buffer is hung on the nearest leaf buffer that drives the same clocks, carries no spare flop yet,
+has at least 10 ps of hold and 20 ps of setup at its sinks' data inputs, and whose latest shift
+arrival at SS plus 0.3 ps a micron stays at or under the core's latest register (391.0 ps). The
+old and the new leaf net lose their wires and are routed with the repair's nets. A timer session
+at TT on the failing run's final database (the scratch script of section Sign-off) had read every
+spare flop at 60 um or less from its leaf buffer at 36.6 ps or less, and those over 60 um up to
+76.0 ps.
+
+``make eco3-eco THREADS=8`` at commit 3913c04, in a clean clone with build/eco3 hard-linked from
+the second try's build, reran the stage from the same routed database. The repair found the same
+three hold endpoints and inserted the same three buffers; the edit hung 27 spare flops on nearer
+leaves (all but one on leaves of ``core_clock_regs``; spare_g002_flop from 131.7 um to
+33.8 um, spare_g010_flop from 127.7 to 24.7 um, spare_g020_flop from 96.9 to 2.3 um; the
+farthest new leaf, spare_g016_flop's at the west edge, 56.3 um, against 74.4 um before), which
+left 60 nets to route. The first router session routed them with no violation, and its check of
+corner spacing against held wires found one conflict on M3 between
+``clknet_leaf_19_u_trace_pipe.stage2_clock`` and the held ``net12912``; the second session routed
+that leaf again with ``net12912`` freed, and ended with no violation or conflict. The splice found
+all 110,890 kept nets with exactly their wires from before the stage, and no antenna violation::
+
+    after eco    slow  setup WNS     51.4 ps  TNS        0.0 ps   hold WNS     22.2 ps  TNS        0.0 ps
+    after eco    fast  setup WNS    357.5 ps  TNS        0.0 ps   hold WNS      4.6 ps  TNS        0.0 ps
+    after eco    slew violations 0, capacitance violations 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - wall (s)
+     - peak (kB)
+   * - repair and edit
+     - 645
+     - 4,903,088
+   * - route, first session (stopped for the conflict)
+     - 918
+     - 14,553,772
+   * - route, second session
+     - 312
+     - 5,808,156
+   * - splice and extraction
+     - 632
+     - 4,210,776
+
+The stage took 42 minutes. The same scratch timer session at TT, on the stage's database with the
+flow's extraction, then read the worst register clock pin at 44.95 ps
+(``g_port[7].u_rx_fifo.g_entry[4].u_clock_gate.u_icg/CLK``), and the worst spare flop at 36.6 ps
+(spare_g100_flop, 59.9 um from its leaf buffer, not moved).
+
 Sign-off
 --------
 
@@ -310,9 +366,37 @@ pipe's clocks::
 
 The tree stage hangs each spare flop on the leaf of earliest arrival, and for these that is a
 leaf of the trace pipe's gated trees far enough from the spare group for the wire to slow the
-edge. The worst pin of the logic itself reads 44.9 ps. Not done yet: an ECO step on the routed
-database that moves each of those spare flops to a leaf near it, or drives it through a clock
-buffer beside it, followed by sign-off and ``--release`` again.
+edge. The worst pin of the logic itself reads 44.9 ps. The ECO stage's spare flop step (section
+Spare flop clocks) was written for this.
+
+Third try, in a clean clone at commit 3913c04 with build/eco3 hard-linked from the second try's
+build: ``make eco3-eco THREADS=8`` reran the ECO stage with the spare flop step (section Spare
+flop clocks), then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` wrote the final database,
+the GDS and the views again and signed off; ``signoff run signoff/kogel_xbr_eco3.toml --release -j
+6 --out build/signoff/eco3_release`` started in the same clone 3 minutes after sign-off began::
+
+    PASS  clocks       27 of 27 items passed, 7613 s
+    SIGNOFF PASS kogel_xbr_eco3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``--release`` run ended at 02:44 UTC, 2 h 39 min after it began::
+
+    PASS  clocks       27 of 27 items passed, 9523 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kogel_xbr_eco3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off read setup +51.4 ps at SS (func and capture, ``request_first`` of input 1 to the
+crossbar's flit clock gate of output 7) and hold +4.6 ps at FF in every mode (transmit port 0's
+``reading_class`` to its queue macro's read address), the worst register clock pin 41.2 ps at TT
+(``g_port[3].u_input_stage.u_input_buffer.g_entry[30].entry_data[27]``, 0 of 28,685 pins over
+60 ps), 103.90 mW, IR drop 1.71%, 102,086 synthesized cells and 952,406 um of wire, with bench 18
+of 18, gatesim 24 of 24, coverage 99.6% of lines and 99.3% of branches, mutants 29 of 30 and the
+control draw 20 of 20 (sign-off's count), DRC, LVS and routing passing. ``--record`` wrote 18 figures to
+runs/signoff.csv under ``kogel_xbr_eco3``. The own checks all passed: core skew 67.9 ps and
+insertion 391.0 ps at SS in func and capture, 391.6 ps in shift; port 51.0 ps, 327.2 ps and
+369.1 ps in shift; SLVT 10.09%; utilization 48.41% at the start and 52.23% final; scan shift and
+capture burst; scan enable reach with at least 2,844.0 ps to spare. ``views-check: 59 of 59 checks
+pass``, and the make target ended with status 0.
 
 The picture doc/images/eco3_routed.png is this layout's final database, drawn with the flow's
-picture step (``FINISH_STEP=pictures``) and scaled to 700 x 350 pixels with ImageMagick.
+picture step (``FINISH_STEP=pictures``, ``PICTURE_DATABASE=6_final``, run by hand in the clone
+after sign-off had read the database) and scaled to 700 x 350 pixels with ImageMagick.

@@ -53,3 +53,21 @@ kogel_xbr_eco2,setup_slack_ns,0.070316
 kogel_xbr_eco2,synth_cells,100092
 kogel_xbr_eco2,timed_endpoints,147928
 kogel_xbr_eco2,wire_length_um,951301
+kogel_xbr_eco3,bench_header_latency_cycles,19
+kogel_xbr_eco3,bench_throughput_pct,100
+kogel_xbr_eco3,bench_trace_latency_cycles,2
+kogel_xbr_eco3,bench_workload_end_ns,8353.8
+kogel_xbr_eco3,bench_workload_start_ns,2721.6
+kogel_xbr_eco3,cell_area_um2,18604.2
+kogel_xbr_eco3,core_area_um2,42200.4
+kogel_xbr_eco3,die_area_um2,43147.5
+kogel_xbr_eco3,excepted_endpoints,102452
+kogel_xbr_eco3,exceptions,38
+kogel_xbr_eco3,hold_slack_ns,0.004576
+kogel_xbr_eco3,max_delays_ns,1.25
+kogel_xbr_eco3,period_ns,1.25
+kogel_xbr_eco3,power_mw,103.899
+kogel_xbr_eco3,setup_slack_ns,0.051369
+kogel_xbr_eco3,synth_cells,102086
+kogel_xbr_eco3,timed_endpoints,148168
+kogel_xbr_eco3,wire_length_um,952406

@@ -22,6 +22,12 @@ south edge, one per port slice, and the two route tables above the crossbar band
 
 ## Targets and results
 
+Release 1.3 figures come from the sign-off of release 1.3 (runs/release_1_3.rst, section
+Sign-off, third try): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone at commit
+3913c04, which reran the layout's ECO stage and everything after it and signed the layout off,
+recorded in runs/signoff.csv under `kogel_xbr_eco3`; skew, insertion, SLVT share and utilization
+are the own checks of the same run.
+
 Release 1.2 figures come from the release run of release 1.2 (runs/release_1_2.rst, section
 Release run): `make signoff` from a clean clone at commit e14f5d6, which built the metal-only ECO
 from the release 1.1 database and signed it off, recorded in runs/signoff.csv under
@@ -38,23 +44,23 @@ release 1.0 run (runs/release_1_0.rst) rebuilt the same layout from a clean clon
 5650e1a, and its router, flow timing, own checks and all 18 sign-off figures equal the closure
 run's.
 
-| target | specification | release 1.2 | release 1.1 | release 1.0 | run |
-|---|---|---|---|---|---|
-| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +70.3 ps at SS (func and capture, AHB address register to bit 8 of the status read-data register, through the new AO22) | setup met in every mode at every corner, worst +85.3 ps at SS (func and capture, AHB address register to the `BARRIER_STATUS` read-data register) | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
-| hold | met at SS, TT and FF | met in every mode; worst +0.8 ps at FF in capture and +2.7 ps in func and shift, on the same paths as in release 1.1 | met in every mode; worst +0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift | met in every mode; worst +0.9 ps at FF in capture (same path) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
-| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit | no pin over either limit | no pin over either limit | sign-off `electrical` |
-| skew, core and port | at most 80 ps, every mode | core 69.8 ps, port 50.5 ps at SS in every mode, as in release 1.1 | core 69.8 ps, port 50.5 ps at SS in every mode | core 63.5 ps, port 50.4 ps | `make check-clock-tree` |
-| insertion, core and port | at most 420 ps, every mode | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS, as in release 1.1 | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS | core 386.4 ps and 408.8 ps; port 301.2 ps and 345.0 ps | as above |
-| SLVT share | at most 28% of cells | 10.50% of logic cells | 10.50% of logic cells | 10.62% | `make check-slvt` |
-| static IR drop | at most 3% | 2.07% (14.5 mV), an estimate as in release 1.1 | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | 2.07% (14.5 mV) | sign-off `ir` |
-| power | none set | 103.4 mW, as in release 1.1 (estimate) | 103.4 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | 103.2 mW | sign-off `power` |
-| throughput | 100% of offered flits, fixed permutation | 100% | 100% | 100.000% | bench `test=workload` |
-| header latency | at most 20 port cycles | 19 port cycles | 19 port cycles | 19 (worst over 272 bundles) | bench `test=latency` |
-| trace bus latency | exactly 2 core cycles | 2 | 2 | 2 | bench `test=latency` |
-| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 100,092 synthesized from the release 1.2 RTL (sign-off's count); 109,156 placed, none added, removed, resized or moved | 100,593 synthesized from the patched RTL (sign-off's count); 109,156 placed: 1,301 added (253 patch, 1,040 spare, 8 repair buffers), 63 removed | 101,025 synthesized at FIFO_DEPTH 6 (the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
-| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | the same outline; 52.01% final | the same outline; 52.01% final | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
-| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | the same | sign-off `routing`, `drc`, `lvs` |
-| ECO | no start cell moves; the ECO's own stages in minutes | 0 cells added, removed, resized or moved, fill and clock tree unchanged (sign-off `goals`, `frozen`); 12 nets routed in one router session of 183 s at 2.7 GB, no neighbour freed; the ECO's stages took 41 minutes, 22 of them in the decode and rewiring stages | 0 start cells moved (sign-off `goals`, `frozen`); 994 nets routed in the first round and 9 in the second, every other net's wires kept; the ECO's own stages took 69 minutes, 36 of them in the first round's router | not applicable | runs/eco_revision.rst, runs/release_1_1.rst |
+| target | specification | release 1.3 | release 1.2 | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|---|---|
+| clocks | core 800 MHz, port 781.25 MHz, fabric 200 MHz, scan 100 MHz; SS with 5% OCV | setup met in every mode at every corner, worst +51.4 ps at SS (func and capture, `request_first` of input 1 to the crossbar's flit clock gate of output 7) | setup met in every mode at every corner, worst +70.3 ps at SS (func and capture, AHB address register to bit 8 of the status read-data register, through the new AO22) | setup met in every mode at every corner, worst +85.3 ps at SS (func and capture, AHB address register to the `BARRIER_STATUS` read-data register) | setup met in every mode at every corner, worst +98.8 ps at SS (func and capture, arbitration to the crossbar's flit clock gate of output 7) | sign-off `slack` |
+| hold | met at SS, TT and FF | met in every mode; worst +4.6 ps at FF in func, shift and capture (transmit port 0's `reading_class` to its queue macro's read address) | met in every mode; worst +0.8 ps at FF in capture and +2.7 ps in func and shift, on the same paths as in release 1.1 | met in every mode; worst +0.8 ps at FF in capture (`ahb_haddr[5]` to the AHB address register) and +2.7 ps in func and shift | met in every mode; worst +0.9 ps at FF in capture (same path) and +2.7 ps in func and shift (crossbar output to the input buffer of port 0) | sign-off `slack` |
+| slew and capacitance | kit limits, 320 ps at SS | no pin over either limit; clock pins at most 41.2 ps at TT (sign-off's 60 ps) | no pin over either limit | no pin over either limit | no pin over either limit | sign-off `electrical` |
+| skew, core and port | at most 80 ps, every mode | core 67.9 ps, port 51.0 ps at SS in every mode | core 69.8 ps, port 50.5 ps at SS in every mode, as in release 1.1 | core 69.8 ps, port 50.5 ps at SS in every mode | core 63.5 ps, port 50.4 ps | `make check-clock-tree` |
+| insertion, core and port | at most 420 ps, every mode | core 391.0 ps (func, capture) and 391.6 ps (shift); port 327.2 ps and 369.1 ps, at SS | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS, as in release 1.1 | core 393.4 ps (func, capture) and 416.5 ps (shift); port 301.4 ps and 346.2 ps, at SS | core 386.4 ps and 408.8 ps; port 301.2 ps and 345.0 ps | as above |
+| SLVT share | at most 28% of cells | 10.09% of logic cells | 10.50% of logic cells | 10.50% of logic cells | 10.62% | `make check-slvt` |
+| static IR drop | at most 3% | 1.71% (12.0 mV), an estimate as in release 1.1 | 2.07% (14.5 mV), an estimate as in release 1.1 | 2.07% (14.5 mV), an estimate since the SRAM models give no power of their own | 2.07% (14.5 mV) | sign-off `ir` |
+| power | none set | 103.9 mW on the bench's workload at TT, 56.9 mW of it in the macros (estimate) | 103.4 mW, as in release 1.1 (estimate) | 103.4 mW on the bench's workload at TT, 56.8 mW of it in the macros (estimate) | 103.2 mW | sign-off `power` |
+| throughput | 100% of offered flits, fixed permutation | 100% | 100% | 100% | 100.000% | bench `test=workload` |
+| header latency | at most 20 port cycles | 19 port cycles | 19 port cycles | 19 port cycles | 19 (worst over 272 bundles) | bench `test=latency` |
+| trace bus latency | exactly 2 core cycles | 2 | 2 | 2 | 2 | bench `test=latency` |
+| cells | planned 50,000 (estimate), size rule 1.5 x 100,000 | 102,086 synthesized from the release 1.3 RTL (sign-off's count); 110,391 placed, with release 1.1's spare groups | 100,092 synthesized from the release 1.2 RTL (sign-off's count); 109,156 placed, none added, removed, resized or moved | 100,593 synthesized from the patched RTL (sign-off's count); 109,156 placed: 1,301 added (253 patch, 1,040 spare, 8 repair buffers), 63 removed | 101,025 synthesized at FIFO_DEPTH 6 (the synthesis stage's 101,035 includes the ten macros), 107,918 placed | runs/synthesis_sweep.rst, sign-off `size` |
+| die | 2:1 at 48% starting utilization, outline 293.76 x 146.88 um | the same outline; 48.41% at the start, 52.23% final | the same outline; 52.01% final | the same outline; 52.01% final | 293.76 x 146.88 um; 48.23% at the start counting tap cells (47.85% without), 51.70% routed | `make check-floorplan`, `make check-utilization` |
+| routing | no violation, DRC and LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean (metal traced to pins) | the same | sign-off `routing`, `drc`, `lvs` |
+| ECO | no start cell moves; the ECO's own stages in minutes | a new layout, not an ECO; its ECO stage added 3 hold buffers and hung 27 spare flops on nearer clock leaves, 61 nets routed in two router sessions with every other net's wires kept, in 42 minutes | 0 cells added, removed, resized or moved, fill and clock tree unchanged (sign-off `goals`, `frozen`); 12 nets routed in one router session of 183 s at 2.7 GB, no neighbour freed; the ECO's stages took 41 minutes, 22 of them in the decode and rewiring stages | 0 start cells moved (sign-off `goals`, `frozen`); 994 nets routed in the first round and 9 in the second, every other net's wires kept; the ECO's own stages took 69 minutes, 36 of them in the first round's router | not applicable | runs/eco_revision.rst, runs/release_1_1.rst |
 
 The clock controller simulation (`make check-controller`, part of `make signoff`) drives both
 controllers through the scan-to-capture switch-over and back, ten captures a run, with both
@@ -90,30 +96,32 @@ Release 1.2, the metal-only ECO `kogel_xbr_eco2` that adds the `REVISION` regist
 and `--release` on the same layout `SIGNOFF PASS kogel_xbr_eco2: 30 passed` (section Release
 1.2). The figures in this README come from the runs that each section names.
 
-Release 1.3, configuration `kogel_xbr_eco3`, is open and not signed off (section Release 1.3).
-Its layout is built to the GDS and views: the ECO stage mended the routed database's three hold
-misses, and `make signoff` from a clean clone at commit 96a452e ended `SIGNOFF FAIL
-kogel_xbr_eco3 (not signed off): 27 passed; failed: clocks`, as did `--release` beside it (28
-passed). The one failure is the clock slew at TT at three spare flops' clock pins (76.0, 63.6
-and 62.4 ps against 60 ps); every own check and the views' read-back (59 of 59) passed
-(runs/release_1_3.rst, section Sign-off). The table above has no release 1.3 column, since no
-1.3 layout is signed off. signoff/pending is empty.
+Release 1.3, configuration `kogel_xbr_eco3`, is signed off at commit 3913c04 (section Release
+1.3): in a clean clone, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS
+kogel_xbr_eco3: 28 passed` with every own check and the views' read-back (59 of 59) passing, and
+`signoff run signoff/kogel_xbr_eco3.toml --release` on the same layout ended `SIGNOFF PASS
+kogel_xbr_eco3: 29 passed` (runs/release_1_3.rst, section Sign-off, third try). The ECO stage
+that mended the routed database's three hold misses also hangs spare flops that lie far from
+their clock leaf on a nearer one, which took the worst clock slew at a register's clock pin at
+TT from 76.0 ps (a spare flop, in the failing run at commit 96a452e) to 41.2 ps. signoff/pending
+is empty.
 
 Release 2.0, configuration `kogel_xbr_r2`, is not released (section Release 2.0). Its function,
 bench, power patches and flow are in place and were judged up to global routing. No 2.0 layout
 has been routed or signed off, and it does not have release 1.3's reset mends.
 
 Closed:
-- release 1.3, so far: the three reset defects mended at their causes (eco/release_1_3), three
+- release 1.3: the three reset defects mended at their causes (eco/release_1_3), three
   bench runs that fail on the release 1.2 RTL and pass on 1.3, `make check-reset-overlap`, the
   mutant proof of survivor 26 on the 1.3 input stage, the interface's corrections (the core
   reset minimum, fourteen places settled where a reader had to guess, the first OKAY after a
   core reset at the 6th fabric edge), the review of the 1.3 plan changes
   (doc/design_review.rst, section Release 1.3), function sign-off on the 1.3 sources, and the
   1.3 layout's tree stage, its detailed routing with no violation, the ECO stage's hold repair
-  (three buffers, every kept net's wires unchanged), the GDS, the views and their read-back, and
-  the own checks on the 1.3 layout, with the capture burst model of release 1.3's trace pipe
-  (runs/release_1_3.rst);
+  (three buffers) and spare flop clocks (27 flops hung on nearer leaves), with every kept net's
+  wires unchanged, the GDS, the views and their read-back, the own checks on the 1.3 layout,
+  with the capture burst model of release 1.3's trace pipe, and sign-off with and without
+  `--release` (runs/release_1_3.rst);
 - release 2.0, so far: the locked limits with the logic power goal; `REVISION` 0x0000_0200 by one
   RTL and one model patch (release_2_0), with bench, coverage and the mutant draw passing on the
   2.0 RTL; the release 1.2 power breakdown (runs/power_breakdown.rst); two RTL power patches
@@ -166,11 +174,10 @@ Closed:
   28 and 6 minutes in two clones (section Use).
 
 Open:
-- release 1.3's sign-off: three spare flops that the tree stage hung on gated leaves of the
-  trace pipe's clocks see 76.0, 63.6 and 62.4 ps of clock slew at TT, over sign-off's 60 ps, so
-  `make signoff` and `--release` fail on `clocks` alone. An ECO step on the routed database that
-  gives those flops a nearer leaf or a clock buffer beside them, and sign-off again, have not
-  been done (runs/release_1_3.rst, section Sign-off);
+- release 1.3's tree stage still hangs spare flops on the leaf of earliest arrival, however far
+  it is; the ECO stage moves those over 60 um from their leaf buffer afterwards, and a run from a
+  clean checkout relies on that step (flow/eco_spare_clocks.tcl). Neither the flow's SDC nor
+  `check-clock-tree` sets the clock slew limit of 60 ps at TT, which only sign-off judges;
 - the views' make rules compare file dates, so a new checkout of an unchanged layout writes the
   views again (about 25 minutes), where the other stages compare content;
 - release 1.3's detailed routing takes 1.4 to 3 times release 1.0's in each pass (5 h 17 min in
@@ -258,16 +265,24 @@ branches, mutants 28 of 30 and the control draw 20 of 20 by the main bench alone
 b5bd6c8's bench, and again at 38b9500 with its two added cases).
 
 The ECO stage then inserted three hold buffers (hold +22.3 ps at SS and +4.6 ps at FF by the
-flow after the splice, every kept net's wires unchanged) in 20 minutes. In a clean clone at
-commit 96a452e, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the GDS and views and
-ended `SIGNOFF FAIL kogel_xbr_eco3 (not signed off): 27 passed; failed: clocks`, and `--release`
-beside it `28 passed; failed: clocks`: sign-off read setup +51.3 ps and hold +4.6 ps, and three
-spare flops' clock pins over the 60 ps clock slew at TT (runs/release_1_3.rst, section Sign-off).
+flow after the splice, every kept net's wires unchanged). A first sign-off, at commit 96a452e,
+failed on one check: three spare flops, which the tree stage had hung on gated leaves of the
+trace pipe's clocks up to 132 um away, saw up to 76.0 ps of clock slew at TT against sign-off's
+60 ps. The ECO stage now also runs flow/eco_spare_clocks.tcl after its repair: every spare flop
+more than 60 um from its leaf buffer is hung on the nearest leaf of the same clocks that has no
+spare flop, slack to spare at its sinks, and an arrival no later than the core's latest
+register, and the old and new leaf nets are routed again with the repair's nets. At commit
+3913c04 it moved 27 spare flops and routed 61 nets in two router sessions, every other net's
+wires unchanged (runs/release_1_3.rst, section Spare flop clocks). In a clean clone at that
+commit, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` reran the ECO stage and the stages after
+it and ended `SIGNOFF PASS kogel_xbr_eco3: 28 passed`: setup +51.4 ps at SS, hold +4.6 ps at FF,
+the worst clock pin 41.2 ps at TT, 103.9 mW. `--release` beside it on the same layout ended
+`SIGNOFF PASS kogel_xbr_eco3: 29 passed` (runs/release_1_3.rst, section Sign-off, third try).
 
-![Release 1.3 layout, not signed off](doc/images/eco3_routed.png)
+![Release 1.3 layout](doc/images/eco3_routed.png)
 
-The picture is release 1.3's final database from that run, drawn by the flow's picture step and
-scaled to 700 x 350 pixels with ImageMagick.
+The picture is release 1.3's final database from the signed-off run, drawn by the flow's picture
+step and scaled to 700 x 350 pixels with ImageMagick.
 
 ## Release 2.0
 
@@ -497,7 +512,12 @@ its end. The older releases were signed off at commits 5650e1a (1.0), 48c882d (1
 needs none of the ECO stages of releases 1.1 and 1.2. Since commit 67a16aa, at which `make
 stage-plan` showed all 26 stages of releases 1.0 to 1.2 reused on the release 1.2 build, only
 the release 2.0 tree stage (renamed flow/cts_spares.tcl) and scripts/ci.sh changed among the
-flow, constraint and script files, and no release 1.0 to 1.2 stage key hashes either.
+flow, constraint and script files, and no release 1.0 to 1.2 stage key hashes either, until
+commit 3913c04 changed flow/eco.tcl (the release 1.3 edit's hook, inactive without `ECO_EDIT`):
+release 1.0's ECO stage key moves with it, so `make signoff-release-1.2` on an older build runs
+that stage again. This was not run after the change; where the routed database has nothing to
+mend, as in release 1.0's closure and release runs, the stage passes it on unchanged and the
+later stages' keys, which hash content, stay.
 `make signoff-release-1.2` builds the release 1.0 and 1.1 stages where
 their inputs changed, makes the release 1.2 change in build/eco2 (`make eco2-finish` stops at
 its GDS), builds its views, signs it off with signoff/kogel_xbr_eco2.toml into
